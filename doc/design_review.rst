@@ -1,0 +1,188 @@
+===========================
+Pitlochry-IST Design Review
+===========================
+
+The plan was reviewed by reading, before design work, against the requirements
+alone. Each finding below was worked as a concrete case, and the fix is now in
+the *Pitlochry-IST Specification* or the *Pitlochry-IST Interface*. Findings
+R1 to R13 come from the first reading of the plan, and S1 to S6 from a second
+one. The last column names the testbench run or project script that fails
+without the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The capture register shared the macro's gate, which passed only access
+       edges, so DOUT was caught one access late. Streaming 0x1FE, 0x1FF, 0x200
+       lost 0x1FF and took a stale word from bank 1.
+     - serious
+     - The gate passes the access edge and the edge after it, with the macro
+       enables low on the second, and the capture register takes DOUT then.
+     - ``full_load`` (three bank boundaries, signatures checked),
+       ``quarter_rate``, ``half_rate`` (set ending on the last word of a bank)
+   * - R2
+     - N patterns had only N windows. With N = 2 and L = 8, the pre-test state
+       entered the MISR, three masks were live in a two-entry buffer, and the
+       last response was never unloaded.
+     - serious
+     - The masks heading pattern p cover its own window, a set closes with two
+       mask words and an unload window of zeros, and window 0 is not
+       compacted.
+     - ``fail_log`` (fault in the last pattern only), ``full_load`` (random
+       pre-test core state)
+   * - R3
+     - The EDF winner register still named the descriptor that had just
+       finished. It ran twice in a row, then waited two periods, and its stale
+       deadline raised a false miss.
+     - serious
+     - The deadline moves with the release, the running descriptor takes no
+       part, the tree reruns after every change, and a start uses only a
+       winner computed after the last change.
+     - ``sched`` (one test per period, deadlines of events checked)
+   * - R4
+     - The response side ran on the stimulus enable, but the round trip
+       through the core is fixed in cycles, so one shift rate lost a response
+       bit per channel and failed every signature.
+     - serious
+     - Responses are sampled at the edge that ends each shift pulse, so one
+       set of golden signatures serves every rate (see S4).
+     - ``quarter_rate`` and ``half_rate`` against the golden signatures of
+       ``full_load``
+   * - R5
+     - A quiesce timeout or wake left the release unchanged, so the hung
+       core's descriptor won every tick. The other cores were never tested and
+       timeout events filled the egress.
+     - serious
+     - A timed-out or aborted test is retried after RETRY_DELAY with its
+       deadline unchanged. A passed deadline sends one miss and moves to the
+       next release.
+     - ``hung`` (core 0 never acknowledges, others tested in time), ``wake``
+   * - R6
+     - A core-domain reset in the middle of a 64-word pattern load left the
+       decoder taking payload word 24 as a header. It wrote a random
+       descriptor and lost framing for good, and a cut reply lost its tail.
+     - serious
+     - Packets are framed by the last flags, a cut ingress packet is dropped
+       to its end, a presented egress word is held until taken, and a cut
+       reply is closed by one word with last set, followed by a reset event.
+     - ``core_reset``, ``fabric_reset`` (each in mid-packet, with an access in
+       the first cycle after the reset)
+   * - R7
+     - The reset synchronizer's flops sat on scan chains. Shifting a 0 into
+       the second stage reset about 8,300 core-domain flops in mid-shift.
+     - serious
+     - In test mode each domain takes its reset from the port through a mux
+       after the synchronizer.
+     - scan shift simulation with random data through every chain, sign-off
+       crossings check in shift and capture
+   * - R8
+     - With about 510 flops on free-running clocks, the estimate gave idle at
+       24% and quarter rate at 45% of full load (estimate).
+     - serious
+     - Root gates on the command unit, the sequencer and the packet-port data
+       registers, at most about 250 free-running flops, and no packet traffic
+       in the quarter-rate run.
+     - power-ratio script (``idle``, ``quarter_rate``, ``full_load``), gating
+       script's count of free-running flops
+   * - R9
+     - With ``pkt_out_ready`` registered, the egress register cannot tell
+       whether a word was taken, so it loses or repeats words or sends every
+       other cycle.
+     - moderate
+     - ``pkt_out_ready`` is the load enable of the egress output register.
+       ``pkt_in_ready`` stays registered and falls with two entries free.
+     - ``backpressure`` (random ready, a reply at one word per cycle)
+   * - R10
+     - Dropping isolation with the quiesce request released a core whose flops
+       still held scan data.
+     - moderate
+     - Four-phase release. Isolation and safe state are held until the core,
+       once reset by the SoC, drops its acknowledge.
+     - ``wake`` (release order), the core model's check in every run
+   * - R11
+     - With plain compares, a release that wrapped past 2^48 made one
+       descriptor pending at once and another not for 2^48 ticks.
+     - moderate
+     - Times are compared modulo 2^48 by the sign of their difference, within
+       2^33 ticks of the timebase.
+     - ``wrap``
+   * - R12
+     - A 50 um bank channel gave 5,491 um of row per pair, and its registers,
+       pair select and hold cells filled 90% of it.
+     - moderate
+     - 60 um channels with one or two hold cells budgeted per SRAM input.
+     - floorplan check (macro places, halos and the 60 um channels),
+       sign-off timing (fast-corner hold at the SRAM pins)
+   * - R13
+     - Golden words had no path to the compare, because the broadcast bus is
+       fed only from the banks.
+     - minor
+     - Each channel unit returns its MISR to the checker on a registered bus.
+     - ``fail_log`` (a fault on each of the four cores)
+   * - S1
+     - Core 0 is isolated in mid-shift and ``rst_core_n`` is asserted alone.
+       Isolation dropped at once and core 0 drove the running SoC with scan
+       data before its own reset.
+     - serious
+     - Isolation and safe state clear only in a reset of both domains. After a
+       core-domain reset alone they fall when the acknowledge is sampled low.
+     - ``core_reset`` (reset in mid-test, isolation held until the
+       acknowledge drops)
+   * - S2
+     - Core 0 never drops its acknowledge after release. The only sequencer
+       waited for it for good, and cores 1 to 3 were never tested again.
+     - serious
+     - A release timeout reports the core, keeps it isolated, marks it blocked
+       and frees the sequencer. Its descriptors wait until the acknowledge
+       drops.
+     - ``hung`` (acknowledge held after release, other cores tested, block
+       clears)
+   * - S3
+     - Release 1000, period 500, relative deadline 400, test from 1300 to
+       1480. The miss at 1400 advanced the descriptor and the test end
+       advanced it again, so the test due at 1500 never ran.
+     - serious
+     - A miss during a test sends the event only. The descriptor advances
+       once, at the end of the test.
+     - ``sched`` (miss while running, checked by DESC_READ)
+   * - S4
+     - Sampling the response two cycles after the shift enable missed the
+       last cell after each capture and advanced the ring L + 1 times on L
+       slices, so a good core failed.
+     - serious
+     - Responses are sampled at the edge that ends a shift pulse, and only
+       shift pulses clock the stimulus and response sides.
+     - ``full_load``, ``quarter_rate``, ``half_rate`` (bench core model
+       against the reference model's signatures)
+   * - S5
+     - ``rst_core_n`` fell 3 ns before a clk_fabric edge and cleared
+       ``pkt_in_ready`` asynchronously. The fabric source, 4.5 ns away, saw it
+       in some flops and not others and lost or repeated a word.
+     - serious
+     - A core-domain reset reaches ``pkt_in_ready`` only through a
+       synchronizer into clk_fabric, and the cut packet is dropped to its end.
+     - ``core_reset`` (ready falls only on clk_fabric edges), sign-off
+       crossings check
+   * - S6
+     - A core reset between packets made the decoder discard the next,
+       complete request, which got no reply. A fabric reset after three of
+       eight load words left the decoder writing the next header as payload.
+     - serious
+     - The fabric side keeps an in-packet bit and drops only a cut packet.
+       After a fabric reset the decoder abandons its partial request.
+     - ``core_reset`` (reset in mid-test while the port is idle, next
+       request answered), ``fabric_reset`` (reset in mid-packet, next header
+       taken as a header)
+
+The review also left some meetings of requests to the specification (events
+while the egress is full, a full log, a checkpoint interval that does not
+divide N, a log read against a checker write, a load into the set being
+streamed, a descriptor rewritten while it runs). Their outcomes are in the
+*Pitlochry-IST Interface*, section Meetings on one resource.

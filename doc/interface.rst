@@ -1,0 +1,933 @@
+=======================
+Pitlochry-IST Interface
+=======================
+
+Pitlochry-IST is reached over a 64-bit packet port on the fabric clock. Software
+loads configuration, descriptors, pattern sets and golden signatures with
+request packets, and the block answers each request with one reply and reports
+each test with an event. Towards the four cores it drives 128 scan-in channels,
+a scan enable and a clock enable per core, and a quiesce, isolation and
+safe-state handshake. This document gives what is seen at those ports, fully
+enough to verify the block from. How the block is built is in the
+*Pitlochry-IST Specification*.
+
+Ports
+=====
+
+N is the core number, 0 to 3. Every output comes straight from a flop, and
+every input goes straight into one, except ``pkt_out_ready``, the resets, the
+clocks and the test pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 6 12 14 40
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Notes
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - south
+     - 120 MHz (8.333 ns), 40 ns in shift mode
+   * - ``clk_fabric``
+     - in
+     - 1
+     -
+     - north
+     - 100 MHz (10 ns), 40 ns in shift mode, asynchronous to clk_core
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - south
+     - core-domain reset, active low
+   * - ``rst_fabric_n``
+     - in
+     - 1
+     - async
+     - north
+     - fabric-domain reset, active low
+   * - ``pkt_in_data``
+     - in
+     - 64
+     - clk_fabric
+     - north
+     -
+   * - ``pkt_in_last``
+     - in
+     - 1
+     - clk_fabric
+     - north
+     - last word of a packet
+   * - ``pkt_in_valid``
+     - in
+     - 1
+     - clk_fabric
+     - north
+     -
+   * - ``pkt_in_ready``
+     - out
+     - 1
+     - clk_fabric
+     - north
+     - registered, falls while two ingress entries are still free
+   * - ``pkt_out_data``
+     - out
+     - 64
+     - clk_fabric
+     - north
+     - from the egress output register
+   * - ``pkt_out_last``
+     - out
+     - 1
+     - clk_fabric
+     - north
+     - last word of a packet
+   * - ``pkt_out_valid``
+     - out
+     - 1
+     - clk_fabric
+     - north
+     - a valid word is held until it is taken
+   * - ``pkt_out_ready``
+     - in
+     - 1
+     - clk_fabric
+     - north
+     - load enable of the egress output register, not registered first
+   * - ``chN_chain_in``
+     - out
+     - 128
+     - clk_core
+     - core 0 west, 1 north, 2 east, 3 south
+     - scan-in channels of core N, from the phase-shifter register
+   * - ``chN_chain_out``
+     - in
+     - 128
+     - clk_core
+     - as above
+     - scan-out channels of core N, registered at the port
+   * - ``chN_scan_enable``
+     - out
+     - 1
+     - clk_core
+     - as above
+     - scan enable of core N
+   * - ``chN_clock_enable``
+     - out
+     - 1
+     - clk_core
+     - as above
+     - clock enable of core N while it is isolated
+   * - ``coreN_quiesce_req``
+     - out
+     - 1
+     - clk_core
+     - as above
+     -
+   * - ``coreN_isolate``
+     - out
+     - 1
+     - clk_core
+     - as above
+     -
+   * - ``coreN_safe_state``
+     - out
+     - 1
+     - clk_core
+     - as above
+     -
+   * - ``coreN_quiesce_ack``
+     - in
+     - 1
+     - clk_core
+     - as above
+     - registered at the port
+   * - ``coreN_wake``
+     - in
+     - 1
+     - clk_core
+     - as above
+     - registered at the port
+   * - ``timebase_tick``
+     - in
+     - 1
+     - clk_core
+     - south
+     - high for one clk_core cycle per tick, nominally 1 MHz
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     - 1 in scan shift and capture
+   * - ``scan_enable``
+     - in
+     - 1
+     - both
+     - south
+     - scan shift enable and clock-gate test enable
+   * - ``scan_in``
+     - in
+     - 16
+     - both
+     - south
+     - chain 15 is the clk_fabric chain
+   * - ``scan_out``
+     - out
+     - 16
+     - both
+     - south
+     - driven by the stitched chains
+
+Clocks and resets
+=================
+
+``clk_core`` and ``clk_fabric`` are asynchronous. The packet port is in the
+fabric domain, and everything else is in the core domain. Each reset is
+asserted asynchronously and released through a two-flop synchronizer in its
+own domain. In test mode (``test_mode`` = 1) the synchronizers are bypassed
+and each domain takes its reset straight from the port. A reset of one domain
+alone is described in the section Resets of one domain.
+
+Packets
+=======
+
+A transfer happens on a clk_fabric edge at which valid and ready are both high.
+Every packet is a header word followed by payload words, and its last word has
+``pkt_in_last`` (or ``pkt_out_last``) set. A read request is a single word with
+``pkt_in_last`` set.
+
+Requests
+--------
+
+.. list-table:: Request header
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:60
+     - type
+   * - 59:52
+     - tag, echoed in the reply
+   * - 51:40
+     - length, the payload words that follow (writes) or the words asked for
+       (reads)
+   * - 39:32
+     - reserved, 0
+   * - 31:0
+     - address
+
+.. list-table:: Request types
+   :header-rows: 1
+   :widths: 6 18 28 20 28
+
+   * - Type
+     - Name
+     - Address
+     - Length
+     - Payload
+   * - 1
+     - REG_WRITE
+     - first register index
+     - n, 1 to 16
+     - one word per register, consecutive
+   * - 2
+     - REG_READ
+     - first register index
+     - n asked, 1 to 16
+     - none
+   * - 3
+     - DESC_WRITE
+     - descriptor index
+     - 3
+     - w0, w1, w2
+   * - 4
+     - DESC_READ
+     - descriptor index
+     - 4
+     - none
+   * - 5
+     - HEADER_WRITE
+     - header index, 0 to 255
+     - n, from 1
+     - words for consecutive header entries
+   * - 6
+     - SIGNATURE_WRITE
+     - signature index, 0 to 255
+     - n, from 1
+     - words for consecutive signature entries
+   * - 7
+     - PATTERN_LOAD
+     - pattern-space address, 0 to 4095
+     - n, from 1
+     - words for consecutive pattern-space addresses
+   * - 8
+     - LOG_READ
+     - first log entry, 0 to 255
+     - n asked, 1 to 256
+     - none
+
+The address and length are checked on the header. A request whose index plus
+n runs past its space gets status 1. The spaces are 16 registers,
+``IST_DESCRIPTORS`` descriptors (the value is in the ID register), 256 headers,
+256 signatures, 4,096 pattern words and 256 log entries.
+
+Replies
+-------
+
+.. list-table:: Reply header
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:60
+     - reply type
+   * - 59:52
+     - the request's tag (0 for an event)
+   * - 51:40
+     - payload words that follow
+   * - 39:32
+     - status (event code for an event)
+   * - 31:0
+     - the request's address (event fields for an event)
+
+.. list-table:: Reply types
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Sent for
+   * - 0xA
+     - ACK
+     - writes and unknown types, no payload
+   * - 0xB
+     - DATA
+     - reads, payload follows
+   * - 0xE
+     - EVENT
+     - test events, unsolicited, one payload word
+
+.. list-table:: Status
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Code
+     - Meaning
+     - Outcome
+   * - 0
+     - OK
+     - carried out
+   * - 1
+     - bad address or length
+     - not carried out, the payload is discarded, a read returns no payload
+   * - 2
+     - framing
+     - ``pkt_in_last`` came before or after the length said. Payload words up
+       to and including the one with ``pkt_in_last`` are carried out, and
+       words beyond the length are discarded up to ``pkt_in_last``
+   * - 3
+     - unknown type
+     - discarded up to ``pkt_in_last``
+
+Every request gets exactly one reply, in request order. The reply is sent after
+the request's last word has been consumed and its writes are done. Replies are
+never interleaved with other replies or with events.
+
+Examples
+--------
+
+A PATTERN_LOAD of two words at 0x1C0 with tag 0x05 and its reply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Word
+     - last
+     - Meaning
+   * - in
+     - ``70500200000001C0``
+     - 0
+     - type 7, tag 0x05, length 2, address 0x1C0
+   * - in
+     - ``0123456789ABCDEF``
+     - 0
+     - written at 0x1C0
+   * - in
+     - ``FEDCBA9876543210``
+     - 1
+     - written at 0x1C1
+   * - out
+     - ``A0500000000001C0``
+     - 1
+     - ACK, tag 0x05, status OK
+
+A REG_READ of the ID register with tag 0x07 is the single word
+``2070010000000000``. At 16 descriptors it is answered by ``B070010000000000``
+and the payload word ``0000000015700110``. A REG_READ of two registers from
+index 15 (``206002000000000F``) runs past the register space and is answered by
+``B06000010000000F``, a DATA reply with status 1 and no payload.
+
+Registers
+=========
+
+Registers are 64 bits wide and are reached with REG_WRITE and REG_READ.
+Reserved registers read 0 and ignore writes with status OK. Writes to
+read-only registers are ignored in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 8 10 54
+
+   * - Index
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0
+     - ID
+     - RO
+     -
+     - identity and size
+   * - 1
+     - CONTROL
+     - RW
+     - 0
+     - scheduler enable and clear strobes
+   * - 2
+     - STATUS
+     - RO
+     -
+     - test, blocked cores, log and lost events
+   * - 3
+     - TIMEBASE
+     - RW
+     - 0
+     - [47:0] timebase, a write loads it
+   * - 4
+     - QUIESCE_TIMEOUT
+     - RW
+     - 1024
+     - [15:0] clk_core cycles from quiesce request to acknowledge
+   * - 5
+     - RELEASE_TIMEOUT
+     - RW
+     - 1024
+     - [15:0] clk_core cycles from the fall of the quiesce request to the fall
+       of the acknowledge
+   * - 6
+     - RETRY_DELAY
+     - RW
+     - 16
+     - [31:0] ticks before a timed-out or aborted test is retried
+   * - 7
+     - LAST_RESULT
+     - RO
+     - 0
+     - the last test end
+   * - 8 to 15
+     - reserved
+     -
+     -
+     -
+
+.. list-table:: Fields of ID, CONTROL, STATUS and LAST_RESULT
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Register
+     - Bits
+     - Field
+   * - ID
+     - 31:16
+     - 0x1570
+   * - ID
+     - 15:8
+     - version, 1
+   * - ID
+     - 7:0
+     - ``IST_DESCRIPTORS``
+   * - CONTROL
+     - 0
+     - scheduler enable
+   * - CONTROL
+     - 1
+     - log clear (write 1, reads 0)
+   * - CONTROL
+     - 2
+     - events-lost clear (write 1, reads 0)
+   * - STATUS
+     - 0
+     - test running
+   * - STATUS
+     - 2:1
+     - core under test
+   * - STATUS
+     - 7:3
+     - running descriptor
+   * - STATUS
+     - 11:8
+     - blocked cores, one bit per core
+   * - STATUS
+     - 24:16
+     - log entries, 0 to 256
+   * - STATUS
+     - 25
+     - log overflow
+   * - STATUS
+     - 47:32
+     - events lost, saturating
+   * - LAST_RESULT
+     - 4:0
+     - descriptor
+   * - LAST_RESULT
+     - 6:5
+     - core
+   * - LAST_RESULT
+     - 15:8
+     - pattern set
+   * - LAST_RESULT
+     - 19:16
+     - event code of the last test end
+   * - LAST_RESULT
+     - 31:20
+     - failing checkpoints, saturating
+
+Descriptors and scheduling
+==========================
+
+There are ``IST_DESCRIPTORS`` descriptors, 16 in this build. A DESC_WRITE
+carries three words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - w0
+     - 1:0
+     - core
+   * - w0
+     - 15:8
+     - pattern set (header index)
+   * - w0
+     - 16
+     - enable
+   * - w1
+     - 31:0
+     - period, in ticks
+   * - w1
+     - 63:32
+     - relative deadline, in ticks
+   * - w2
+     - 47:0
+     - first release, an absolute timebase value
+
+A write sets the release to w2 and the absolute deadline to the release plus
+the relative deadline, and clears the descriptor's miss state. A DESC_READ
+returns four words: w0 with bit 17 set while the descriptor runs, w1, the
+current release and the current absolute deadline.
+
+The timebase is 48 bits wide and advances by one in every clk_core cycle in
+which the registered ``timebase_tick`` is high. Times are compared modulo 2^48.
+A time a is at or before b when (b - a) mod 2^48 < 2^47. Software must keep
+every live release and deadline within 2^33 ticks of the timebase.
+
+The scheduler follows these rules:
+
+#. A descriptor is pending when it is enabled, is not running, its core is not
+   blocked, and its release is at or before the timebase.
+#. The selection is the pending descriptor with the earliest absolute
+   deadline, with ties going to the lower index. It is recomputed after every
+   tick, descriptor write, release or deadline update and test end. A test
+   starts only from a selection made after the last such change.
+#. Selection and start happen only while CONTROL[0] is set. The timebase counts
+   regardless. Deadline misses are tracked only while CONTROL[0] is set.
+#. At the end of a test that passed or failed, the release advances by the
+   period and the absolute deadline becomes the new release plus the relative
+   deadline. Both are done once per test.
+#. When the timebase reaches the absolute deadline of an enabled descriptor
+   that is not running, one DEADLINE_MISS event is sent and the descriptor
+   moves to its next release. The absolute deadline advances by the period,
+   and the release becomes the absolute deadline less the relative deadline.
+#. When the deadline of the running descriptor passes, one DEADLINE_MISS event
+   is sent. Release and deadline are left alone and advanced once, at the end
+   of the test.
+#. After a quiesce timeout or a wake abort, the release becomes the timebase
+   plus RETRY_DELAY and the absolute deadline is unchanged, so the descriptor
+   can then miss by rule 5.
+#. A descriptor rewritten while it runs keeps its test going with the pattern
+   set and core latched at the start. The new fields stand, and the advance at
+   the end of the test is skipped.
+
+As an example, take a descriptor with release 1000, period 500 and relative
+deadline 400. Its test starts at 1300 and is still running at 1400, so one
+DEADLINE_MISS is sent at 1400. The test ends at 1480, and the descriptor moves
+to release 1500 and deadline 1900, so the test due at 1500 runs.
+
+Events
+======
+
+An event is a reply of type 0xE with tag 0 and one payload word. Its header
+carries the event's fields, and the payload word carries in bits 47:0 the
+timebase when the event was raised.
+
+.. list-table:: Event header
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:60
+     - 0xE
+   * - 59:52
+     - 0
+   * - 51:40
+     - 1
+   * - 39:32
+     - event code
+   * - 31:24
+     - descriptor index
+   * - 23:16
+     - pattern set
+   * - 15:8
+     - failing checkpoints, saturating at 255
+   * - 1:0
+     - core
+
+.. list-table:: Event codes
+   :header-rows: 1
+
+   * - Code
+     - Event
+     - Raised when
+   * - 1
+     - TEST_PASS
+     - a test ends after release with every checkpoint matching
+   * - 2
+     - TEST_FAIL
+     - a test ends after release with at least one checkpoint failing
+   * - 3
+     - WAKE_ABORT
+     - a wake aborts a test
+   * - 4
+     - QUIESCE_TIMEOUT
+     - no acknowledge comes within QUIESCE_TIMEOUT
+   * - 5
+     - DEADLINE_MISS
+     - a deadline passes (scheduling rules 5 and 6)
+   * - 6
+     - RELEASE_TIMEOUT
+     - the acknowledge does not drop within RELEASE_TIMEOUT
+   * - 7
+     - RESET_CORE
+     - a core-domain reset has ended
+   * - 8
+     - RESET_FABRIC
+     - a fabric-domain reset has ended
+
+Events wait in a four-entry queue and are sent between packets. When the queue
+is full, a new event is dropped and STATUS[47:32] counts it. For example,
+``E000010103030002`` reports TEST_PASS of descriptor 3, pattern set 3, on
+core 2, with no failing checkpoint.
+
+Pattern sets
+============
+
+A pattern set is a header entry in the header memory, at the index that
+descriptors name as their pattern set, and a run of words in the pattern space.
+
+.. list-table:: Header entry
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 11:0
+     - start address S in the pattern space
+   * - 23:12
+     - pattern count N, 1 to 4095
+   * - 33:24
+     - chain length L, even, 8 to 1022
+   * - 35:34
+     - shift rate, 0 full, 1 half, 2 and 3 quarter
+   * - 43:36
+     - signature base B
+   * - 55:44
+     - checkpoint interval C, 0 for a checkpoint only at the end
+   * - 63:56
+     - reserved
+
+The pattern space has 4,096 words. The bank is address bits 11:9 and the bank
+row is bits 8:0, and addresses wrap modulo 4096. From S the set holds, for each
+pattern p from 0 to N-1, the mask words M0(p) and M1(p) followed by L/2
+stimulus words, and then the closing mask words M0(N) and M1(N). A set is
+therefore N(2 + L/2) + 2 words long, and it must fit in the pattern space.
+
+For example, a set with S = 0x100, N = 2 and L = 8 is 14 words long.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Addresses
+     - Words
+   * - 0x100, 0x101
+     - M0(0), M1(0), not used because window 0 is not compacted
+   * - 0x102 to 0x105
+     - stimulus of pattern 0
+   * - 0x106, 0x107
+     - M0(1), M1(1), masks of window 1
+   * - 0x108 to 0x10B
+     - stimulus of pattern 1
+   * - 0x10C, 0x10D
+     - M0(2), M1(2), masks of window 2
+
+The header entry of a set with S = 0x1C0, N = 24, L = 128, full rate, B = 0 and
+C = 6 is ``00006000800181C0``.
+
+Stream
+======
+
+Pulses and windows
+------------------
+
+A test streams N + 1 windows, w = 0 to N, of L shift pulses each, and a capture
+pulse follows each of windows 0 to N-1.
+
+* A shift pulse is a clk_core cycle with ``chN_clock_enable`` and
+  ``chN_scan_enable`` both high. The core shifts on the clock edge that ends
+  that cycle.
+* A capture pulse is a cycle with ``chN_clock_enable`` high and
+  ``chN_scan_enable`` low. The core captures on the edge that ends it.
+* Outside pulses ``chN_clock_enable`` is low. ``chN_scan_enable`` is low outside
+  a test and in capture pulses. Within a test, between pulses, it keeps the
+  value of the last pulse.
+* With a rate divider D of 1, 2 or 4 (full, half or quarter rate), consecutive
+  pulses are exactly D cycles apart for the whole stream. At full rate there is
+  no gap, and a stream lasts (N + 1)L + N pulse cycles. A missing pulse at
+  full rate is a stall.
+
+Stimulus
+--------
+
+The ring generator r is 64 bits wide and is 0 at the start of each test. For a
+32-bit slice x, the injection I(x) has bit 2j equal to x[j] and every odd bit
+0. Each shift pulse updates the ring once.
+
+    r' = ((r << 1) mod 2^64) XOR (r[63] ? 0x1B : 0) XOR I(x)
+
+In window w < N, shift s (0 to L-1) takes as slice bits [31:0] (s even) or
+[63:32] (s odd) of stimulus word s/2 (rounded down) of pattern w. The pulse
+drives ``chN_chain_in[k]`` = PS_k(r'), from the updated ring. In window N, the
+unload window, ``chN_chain_in`` is 0.
+
+The phase shifter output of channel k (0 to 127), with h = k div 64, is
+
+    PS_k(r) = r[k mod 64] XOR r[(5k + 17 + 5h) mod 64] XOR r[(21k + 37 + 9h) mod 64]
+
+The three taps of a channel are always distinct, and no two channels share
+the same three taps. Channel 0 takes bits 0, 17 and 37, and channel 64 takes
+bits 0, 22 and 46.
+
+As an example, the first shift of a test with slice x = 0x80000001 injects bits
+0 and 62, so r' = 0x4000000000000001. The channels driven high are 0, 9, 35,
+47, 53, 62, 64, 72, 74, 80, 98 and 126. Two more shifts with zero slices give
+0x8000000000000002 and then 0x000000000000001F, where the feedback term 0x1B
+enters.
+
+Response
+--------
+
+In every shift pulse of a window w >= 1, the response vector R is the value of
+``chN_chain_out[127:0]`` during the pulse cycle. It is sampled at the edge that
+ends the pulse, before the core's shift shows. Window 0 is not compacted,
+because it unloads the core's state from before the test.
+
+* Mask. Window w uses M0(w) for channels 63:0 and M1(w) for channels 127:64. A
+  mask bit of 1 means observed, and m = R AND {M1(w), M0(w)}.
+* Compactor. c[i] = m[2i] XOR m[2i+1], for i = 0 to 63.
+* MISR. s is 64 bits wide and is 0 at the start of each test. Once per shift
+  pulse of windows 1 to N, s' = ((s << 1) mod 2^64) XOR (s[63] ? 0x1B : 0)
+  XOR c.
+
+Checkpoints
+-----------
+
+A checkpoint follows the last shift of window w (1 to N) when C is not 0 and
+w mod C = 0, and one always follows window N, once. Checkpoint k (0, 1, ...)
+compares the MISR with signature entry (B + k) mod 256. A mismatch writes a
+failure log entry, and the test fails if any checkpoint mismatches. With N = 5
+and C = 2, checkpoints follow windows 2, 4 and 5.
+
+For the set of the layout example at full rate, the pulses run as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - Pulse
+     - chain_in from
+     - Response
+   * - 0 to 7
+     - window 0, shifts
+     - 0x102 to 0x105
+     - not compacted
+   * - 8
+     - capture
+     -
+     -
+   * - 9 to 16
+     - window 1, shifts
+     - 0x108 to 0x10B
+     - pattern 0, masked by 0x106 and 0x107
+   * - 17
+     - capture
+     -
+     -
+   * - 18 to 25
+     - window 2, shifts
+     - zeros
+     - pattern 1, masked by 0x10C and 0x10D
+
+With C = 1, checkpoint 0 follows cycle 16 and checkpoint 1 follows cycle 25.
+With C = 0 there is one checkpoint, after cycle 25.
+
+At full rate the stream consumes a stimulus word every two cycles. The fetch
+reads at most one bank word per cycle, and a bank boundary costs no cycle.
+
+Core handshake
+==============
+
+Each core has its own handshake, and one test runs at a time.
+
+#. The test starts when ``coreN_quiesce_req`` rises. When
+   ``coreN_quiesce_ack`` is first sampled high at edge k, ``coreN_isolate`` and
+   ``coreN_safe_state`` are high after edge k+1, two cycles after the
+   acknowledge at the port (the limit is three). Streaming begins after
+   isolation.
+#. If no acknowledge is sampled within QUIESCE_TIMEOUT cycles of the request,
+   ``coreN_quiesce_req`` falls, a QUIESCE_TIMEOUT event is sent, and the test
+   is retried by scheduling rule 7.
+#. ``coreN_wake`` sampled high from the quiesce request until release begins
+   aborts the test. The stream stops, ``chN_clock_enable`` stays low from then
+   on, a WAKE_ABORT event is sent, and the release follows.
+#. Release comes after the unload window and the final checkpoint, or after an
+   abort. ``chN_scan_enable`` falls, and ``coreN_quiesce_req`` falls in a later
+   cycle. ``coreN_isolate`` and ``coreN_safe_state`` stay high until
+   ``coreN_quiesce_ack`` is sampled low, and fall one cycle after that. The
+   test then ends, and the end event is sent.
+#. If the acknowledge is still high RELEASE_TIMEOUT cycles after
+   ``coreN_quiesce_req`` fell, a RELEASE_TIMEOUT event is sent and the core is
+   marked blocked in STATUS[11:8]. Isolation and safe state stay high, and the
+   scheduler is free for the other cores. Descriptors of a blocked core are
+   not pending. When the acknowledge is later sampled low, isolation and safe
+   state fall and the block clears.
+
+Failure log
+===========
+
+The log holds 256 entries of 64 bits, one for each failing checkpoint.
+
+.. list-table:: Log entry
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:56
+     - pattern set
+   * - 55:51
+     - descriptor
+   * - 50:49
+     - core
+   * - 48:37
+     - checkpoint index
+   * - 31:0
+     - timebase[31:0] at the compare
+
+Entries are written in order from 0, and STATUS[24:16] counts them. When the
+log is full, further entries are dropped and STATUS[25] is set. CONTROL[1]
+empties the log. LOG_READ returns the stored words. An entry not written since
+the last clear returns whatever the memory holds.
+
+Resets of one domain
+====================
+
+Neither port accepts a transfer until both domains are out of reset and the
+FIFO pointers have been reset on both sides. An access in the first cycle after
+a reset ends therefore waits, with ``pkt_in_ready`` low, and is taken later.
+
+Core-domain reset alone
+-----------------------
+
+* The core domain is cleared. Descriptors are disabled, the timebase is 0, the
+  registers take their reset values and the log is empty. Memory contents
+  stay.
+* ``coreN_quiesce_req`` and every ``chN_*`` output clear at once. A running
+  test ends at once, and the SoC must then reset the core that was under test.
+* ``coreN_isolate`` and ``coreN_safe_state`` keep their value. Where they are
+  high, they fall only after the reset has ended and ``coreN_quiesce_ack`` is
+  then sampled low.
+* The fabric side sees the reset through a synchronizer, so ``pkt_in_ready``
+  falls on a clk_fabric edge, never asynchronously. Ingress words not yet read
+  by the core side are dropped. If the fabric side was inside a packet, it
+  accepts the rest of that packet up to ``pkt_in_last`` and drops it, so the
+  next word the decoder sees is a header.
+* An egress word that is being presented is held until it is taken. A reply
+  that the reset cut is closed by one word 0 with ``pkt_out_last`` set.
+* After the reset ends, a RESET_CORE event is sent.
+
+Fabric-domain reset alone
+-------------------------
+
+* The fabric side is cleared, and ``pkt_in_ready`` and ``pkt_out_valid`` fall
+  at once.
+* The core side sees the reset through a synchronizer. The command unit
+  abandons a partial request, whose words already written stay written and
+  which gets no reply, and drops a partial reply. Both FIFOs restart empty.
+* Tests go on, and their events wait in the queue.
+* After the reset ends, a RESET_FABRIC event is sent.
+
+Both domains together
+---------------------
+
+A reset of both domains together clears everything, including
+``coreN_isolate`` and ``coreN_safe_state``, at once.
+
+Meetings on one resource
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Meeting
+     - Outcome
+   * - Pattern load to a bank that the stream reads in the same cycle
+     - The stream read goes first. The write waits for a cycle in which that
+       bank is not read.
+   * - Pattern load into the set being streamed
+     - Order free per word, each word is streamed old or new. Software must not
+       do this.
+   * - Header or signature write against a read of the same memory
+     - The read goes first, and the write waits one cycle.
+   * - Signature rewritten during a test
+     - Order free per checkpoint.
+   * - Log read against a checker write
+     - The checker write goes first. The read waits and returns the entry as
+       written.
+   * - Descriptor written while selected but not running
+     - The selection is recomputed, and the test starts from the new
+       selection.
+   * - Descriptor written while running
+     - Scheduling rule 8.
+   * - Events while the egress is busy
+     - Events queue, four deep, and further ones are counted as lost.
+   * - Failing checkpoint when the log is full
+     - The entry is dropped and STATUS[25] is set.
+   * - Checkpoint interval that does not divide N
+     - A last checkpoint follows window N.
