@@ -1,0 +1,24 @@
+module ist_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst_sync_n
+);
+
+  logic stage;
+  logic released;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage    <= 1'b0;
+      released <= 1'b0;
+    end else begin
+      stage    <= 1'b1;
+      released <= stage;
+    end
+  end
+
+  // Test mode takes the port's reset past the synchronizer, so scan shifting never resets the domain
+  assign rst_sync_n = test_mode ? rst_n : released;
+
+endmodule
