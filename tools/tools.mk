@@ -1,0 +1,36 @@
+# Tools behind the project's make targets: synthesis (gatesyn), layout (laypnr), equivalence (eqcheck)
+THREADS ?= 8
+
+# Synthesis
+SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlygate* sg13g2_antennanp
+define synthesize
+	THREADS=$(THREADS) SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_LIBERTY='$(KIT_SLOW_LIBS)' \
+	TECH_LEF=$(KIT_TECH_LEF) CELL_LEFS='$(KIT_CELL_LEFS)' WIRE_RC=$(KIT_WIRE_RC) \
+	gatesyn --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 \
+	  || { tail -n 30 $(1)/synth.log; exit 1; }
+endef
+
+# Layout: the ORFS flow with laypnr in place of openroad
+LAYOUT_EXE = /usr/local/bin/laypnr
+LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(LAYOUT_WORK) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS)
+
+# A laypnr session on its own: $(call layout_script,script,log)
+define layout_script
+	$(LAYOUT_EXE) -exit -no_init -threads $(THREADS) $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+endef
+
+# Messages of a layout session that name an object of the constraints that matches nothing
+LAYOUT_UNMATCHED = STA-0363|STA-0364|STA-0365|STA-0366|STA-0367|STA-0471|STA-0472|STA-0473|not found\.
+
+# Equivalence: the placed netlist against the RTL, in the real folder below the build link
+# The reference and the netlist leave out scan_out, which the RTL ties low and the stitched chains drive.
+define equivalence
+	gatesyn ref --top ist_top --threads $(THREADS) $(foreach lib,$(KIT_SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
+	  -o $(1)/inputs/reference.v $(2) > $(1)/reference.log 2>&1 || { tail -n 30 $(1)/reference.log; exit 1; }
+	cp -r $(SYNTH_WORK)/hints $(1)/inputs/hints
+	sed -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(KIT_SLOW_LIBS),'$(lib)'))|" -e 's|@THREADS@|$(THREADS)|' \
+	  tools/eqcheck.yaml.in > $(1)/job.yaml
+	cd $$(realpath $(1)) && eqcheck --config job.yaml > check.log 2>&1 || { tail -n 40 check.log; exit 1; }
+	tail -n 5 $(1)/check.log
+endef
