@@ -1,0 +1,13 @@
+# ist_top in functional mode
+set mode func
+set core_period 8.333
+set fabric_period 10.0
+source constraints/clocks.sdc
+
+# Test pins
+# Both are tied low in the SoC outside scan test.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_enable]
+
+source constraints/ports.sdc
+source constraints/crossings.sdc

@@ -1,0 +1,16 @@
+# ist_top for synthesis and layout: functional clocks with the test pins free
+# Leaving test_mode and scan_enable unset lets repair see the reset bypass, the scan enable tree and the shift paths beside the functional ones.
+set mode func
+set core_period 8.333
+set fabric_period 10.0
+source constraints/clocks.sdc
+source constraints/ports.sdc
+source constraints/crossings.sdc
+
+# Test pins
+# test_mode is static: it changes only while the clocks stand, so none of its paths is timed.
+set_false_path -from [get_ports test_mode]
+
+# scan_enable carries a delay on both clocks; a delay of one clock into registers of the other exists only because the pin is left free here.
+set_false_path -from [get_clocks clk_fabric] -through [get_ports scan_enable] -to [get_clocks clk_core]
+set_false_path -from [get_clocks clk_core] -through [get_ports scan_enable] -to [get_clocks clk_fabric]

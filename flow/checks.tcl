@@ -1,0 +1,70 @@
+# Checks of a placed database: constraints of one mode (CHECK_SDC), macros and supplies
+foreach lib $::env(CHECK_LIBS) { read_liberty $lib }
+read_db $::env(CHECK_ODB)
+read_sdc $::env(CHECK_SDC)
+set block [ord::get_db_block]
+set faults 0
+
+# Constraints: every endpoint timed, every input and output with a delay, every register clocked
+check_setup -verbose > $::env(CHECK_REPORT)
+set report [open $::env(CHECK_REPORT)]
+set found [string trim [read $report]]
+close $report
+if {$found ne ""} {
+    puts $found
+    incr faults
+}
+
+# Macros: fixed, inside the core, apart from each other
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        puts "Macro [$inst getName] is [$inst getPlacementStatus], not fixed."
+        incr faults
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        puts "Macro [$inst getName] leaves the core."
+        incr faults
+    }
+    foreach other $macros {
+        set other_box [$other getBBox]
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            puts "Macros [$inst getName] and [$other getName] overlap."
+            incr faults
+        }
+    }
+    lappend macros $inst
+}
+if {[llength $macros] != 12} {
+    puts "[llength $macros] macros, not 12."
+    incr faults
+}
+if {[catch {check_placement -verbose} why]} {
+    puts "Placement: $why"
+    incr faults
+}
+
+# Supplies: every supply pin of every instance on its net, and each net one connected grid with its block pins
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $type} {
+            puts "Supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net."
+            incr faults
+        }
+    }
+}
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} why]} {
+        puts "$net: $why"
+        incr faults
+    }
+}
+
+if {$faults} { utl::error FLW 951 "$faults check faults with [file tail $::env(CHECK_SDC)]." }
+utl::info FLW 952 "Constraints of [file tail $::env(CHECK_SDC)], macros and supplies checked."
