@@ -39,7 +39,7 @@ report_cell_usage > $out_dir/cells.txt
 report_estimate > $out_dir/estimate.txt
 
 # Counts for the floorplan
-set counts [dict create cells 0 buffers 0 registers 0 clock_gates 0 macros 0 cell_area 0.0 macro_area 0.0]
+set counts [dict create cells 0 buffers 0 registers 0 clock_gates 0 inferred_clock_gates 0 macros 0 cell_area 0.0 macro_area 0.0]
 foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
     set area [get_property [get_lib_cells */$master] area]
@@ -52,7 +52,10 @@ foreach cell [get_cells *] {
     dict set counts cell_area [expr {[dict get $counts cell_area] + $area}]
     if {[string match sg13g2_buf_* $master]} { dict incr counts buffers }
     if {[regexp {^sg13g2_(dfrbp|dfrbpq|sdfrbp|sdfrbpq|sdfbbp)_} $master]} { dict incr counts registers }
-    if {[string match sg13g2_slgcp_* $master]} { dict incr counts clock_gates }
+    if {[string match sg13g2_slgcp_* $master]} {
+        dict incr counts clock_gates
+        if {[string match {clockgate$*} [get_name $cell]]} { dict incr counts inferred_clock_gates }
+    }
 }
 set summary [open $out_dir/summary.txt w]
 dict for {name value} $counts { puts $summary "$name $value" }

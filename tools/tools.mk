@@ -8,6 +8,7 @@ define synthesize
 	TECH_LEF=$(KIT_TECH_LEF) CELL_LEFS='$(KIT_CELL_LEFS)' WIRE_RC=$(KIT_WIRE_RC) \
 	gatesyn --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 \
 	  || { tail -n 30 $(1)/synth.log; exit 1; }
+	grep -h 'SEQ-011' $(1)/synth.log || true
 endef
 
 # Layout: the ORFS flow with laypnr in place of openroad
