@@ -24,7 +24,8 @@ KIT_WIRE_RC = $(PLATFORM_DIR)/setRC.tcl
 
 # Design
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SYNTH_SDC = constraints/layout.sdc
+SYNTH_SDC = constraints/synthesis.sdc
+LAYOUT_SDC = constraints/layout.sdc
 MODE_SDCS = constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 SDC_FILES = $(wildcard constraints/*.sdc)
 
@@ -76,7 +77,7 @@ $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash FORCE
 $(RESULTS)/2_floorplan.def: $(STAMPS)/floorplan.hash $(RESULTS)/synth.v
 	@mkdir -p $(LAYOUT_RESULTS)
 	cp $(RESULTS)/synth.v $(LAYOUT_RESULTS)/1_2_yosys.v
-	cp $(SYNTH_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
 	$(LAYOUT_MAKE) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 	$(call save_def,$(LAYOUT_RESULTS)/2_floorplan.odb,$@)
 
@@ -122,16 +123,19 @@ layout-checks: $(RESULTS)/placed.def
 	  echo "$$mode: constraints, macros and supplies checked"; \
 	done
 
+# Placed netlist
+$(RESULTS)/placed.v: $(RESULTS)/placed.def
+	echo 'read_db $(PLACED_ODB); write_verilog $@' > $(FLOW_BUILD)/write_netlist.tcl
+	$(call layout_script,$(FLOW_BUILD)/write_netlist.tcl,$(FLOW_BUILD)/write_netlist.log)
+
 # The placed netlist against the RTL
 EQUIVALENCE_WORK = $(FLOW_BUILD)/equivalence
 .PHONY: equivalence
 equivalence: $(EQUIVALENCE_WORK)/passed
 
-$(EQUIVALENCE_WORK)/passed: $(RESULTS)/placed.def
+$(EQUIVALENCE_WORK)/passed: $(RESULTS)/placed.v
 	rm -rf $(EQUIVALENCE_WORK)
 	mkdir -p $(EQUIVALENCE_WORK)/inputs
-	echo 'read_db $(PLACED_ODB); write_verilog $(RESULTS)/placed.v' > $(EQUIVALENCE_WORK)/write_netlist.tcl
-	$(call layout_script,$(EQUIVALENCE_WORK)/write_netlist.tcl,$(EQUIVALENCE_WORK)/write_netlist.log)
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	  text = re.sub(r",\s*scan_out\)", ")", re.sub(r",\s*scan_out,", ",", text, count=1), count=1); \
 	  open(sys.argv[2], "w").write(text.replace("output [15:0] scan_out;", "wire [15:0] scan_out;"))' \
@@ -161,6 +165,19 @@ test-check-floorplan:
 	done
 	@echo "the floorplan check found every planted fault"
 
+# Flops behind clock gates
+.PHONY: gating-share test-gating-share
+gating-share: $(RESULTS)/placed.v
+	python3 scripts/gating_share.py $< | tee $(FLOW_BUILD)/gating_share.txt
+
+# Passes only if the check fails on a netlist with a free-running register group and names that group
+test-gating-share:
+	@mkdir -p $(FLOW_BUILD)
+	@if python3 scripts/gating_share.py tests/cases/gating_ungated.v > $(FLOW_BUILD)/gating_ungated.log; then \
+	  cat $(FLOW_BUILD)/gating_ungated.log; echo "the gating check passed a netlist with a free-running group"; exit 1; fi
+	@grep -qE '^ +4  u_timer$$' $(FLOW_BUILD)/gating_ungated.log || { cat $(FLOW_BUILD)/gating_ungated.log; echo "missed: u_timer"; exit 1; }
+	@echo "the gating check found the free-running group"
+
 # Picture of the placed layout
 .PHONY: image
 image: $(FLOW_BUILD)/placed.png
@@ -178,6 +195,8 @@ ci-flow:
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan
 	$(MAKE) test-check-floorplan
+	$(MAKE) gating-share
+	$(MAKE) test-gating-share
 
 # Everything the flow made, but the status note
 .PHONY: clean-flow

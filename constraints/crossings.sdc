@@ -1,12 +1,7 @@
-# Clock-domain crossings and asynchronous inputs of ist_top
+# Clock-domain crossings of ist_top: the two packet FIFOs and the synchronizers
 
 # Longest bound on any crossing, under the clk_core period
 set crossing_bound 8.0
-
-# Resets: asserted asynchronously and released through ist_reset_sync
-# The raw reset has no clock of its own, so its wire to the synchronizers (and past the test bypass) is bounded instead of timed, and hold is not checked.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
 
 # Synchronizers: Gray pointers of both packet FIFOs and the flags of the reset handshake
 # Each bit comes from a register of the other clock into the first flop of an ist_sync, so only its wire is bounded, and hold is not checked.

@@ -11,3 +11,4 @@ set_case_analysis 0 [get_ports scan_enable]
 
 source constraints/ports.sdc
 source constraints/crossings.sdc
+source constraints/resets.sdc

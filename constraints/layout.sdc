@@ -6,6 +6,7 @@ set fabric_period 10.0
 source constraints/clocks.sdc
 source constraints/ports.sdc
 source constraints/crossings.sdc
+source constraints/resets.sdc
 
 # Test pins
 # test_mode is static: it changes only while the clocks stand, so none of its paths is timed.

@@ -29,8 +29,9 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 # Floorplan
 # The core holds the scan-inserted cells at 56% of the area that macros and halos leave free. The core edges
 # lie on the site and row grid, about 10 um inside the die for the pins and supply taps.
-export DIE_AREA = 0 0 2140.32 1780.38
-export CORE_AREA = 10.08 11.34 2130.24 1769.04
+# 1.0618 mm2 of scan-inserted cells / 0.56 + 1.7046 mm2 of macros with halos = 3.6008 mm2, as 4342 sites by 457 rows.
+export DIE_AREA = 0 0 2104.32 1750.14
+export CORE_AREA = 10.08 11.34 2094.24 1738.80
 export MACRO_HALO = 10
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/post_floorplan.tcl
@@ -47,7 +48,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 
 # Timing repair on the placement
+# The repair aims 0.1 ns above zero, because it otherwise stops short of zero where it rates the area of a
+# further buffer above the time it gains.
 export TNS_END_PERCENT = 100
+export SETUP_SLACK_MARGIN = 0.1
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/report_placed.tcl
 
 # Routing layers: signals on Metal2 to Metal5, pins on Metal1

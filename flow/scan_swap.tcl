@@ -28,6 +28,25 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
+# scan_enable and the nets in phase with it behind the buffers and inverter pairs that the floorplan's timing
+# repair may have put on it
+proc in_phase_nets {net {inverted 0}} {
+    set nets [expr {$inverted ? {} : [list $net]}]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal]} continue
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+            lappend nets {*}[in_phase_nets [[$inst findITerm X] getNet] $inverted]
+        } elseif {[string match sg13g2_inv_* $master]} {
+            lappend nets {*}[in_phase_nets [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+        }
+    }
+    return $nets
+}
+set scan_enable_tree {}
+foreach net [in_phase_nets $scan_enable] { dict set scan_enable_tree $net 1 }
+
 # Clock gates
 # Synthesis ties the test enable of the gates that it infers low; RTL gates already have theirs on scan_enable.
 set regated 0
@@ -36,7 +55,7 @@ foreach inst [$block getInsts] {
     if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
     set test [$inst findITerm SCE]
     set net [$test getNet]
-    if {$net eq $scan_enable} continue
+    if {[dict exists $scan_enable_tree $net]} continue
     if {$net ne "NULL"} {
         foreach driver [$net getITerms] {
             if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] ne "sg13g2_tielo"} {

@@ -1,0 +1,150 @@
+#!/usr/bin/env python3
+"""Share of the flops of a flat gate netlist that sit behind a clock gate."""
+
+import argparse
+import re
+import sys
+from collections import Counter
+from pathlib import Path
+
+TARGET_SHARE = 0.90
+FLOP = re.compile(r"^sg13g2_s?df")
+CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp")
+REPEATER = re.compile(r"^sg13g2_(buf|inv|dlygate)")
+REPEATER_OUTPUTS = ("X", "Y")
+KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "supply0", "supply1", "tri"}
+
+
+# ---------------------------------------------------------------- reading the netlist
+
+def strip_comments(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    return re.sub(r"//[^\n]*", " ", text)
+
+
+def net_name(expression):
+    """A connection as one net name, or None for constants and concatenations."""
+    expression = expression.strip()
+    if not expression or expression.startswith("{") or re.match(r"^\d*'", expression):
+        return None
+    if expression.startswith("\\"):
+        return expression[1:].split()[0]
+    return re.sub(r"\s+", "", expression)
+
+
+def read_netlist(path):
+    """Instances (name, master, pins) and assigned aliases of a flat structural netlist."""
+    text = strip_comments(Path(path).read_text())
+    instances = []
+    aliases = []
+    for statement in text.split(";"):
+        statement = statement.strip()
+        if not statement:
+            continue
+        words = statement.split(None, 1)
+        if words[0] == "assign":
+            left, _, right = words[1].partition("=")
+            aliases.append((net_name(left), net_name(right)))
+            continue
+        if words[0] in KEYWORDS or len(words) < 2:
+            continue
+        match = re.match(r"(\\\S+|[\w$]+)\s*(?:#\s*\(.*?\)\s*)?\((.*)\)\s*$", words[1], re.S)
+        if not match:
+            continue
+        name = match.group(1).lstrip("\\")
+        pins = {pin: net_name(net) for pin, net in re.findall(r"\.(\w+)\s*\(\s*((?:\\\S+\s*)?[^()]*?)\s*\)", match.group(2))}
+        instances.append((name, words[0], pins))
+    return instances, aliases
+
+
+# ---------------------------------------------------------------- clock sources
+
+class ClockTrace:
+    def __init__(self, instances, aliases):
+        self.parent = {}
+        for left, right in aliases:
+            if left and right:
+                self.parent[self.find(left)] = self.find(right)
+        self.driver = {}
+        for name, master, pins in instances:
+            if CLOCK_GATE.match(master) and pins.get("GCLK"):
+                self.driver[self.find(pins["GCLK"])] = ("gate", name, pins.get("CLK"))
+            elif REPEATER.match(master):
+                for pin in REPEATER_OUTPUTS:
+                    if pins.get(pin):
+                        self.driver[self.find(pins[pin])] = ("repeater", name, pins.get("A"))
+        self.memo = {}
+
+    def find(self, net):
+        while net in self.parent and self.parent[net] != net:
+            net = self.parent[net]
+        return net
+
+    def gated(self, net):
+        """True where a clock gate stands between the net and its root, through repeaters."""
+        seen = []
+        result = False
+        while net is not None:
+            net = self.find(net)
+            if net in self.memo:
+                result = self.memo[net]
+                break
+            seen.append(net)
+            kind, _, source = self.driver.get(net, (None, None, None))
+            if kind == "gate":
+                result = True
+                break
+            if kind != "repeater":
+                break
+            net = source
+        for visited in seen:
+            self.memo[visited] = result
+        return result
+
+
+def module_of(instance):
+    """The hierarchical scope of a flat instance name, without bit and cell suffixes."""
+    base = instance.split("$", 1)[0]
+    scope = re.sub(r"\[[^\]]*\]$", "", base)
+    return scope.rsplit(".", 1)[0] if "." in scope else "(top)"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist", help="flat Verilog netlist, such as the placed one")
+    parser.add_argument("--target", type=float, default=TARGET_SHARE, help="least share of gated flops")
+    args = parser.parse_args()
+
+    instances, aliases = read_netlist(args.netlist)
+    trace = ClockTrace(instances, aliases)
+    flops = [(name, pins) for name, master, pins in instances if FLOP.match(master)]
+    gates = [name for name, master, _ in instances if CLOCK_GATE.match(master)]
+    if not flops:
+        print(f"no flops found in {args.netlist}")
+        sys.exit(1)
+
+    free = Counter()
+    behind = 0
+    for name, pins in flops:
+        if trace.gated(pins.get("CLK")):
+            behind += 1
+        else:
+            free[module_of(name)] += 1
+    share = behind / len(flops)
+
+    print(f"flops {len(flops)}")
+    print(f"clock gates {len(gates)}")
+    print(f"flops behind a clock gate {behind}")
+    print(f"share {100 * share:.1f}% (target {100 * args.target:.0f}%)")
+    if free:
+        print("free-running flops by module:")
+        for module, count in sorted(free.items(), key=lambda item: (-item[1], item[0])):
+            print(f"  {count:6d}  {module}")
+    if share < args.target:
+        print(f"FAIL only {100 * share:.1f}% of the flops are behind a clock gate")
+        sys.exit(1)
+    print("gating share met")
+
+
+if __name__ == "__main__":
+    main()
