@@ -1,7 +1,7 @@
 package ist_pkg;
 
   // Descriptor table size
-  parameter int IST_DESCRIPTORS = 16;
+  parameter int IST_DESCRIPTORS = 12;
   parameter int DESCRIPTOR_BITS = 5;
 
   // Broadcast from the pattern fetch to the channel units

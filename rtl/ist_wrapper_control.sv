@@ -22,6 +22,7 @@ module ist_wrapper_control (
   logic active;
   logic wrapper_clk;
   logic blocked;
+  logic wake_sample;
 
   // Root gate enable
   always_ff @(posedge clk or negedge rst_n) begin
@@ -55,17 +56,21 @@ module ist_wrapper_control (
   // Request, scan enable and wake
   always_ff @(posedge wrapper_clk or negedge rst_n) begin
     if (!rst_n) begin
-      wake_seen   <= 1'b0;
+      wake_sample <= 1'b0;
       quiesce_req <= 1'b0;
       scan_enable <= 1'b0;
       blocked     <= 1'b0;
     end else begin
-      wake_seen   <= wake;
+      wake_sample <= wake;
       quiesce_req <= quiesce_request | (quiesce_req & scan_enable);
       scan_enable <= quiesce_request & (shift_pulse | (scan_enable & ~capture_pulse));
       blocked     <= (blocked | (wake_seen & quiesce_req)) & ~(quiesce_request & ~quiesce_req);
     end
   end
+
+  // The wake sample holds its last value while the gate is shut between tests, so it counts only while the
+  // request is out, and a wake from an earlier attempt cannot abort the retry
+  assign wake_seen = wake_sample & quiesce_req;
 
   // A wake stops the pulses at once and until the next test, ahead of the scheduler's abort
   assign stop = blocked | wake_seen;
