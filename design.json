@@ -54,9 +54,11 @@
   "bench": {
     "top": "ist_tb",
     "files": [
+      "tb/ist_bench_if.sv",
       "tb/ist_bench_pkg.sv",
+      "tb/ist_agent_pkg.sv",
+      "tb/ist_runs_pkg.sv",
       "tb/ist_core_model.sv",
-      "tb/ist_packet_agent.sv",
       "tb/ist_tb.sv"
     ],
     "inc": [],
@@ -65,8 +67,20 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=full_load"
-    ]
+      "+test=full_load",
+      "+test=quarter_rate",
+      "+test=half_rate",
+      "+test=idle",
+      "+test=sched",
+      "+test=hung",
+      "+test=wake",
+      "+test=fail_log",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=backpressure",
+      "+test=wrap"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/ist_model.py",
