@@ -596,8 +596,8 @@ module ist_scheduler
           if (released[run_core]) begin
             state <= SEQ_FINISH;
           end else if (sequence_event) begin
-            state    <= SEQ_FINISH;
-            end_code <= EVENT_RELEASE_TIMEOUT;
+            // The test's own end code stays, so its pass or fail event follows the release timeout
+            state <= SEQ_FINISH;
           end else begin
             timer <= timer + 16'd1;
           end
