@@ -465,7 +465,7 @@ module ist_command
                              | (signature_write_valid & ~signature_write_ready);
       load_valid            <= (state == WRITE && pop && request_type == PATTERN_LOAD)
                              | (load_valid & ~load_ready);
-      desc_write            <= state == WRITE && pop && request_type == DESC_WRITE && remaining == 12'd1;
+      desc_write            <= state == WRITE && pop && request_type == DESC_WRITE && remaining == 12'd1 && in_last;
       desc_read             <= state != DESC_WAIT && state_next == DESC_WAIT;
       log_read_valid        <= state_next == LOG_ISSUE && !(state == LOG_ISSUE && log_read_ready);
     end
