@@ -6,8 +6,8 @@ The plan was reviewed by reading, before design work, against the requirements
 alone. Each finding below was worked as a concrete case, and the fix is now in
 the *Pitlochry-IST Specification* or the *Pitlochry-IST Interface*. Findings
 R1 to R13 come from the first reading of the plan, and S1 to S6 from a second
-one. The last column names the testbench run or project script that fails
-without the fix.
+one. The last column names the testbench run or project check that covers the
+fix, and says so where it covers only a part.
 
 .. list-table::
    :header-rows: 1
@@ -25,8 +25,9 @@ without the fix.
      - serious
      - The gate passes the access edge and the edge after it, with the macro
        enables low on the second, and the capture register takes DOUT then.
-     - ``full_load`` (three bank boundaries, signatures checked),
-       ``quarter_rate``, ``half_rate`` (set ending on the last word of a bank)
+     - ``full_load`` (three bank boundaries, every ``chain_in`` value and
+       signature checked), ``quarter_rate``, ``half_rate`` (a set ending on
+       the last word of a bank)
    * - R2
      - N patterns had only N windows. With N = 2 and L = 8, the pre-test state
        entered the MISR, three masks were live in a two-entry buffer, and the
@@ -35,8 +36,9 @@ without the fix.
      - The masks heading pattern p cover its own window, a set closes with two
        mask words and an unload window of zeros, and window 0 is not
        compacted.
-     - ``fail_log`` (fault in the last pattern only), ``full_load`` (random
-       pre-test core state)
+     - ``fail_log`` (fault in the last pattern only), and every run with a
+       test, because the core model starts each test from random chain
+       contents
    * - R3
      - The EDF winner register still named the descriptor that had just
        finished. It ran twice in a row, then waited two periods, and its stale
@@ -45,7 +47,8 @@ without the fix.
      - The deadline moves with the release, the running descriptor takes no
        part, the tree reruns after every change, and a start uses only a
        winner computed after the last change.
-     - ``sched`` (one test per period, deadlines of events checked)
+     - ``sched`` (two periodic descriptors: one test per period, each ending
+       within its deadline, one advance per test read back, no miss)
    * - R4
      - The response side ran on the stimulus enable, but the round trip
        through the core is fixed in cycles, so one shift rate lost a response
@@ -53,8 +56,8 @@ without the fix.
      - serious
      - Responses are sampled at the edge that ends each shift pulse, so one
        set of golden signatures serves every rate (see S4).
-     - ``quarter_rate`` and ``half_rate`` against the golden signatures of
-       ``full_load``
+     - ``quarter_rate`` and ``half_rate`` against the full-rate golden
+       signatures of the ``full_load`` set
    * - R5
      - A quiesce timeout or wake left the release unchanged, so the hung
        core's descriptor won every tick. The other cores were never tested and
@@ -63,7 +66,10 @@ without the fix.
      - A timed-out or aborted test is retried after RETRY_DELAY with its
        deadline unchanged. A passed deadline sends one miss and moves to the
        next release.
-     - ``hung`` (core 0 never acknowledges, others tested in time), ``wake``
+     - ``hung`` (core 0 never acknowledges, the other cores are tested within
+       their deadlines, retry after RETRY_DELAY with the deadline unchanged),
+       ``wake`` (retry), ``sched`` (a miss while waiting moves the descriptor
+       to its next release)
    * - R6
      - A core-domain reset in the middle of a 64-word pattern load left the
        decoder taking payload word 24 as a header. It wrote a random
@@ -72,25 +78,30 @@ without the fix.
      - Packets are framed by the last flags, a cut ingress packet is dropped
        to its end, a presented egress word is held until taken, and a cut
        reply is closed by one word with last set, followed by a reset event.
-     - ``core_reset``, ``fabric_reset`` (each in mid-packet, with an access in
-       the first cycle after the reset)
+     - ``core_reset`` (300-word load cut after 100 words, the rest dropped and
+       the next read answered, a held reply closed by a zero word, RESET_CORE
+       sent), ``fabric_reset`` (200-word load cut after 60 words, the next
+       write taken as a header)
    * - R7
      - The reset synchronizer's flops sat on scan chains. Shifting a 0 into
        the second stage reset about 8,300 core-domain flops in mid-shift.
      - serious
      - In test mode each domain takes its reset from the port through a mux
        after the synchronizer.
-     - scan shift simulation with random data through every chain, sign-off
-       crossings check in shift and capture
+     - scan shift simulation (project script) with random data through every
+       chain, sign-off crossings check in shift and capture
    * - R8
      - With about 510 flops on free-running clocks, the estimate gave idle at
        24% and quarter rate at 45% of full load (estimate).
      - serious
-     - Root gates on the command unit, the sequencer and the packet-port data
-       registers, at most about 250 free-running flops, and no packet traffic
-       in the quarter-rate run.
-     - power-ratio script (``idle``, ``quarter_rate``, ``full_load``), gating
-       script's count of free-running flops
+     - Root gates on the command unit and the scheduler, gates inferred by
+       synthesis on the other enables (the packet-port data registers among
+       them), at most about 250 free-running flops, and no packet traffic in
+       the quarter-rate run.
+     - Partly. The gated-flop script (at least 90%), the SRAM enable counts of
+       ``idle``, ``quarter_rate`` and ``full_load``, and ``quarter_rate``
+       streams with no packet traffic. Idle and quarter-rate power against
+       full load are not yet checked, so the 250-flop budget is unproven.
    * - R9
      - With ``pkt_out_ready`` registered, the egress register cannot tell
        whether a word was taken, so it loses or repeats words or sends every
@@ -98,14 +109,16 @@ without the fix.
      - moderate
      - ``pkt_out_ready`` is the load enable of the egress output register.
        ``pkt_in_ready`` stays registered and falls with two entries free.
-     - ``backpressure`` (random ready, a reply at one word per cycle)
+     - ``backpressure`` (ready random at 50%, a 16-word REG_READ reply with no
+       idle cycle while ready is held high)
    * - R10
      - Dropping isolation with the quiesce request released a core whose flops
        still held scan data.
      - moderate
      - Four-phase release. Isolation and safe state are held until the core,
        once reset by the SoC, drops its acknowledge.
-     - ``wake`` (release order), the core model's check in every run
+     - ``wake`` (scan enable falls before the request, isolation held until
+       the acknowledge is sampled low), the core model's check in every run
    * - R11
      - With plain compares, a release that wrapped past 2^48 made one
        descriptor pending at once and another not for 2^48 ticks.
@@ -118,14 +131,15 @@ without the fix.
        pair select and hold cells filled 90% of it.
      - moderate
      - 60 um channels with one or two hold cells budgeted per SRAM input.
-     - floorplan check (macro places, halos and the 60 um channels),
-       sign-off timing (fast-corner hold at the SRAM pins)
+     - floorplan check (macro places, halos, the 60 um channels and the pin
+       order), sign-off timing (fast-corner hold at the SRAM pins)
    * - R13
      - Golden words had no path to the compare, because the broadcast bus is
        fed only from the banks.
      - minor
      - Each channel unit returns its MISR to the checker on a registered bus.
-     - ``fail_log`` (a fault on each of the four cores)
+     - ``fail_log`` (a fault on each of the four cores, log entries
+       checked)
    * - S1
      - Core 0 is isolated in mid-shift and ``rst_core_n`` is asserted alone.
        Isolation dropped at once and core 0 drove the running SoC with scan
@@ -133,17 +147,20 @@ without the fix.
      - serious
      - Isolation and safe state clear only in a reset of both domains. After a
        core-domain reset alone they fall when the acknowledge is sampled low.
-     - ``core_reset`` (reset in mid-test, isolation held until the
-       acknowledge drops)
+     - ``core_reset`` (reset in mid-test, isolation held through the reset and
+       until the acknowledge drops)
    * - S2
      - Core 0 never drops its acknowledge after release. The only sequencer
        waited for it for good, and cores 1 to 3 were never tested again.
      - serious
      - A release timeout reports the core, keeps it isolated, marks it blocked
-       and frees the sequencer. Its descriptors wait until the acknowledge
-       drops.
-     - ``hung`` (acknowledge held after release, other cores tested, block
-       clears)
+       and frees the sequencer, and the test then ends with its own event. Its
+       descriptors wait until the acknowledge drops.
+     - Partly. ``hung`` holds core 2's acknowledge after release and checks
+       RELEASE_TIMEOUT no earlier than the timeout, isolation kept, the block
+       in STATUS, core 3 tested meanwhile, no test on core 2, and the block
+       clearing. It allows but does not require the end event after
+       RELEASE_TIMEOUT, and does not read LAST_RESULT then.
    * - S3
      - Release 1000, period 500, relative deadline 400, test from 1300 to
        1480. The miss at 1400 advanced the descriptor and the test end
@@ -151,7 +168,8 @@ without the fix.
      - serious
      - A miss during a test sends the event only. The descriptor advances
        once, at the end of the test.
-     - ``sched`` (miss while running, checked by DESC_READ)
+     - ``sched`` (miss while running, one event, DESC_READ during and after
+       the test)
    * - S4
      - Sampling the response two cycles after the shift enable missed the
        last cell after each capture and advanced the ring L + 1 times on L
@@ -168,8 +186,10 @@ without the fix.
      - serious
      - A core-domain reset reaches ``pkt_in_ready`` only through a
        synchronizer into clk_fabric, and the cut packet is dropped to its end.
-     - ``core_reset`` (ready falls only on clk_fabric edges), sign-off
-       crossings check
+     - Partly. ``core_reset`` checks that ``pkt_in_ready`` falls within four
+       clk_fabric edges and that exactly the cut packet and the next read are
+       taken. It samples ready only at clk_fabric edges, so the absence of an
+       asynchronous fall rests on the sign-off crossings check.
    * - S6
      - A core reset between packets made the decoder discard the next,
        complete request, which got no reply. A fabric reset after three of
@@ -177,12 +197,19 @@ without the fix.
      - serious
      - The fabric side keeps an in-packet bit and drops only a cut packet.
        After a fabric reset the decoder abandons its partial request.
-     - ``core_reset`` (reset in mid-test while the port is idle, next
-       request answered), ``fabric_reset`` (reset in mid-packet, next header
-       taken as a header)
+     - ``core_reset`` (reset in mid-test while the port is idle, a read
+       offered in the first cycle after it answered), ``fabric_reset`` (reset
+       in mid-packet, the next write taken as a header and read back)
 
 The review also left some meetings of requests to the specification (events
 while the egress is full, a full log, a checkpoint interval that does not
 divide N, a log read against a checker write, a load into the set being
-streamed, a descriptor rewritten while it runs). Their outcomes are in the
-*Pitlochry-IST Interface*, section Meetings on one resource.
+streamed, a descriptor rewritten while it runs), and later clarifications added
+the meetings of requests in one cycle. Their outcomes are in the *Pitlochry-IST
+Interface*, section Meetings on one resource. The testbench covers the first
+group in ``fail_log``, ``half_rate`` and ``sched``, except the load into the
+set being streamed, whose order is left free. ``full_load`` loads into a bank
+that the stream reads. No run sends a DESC_WRITE with an early or late
+``pkt_in_last``, a read with payload words or a set that wraps past word 4095,
+and no run forces a meeting in one cycle. For an unknown type the bench accepts
+an ACK or a DATA reply, so it checks the status 3 but not the reply type.

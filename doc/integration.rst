@@ -36,6 +36,8 @@ releases each through its own synchronizer. The SoC must follow these rules:
 * After a core-domain reset alone, the SoC must reset the core that was under
   test. That is the core whose ``coreN_isolate`` is still high, because the
   block keeps isolation and safe state through a reset of its core domain.
+  The block tests that core again only after the SoC has dropped its
+  acknowledge and isolation has fallen.
 * In every release, the SoC drops ``coreN_quiesce_ack`` only after it has
   reset the core. The block drops isolation and safe state one cycle after it
   samples the acknowledge low.
@@ -68,15 +70,17 @@ outputs.
 * Quiesce. On ``coreN_quiesce_req`` the core finishes its outstanding bus
   traffic, stops, and raises ``coreN_quiesce_ack``. Software must have moved
   its tasks before the request. The block raises isolation two cycles after it
-  sees the acknowledge.
+  sees the acknowledge, and only while its request is still high. An
+  acknowledge that comes after a quiesce timeout isolates nothing.
 * Isolation and safe state. ``coreN_isolate`` must close the core's outputs
   into the SoC (bus requests, interrupts and actuator controls) within one
   cycle, because the block's limit from the acknowledge to isolation at the
   core's port is three cycles. ``coreN_safe_state`` drives those outputs to
   their safe values, so that the rest of the SoC sees a core that is idle.
-* Wake. ``coreN_wake`` is the core's functional wake request. Raised during a
-  test, it aborts the test and starts the release. It can stay high, and the
-  test is retried later.
+* Wake. ``coreN_wake`` is the core's functional wake request. Raised while
+  ``coreN_quiesce_req`` is high, it aborts the test and starts the release,
+  and the test is retried later. It can stay high, but every retry is then
+  aborted in the same way until it falls.
 
 Test mode
 =========
@@ -118,8 +122,8 @@ lie on the same edge.
        ``rst_core_n``, ``test_mode``, ``scan_enable``, ``scan_in``,
        ``scan_out``
 
-Signals use Metal1 to Metal5 inside the block. The block's supply pins are six
-TopMetal2 taps per rail, three on the west edge and three on the east.
+Signals route on Metal2 to Metal5 inside the block. The block's supply pins are
+six TopMetal2 taps per rail, three on the west edge and three on the east.
 
 IR drop
 =======

@@ -183,7 +183,7 @@ clocks and the test pins.
      - 16
      - both
      - south
-     - driven by the stitched chains
+     - low in the RTL, driven by the stitched chains in the netlist
 
 Clocks and resets
 =================
@@ -219,7 +219,7 @@ Requests
      - length, the payload words that follow (writes) or the words asked for
        (reads)
    * - 39:32
-     - reserved, 0
+     - reserved, write 0 (not checked)
    * - 31:0
      - address
 
@@ -274,9 +274,11 @@ Requests
      - none
 
 The address and length are checked on the header. A request whose index plus
-n runs past its space gets status 1. The spaces are 16 registers,
+n runs past its space, whose length is 0, or whose length differs from the
+table for DESC_WRITE and DESC_READ gets status 1. The spaces are 16 registers,
 ``IST_DESCRIPTORS`` descriptors (the value is in the ID register), 256 headers,
-256 signatures, 4,096 pattern words and 256 log entries.
+256 signatures, 4,096 pattern words and 256 log entries. A request never wraps
+from the end of its space to the start.
 
 Replies
 -------
@@ -325,19 +327,34 @@ Replies
      - carried out
    * - 1
      - bad address or length
-     - not carried out, the payload is discarded, a read returns no payload
+     - not carried out. The payload is discarded up to ``pkt_in_last``, and a
+       read gets a DATA reply with no payload.
    * - 2
      - framing
-     - ``pkt_in_last`` came before or after the length said. Payload words up
-       to and including the one with ``pkt_in_last`` are carried out, and
-       words beyond the length are discarded up to ``pkt_in_last``
+     - ``pkt_in_last`` came before or after the length said (see below)
    * - 3
      - unknown type
-     - discarded up to ``pkt_in_last``
+     - discarded up to ``pkt_in_last`` and answered by an ACK
+
+Where more than one status applies, 3 goes before 1 and 1 before 2. A framing
+error is handled as follows:
+
+* A write whose ``pkt_in_last`` comes early keeps the words received before
+  it. A write header that has ``pkt_in_last`` set itself writes nothing.
+* A write whose ``pkt_in_last`` comes late has its n words written, and the
+  words beyond the length are discarded up to ``pkt_in_last``.
+* DESC_WRITE is all or nothing. It is carried out only when exactly three
+  payload words arrive with ``pkt_in_last`` on the third. Otherwise nothing is
+  written.
+* A read with payload words has them discarded. The read is still carried out
+  and its data returned, with status 2.
 
 Every request gets exactly one reply, in request order. The reply is sent after
 the request's last word has been consumed and its writes are done. Replies are
-never interleaved with other replies or with events.
+never interleaved with other replies or with events. While ``pkt_out_ready``
+is high, REG_READ and DESC_READ replies stream at one word per clk_fabric
+cycle. A LOG_READ reply has one memory read outstanding at a time, so it
+delivers one word every 3 to 5 clk_core cycles.
 
 Examples
 --------
@@ -369,17 +386,21 @@ A PATTERN_LOAD of two words at 0x1C0 with tag 0x05 and its reply.
      - ACK, tag 0x05, status OK
 
 A REG_READ of the ID register with tag 0x07 is the single word
-``2070010000000000``. At 16 descriptors it is answered by ``B070010000000000``
-and the payload word ``0000000015700110``. A REG_READ of two registers from
-index 15 (``206002000000000F``) runs past the register space and is answered by
-``B06000010000000F``, a DATA reply with status 1 and no payload.
+``2070010000000000``. In this build it is answered by ``B070010000000000`` and
+the payload word ``000000001570010C``. A REG_READ of two registers from index
+15 (``206002000000000F``) runs past the register space and is answered by
+``B06000010000000F``, a DATA reply with status 1 and no payload. A request of
+type 9 with tag 0x15 and length 0 (``9150000000000001``) gets the ACK
+``A150000300000001``. Its status is 3, although its length alone would give
+status 1.
 
 Registers
 =========
 
 Registers are 64 bits wide and are reached with REG_WRITE and REG_READ.
 Reserved registers read 0 and ignore writes with status OK. Writes to
-read-only registers are ignored in the same way.
+read-only registers are ignored in the same way. Bits that a register does not
+define read 0.
 
 .. list-table::
    :header-rows: 1
@@ -409,7 +430,7 @@ read-only registers are ignored in the same way.
      - TIMEBASE
      - RW
      - 0
-     - [47:0] timebase, a write loads it
+     - [47:0] timebase. A read returns the current value, and a write loads it.
    * - 4
      - QUIESCE_TIMEOUT
      - RW
@@ -473,7 +494,7 @@ read-only registers are ignored in the same way.
      - running descriptor
    * - STATUS
      - 11:8
-     - blocked cores, one bit per core
+     - blocked cores, one bit per core (section Core handshake)
    * - STATUS
      - 24:16
      - log entries, 0 to 256
@@ -494,15 +515,16 @@ read-only registers are ignored in the same way.
      - pattern set
    * - LAST_RESULT
      - 19:16
-     - event code of the last test end
+     - event code of the last test end (TEST_PASS, TEST_FAIL, WAKE_ABORT or
+       QUIESCE_TIMEOUT)
    * - LAST_RESULT
      - 31:20
-     - failing checkpoints, saturating
+     - failing checkpoints, saturating at 4095
 
 Descriptors and scheduling
 ==========================
 
-There are ``IST_DESCRIPTORS`` descriptors, 16 in this build. A DESC_WRITE
+There are ``IST_DESCRIPTORS`` descriptors, 12 in this build. A DESC_WRITE
 carries three words.
 
 .. list-table::
@@ -533,12 +555,14 @@ carries three words.
 A write sets the release to w2 and the absolute deadline to the release plus
 the relative deadline, and clears the descriptor's miss state. A DESC_READ
 returns four words: w0 with bit 17 set while the descriptor runs, w1, the
-current release and the current absolute deadline.
+current release and the current absolute deadline. Only bits 17:0 of the first
+word and bits 47:0 of the last two are stored, and their other bits read 0.
 
 The timebase is 48 bits wide and advances by one in every clk_core cycle in
-which the registered ``timebase_tick`` is high. Times are compared modulo 2^48.
-A time a is at or before b when (b - a) mod 2^48 < 2^47. Software must keep
-every live release and deadline within 2^33 ticks of the timebase.
+which the registered ``timebase_tick`` is high. It moves 2 clk_core cycles
+after the tick at the port. Times are compared modulo 2^48. A time a is at or
+before b when (b - a) mod 2^48 < 2^47. Software must keep every live release
+and deadline within 2^33 ticks of the timebase.
 
 The scheduler follows these rules:
 
@@ -546,10 +570,14 @@ The scheduler follows these rules:
    blocked, and its release is at or before the timebase.
 #. The selection is the pending descriptor with the earliest absolute
    deadline, with ties going to the lower index. It is recomputed after every
-   tick, descriptor write, release or deadline update and test end. A test
-   starts only from a selection made after the last such change.
-#. Selection and start happen only while CONTROL[0] is set. The timebase counts
-   regardless. Deadline misses are tracked only while CONTROL[0] is set.
+   tick, descriptor write, release or deadline update, test end and change of
+   the blocked cores. A test starts only from a selection made after the last
+   such change, and not while a deadline miss waits to be handled or an update
+   is in progress.
+#. Selection and start happen only while CONTROL[0] is set, and deadline
+   misses are tracked only then. The timebase counts regardless. When
+   CONTROL[0] is cleared during a test, the test completes with its events and
+   updates, and no new test starts.
 #. At the end of a test that passed or failed, the release advances by the
    period and the absolute deadline becomes the new release plus the relative
    deadline. Both are done once per test.
@@ -559,13 +587,16 @@ The scheduler follows these rules:
    and the release becomes the absolute deadline less the relative deadline.
 #. When the deadline of the running descriptor passes, one DEADLINE_MISS event
    is sent. Release and deadline are left alone and advanced once, at the end
-   of the test.
+   of the test. A descriptor never sends two DEADLINE_MISS events for the same
+   absolute deadline.
 #. After a quiesce timeout or a wake abort, the release becomes the timebase
    plus RETRY_DELAY and the absolute deadline is unchanged, so the descriptor
-   can then miss by rule 5.
+   can then miss by rule 5. A test that had already missed its deadline while
+   running moves to its next release by rule 5 instead, without a second
+   DEADLINE_MISS.
 #. A descriptor rewritten while it runs keeps its test going with the pattern
-   set and core latched at the start. The new fields stand, and the advance at
-   the end of the test is skipped.
+   set and core latched at the start. The new fields stand whatever the end of
+   the test, so neither the advance of rule 4 nor the update of rule 7 is made.
 
 As an example, take a descriptor with release 1000, period 500 and relative
 deadline 400. Its test starts at 1300 and is still running at 1400, so one
@@ -577,7 +608,8 @@ Events
 
 An event is a reply of type 0xE with tag 0 and one payload word. Its header
 carries the event's fields, and the payload word carries in bits 47:0 the
-timebase when the event was raised.
+timebase when the event was raised. A reset event carries the timebase at the
+time it enters the queue.
 
 .. list-table:: Event header
    :header-rows: 1
@@ -597,7 +629,7 @@ timebase when the event was raised.
    * - 23:16
      - pattern set
    * - 15:8
-     - failing checkpoints, saturating at 255
+     - failing checkpoints, saturating at 255 (0 for DEADLINE_MISS)
    * - 1:0
      - core
 
@@ -632,10 +664,16 @@ timebase when the event was raised.
      - RESET_FABRIC
      - a fabric-domain reset has ended
 
-Events wait in a four-entry queue and are sent between packets. When the queue
-is full, a new event is dropped and STATUS[47:32] counts it. For example,
-``E000010103030002`` reports TEST_PASS of descriptor 3, pattern set 3, on
-core 2, with no failing checkpoint.
+The scheduler raises at most one event per cycle. When several are due
+together, the test's own event goes first, then a miss of the running
+descriptor, then a miss of a waiting one.
+
+Events wait in a four-entry queue and are sent between packets, ahead of a
+reply that is waiting to start. An entry leaves the queue when its payload word
+has been passed to the egress FIFO. When the queue is full, a new event is
+dropped and STATUS[47:32] counts it. For example, ``E000010103030002`` reports
+TEST_PASS of descriptor 3, pattern set 3, on core 2, with no failing
+checkpoint.
 
 Pattern sets
 ============
@@ -664,10 +702,15 @@ descriptors name as their pattern set, and a run of words in the pattern space.
      - reserved
 
 The pattern space has 4,096 words. The bank is address bits 11:9 and the bank
-row is bits 8:0, and addresses wrap modulo 4096. From S the set holds, for each
-pattern p from 0 to N-1, the mask words M0(p) and M1(p) followed by L/2
-stimulus words, and then the closing mask words M0(N) and M1(N). A set is
-therefore N(2 + L/2) + 2 words long, and it must fit in the pattern space.
+row is bits 8:0. From S the set holds, for each pattern p from 0 to N-1, the
+mask words M0(p) and M1(p) followed by L/2 stimulus words, and then the closing
+mask words M0(N) and M1(N). A set is therefore N(2 + L/2) + 2 words long. Its
+addresses wrap modulo 4096, so a set may run past word 4095 into word 0. It is
+then loaded with two PATTERN_LOAD requests, because a single request does not
+wrap.
+
+A header with values outside these ranges (N = 0, or L odd or below 8) gives
+an undefined stream, but the test still ends and releases the core.
 
 For example, a set with S = 0x100, N = 2 and L = 8 is 14 words long.
 
@@ -677,7 +720,7 @@ For example, a set with S = 0x100, N = 2 and L = 8 is 14 words long.
    * - Addresses
      - Words
    * - 0x100, 0x101
-     - M0(0), M1(0), not used because window 0 is not compacted
+     - M0(0), M1(0), read but not used, because window 0 is not compacted
    * - 0x102 to 0x105
      - stimulus of pattern 0
    * - 0x106, 0x107
@@ -805,28 +848,39 @@ Core handshake
 
 Each core has its own handshake, and one test runs at a time.
 
-#. The test starts when ``coreN_quiesce_req`` rises. When
-   ``coreN_quiesce_ack`` is first sampled high at edge k, ``coreN_isolate`` and
-   ``coreN_safe_state`` are high after edge k+1, two cycles after the
-   acknowledge at the port (the limit is three). Streaming begins after
-   isolation.
+#. A test of core N starts only while ``coreN_isolate`` is low, and it starts
+   when ``coreN_quiesce_req`` rises. When ``coreN_quiesce_ack`` is first
+   sampled high at edge k, ``coreN_isolate`` and ``coreN_safe_state`` are high
+   after edge k+1, two cycles after the acknowledge at the port (the limit is
+   three). Isolation is set only while ``coreN_quiesce_req`` is high.
+   Streaming begins after isolation.
 #. If no acknowledge is sampled within QUIESCE_TIMEOUT cycles of the request,
    ``coreN_quiesce_req`` falls, a QUIESCE_TIMEOUT event is sent, and the test
-   is retried by scheduling rule 7.
-#. ``coreN_wake`` sampled high from the quiesce request until release begins
-   aborts the test. The stream stops, ``chN_clock_enable`` stays low from then
-   on, a WAKE_ABORT event is sent, and the release follows.
+   is retried by scheduling rule 7. An acknowledge sampled in the cycle in
+   which the timeout expires wins, and the test goes on.
+#. ``coreN_wake`` sampled high while ``coreN_quiesce_req`` is high, before
+   release begins, aborts the test. ``chN_clock_enable`` is low from the second
+   edge after the wake is sampled and stays low, a WAKE_ABORT event is sent,
+   and the release follows. A wake sampled while the request is low has no
+   effect, but a wake still high at a retry aborts that retry too.
 #. Release comes after the unload window and the final checkpoint, or after an
-   abort. ``chN_scan_enable`` falls, and ``coreN_quiesce_req`` falls in a later
-   cycle. ``coreN_isolate`` and ``coreN_safe_state`` stay high until
-   ``coreN_quiesce_ack`` is sampled low, and fall one cycle after that. The
-   test then ends, and the end event is sent.
+   abort. ``chN_scan_enable`` falls if it is high, and ``coreN_quiesce_req``
+   falls one cycle after it is low. ``coreN_isolate`` and ``coreN_safe_state``
+   stay high until ``coreN_quiesce_ack`` is sampled low, and fall one cycle
+   after that. The test then ends, and its end event is sent.
 #. If the acknowledge is still high RELEASE_TIMEOUT cycles after
-   ``coreN_quiesce_req`` fell, a RELEASE_TIMEOUT event is sent and the core is
-   marked blocked in STATUS[11:8]. Isolation and safe state stay high, and the
-   scheduler is free for the other cores. Descriptors of a blocked core are
-   not pending. When the acknowledge is later sampled low, isolation and safe
-   state fall and the block clears.
+   ``coreN_quiesce_req`` fell, a RELEASE_TIMEOUT event is sent. The test then
+   ends without waiting for isolation to fall. Its TEST_PASS or TEST_FAIL event
+   follows, its descriptor is updated as for a normal end, and LAST_RESULT
+   holds that end. After a wake abort or a quiesce timeout, whose events were
+   sent earlier, RELEASE_TIMEOUT is the last event of the test. Isolation and
+   safe state stay high until the acknowledge is sampled low, and the scheduler
+   goes on with the other cores.
+
+A core whose isolation is high while no test of it runs is blocked. That
+happens after a release timeout, or after a core-domain reset that cut a test.
+Its bit in STATUS[11:8] is set and its descriptors are not pending. When its
+acknowledge is sampled low, isolation and safe state fall and the block clears.
 
 Failure log
 ===========
@@ -871,12 +925,13 @@ Core-domain reset alone
   test ends at once, and the SoC must then reset the core that was under test.
 * ``coreN_isolate`` and ``coreN_safe_state`` keep their value. Where they are
   high, they fall only after the reset has ended and ``coreN_quiesce_ack`` is
-  then sampled low.
+  then sampled low. Until then the core is blocked.
 * The fabric side sees the reset through a synchronizer, so ``pkt_in_ready``
-  falls on a clk_fabric edge, never asynchronously. Ingress words not yet read
-  by the core side are dropped. If the fabric side was inside a packet, it
-  accepts the rest of that packet up to ``pkt_in_last`` and drops it, so the
-  next word the decoder sees is a header.
+  falls on a clk_fabric edge, never asynchronously. Two or three ingress words
+  can still be accepted before it falls. These words, and the ingress words not
+  yet read by the core side, are dropped. If the fabric side was inside a
+  packet, it accepts the rest of that packet up to ``pkt_in_last`` and drops
+  it, so the next word the decoder sees is a header.
 * An egress word that is being presented is held until it is taken. A reply
   that the reset cut is closed by one word 0 with ``pkt_out_last`` set.
 * After the reset ends, a RESET_CORE event is sent.
@@ -887,8 +942,9 @@ Fabric-domain reset alone
 * The fabric side is cleared, and ``pkt_in_ready`` and ``pkt_out_valid`` fall
   at once.
 * The core side sees the reset through a synchronizer. The command unit
-  abandons a partial request, whose words already written stay written and
-  which gets no reply, and drops a partial reply. Both FIFOs restart empty.
+  abandons the request in progress, which gets no reply, and drops a partial
+  reply. Words already written stay written, and a write already passed to
+  another unit completes. Both FIFOs restart empty.
 * Tests go on, and their events wait in the queue.
 * After the reset ends, a RESET_FABRIC event is sent.
 
@@ -920,14 +976,24 @@ Meetings on one resource
    * - Log read against a checker write
      - The checker write goes first. The read waits and returns the entry as
        written.
+   * - Log clear and a checker write in the same cycle
+     - The clear wins. The entry is dropped and the log is empty afterwards.
+   * - Failing checkpoint when the log is full
+     - The entry is dropped and STATUS[25] is set.
+   * - TIMEBASE write and a tick in the same cycle
+     - The write wins, and the tick is lost.
    * - Descriptor written while selected but not running
      - The selection is recomputed, and the test starts from the new
        selection.
    * - Descriptor written while running
      - Scheduling rule 8.
+   * - Descriptor written in the cycle of the scheduler's own update of it
+     - The write wins, and the update is dropped.
+   * - Acknowledge sampled in the cycle the quiesce timeout expires
+     - The acknowledge wins, and the test goes on.
    * - Events while the egress is busy
      - Events queue, four deep, and further ones are counted as lost.
-   * - Failing checkpoint when the log is full
-     - The entry is dropped and STATUS[25] is set.
+   * - Events-lost clear and a lost event in the same cycle
+     - The count is 1 afterwards.
    * - Checkpoint interval that does not divide N
      - A last checkpoint follows window N.

@@ -45,8 +45,8 @@ Units
        signatures, descriptors and failure log
    * - Scheduler
      - ``ist_scheduler`` (``u_scheduler``)
-     - 48-bit timebase, descriptor table, EDF selection tree, test sequencer,
-       header macro ``u_header``
+     - 48-bit timebase, descriptor table, EDF selection tree, update pipeline,
+       test sequencer, header macro ``u_header``
    * - Pattern fetch
      - ``ist_pattern_fetch`` (``u_fetch``)
      - Banks ``u_bank0`` to ``u_bank7``, load and stream arbitration, bank
@@ -92,16 +92,25 @@ the prefetch FIFO. A write edge also clocks the capture register. This is
 harmless because the select reads a capture register only in the cycle after
 a read.
 
-Addresses run straight across bank boundaries. Because every bank has its own
-capture register, a boundary costs no cycle. The prefetch FIFO feeds a
-broadcast bus (32-bit stimulus slice, 64-bit mask word and control), which is
-registered at the fetch output and again at the input of each channel unit.
-Only the unit of the core under test has its clock enabled.
+The fetch captures the stream parameters when the sequencer starts the
+stream. Addresses count modulo 4096 and run straight across bank boundaries.
+Because every bank has its own capture register, a boundary costs no cycle.
+The first pulse comes about 12 cycles after the start, once the prefetch FIFO
+and the reads in flight hold 8 words or the whole set has been issued. The
+masks of window 0 are fetched and loaded like the others but never used. An
+abort gives no end of stream to the sequencer. The stream path flushes in
+about 5 cycles instead, and the sequencer waits until it is idle.
+
+The prefetch FIFO feeds a broadcast bus (32-bit stimulus slice, 64-bit mask
+word and control), which is registered at the fetch output and again at the
+input of each channel unit. Only the unit of the core under test has its clock
+enabled.
 
 Pattern loads arrive from the command unit one word at a time. A load into a
 bank that the stream does not read in that cycle is written at once. A load
 into the bank that the stream reads waits for a cycle in which that bank is
-free. Loads into other banks therefore run beside a stream at full speed.
+free. The first word of a load may wait one cycle while the fetch unit's clock
+gate opens, and the load then runs at one word per cycle beside a stream.
 
 Channel unit
 ============
@@ -112,9 +121,11 @@ Stimulus side
 The decompressor is a 64-bit ring generator with 32 injectors, followed by a
 phase shifter to the 128 channels. The ring generator updates in one cycle,
 and its feedback loop is never pipelined. The phase shifter output is
-registered, and that register drives ``chN_chain_in``. The stimulus side
-(slice register, ring generator and phase shifter register) is clocked only
-for shift pulses.
+registered, and that register drives ``chN_chain_in``. A shift command in the
+unit's input register raises the clock and scan enables and loads the
+phase-shifter register on the same edge, so the core sees its scan-in data
+during the pulse. The stimulus side (slice register, ring generator and phase
+shifter register) is clocked only for shift pulses.
 
 Response side
 -------------
@@ -125,9 +136,10 @@ takes it at the edge that ends that pulse, which is also the edge at which the
 core shifts. The sample therefore does not depend on the shift rate, and one
 set of golden signatures serves full, half and quarter rate. The registered
 response is ANDed with the window's 128-bit X-mask, reduced by the spatial
-compactor to 64 bits and clocked into the 64-bit MISR. The mask is double
-buffered, so the mask of the next window loads while the current one is in
-use. Capture pulses clock nothing in the unit but the port registers.
+compactor to 64 bits and clocked into the 64-bit MISR one cycle later. The
+mask is double buffered, so the mask of the next window loads while the
+current one is in use. Capture pulses clock nothing in the unit but the port
+registers.
 
 At each checkpoint the unit keeps a copy of its MISR and returns it to the
 checker on a registered 64-bit bus, with a valid and a last flag. The golden
@@ -137,46 +149,67 @@ Wrapper control
 ---------------
 
 The wrapper control registers ``coreN_quiesce_ack`` and ``coreN_wake`` at the
-port. The isolation register is set on the edge after the acknowledge is first
-sampled, so isolation reaches the port two cycles after the acknowledge, within
-the limit of three. Release is the second half of a four-phase handshake. We
-drop scan enable, then the quiesce request, and hold isolation and safe state
+port. ``coreN_quiesce_req`` rises 2 cycles after the sequencer raises its
+request, because the wrapper's clock gate opens first. The isolation register
+is set on the edge after the acknowledge is first sampled, and only while the
+request is out, so isolation reaches the port two cycles after the acknowledge,
+within the limit of three. A wake counts only while the request is out, because
+the wake register keeps its last value while the gate is shut between tests. A
+sampled wake stops the pulses directly, ahead of the sequencer's abort.
+
+Release is the second half of a four-phase handshake. We drop scan enable,
+then the quiesce request one cycle later, and hold isolation and safe state
 until the core drops its acknowledge. The SoC drops it only after it has reset
 the core, so the core's test state never reaches the SoC.
 
-The wrapper registers are clocked every cycle from the quiesce request until
-the acknowledge has dropped, also while the rest of the unit is gated and after
-a core-domain reset. The isolation and safe-state registers are cleared only by
-a reset of both domains together. A core-domain reset alone leaves them set
-until the acknowledge is sampled low.
+The wrapper registers have their own clock gate, open from the quiesce request
+until isolation has dropped, so they watch the acknowledge also while the rest
+of the unit is gated and after a core-domain reset. The isolation and
+acknowledge registers are cleared only by a reset of both domains together. A
+core-domain reset alone leaves them set until the acknowledge is sampled low.
+The gate is held open during a reset of both domains, so that every register
+behind it takes its reset value, and shut during a core-domain reset alone.
 
 Scheduler
 =========
 
 Each descriptor holds its core, pattern set, enable, period, relative deadline,
-next release and absolute deadline. Release and deadline are absolute timebase
-values, so nothing counts down in idle. The timebase advances only in cycles
-with a registered ``timebase_tick``. Times are compared modulo 2^48 by the sign
-of their 48-bit difference, which is exact while every live value lies within
-2^33 ticks of the timebase, so the timebase may wrap.
+next release and absolute deadline, 171 bits, plus two compare flags. Release
+and deadline are absolute timebase values, so nothing counts down in idle. The
+timebase advances only in cycles with a registered ``timebase_tick``. The tick
+is registered twice, so that the scheduler's root gate opens a cycle ahead of
+the timebase update. Times are compared modulo 2^48 by the sign of their 48-bit
+difference, which is exact while every live value lies within 2^33 ticks of
+the timebase, so the timebase may wrap.
 
-After every tick, descriptor write, release or deadline update and test end,
-each descriptor compares its release and its deadline with the timebase, and a
-tournament tree picks the pending descriptor with the earliest absolute
-deadline, with ties going to the lower index. The tree is pipelined two levels
-per stage. The running descriptor and the descriptors of a blocked core take no
-part. Every change restarts the tree, and a test starts only from a winner that
-was computed after the last change.
+After every tick, descriptor write, release or deadline update, test end and
+change of the blocked cores, each descriptor compares its release and its
+deadline with the timebase, and a tournament tree picks the pending descriptor
+with the earliest absolute deadline, with ties going to the lower index. The
+tree is pipelined two levels per stage. The running descriptor and the
+descriptors of a blocked core take no part. Every change restarts the tree,
+and a test starts only from a winner that was computed after the last change.
+It does not start while a deadline miss waits or an update runs, nor in a
+cycle with a tick or a descriptor write.
+
+A descriptor write lands in the table 2 cycles after the request reaches the
+scheduler, once the absolute deadline has been summed, and DESC_READ data
+comes 2 to 4 cycles after the request. One shared pipeline makes every later
+update of a release and deadline in four cycles: the advance at a test end,
+the move to the next release after a miss, and the retry. A descriptor write
+to the same descriptor cancels an update in flight.
 
 When no test runs, the sequencer takes the winner through these steps: header
 read, quiesce request, isolation, stream, checkpoints, release and end event.
-The test outcomes (pass, fail, quiesce timeout, wake abort, deadline miss while
-waiting or while running, release timeout) and the descriptor updates that
-follow each of them are rules of the interface, given in the
-*Pitlochry-IST Interface*, sections Descriptors and scheduling and Core
-handshake. A release timeout frees the sequencer and marks the core blocked,
-so one core that never drops its acknowledge cannot stop the testing of the
-other three.
+A quiesce timeout drops the request, and the sequencer then waits, under the
+release timeout, for isolation to be low before the retry. A release timeout
+frees the sequencer and marks the core blocked, so one core that never drops
+its acknowledge cannot stop the testing of the other three. A core also counts
+as blocked when it is isolated outside a test after a core-domain reset. The
+failure count of a test is 12 bits wide and saturates. The test outcomes and
+the descriptor updates that follow each of them are rules of the interface,
+given in the *Pitlochry-IST Interface*, sections Descriptors and scheduling
+and Core handshake.
 
 Packet port and command
 =======================
@@ -184,7 +217,10 @@ Packet port and command
 Packets are a header word and payload words, framed by ``pkt_in_last`` and
 ``pkt_out_last``. The ingress and egress FIFOs are the only data crossings
 between the two clocks. Their Gray pointers pass through two-flop
-synchronizers (``ist_sync``). ``pkt_in_ready`` is registered and falls while two
+synchronizers (``ist_sync``). The write pointer takes one more register on the
+read side, one more than the reader's view of the partner's reset flag, so a
+pointer that jumps in a reset of the write side is never used before that
+reset has been seen. ``pkt_in_ready`` is registered and falls while two
 ingress entries are still free. ``pkt_out_ready`` is the load enable of the
 egress output register, so a word can follow a transfer on the next edge and a
 reply streams at one word per fabric cycle. It is the one input that does not
@@ -197,9 +233,10 @@ through a synchronizer, and the decoder then abandons a partial request.
 
 The command unit decodes requests in the core domain, runs them against the
 registers, descriptors, banks, headers, signatures and log, and builds one
-reply for each request, in order. Test events wait in a four-entry queue and
-are sent between packets. Pattern loads run at up to one word per cycle when
-the fetch unit accepts them.
+reply for each request, in order. It handles one request at a time. The event
+queue runs on the free-running clock, so that no event is missed while the
+command unit's own clock is stopped. Test events go first, and each reset event
+waits in a flag until a cycle without a test event.
 
 Clocks, resets and modes
 ========================
@@ -239,6 +276,12 @@ early and late derates. Setup is checked at slow_1p08V_125C, and hold at both
 slow_1p08V_125C and fast_1p32V_m40C. The SRAMs' fast view is characterised at
 1.32 V and -55 C and stands in for the fast corner.
 
+Synthesis reads constraints of its own, in which the reset ports and
+``test_mode`` are timed to their clocks. With the reset ports untimed, as
+layout and sign-off treat them, synthesis kept every register enable behind the
+test-mode reset bypass as a multiplexer and inferred no clock gate at all
+(run 002, *Clock gates inferred behind the reset bypass*).
+
 Scan and clock gating
 =====================
 
@@ -248,15 +291,18 @@ placement into 16 chains, 15 on ``clk_core`` and chain 15 on ``clk_fabric``,
 balanced within each domain. No chain ends on the first stage of a
 synchronizer. The chain description is a hand-off view.
 
-Clock gates are ``sg13g2_slgcp_1`` cells wrapped in ``ist_clock_gate``, with the
-test enable on ``scan_enable``. Root gates sit on each channel unit, each macro,
-the fetch unit, the checker, the command unit, the scheduler's sequencer, the
-packet-port data registers and the FIFO storage. Gates inside the units cover
-writes, shift cycles and timebase ticks. A root gate's clock arrives early, so
-its enable comes from a flop placed beside it and computed one cycle ahead.
+Clock gates are ``sg13g2_slgcp_1`` cells, with the test enable on
+``scan_enable``. The RTL instantiates 26 of them in ``ist_clock_gate`` as root
+gates: one for each channel unit and each wrapper control, each macro, the
+fetch unit, the checker, the command unit, the scheduler and the storage of
+each FIFO. A root gate's clock arrives early, so its enable comes from a flop
+and is computed one cycle ahead. Synthesis infers gates for the other register
+enables (1,703 of them at 16 descriptors, run 002), and the scan swap moves
+their test enables onto ``scan_enable`` too.
 
-At least 90% of the flops must be behind a gate, but the idle power target is
-the binding one (see the idle power budget).
+At least 90% of the flops must be behind a gate. Run 003 has 97.4% at 12
+descriptors, but the idle power target is the binding one (see the idle power
+budget).
 
 Floorplan and clocking
 ======================
@@ -330,8 +376,8 @@ strip is the deepest.
 A core's 263 pins are 128 scan-in and 128 scan-out channels, the scan and clock
 enables, and five wrapper signals. Channel pins follow the core's chain order
 along the edge, with ``chN_chain_in[k]`` beside ``chN_chain_out[k]``. On the
-busiest edge (north, about 1,990 um) the pins are about 5 um apart, more than
-ten Metal2 or Metal3 tracks.
+busiest edge (north, about 2,100 um at the outline of run 002) the pins are
+about 5 um apart, more than ten Metal2 or Metal3 tracks.
 
 Clocking
 --------
@@ -353,14 +399,16 @@ supply pins (VDD!, VDDARRAY! and VSS!), and TopMetal1 vertical and TopMetal2
 horizontal stripes over the whole core. The block's supply pins are six
 TopMetal2 taps per rail, three on the west edge and three on the east. A
 TopMetal1 strap along each of those edges joins the taps to every TopMetal2
-stripe. Signals route on Metal1 to Metal5 only.
+stripe. Signals route on Metal2 to Metal5 only, and Metal1 holds the cell pins.
 
 Budgets
 =======
 
-Figures in this section that rest on the SRAM models, or on counts made before
-synthesis, are estimates. The first synthesis replaces the cell area, and the
-outline is fixed from it at RTL freeze.
+Figures in this section that rest on the SRAM models or on the plan are
+marked as estimates. Cell counts and areas come from the synthesis and layout
+runs, each named by the number of its run record where a figure is quoted
+(001 *First placement at full size*, 002 *Clock gates inferred behind the
+reset bypass* and 003 *Descriptor count*).
 
 Macro area and outline
 ----------------------
@@ -398,87 +446,77 @@ The macro sizes are read from the kit's LEF views. A 10 um halo adds
      - 0.2185
 
 Macros and halos take 1.7046 mm². Utilization is the scan-inserted cell area
-over the area that macros and halos leave free, and it is fixed at 56%. With the
-plan's estimate of 0.82 mm² of scan-inserted cell area (estimate), the free area
-is 0.82 / 0.56 = 1.4643 mm² and the core is 1.7046 + 1.4643 = 3.1689 mm².
-Every 0.1 mm² more of cell area adds 0.18 mm² of core.
+over the area that macros and halos leave free, and it is fixed at 56%. The
+core area therefore follows from the scan-inserted cell area A, which is
+measured on the netlist after the scan swap.
 
-We take an aspect ratio of 1.25, within the limit of 1.3. The core is then
-sqrt(3.1689 x 1.25) = 1,990 um wide and 1,592 um tall (estimate).
+    core area = 1.7046 mm² + A / 0.56
+
+The core is then made a whole number of sites (0.48 um) wide and of rows
+(3.78 um) tall, at an aspect ratio of about 1.2, within the limit of 1.3. The
+die adds about 10 um on each side for the pins and supply taps. Every 0.1 mm²
+more of cell area adds 0.18 mm² of core.
+
+At 16 descriptors, run 002 measured A = 1.062 mm², against the plan's estimate
+of 0.82 mm². That gives a core of 3.60 mm², taken as 4,342 sites by 457 rows,
+or 2,084.16 x 1,727.46 um. At 12 descriptors, run 003 measured 0.750 mm² of
+cells before the scan swap, against 0.824 mm² at 16, and the outline at 12
+descriptors is derived from its scan-inserted area in the same way.
 
 The macros must fit in that outline. A column holds, from the south, a 256-word
 macro, two pairs of 442.68 um each (two banks of 191.34 um and the 60 um
 channel), and a log macro, with 20 um between the halos of neighbouring macros.
-That is 118.78 + 20 + 442.68 + 20 + 442.68 + 20 + 118.78 = 1,182.92 um, which
-leaves 409 um of height for the north and south strips. Two columns with their
-halos are 2 x 804.48 = 1,608.96 um wide, which leaves 381 um for the west
-strip, the spine and the east strip. Each pair channel gives 40 um of rows
-between halos, or 31,379 um² per pair.
+That is 118.78 + 20 + 442.68 + 20 + 442.68 + 20 + 118.78 = 1,182.92 um. Two
+columns with their halos are 2 x 804.48 = 1,608.96 um wide. In the core of
+run 002 this leaves 545 um of height for the north and south strips, and
+475 um of width for the west strip, the spine and the east strip. Each pair
+channel gives 40 um of rows between halos, or 31,379 um² per pair.
 
 Flops and cells
 ---------------
 
-The counts below are ours, made bottom up from the storage that the
-*Pitlochry-IST Interface* implies, at 16 descriptors (estimate). The scheduler
-part grows by about 450 cells for each descriptor, including its share of the
-selection tree.
+Run 003 synthesized the design at four descriptor counts, with clock-gate
+inference on.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 54 10 10
 
-   * - Unit
-     - Main storage
+   * - Descriptors
+     - Cells (buffers)
      - Flops
-     - Cells
-   * - Scheduler
-     - 16 descriptors of 173 bits (2,768), timebase, tree stage registers,
-       sequencer, event and header registers
-     - 3,300
-     - 8,500
-   * - Channel units (four)
-     - per unit: stream input register 104, ring 64, phase-shifter register
-       128, scan-out register 128, masks 256, MISR and checkpoint copy 130,
-       wrapper 10
-     - 3,300
-     - 6,300
-   * - Pattern fetch
-     - capture registers 8 x 64, prefetch FIFO 8 x 64, write registers
-       4 x 76, counters and the stream bus register
-     - 1,500
-     - 2,800
-   * - Packet port
-     - FIFO storage 2 x 8 x 65, port registers, pointers and synchronizers
-     - 1,250
-     - 2,300
-   * - Command
-     - event queue 4 x 76, registers, decoder and reply builder
-     - 650
-     - 1,700
-   * - Checker
-     - checkpoint input registers 4 x 66, capture registers, compare and log
-     - 600
-     - 1,000
-   * - Wrappers
-     - clock gates and synchronizers
-     - 10
-     - 60
-   * - Total
-     -
-     - 10,600
-     - 22,700
+     - Gated flops
+     - Cell area (mm²)
+   * - 12
+     - 34,598 (2,101)
+     - 9,866
+     - 97.4%
+     - 0.750
+   * - 16
+     - 39,271 (2,417)
+     - 10,612
+     - 97.5%
+     - 0.824
+   * - 20
+     - 43,797 (2,698)
+     - 11,467
+     - 97.7%
+     - 0.906
+   * - 24
+     - 47,828 (3,001)
+     - 12,213
+     - 97.9%
+     - 0.976
 
-This is more flops than the plan's 9,000. At 68.9 um² per ``sg13g2_sdfrbp_1``
-the flops alone take 0.73 mm², and the other 12,100 cells at about 12 um² each
-take 0.15 mm², so the first synthesis may well give about 0.88 mm² and an
-outline about 0.1 mm² larger than the one above. At 24 descriptors the count is
-about 26,300 cells before buffering. Placement buffers, the clock trees and the
-hold cells at the banks bring it near the 31,000 instances of the
-specification, so the first synthesis sets ``IST_DESCRIPTORS`` within 12 to 24
-to come nearest, and the size is never padded.
+Each descriptor costs about 1,150 cells, most of them in its two 48-bit time
+compares, its share of the selection tree and the read multiplexer. Twelve
+descriptors come nearest the planned 31,000 instances, so ``IST_DESCRIPTORS``
+is 12. The count is still 11.6% above the plan, before placement buffers, the
+clock trees and the hold cells at the banks are added. The size is never
+padded or cut to reach the plan. The plan's estimate was 9,000 flops.
 
-The 15 core-domain chains hold about 660 flops each, and the fabric chain holds
-the fabric side of the packet port, about 700 flops.
+The fabric chain holds the fabric side of the packet port, about 700 flops
+(estimate). The 15 core-domain chains share the rest, about 610 flops each at
+12 descriptors.
 
 SRAM read
 ---------
@@ -527,7 +565,8 @@ All values are in ns. The banks leave 0.92 ns. At the corner of the Liberty
 table (0.595 ns of clock slew and 64 fF) the bank's clock-to-DOUT is 6.725 ns
 and only 0.68 ns is left, so the macro clock must have a sharp edge and DOUT
 must drive only the capture register placed under the pins. The clock-to-DOUT
-figures come from the SRAM models (estimate).
+figures come from the SRAM models (estimate). At the first placement the worst
+bank read reached its capture register with 0.700 ns of slack (run 001).
 
 Ports
 -----
@@ -591,13 +630,15 @@ The plan's estimate is 0.03 pJ per clocked flop per cycle and about 81 pJ per
 cycle at full load (estimate). Idle at 15% of full load is then 12.2 pJ per
 cycle. If we leave 4.7 pJ of that for the clock trunk up to the root gates,
 the gates themselves and leakage, 7.5 pJ remains, which is 250 free-running
-flops. With 10,600 flops that is 97.6% behind gates, so the idle target, not
-the 90% gating target, sets the design. The flops that must run free are the
-reset and pointer synchronizers, the FIFO pointers, the ingress valid and
-ready registers, the in-packet bit, the tick register and the enable flops of
-the root gates. The timebase and the descriptor compares are clocked only on
-ticks. The power-ratio script measures idle and quarter rate against full load
-on the final netlist, and the gating script counts free-running flops.
+flops. Run 003 has 97.4% of its 9,866 flops behind a gate, which leaves about
+250 to 260 running free, right at this budget. The idle target, not the 90%
+gating target, therefore sets the design. The flops that must run free are the
+reset and pointer synchronizers, the FIFO pointers, the ingress valid and ready
+registers, the in-packet bit, the tick registers and the enable flops of the
+root gates. The timebase and the descriptor compares are
+clocked only after a tick or another change. The power of the idle,
+quarter-rate and full-load windows on the final netlist decides whether the
+target is met.
 
 IR drop
 -------
@@ -610,23 +651,23 @@ pattern set. The SRAM part comes from the macros' typical Liberty views (68.9 pJ
 per bank read and 80.0 pJ per bank write). At full rate the stream reads 66
 words in each 129 cycles of a 128-cell pattern, or 35 pJ per cycle, and a load
 at the fabric's full rate writes 0.83 words per cycle, or 67 pJ per cycle.
-With the standard cells at 81 pJ per cycle the block takes about 183 pJ per
-cycle, 22 mW at 120 MHz, or about 18 mA per rail at 1.2 V (estimate). More than
-half of it is drawn by the banks in the middle of the core, farthest from the
-west and east taps.
+With the standard cells at the plan's 81 pJ per cycle the block takes about
+183 pJ per cycle, 22 mW at 120 MHz, or about 18 mA per rail at 1.2 V
+(estimate). More than half of it is drawn by the banks in the middle of the
+core, farthest from the west and east taps.
 
 EDF selection latency
 ---------------------
 
 After a change, one cycle registers the release and deadline compares of every
 descriptor against the timebase, and the tree adds one stage per two levels.
-At 16 descriptors the tree has 4 levels in 2 stages, so the winner is ready 3
-cycles after the timebase or a descriptor changes. At 24 descriptors it has 5
-levels in 3 stages and takes 4 cycles. A stage picks one of four candidates
-by comparing all six pairs at once, so its path is one 48-bit modulo compare
-and a four-way select of 54 bits (deadline, index and valid), not two compares
-in series. Ticks come every 120 cycles at the nominal 1 MHz, so the selection
-always settles between ticks.
+At 12 descriptors the tree has 4 levels in 2 stages, so the winner is ready 3
+cycles after the timebase or a descriptor changes. At 24 descriptors it would
+have 5 levels in 3 stages and take 4 cycles. A stage picks one of four
+candidates by comparing all six pairs at once, so its path is one 48-bit
+modulo compare and a four-way select of 54 bits (deadline, index and valid),
+not two compares in series. Ticks come every 120 cycles at the nominal 1 MHz,
+so the selection always settles between ticks.
 
 Stream throughput
 -----------------
@@ -649,7 +690,9 @@ Verification
 The specification and a Python reference model (decompressor, mask, compactor,
 MISR, EDF order and golden signatures) come before the RTL. The self-checking
 top-level testbench is written from the specification. It models the four
-cores' chains with injectable faults and checks the handshake of each core.
+cores' chains with injectable faults, starts every test from random chain
+contents, and checks every ``chN_chain_in`` value, the pulse spacing and the
+handshake of each core.
 
 .. list-table::
    :header-rows: 1
@@ -659,39 +702,44 @@ cores' chains with injectable faults and checks the handshake of each core.
      - What it shows
    * - ``full_load``
      - Full-rate stream across three bank boundaries while the next set loads,
-       stream timing, no stall, the power window
+       also into the bank read last, stream timing, no stall, the power window
    * - ``quarter_rate``
      - Quarter-rate stream without packet traffic, same golden signatures
    * - ``half_rate``
-     - Half-rate stream with a fault, the failing checkpoints, a set ending on
-       the last word of a bank, a checkpoint interval that does not divide N
+     - Half-rate stream with a fault, the failing checkpoints and their log
+       entries, a set ending on the last word of a bank, a checkpoint interval
+       that does not divide N
    * - ``idle``
-     - Timebase ticking at 1 MHz with no test pending, no chain port moving
+     - Timebase ticking at 1 MHz with no test due, no output moving and no
+       egress traffic
    * - ``sched``
      - EDF order, one test per period, deadline misses while waiting and while
-       running
+       running, a descriptor rewritten while running
    * - ``hung``
-     - Quiesce timeout, wake held high and release timeout on one core while
-       the others are still tested
+     - Quiesce timeout on core 0, wake held high on core 1 and release timeout
+       on core 2, while the other cores are still tested
    * - ``wake``
      - Wake abort in mid-stream, release order, retry
    * - ``fail_log``
      - A fault on each core, a fault in the last pattern only, the log filling
-       and being cleared
+       and being cleared, events lost with the egress blocked
    * - ``core_reset``
-     - Core-domain reset alone in mid-packet and in mid-test, with an access
-       in the first cycle after it and the next request answered
+     - Core-domain reset alone in mid-packet, in mid-test and during a held
+       reply, with an access in the first cycle after it and the next request
+       answered
    * - ``fabric_reset``
      - Fabric reset alone in mid-packet and during a test, with an access in
        the first cycle after it
    * - ``backpressure``
-     - Random valid and ready over every request type, error statuses, a reply
-       at one word per cycle
+     - Random valid and ready over every request type, refused requests with
+       their statuses, a reply at one word per cycle
    * - ``wrap``
      - EDF order and periods across the timebase wrap
 
-RTL assertions hold that at most one bank is read per cycle and that no macro
-is enabled while the scheduler is idle and no packet access is pending.
-Project scripts measure idle and quarter-rate power against full load, the
-share of gated flops, the enable counts of each run, the utilization and
-floorplan rules, and a scan shift through every chain.
+RTL assertions hold that the fetch reads at most one bank per cycle, never
+reads and writes a bank in the same cycle, and enables no bank while it is
+idle with no load pending. Others hold that the scheduler raises one event per
+cycle at most and starts a test only with the stream path idle. Project
+scripts report the power of a run's window, the share of gated flops, the SRAM
+enable counts of the ``idle``, ``quarter_rate`` and ``full_load`` runs, the
+utilization and floorplan rules, and a scan shift through every chain.
