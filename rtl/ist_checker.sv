@@ -212,6 +212,6 @@ module ist_checker (
   );
 
   // Checkpoints are far enough apart that the compare pipeline is empty when one arrives
-  assert property (@(posedge clk) point_valid |-> !(read_wait | compare_now | log_now));
+  assert property (@(posedge clk) disable iff (!rst_n) point_valid |-> !(read_wait | compare_now | log_now));
 
 endmodule

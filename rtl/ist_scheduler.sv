@@ -799,15 +799,15 @@ module ist_scheduler
               | blocked_change;
 
   // Timebase and descriptor changes arrive while the sequencer clock runs
-  assert property (@(posedge clk) tick_apply | timebase_load | write_commit |-> clock_on);
+  assert property (@(posedge clk) disable iff (!rst_n) tick_apply | timebase_load | write_commit |-> clock_on);
 
   // One event per cycle
-  assert property (@(posedge clk) $onehot0({sequence_event, run_miss_now, miss_start}));
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0({sequence_event, run_miss_now, miss_start}));
 
   // A test starts only with the stream path idle
-  assert property (@(posedge clk) start_now |-> !stream_busy && state == SEQ_IDLE);
+  assert property (@(posedge clk) disable iff (!rst_n) start_now |-> !stream_busy && state == SEQ_IDLE);
 
   // The write pipeline holds one descriptor write
-  assert property (@(posedge clk) desc_write |=> !desc_write);
+  assert property (@(posedge clk) disable iff (!rst_n) desc_write |=> !desc_write);
 
 endmodule

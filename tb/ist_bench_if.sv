@@ -32,6 +32,7 @@ interface ist_bench_if;
 
   // Timebase and test pins
   logic        timebase_tick;
+  logic        test_mode;
   logic [15:0] scan_out;
 
 endinterface

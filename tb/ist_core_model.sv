@@ -198,7 +198,10 @@ module ist_core_model
     if (shift_index == length) begin
       if (set.checkpoint_after(window)) begin
         if (checkpoint >= set.golden.size()) report("more checkpoints than the case file has signatures");
-        else if (misr != set.golden[checkpoint] && checkpoint < 64) record.mismatches[checkpoint] = 1'b1;
+        else if (misr != set.golden[checkpoint]) begin
+          record.failing++;
+          if (checkpoint < 64) record.mismatches[checkpoint] = 1'b1;
+        end
         checkpoint++;
         record.checkpoints++;
       end
@@ -374,6 +377,7 @@ module ist_core_model
         if (release_countdown <= 0) begin
           // The SoC resets the core before it drops the acknowledge
           quiesce_ack <= 1'b0;
+          record.ack_fall_time = $realtime;
           randomize_cells();
         end else begin
           release_countdown--;
@@ -389,8 +393,8 @@ module ist_core_model
       else if (plans[core_index] == null) wake <= 1'b0;
       else wake <= plans[core_index].wake_held;
 
-      // Close once isolation has had time to fall
-      if (in_test && releasing && ack_low_edge >= 0 && cycle >= ack_low_edge + 4 &&
+      // Close once isolation has had time to fall, which is after the end of a core reset
+      if (in_test && releasing && !in_reset && ack_low_edge >= 0 && cycle >= ack_low_edge + 4 &&
           (reset_end_edge < 0 || cycle >= reset_end_edge + 6)) begin
         if (isolated) report("isolation still high four cycles after the acknowledge was sampled low");
         close_test();

@@ -46,6 +46,7 @@ package ist_runs_pkg;
       vif.rst_fabric_n = 1'b1;
       vif.checks_on = 1'b0;
       vif.timebase_tick = 1'b0;
+      vif.test_mode = 1'b0;
       agent.start();
       fork
         tick_loop();
@@ -152,8 +153,10 @@ package ist_runs_pkg;
       check(reply.tag() == int'(item.tag), $sformatf("%s: tag %0d, request had %0d", item.label, reply.tag(), item.tag));
       check(reply.status() == item.status, $sformatf("%s: status %0d, %0d expected", item.label, reply.status(), item.status));
       check(reply.header[31:0] == item.address, $sformatf("%s: address %h in the reply", item.label, reply.header[31:0]));
+      // A read with payload words is still carried out
       expected_length = 0;
-      if (is_read(item.kind) && item.status == STATUS_OK) expected_length = (item.kind == DESC_READ) ? 4 : item.length;
+      if (is_read(item.kind) && (item.status == STATUS_OK || item.status == STATUS_FRAMING))
+        expected_length = (item.kind == DESC_READ) ? 4 : item.length;
       check(reply.length() == expected_length && reply.payload.size() == expected_length,
             $sformatf("%s: reply length %0d with %0d words, %0d expected", item.label, reply.length(), reply.payload.size(), expected_length));
       for (int i = 0; i < item.data.size() && i < reply.payload.size(); i++) begin
@@ -227,6 +230,15 @@ package ist_runs_pkg;
       write_descriptor_words(index, descriptor_word0(core, set, enable), descriptor_word1(period, deadline), {16'b0, release_time});
     endtask
 
+    function automatic expectation post_descriptor(int index, int core, int set, bit enable, longint period,
+                                                   longint deadline, logic [47:0] release_time);
+      logic [63:0] payload[$];
+      payload.push_back(descriptor_word0(core, set, enable));
+      payload.push_back(descriptor_word1(period, deadline));
+      payload.push_back({16'b0, release_time});
+      return post_request(DESC_WRITE, 3, index, payload, STATUS_OK, $sformatf("DESC_WRITE %0d", index));
+    endfunction
+
     task automatic disable_descriptor(int index);
       write_descriptor_words(index, '0, '0, '0);
     endtask
@@ -273,6 +285,32 @@ package ist_runs_pkg;
       write_block(SIGNATURE_WRITE, set.signature_base, set.golden, {"SIGNATURE_WRITE ", set.name});
       write_block(PATTERN_LOAD, set.start_address, set.words, {"PATTERN_LOAD ", set.name});
     endtask
+
+    // The first patterns of a set that has a checkpoint after every window. Its signatures after each
+    // window give the checkpoints of the shorter set, whatever interval that one has.
+    function automatic pattern_set prefix_set(pattern_set source, string name, int header_index, int address,
+                                              int patterns, int interval, int base);
+      pattern_set set;
+      check(source.interval == 1 && patterns >= 1 && patterns <= source.pattern_count,
+            $sformatf("set %s cannot be cut from set %s", name, source.name));
+      set = new;
+      set.name = name;
+      set.header_index = header_index;
+      set.start_address = address;
+      set.pattern_count = patterns;
+      set.chain_length = source.chain_length;
+      set.interval = interval;
+      set.signature_base = base;
+      set.header = source.header;
+      set.header[11:0] = address[11:0];
+      set.header[23:12] = patterns[11:0];
+      set.header[43:36] = base[7:0];
+      set.header[55:44] = interval[11:0];
+      for (int i = 0; i < patterns * source.stride() + 2; i++) set.words.push_back(source.words[i]);
+      for (int w = 1; w <= patterns; w++)
+        if (set.checkpoint_after(w)) set.golden.push_back(source.golden[w - 1]);
+      return set;
+    endfunction
 
     task automatic read_log(int first, int count, output logic [63:0] entries[$]);
       reply_packet reply;
@@ -471,7 +509,6 @@ package ist_runs_pkg;
       logic [63:0] values[$];
       logic [63:0] id;
       realtime     limit;
-      event_packet stray;
 
       for (int c = 0; c < 4; c++) begin
         plans[c] = new;
@@ -510,11 +547,16 @@ package ist_runs_pkg;
       check(values[REGISTER_RETRY_DELAY][31:0] == 32'd16, $sformatf("RETRY_DELAY after reset %h", values[REGISTER_RETRY_DELAY]));
       check(values[REGISTER_LAST_RESULT][31:0] == 32'd0, $sformatf("LAST_RESULT after reset %h", values[REGISTER_LAST_RESULT]));
 
-      // A reset of both domains together need not send reset events
+      drain_reset_events("after the power-on reset");
+    endtask
+
+    // A reset of both domains together need not send reset events
+    task automatic drain_reset_events(string label);
+      event_packet stray;
       #300.0;
       for (int code = RESET_CORE; code <= RESET_FABRIC; code++) begin
         agent.await_event(code, -1, 0.0, stray);
-        if (stray != null) note($sformatf("after the power-on reset: %s", stray.describe()));
+        if (stray != null) note($sformatf("%s: %s", label, stray.describe()));
       end
     endtask
 
@@ -578,6 +620,8 @@ package ist_runs_pkg;
       pattern_set  full;
       pattern_set  next;
       pattern_set  short_set;
+      pattern_set  three;
+      pattern_set  one;
       logic [63:0] header;
       event_packet found;
       test_record  record;
@@ -641,6 +685,16 @@ package ist_runs_pkg;
       header[11:0] = 12'h7F2;
       write_header(9, header);
       run_test(2, 2, 9, short_set, 0, -1, 20000.0, found, record);
+
+      // Shorter sets over the same words: three patterns across the bank 3 end, then one pattern
+      // whose checkpoint interval is longer than the set
+      three = prefix_set(short_set, "short3", 10, 'h7F2, 3, 2, 48);
+      one = prefix_set(short_set, "short1", 11, 'h900, 1, 5, 52);
+      load_set(three);
+      load_set(one);
+      run_test(3, 3, 10, three, 0, -1, 20000.0, found, record);
+      run_test(0, 4, 11, one, 0, -1, 20000.0, found, record);
+      check_last_result(4, 0, 11, TEST_PASS, 0, "full_load short1");
     endtask
 
     // Quarter rate, same signatures, no packet traffic while streaming
@@ -848,6 +902,26 @@ package ist_runs_pkg;
       end
     endtask
 
+    // DEADLINE_MISS events of descriptors that missed at one deadline, one by one from the lowest index
+    task automatic expect_misses(int indices[$], logic [47:0] deadline, string label);
+      event_packet found;
+      logic [47:0] previous;
+      previous = deadline;
+      foreach (indices[i]) begin
+        agent.await_event(DEADLINE_MISS, -1, 20000.0, found);
+        if (found == null) begin
+          fail($sformatf("%s: no DEADLINE_MISS for descriptor %0d%s", label, indices[i], pending_events(-1)));
+          return;
+        end
+        check(found.descriptor() == indices[i] && found.core() == indices[i] % 4 && found.set() == 3 && found.failures() == 0,
+              $sformatf("%s: miss %0d is %s, descriptor %0d expected", label, i, found.describe(), indices[i]));
+        check(time_difference(found.timebase(), previous) >= 0 &&
+              time_difference(time_add(deadline, indices.size() + 1), found.timebase()) >= 0,
+              $sformatf("%s: %s, deadline %0d, previous miss at %0d", label, found.describe(), deadline, previous));
+        previous = found.timebase();
+      end
+    endtask
+
     task automatic run_sched();
       pattern_set  short_set;
       event_packet found;
@@ -856,6 +930,9 @@ package ist_runs_pkg;
       int          started;
       int          total0;
       int          total1;
+      expectation  batch[$];
+      reply_packet reply;
+      int          indices[$];
 
       short_set = sets["short"];
       bring_up();
@@ -933,6 +1010,44 @@ package ist_runs_pkg;
       expect_test_end(5, 1, 3, '0, 30000.0, found);
       check_descriptor(5, 1, 3, 1, 0, 7000, 6000, release_time, "descriptor rewritten while running");
       disable_descriptor(5);
+
+      // Eleven misses at one deadline behind a test that waits for its acknowledge
+      arm(0, short_set, 0, -1);
+      plans[0].ack_delay = 600;
+      started = logs[0].started;
+      write_descriptor(0, 0, 3, 1, 100000, 4000, timebase_now());
+      wait_started(0, started + 1, 10000.0);
+      release_time = timebase_now();
+      for (int d = 1; d < DESCRIPTORS; d++) begin
+        batch.push_back(post_descriptor(d, d % 4, 3, 1, 100000, 40, release_time));
+        indices.push_back(d);
+      end
+      foreach (batch[i]) settle(batch[i], reply);
+      expect_misses(indices, time_add(release_time, 40), "misses at one deadline");
+      check(logs[0].current != null, "misses at one deadline: descriptor 0 was no longer running");
+      expect_test_end(0, 0, 3, '0, 30000.0, found);
+      for (int d = 1; d < DESCRIPTORS; d++)
+        check_descriptor(d, d % 4, 3, 1, 0, 100000, 40, time_add(release_time, 100000), "after a miss at one deadline");
+
+      // Descriptors 0 and 2 miss together behind a test of descriptor 1
+      arm(1, short_set, 0, -1);
+      plans[1].ack_delay = 600;
+      started = logs[1].started;
+      write_descriptor(1, 1, 3, 1, 100000, 4000, timebase_now());
+      wait_started(1, started + 1, 10000.0);
+      release_time = timebase_now();
+      batch.delete();
+      batch.push_back(post_descriptor(0, 0, 3, 1, 100000, 30, release_time));
+      batch.push_back(post_descriptor(2, 2, 3, 1, 100000, 30, release_time));
+      foreach (batch[i]) settle(batch[i], reply);
+      indices.delete();
+      indices.push_back(0);
+      indices.push_back(2);
+      expect_misses(indices, time_add(release_time, 30), "misses of descriptors 0 and 2");
+      expect_test_end(1, 1, 3, '0, 30000.0, found);
+      check_descriptor(0, 0, 3, 1, 0, 100000, 30, time_add(release_time, 100000), "descriptor 0 after its miss");
+      check_descriptor(2, 2, 3, 1, 0, 100000, 30, time_add(release_time, 100000), "descriptor 2 after its miss");
+      for (int d = 0; d < DESCRIPTORS; d++) disable_descriptor(d);
     endtask
 
     // Hung and waking cores must not stop the others
@@ -940,6 +1055,8 @@ package ist_runs_pkg;
       pattern_set  short_set;
       event_packet found;
       event_packet first_timeout;
+      event_packet second_timeout;
+      event_packet latest_pass;
       event_packet abort_event;
       test_record  record;
       logic [63:0] words[$];
@@ -978,15 +1095,25 @@ package ist_runs_pkg;
               $sformatf("retry release %0d after a timeout at %0d", words[2][47:0], first_timeout.timebase()));
         check(words[3][47:0] == time_add(start, 100), $sformatf("deadline %0d after a quiesce timeout", words[3][47:0]));
       end
+      latest_pass = null;
       for (int d = 1; d < 4; d++) begin
         expect_test_end(d, d, 3, '0, 20000.0, found);
         check_time_window(found, start, time_add(start, 150 + 50 * d), "core tested beside a hung core");
+        if (found != null && (latest_pass == null || found.arrival > latest_pass.arrival)) latest_pass = found;
       end
-      expect_event(QUIESCE_TIMEOUT, 0, 0, 3, 20000.0, found);
-      if (found != null && first_timeout != null)
-        check(time_difference(found.timebase(), first_timeout.timebase()) >= 40, "quiesce retry came before the retry delay");
+      expect_event(QUIESCE_TIMEOUT, 0, 0, 3, 20000.0, second_timeout);
+      if (second_timeout != null && first_timeout != null)
+        check(time_difference(second_timeout.timebase(), first_timeout.timebase()) >= 40, "quiesce retry came before the retry delay");
       disable_descriptor(0);
       wait_not_running(20000.0);
+
+      // Tests run one at a time, so the last event tells which end LAST_RESULT holds
+      if (second_timeout != null && latest_pass != null) begin
+        if (second_timeout.arrival > latest_pass.arrival)
+          check_last_result(0, 0, 3, QUIESCE_TIMEOUT, 0, "after a quiesce timeout");
+        else
+          check_last_result(latest_pass.descriptor(), latest_pass.core(), 3, TEST_PASS, 0, "after a quiesce timeout and passes");
+      end
       check(agent.count_events(QUIESCE_TIMEOUT, 0) <= 1, "more quiesce timeouts than retries");
       agent.await_event(QUIESCE_TIMEOUT, 0, 0.0, found);
 
@@ -1057,6 +1184,30 @@ package ist_runs_pkg;
       end
       check(passes <= 1, "more than one test end for the blocked test");
       note($sformatf("blocked test sent %0d test end events", passes));
+
+      // Wake abort whose release then times out: no test end event, and LAST_RESULT keeps the abort
+      arm(1, short_set, 0, -1);
+      plans[1].wake_after_shifts = 10;
+      plans[1].release_hold = 1;
+      write_descriptor(5, 1, 3, 1, 100000, 2000, timebase_now());
+      expect_event(WAKE_ABORT, 5, 1, 3, 20000.0, abort_event);
+      expect_event(RELEASE_TIMEOUT, 5, 1, 3, 20000.0, found);
+      if (abort_event != null && found != null)
+        check(found.arrival > abort_event.arrival, "RELEASE_TIMEOUT came before the WAKE_ABORT it follows");
+      #1000.0;
+      check(agent.count_events(TEST_PASS, 5) == 0 && agent.count_events(TEST_FAIL, 5) == 0,
+            $sformatf("a test end event after a wake abort whose release timed out%s", pending_events(5)));
+      check_last_result(5, 1, 3, WAKE_ABORT, 0, "wake abort with a release timeout");
+      check_status(-1, 4'b0010, -1, -1, -1, "core 1 blocked after a wake abort");
+      check(vif.isolate[1] && vif.safe_state[1], "core 1 isolation fell while its acknowledge was high");
+      plans[1].release_hold = 0;
+      wait_finished(1, logs[1].finished.size() + 1, 2000.0, record);
+      if (record != null) check(record.aborted && !record.complete, "core 1: the test before the release timeout was not aborted");
+      expect_test_end(5, 1, 3, '0, 20000.0, found);
+      last_record(1, record);
+      check_stream(record, short_set, "core 1 retried after its release timeout");
+      check_last_result(5, 1, 3, TEST_PASS, 0, "retry after a wake abort and a release timeout");
+      disable_descriptor(5);
     endtask
 
     // Wake in mid-stream, retry and pass
@@ -1066,6 +1217,8 @@ package ist_runs_pkg;
       event_packet found;
       test_record  record;
       logic [63:0] words[$];
+      logic [47:0] release_time;
+      realtime     limit;
 
       bankend = sets["bankend"];
       bring_up();
@@ -1101,6 +1254,44 @@ package ist_runs_pkg;
       wait_finished(3, 2, 2000.0, record);
       check_stream(record, bankend, "wake retry");
       disable_descriptor(0);
+
+      // Missed while running, then aborted: the next period instead of a retry, and no second miss
+      arm(3, bankend, 0, -1);
+      plans[3].ack_delay = 100;
+      plans[3].wake_after_shifts = 20;
+      release_time = timebase_now();
+      write_descriptor(1, 3, 4, 1, 5000, 5, release_time);
+      expect_event(DEADLINE_MISS, 1, 3, 4, 20000.0, found);
+      expect_event(WAKE_ABORT, 1, 3, 4, 20000.0, abort_event);
+      wait_finished(3, 3, 2000.0, record);
+      if (record != null) check(record.aborted && !record.complete, "wake after a miss: the test was not aborted");
+      check_descriptor(1, 3, 4, 1, 0, 5000, 5, time_add(release_time, 5000), "wake abort after a miss while running");
+      check_last_result(1, 3, 4, WAKE_ABORT, 0, "wake abort after a miss while running");
+      #2000.0;
+      check(agent.count_events(-1, 1) == 0, $sformatf("wake abort after a miss: more events%s", pending_events(1)));
+      disable_descriptor(1);
+
+      // Capture mode with the clocks running, to the end of the run. Each domain's reset then comes
+      // straight from its port, so with the resets high the handshake must still isolate the core.
+      // test_mode changes only inside a reset of both domains, where the reset select cannot glitch.
+      tick_period = 0;
+      vif.rst_core_n = 1'b0;
+      vif.rst_fabric_n = 1'b0;
+      #40.0;
+      vif.test_mode = 1'b1;
+      #40.0;
+      vif.rst_fabric_n = 1'b1;
+      #13.1;
+      release_core_reset();
+      limit = $realtime + 2000.0;
+      while (!vif.pkt_in_ready && $realtime < limit) @(posedge vif.clk_fabric);
+      check(vif.pkt_in_ready, "pkt_in_ready did not rise after a reset in capture mode");
+      drain_reset_events("after a reset in capture mode");
+      check_reset_values("after a reset in capture mode");
+      tick_period = 8;
+      write_register(REGISTER_CONTROL, 64'd1);
+      run_test(0, 2, 4, bankend, 0, -1, 20000.0, found, record);
+      check_last_result(2, 0, 4, TEST_PASS, 0, "test in capture mode");
     endtask
 
     // Failure log on every core, a fault in the last pattern, overflow and clear
@@ -1130,6 +1321,9 @@ package ist_runs_pkg;
       int          ran;
       int          received;
       logic [63:0] status;
+      pattern_set  long_set;
+      logic [63:0] signatures[$];
+      int          expected;
 
       short_set = sets["short"];
       bring_up();
@@ -1265,6 +1459,46 @@ package ist_runs_pkg;
       note($sformatf("fail_log: %0d tests with the egress port blocked, %0d events lost", ran, status[47:32]));
       write_register(REGISTER_CONTROL, 64'd4);
       check_status(0, 0, -1, -1, 0, "fail_log after the event-lost clear");
+
+      // One test with more failing checkpoints than the event field holds. Words and signatures are
+      // random, so the bench model's count of mismatches is the count expected from the checker.
+      long_set = new;
+      long_set.name = "long";
+      long_set.header_index = 12;
+      long_set.start_address = 0;
+      long_set.pattern_count = 260;
+      long_set.chain_length = 8;
+      long_set.interval = 1;
+      long_set.signature_base = 100;
+      long_set.header = '0;
+      long_set.header[23:12] = 12'd260;
+      long_set.header[33:24] = 10'd8;
+      long_set.header[43:36] = 8'd100;
+      long_set.header[55:44] = 12'd1;
+      for (int i = 0; i < 260 * long_set.stride() + 2; i++) long_set.words.push_back({$urandom, $urandom});
+      for (int i = 0; i < 256; i++) signatures.push_back({$urandom, $urandom});
+      for (int k = 0; k < 260; k++) long_set.golden.push_back(signatures[(100 + k) % 256]);
+      write_header(12, long_set.header);
+      write_block(SIGNATURE_WRITE, 0, signatures, "SIGNATURE_WRITE of every entry");
+      write_block(PATTERN_LOAD, 0, long_set.words, "PATTERN_LOAD long");
+      arm(0, long_set, 0, -1);
+      finished_count[0] = logs[0].finished.size();
+      write_register(REGISTER_CONTROL, 64'd1);
+      write_descriptor(9, 0, 12, 1, 1000000, 500000, timebase_now());
+      expect_event(TEST_FAIL, 9, 0, 12, 100000.0, found);
+      wait_finished(0, finished_count[0] + 1, 2000.0, record);
+      check_stream(record, long_set, "fail_log long set");
+      if (record != null) begin
+        expected = record.failing;
+        check(expected >= 256, $sformatf("fail_log long set: only %0d failing checkpoints in the bench model", expected));
+        if (found != null)
+          check(found.failures() == (expected > 255 ? 255 : expected),
+                $sformatf("fail_log long set: %s, %0d failing checkpoints", found.describe(), expected));
+        check_last_result(9, 0, 12, TEST_FAIL, expected > 4095 ? 4095 : expected, "fail_log long set");
+        note($sformatf("fail_log long set: %0d failing checkpoints in one test", expected));
+      end
+      check_status(0, 0, 256, 1, 0, "fail_log after the long set");
+      disable_descriptor(9);
     endtask
 
     // Core reset outputs clear at once, isolation kept
@@ -1306,6 +1540,8 @@ package ist_runs_pkg;
       logic [63:0] block[$];
       logic [63:0] none[$];
       longint      start;
+      int          finished_count;
+      realtime     reset_end;
 
       short_set = sets["short"];
       bankend = sets["bankend"];
@@ -1364,6 +1600,29 @@ package ist_runs_pkg;
       wait_finished(1, 1, 2000.0, record);
       if (record != null) check(record.cut && !record.complete, "core reset in a test: the stream was not cut");
       check_reset_values("after a core reset in a test");
+
+      // Reset in a test on core 0, whose acknowledge falls during the reset. Isolation must hold
+      // until the reset has ended.
+      arm(0, bankend, 0, -1);
+      plans[0].cut_expected = 1;
+      plans[0].release_delay = 2;
+      finished_count = logs[0].finished.size();
+      write_register(REGISTER_CONTROL, 64'd1);
+      write_descriptor(0, 0, 4, 1, 100000, 1000, 48'd0);
+      wait_shifts(0, 30, 20000.0);
+      #1.9;
+      assert_core_reset("core reset in a test on core 0");
+      repeat (12) @(posedge vif.clk_core);
+      check(vif.isolate[0] && vif.safe_state[0], "core reset in a test on core 0: isolation fell during the reset");
+      release_core_reset();
+      reset_end = $realtime;
+      expect_event(RESET_CORE, -1, -1, -1, 5000.0, found);
+      wait_finished(0, finished_count + 1, 2000.0, record);
+      if (record != null)
+        check(record.cut && !record.complete && record.ack_fall_time > 0 && record.ack_fall_time < reset_end,
+              $sformatf("core reset in a test on core 0: cut %0d, acknowledge fell at %0.1f ns, reset ended at %0.1f ns",
+                        record.cut, record.ack_fall_time, reset_end));
+      check_reset_values("after a core reset in a test on core 0");
 
       // Reset while a reply waits on the egress port
       agent.ready_low = 1;
@@ -1520,18 +1779,29 @@ package ist_runs_pkg;
       return post_request(DESC_WRITE, 3, index, words, STATUS_OK, $sformatf("DESC_WRITE %0d", index));
     endfunction
 
-    function automatic expectation post_random_descriptor_read();
-      expectation  item;
-      logic [63:0] none[$];
-      int          index;
-      int          pick;
+    function automatic int random_written_descriptor();
+      int index;
+      int pick;
       pick = $urandom_range(0, shadow_descriptor.num() - 1);
       index = 0;
       foreach (shadow_descriptor[i]) begin
         if (pick == 0) index = i;
         pick--;
       end
+      return index;
+    endfunction
+
+    function automatic expectation post_random_descriptor_read();
+      expectation  item;
+      logic [63:0] none[$];
+      int          index;
+      index = random_written_descriptor();
       item = post_request(DESC_READ, 4, index, none, STATUS_OK, $sformatf("DESC_READ %0d", index));
+      expect_descriptor_words(item, index);
+      return item;
+    endfunction
+
+    function automatic void expect_descriptor_words(expectation item, int index);
       item.data.push_back(shadow_descriptor[index][0]);
       item.data_mask.push_back(64'h3_FF03);
       item.data.push_back(shadow_descriptor[index][1]);
@@ -1540,13 +1810,14 @@ package ist_runs_pkg;
       item.data_mask.push_back({16'b0, 48'hFFFF_FFFF_FFFF});
       item.data.push_back({16'b0, time_add(shadow_descriptor[index][2][47:0], longint'(shadow_descriptor[index][1][63:32]))});
       item.data_mask.push_back({16'b0, 48'hFFFF_FFFF_FFFF});
-      return item;
     endfunction
 
     // Requests that must be refused, each with its reply status
     function automatic expectation post_bad_request(int choice);
       logic [63:0] words[$];
       logic [63:0] none[$];
+      expectation  item;
+      int          index;
       for (int i = 0; i < 12; i++) words.push_back({$urandom, $urandom});
       case (choice)
         0: return post_request(REG_READ, 2, 15, none, STATUS_ADDRESS, "REG_READ past register 15");
@@ -1577,7 +1848,24 @@ package ist_runs_pkg;
         13: return post_request(REG_WRITE, 1, REGISTER_RETRY_DELAY, none, STATUS_FRAMING, "REG_WRITE without payload");
         14: return post_request(4'd0, 2, 7, words[0:1], STATUS_TYPE, "request of type 0");
         15: return post_request(4'd9, 0, 1, none, STATUS_TYPE, "request of type 9");
-        default: return post_request(4'd15, 1, 2, words[0:0], STATUS_TYPE, "request of type 15");
+        16: return post_request(4'd15, 1, 2, words[0:0], STATUS_TYPE, "request of type 15");
+
+        // Reads with payload words, answered with their data
+        17: begin
+          item = post_request(REG_READ, 2, REGISTER_QUIESCE_TIMEOUT, words[0:0], STATUS_FRAMING, "REG_READ with a payload word");
+          for (int i = 0; i < 2; i++) begin
+            item.data.push_back(shadow[REGISTER_QUIESCE_TIMEOUT + i]);
+            item.data_mask.push_back(shadow_mask[REGISTER_QUIESCE_TIMEOUT + i]);
+          end
+          return item;
+        end
+        18: begin
+          index = random_written_descriptor();
+          item = post_request(DESC_READ, 4, index, words[0:1], STATUS_FRAMING, $sformatf("DESC_READ %0d with payload words", index));
+          expect_descriptor_words(item, index);
+          return item;
+        end
+        default: return post_request(LOG_READ, 3, 10, words[0:2], STATUS_FRAMING, "LOG_READ with payload words");
       endcase
     endfunction
 
@@ -1631,7 +1919,7 @@ package ist_runs_pkg;
       for (int step = 0; step < 160; step++) begin
         choice = $urandom_range(0, 9);
         if (step % 8 == 7) begin
-          item = post_bad_request(bad % 17);
+          item = post_bad_request(bad % 20);
           bad++;
         end else if (choice <= 1) begin
           item = post_random_register_write();
@@ -1671,8 +1959,13 @@ package ist_runs_pkg;
       check(signatures_loaded && loaded == short_set.words.size(), "backpressure: set short was not loaded");
       note($sformatf("backpressure: %0d requests, %0d of them refused", 160, bad));
 
-      // Replies stream at one word per cycle while ready is held high
+      // Log words that find the egress port busy wait for it
       agent.valid_gap_percent = 0;
+      agent.ready_percent = 10;
+      item = post_request(LOG_READ, 24, 0, none, STATUS_OK, "LOG_READ with the egress port mostly not ready");
+      settle(item, reply);
+
+      // Replies stream at one word per cycle while ready is held high
       agent.ready_percent = 100;
       repeat (20) @(posedge vif.clk_fabric);
       item = post_register_read(0, 16);

@@ -23,6 +23,7 @@ module ist_tb;
   logic        pkt_in_valid;
   logic        pkt_out_ready;
   logic        timebase_tick;
+  logic        test_mode = 1'b0;
 
   always @(bus.rst_core_n) rst_core_n <= bus.rst_core_n;
   always @(bus.rst_fabric_n) rst_fabric_n <= bus.rst_fabric_n;
@@ -31,14 +32,14 @@ module ist_tb;
   always @(bus.pkt_in_valid) pkt_in_valid <= bus.pkt_in_valid;
   always @(bus.pkt_out_ready) pkt_out_ready <= bus.pkt_out_ready;
   always @(bus.timebase_tick) timebase_tick <= bus.timebase_tick;
+  always @(bus.test_mode) test_mode <= bus.test_mode;
 
   // Core model outputs
   logic [127:0] chain_out[4];
   logic         quiesce_ack[4];
   logic         wake[4];
 
-  // Scan pins stay in functional mode
-  logic        test_mode = 1'b0;
+  // Scan shifting is never used, so scan_enable stays low in both modes
   logic        scan_enable = 1'b0;
   logic [15:0] scan_in = '0;
 
