@@ -512,13 +512,13 @@ module ist_top
   );
 
   // Memory enables only for a test or a packet access
-  logic memory_enable;
-  logic packet_access;
-
-  assign memory_enable = (|u_fetch.bank_access) | u_scheduler.u_header.access | u_checker.u_signature.access | u_checker.u_log_low.access;
-  assign packet_access = load_valid | header_write_valid | signature_write_valid | log_read_valid;
-
+  // The macros' enables are named inside the property alone, so that synthesis, which leaves assertions out,
+  // never meets a reference across a module boundary
   assert property (@(posedge clk_core) disable iff (!core_rst_n)
-    memory_enable |-> status_running || stream_busy || check_busy || packet_access || $past(packet_access) || $past(packet_access, 2));
+    ((|u_fetch.bank_access) | u_scheduler.u_header.access | u_checker.u_signature.access | u_checker.u_log_low.access)
+    |-> status_running || stream_busy || check_busy
+        || (load_valid | header_write_valid | signature_write_valid | log_read_valid)
+        || $past(load_valid | header_write_valid | signature_write_valid | log_read_valid)
+        || $past(load_valid | header_write_valid | signature_write_valid | log_read_valid, 2));
 
 endmodule
