@@ -20,6 +20,8 @@ SRAM_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 KIT_TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 KIT_CELL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 KIT_SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+KIT_TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+KIT_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 KIT_WIRE_RC = $(PLATFORM_DIR)/setRC.tcl
 
 # Design
@@ -38,10 +40,13 @@ LAYOUT_WORK = $(FLOW_BUILD)/orfs
 LAYOUT_RESULTS = $(LAYOUT_WORK)/results/ihp-sg13g2/ist_top/base
 
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes, so stages rebuild on content, not on file dates.
-# $(call stamp,inputs,settings)
+# Layout settings count by section of flow/config.mk, named by the first word of its heading, so that a change to the
+# settings of one stage rebuilds that stage and those after it.
+# $(call stamp,inputs,settings,sections)
+LAYOUT_CONFIG = flow/config.mk
 define stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@{ sha256sum $(1); echo '$(2)'; $(foreach section,$(3),sed -n '/^# $(section)/,/^$$/p' $(LAYOUT_CONFIG);) } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
@@ -69,10 +74,10 @@ $(RESULTS)/synth.v: $(STAMPS)/synth.hash
 .PHONY: floorplan
 floorplan: $(RESULTS)/2_floorplan.def
 
-FLOORPLAN_SCRIPTS = flow/config.mk flow/post_floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/rows.tcl flow/grid.tcl flow/supply_pins.tcl
+FLOORPLAN_SCRIPTS = flow/post_floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/rows.tcl flow/grid.tcl flow/supply_pins.tcl flow/tracks.tcl
 
 $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash FORCE
-	$(call stamp,$< $(FLOORPLAN_SCRIPTS) $(SDC_FILES),)
+	$(call stamp,$< $(FLOORPLAN_SCRIPTS) $(SDC_FILES),,Design SRAM Corners Floorplan)
 
 $(RESULTS)/2_floorplan.def: $(STAMPS)/floorplan.hash $(RESULTS)/synth.v
 	@mkdir -p $(LAYOUT_RESULTS)
@@ -85,10 +90,10 @@ $(RESULTS)/2_floorplan.def: $(STAMPS)/floorplan.hash $(RESULTS)/synth.v
 .PHONY: place
 place: $(RESULTS)/3_place.def
 
-PLACE_SCRIPTS = flow/config.mk flow/regions.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS = flow/regions.tcl flow/scan_stitch.tcl flow/drop_regions.tcl
 
 $(STAMPS)/place.hash: $(STAMPS)/floorplan.hash FORCE
-	$(call stamp,$< $(PLACE_SCRIPTS),)
+	$(call stamp,$< $(PLACE_SCRIPTS),,Placement)
 
 $(RESULTS)/3_place.def: $(STAMPS)/place.hash $(RESULTS)/2_floorplan.def
 	$(LAYOUT_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
@@ -98,16 +103,152 @@ $(RESULTS)/3_place.def: $(STAMPS)/place.hash $(RESULTS)/2_floorplan.def
 .PHONY: repair
 repair: $(RESULTS)/placed.def
 
-REPAIR_SCRIPTS = flow/config.mk flow/report_placed.tcl
+REPAIR_SCRIPTS = flow/report_placed.tcl
 
 $(STAMPS)/repair.hash: $(STAMPS)/place.hash FORCE
-	$(call stamp,$< $(REPAIR_SCRIPTS),)
+	$(call stamp,$< $(REPAIR_SCRIPTS),,Timing)
 
 $(RESULTS)/placed.def: $(STAMPS)/repair.hash $(RESULTS)/3_place.def
 	$(LAYOUT_MAKE) do-3_6_place_repair_timing
 	$(call save_def,$(LAYOUT_RESULTS)/3_6_place_repair_timing.odb,$@)
 	cp $(LAYOUT_RESULTS)/scan_chains.txt $(RESULTS)/scan_chains.txt
 	cp $(LAYOUT_WORK)/reports/ihp-sg13g2/ist_top/base/3_6_* $(FLOW_BUILD)/
+
+# ---------------------------------------------------------------- clock tree: gates arranged, tree built, constraints read again, repair
+.PHONY: cts
+cts: $(RESULTS)/4_cts.def
+
+LAYOUT_REPORTS = $(LAYOUT_WORK)/reports/ihp-sg13g2/ist_top/base
+LAYOUT_LOGS = $(LAYOUT_WORK)/logs/ihp-sg13g2/ist_top/base
+CTS_SCRIPTS = flow/clock_tree.tcl flow/post_cts.tcl flow/clock_report.tcl flow/report_timing.tcl
+
+$(STAMPS)/cts.hash: $(STAMPS)/repair.hash FORCE
+	$(call stamp,$< $(CTS_SCRIPTS),,Clock)
+
+# The flow's clock tree step starts from 3_place.odb, so the repaired placement takes its place.
+$(RESULTS)/4_cts.def: $(STAMPS)/cts.hash $(RESULTS)/placed.def
+	cp $(LAYOUT_RESULTS)/3_6_place_repair_timing.odb $(LAYOUT_RESULTS)/3_place.odb
+	$(LAYOUT_MAKE) do-4_1_cts do-4_cts
+	$(call save_def,$(LAYOUT_RESULTS)/4_cts.odb,$@)
+	cp $(LAYOUT_REPORTS)/4_clock.txt $(LAYOUT_REPORTS)/4_timing.txt $(FLOW_BUILD)/
+
+# ---------------------------------------------------------------- global route: layers, antennas, repair at both corners
+.PHONY: grt
+grt: $(RESULTS)/5_1_grt.def
+
+GRT_SCRIPTS = flow/route_setup.tcl flow/post_grt.tcl flow/report_timing.tcl
+
+$(STAMPS)/grt.hash: $(STAMPS)/cts.hash FORCE
+	$(call stamp,$< $(GRT_SCRIPTS),,Global)
+
+$(RESULTS)/5_1_grt.def: $(STAMPS)/grt.hash $(RESULTS)/4_cts.def
+	$(LAYOUT_MAKE) do-5_1_grt
+	$(call save_def,$(LAYOUT_RESULTS)/5_1_grt.odb,$@)
+	cp $(LAYOUT_REPORTS)/5_1_timing.txt $(FLOW_BUILD)/
+	grep -iE 'overflow|GRT-0012' $(LAYOUT_LOGS)/5_1_grt.log | tail -n 12 > $(FLOW_BUILD)/5_1_overflow.txt || true
+
+# ---------------------------------------------------------------- detailed route, antennas, fill cells, final database and GDS
+.PHONY: route
+route: $(RESULTS)/routed.def
+
+$(STAMPS)/route.hash: $(STAMPS)/grt.hash FORCE
+	$(call stamp,$< flow/report_timing.tcl,,Detailed)
+
+$(RESULTS)/routed.def: $(STAMPS)/route.hash $(RESULTS)/5_1_grt.def
+	$(LAYOUT_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(LAYOUT_MAKE) do-gds
+	cp $(LAYOUT_RESULTS)/6_final.def $@
+	cp $(LAYOUT_RESULTS)/6_final.gds $(RESULTS)/routed.gds
+
+# ---------------------------------------------------------------- ECO on the routed database
+# The ECO writes its database as the fill step of a flow variant of its own, whose final report and GDS then follow.
+.PHONY: eco final
+eco final: $(RESULTS)/final.def
+
+ECO_RESULTS = $(LAYOUT_WORK)/results/ihp-sg13g2/ist_top/eco
+ECO_SCRIPTS = flow/eco.tcl flow/spef_scale.py flow/route_setup.tcl flow/report_timing.tcl flow/clock_report.tcl scripts/gds_pins.py
+# The flow's extraction rules hold one model, for the nominal process, so every corner is extracted with it.
+RC_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+$(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
+	$(call stamp,$< $(ECO_SCRIPTS),,ECO)
+
+$(RESULTS)/final.def: $(STAMPS)/eco.hash $(RESULTS)/routed.def
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	ECO_ODB=$(LAYOUT_RESULTS)/6_final.odb ECO_SDC=$(LAYOUT_RESULTS)/6_final.sdc ECO_OUT=$(ECO_RESULTS) \
+	  ECO_LIBS_SLOW='$(KIT_SLOW_LIBS)' ECO_LIBS_FAST='$(KIT_FAST_LIBS)' \
+	  ECO_RULES=$(RC_RULES) \
+	  ECO_REPORT=$(FLOW_BUILD)/eco.txt ECO_WIRE_RC=$(KIT_WIRE_RC) PROJECT_DIR=$(CURDIR) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/eco.tcl > $(FLOW_BUILD)/eco.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/eco.log; exit 1; }
+	$(LAYOUT_MAKE) FLOW_VARIANT=eco do-6_report
+	$(LAYOUT_MAKE) FLOW_VARIANT=eco do-gds
+	cp $(ECO_RESULTS)/6_final.def $@
+	cp $(ECO_RESULTS)/6_final.odb $(RESULTS)/final.odb
+	python3 scripts/gds_pins.py $(ECO_RESULTS)/6_final.gds $(RESULTS)/final.gds
+	cat $(FLOW_BUILD)/eco.txt
+
+# ---------------------------------------------------------------- hand-off views
+# GDS, abstract, a Liberty model and parasitics for each corner, the scan-inserted netlist with its chains, and
+# the constraints of each mode as read on the final layout. Each corner is written in a session of its own.
+HANDOFF = build/handoff
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES = func shift capture
+KIT_LIBS_slow = $(KIT_SLOW_LIBS)
+KIT_LIBS_typ = $(KIT_TYP_LIBS)
+KIT_LIBS_fast = $(KIT_FAST_LIBS)
+
+.PHONY: handoff
+handoff: $(HANDOFF)/ist_top.gds $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ist_top_$(corner).lib) \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/ist_top_$(mode).sdc) $(HANDOFF)/ist_top.v
+
+$(HANDOFF)/ist_top.gds: $(RESULTS)/final.def
+	@mkdir -p $(HANDOFF)
+	cp $(RESULTS)/final.gds $@
+
+$(HANDOFF)/ist_top.v: $(RESULTS)/final.def
+	@mkdir -p $(HANDOFF)
+	cp $(ECO_RESULTS)/6_final.v $@
+	cp $(RESULTS)/scan_chains.txt $(HANDOFF)/ist_top_scan_chains.txt
+
+# The slow session also writes the abstract.
+$(HANDOFF)/ist_top_%.lib: $(RESULTS)/final.def flow/timing_view.tcl $(SDC_FILES)
+	@mkdir -p $(HANDOFF)
+	VIEW_CORNER=$* VIEW_LIBS='$(KIT_LIBS_$*)' VIEW_RULES=$(RC_RULES) VIEW_ODB=$(RESULTS)/final.odb \
+	  VIEW_SDC=constraints/func.sdc VIEW_SPEF=$(HANDOFF)/ist_top_$*.spef VIEW_LIB=$@ \
+	  $(if $(filter slow,$*),VIEW_LEF=$(HANDOFF)/ist_top.lef) \
+	  $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/timing_view.tcl > $(HANDOFF)/view_$*.log 2>&1 \
+	  || { tail -n 30 $(HANDOFF)/view_$*.log; exit 1; }
+
+$(HANDOFF)/ist_top_%.sdc: $(HANDOFF)/ist_top_slow.lib flow/mode_sdc.tcl
+	VIEW_LIBS='$(KIT_SLOW_LIBS)' VIEW_ODB=$(RESULTS)/final.odb VIEW_SPEF=$(HANDOFF)/ist_top_slow.spef \
+	  VIEW_SDC=constraints/$*.sdc VIEW_OUT=$@ \
+	  $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/mode_sdc.tcl > $(HANDOFF)/sdc_$*.log 2>&1 \
+	  || { tail -n 30 $(HANDOFF)/sdc_$*.log; exit 1; }
+
+# ---------------------------------------------------------------- sign-off
+# Every result is rebuilt where its inputs changed (a clean checkout builds all), then the sign-off command and the
+# project's own checks run. The checks come from make fragments in scripts/, which may add their targets to
+# SIGNOFF_CHECKS themselves. Each check runs even after another failed, and the target fails if any did.
+SIGNOFF_CHECKS = check-floorplan test-check-floorplan gating-share test-gating-share
+-include $(wildcard scripts/*.mk)
+
+# Scan shift, reset, SRAM enables and power ratio, each with the test that shows it failing on a planted fault
+ifneq ($(wildcard scripts/checks.mk),)
+SIGNOFF_CHECKS += scan-shift test-scan-shift xprop-reset test-xprop-reset enable-counts test-enable-counts \
+	power-ratio test-power-ratio
+endif
+
+# The sign-off command stays on a line of its own, so that make -n prints it and does not run it.
+.PHONY: signoff
+signoff: $(RESULTS)/final.def handoff $(FLOW_BUILD)/routed.png
+	@rm -f $(FLOW_BUILD)/signoff.failed
+	signoff run signoff/ist_top.toml -j $(THREADS) 2>&1 | tee $(FLOW_BUILD)/signoff.log; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || touch $(FLOW_BUILD)/signoff.failed
+	@for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; touch $(FLOW_BUILD)/signoff.failed; }; \
+	done
+	@if [ -e $(FLOW_BUILD)/signoff.failed ]; then echo "sign-off or a check of the project failed"; exit 1; fi
 
 # ---------------------------------------------------------------- checks of the placed design
 PLACED_ODB = $(LAYOUT_RESULTS)/3_6_place_repair_timing.odb
@@ -186,6 +327,14 @@ $(FLOW_BUILD)/placed.png: $(RESULTS)/placed.def
 	LEF_FILES='$(KIT_TECH_LEF) $(KIT_CELL_LEFS)' IMAGE_DEF=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -threads $(THREADS) flow/image.tcl > $(FLOW_BUILD)/image.log 2>&1
 
+# Picture of the final layout, with the cells and macros drawn and the wires left out
+.PHONY: image-routed
+image-routed: $(FLOW_BUILD)/routed.png
+
+$(FLOW_BUILD)/routed.png: $(RESULTS)/final.def flow/image.tcl
+	LEF_FILES='$(KIT_TECH_LEF) $(KIT_CELL_LEFS)' IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIRES=0 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -threads $(THREADS) flow/image.tcl > $(FLOW_BUILD)/image_routed.log 2>&1
+
 # ---------------------------------------------------------------- CI
 .PHONY: ci-flow
 ci-flow:
@@ -202,3 +351,24 @@ ci-flow:
 .PHONY: clean-flow
 clean-flow:
 	find $(FLOW_BUILD) -mindepth 1 -maxdepth 1 ! -name STATUS.md -exec rm -rf {} +
+
+# ---------------------------------------------------------------- model, bench and the CI entry point
+.PHONY: cases test-model function ci
+
+# Case files of the bench, from the reference model
+cases:
+	python3 model/gen_cases.py
+
+test-model:
+	python3 -m pytest -q -p no:cacheprovider tests/model
+
+# Lock, design description, bench, coverage and mutants, by the sign-off command
+function:
+	signoff run signoff/ist_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
+
+# The test command of the README
+ci:
+	$(MAKE) test-model
+	$(MAKE) function
+	$(MAKE) ci-flow
+	@echo "ci: model tests, sign-off function checks and the flow through placement passed"

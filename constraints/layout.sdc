@@ -15,3 +15,8 @@ set_false_path -from [get_ports test_mode]
 # scan_enable carries a delay on both clocks; a delay of one clock into registers of the other exists only because the pin is left free here.
 set_false_path -from [get_clocks clk_fabric] -through [get_ports scan_enable] -to [get_clocks clk_core]
 set_false_path -from [get_clocks clk_core] -through [get_ports scan_enable] -to [get_clocks clk_fabric]
+
+# scan_enable settles between shift cycles of 40 ns, which the shift mode times, and is held at 0 by case analysis in
+# capture and functional modes. Here its setup therefore spans four core cycles, and its hold stays at the same edge.
+set_multicycle_path -setup 4 -from [get_ports scan_enable]
+set_multicycle_path -hold 3 -from [get_ports scan_enable]

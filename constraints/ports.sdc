@@ -1,7 +1,10 @@
 # Port budgets of ist_top, by clock and interface
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The block's timing model is written without the driving cell, which it would otherwise count into every arc.
+if {![info exists ::writing_timing_model] || !$::writing_timing_model} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # Budgets follow the mean clock arrival at the registers once the tree is built.

@@ -1,11 +1,10 @@
 # Layout settings of ist_top, by stage of the flow
 
+# Design and constraints
+# Synthesis runs outside the flow and leaves its netlist as 1_2_yosys.v.
 export DESIGN_NAME = ist_top
 export PLATFORM = ihp-sg13g2
 export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-
-# Design and constraints
-# Synthesis runs outside the flow and leaves its netlist as 1_2_yosys.v.
 export VERILOG_FILES = $(PROJECT_DIR)/build/flow/results/synth.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/layout.sdc
 
@@ -28,10 +27,13 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 
 # Floorplan
 # The core holds the scan-inserted cells at 56% of the area that macros and halos leave free. The core edges
-# lie on the site and row grid, about 10 um inside the die for the pins and supply taps.
-# 1.0618 mm2 of scan-inserted cells / 0.56 + 1.7046 mm2 of macros with halos = 3.6008 mm2, as 4342 sites by 457 rows.
-export DIE_AREA = 0 0 2104.32 1750.14
-export CORE_AREA = 10.08 11.34 2094.24 1738.80
+# lie on the site and row grid, about 10 um inside the die for the pins and supply taps. The aspect ratio is
+# near the limit of 1.3, because every north-south wire between the strips must pass beside the macro columns,
+# and the width gives the spine and side strips room for them.
+# 0.9720 mm2 of scan-inserted cells / 0.56 + 1.7046 mm2 of macros with halos = 3.4404 mm2, as 4400 sites by 431 rows.
+export DIE_AREA = 0 0 2132.16 1651.86
+export CORE_AREA = 10.08 11.34 2122.08 1640.52
+export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
 export MACRO_HALO = 10
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/post_floorplan.tcl
@@ -44,6 +46,7 @@ export POST_PDN_TCL = $(PROJECT_DIR)/flow/supply_pins.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PLACE_DENSITY = 0.68
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/drop_regions.tcl
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 
@@ -54,6 +57,29 @@ export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0.1
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/report_placed.tcl
 
-# Routing layers: signals on Metal2 to Metal5, pins on Metal1
+# Clock tree
+# Root gates and SRAM leaves are arranged before the tree. Leaves drive at most 8 pins, the kit's fanout limit,
+# and the tree builder keeps that limit up to the root without a set distance between buffers. With one (160 to
+# 800 um) it split the leaves behind the inferred gates and built 5,400 buffers in place of 2,500.
+# Timing repair waits for the constraints to be read again on the built tree.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree.tcl
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+export LAYOUT_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.1
+
+# Global route
+# Signals on Metal2 to Metal5, pins on Metal1. The layer adjustments are set just before global routing, so that
+# the placer does not see them.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_grt.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+
+# Detailed route and fill
+# Plain fill cells only, since the decap cells break Metal1 spacing (M1.b) in the kit's deck.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export SKIP_REPORT_METRICS = 1

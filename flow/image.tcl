@@ -1,11 +1,13 @@
 # Picture of a layout: the DEF in IMAGE_DEF, drawn into IMAGE_PNG, with the LEFs of LEF_FILES
+# IMAGE_WIRES=0 leaves out every wire, so that the cells and macros show under the routing.
 foreach lef $::env(LEF_FILES) { read_lef $lef }
 read_def $::env(IMAGE_DEF)
-gui::set_display_controls "Layers/*" visible false
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
-    gui::set_display_controls "Layers/$layer" visible true
+
+# Display settings go with the picture, since the display controls need a window
+set options {}
+lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
+lappend options -display_option {Instances/Physical/* false}
+if {[info exists ::env(IMAGE_WIRES)] && !$::env(IMAGE_WIRES)} {
+    lappend options -display_option {Layers/* false} -display_option {Nets/* false}
 }
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -width 600 $::env(IMAGE_PNG)
+save_image -width 800 {*}$options $::env(IMAGE_PNG)

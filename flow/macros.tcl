@@ -34,12 +34,12 @@ lassign [macro_size $macro(log_low)] log_width log_height
 # Column geometry
 # Facing pin edges share a 60 um channel, so 40 um of rows remain between the halos for capture registers and hold cells.
 # Back-to-back macros stand two halos apart. The spine between the columns holds the fetch select, the prefetch FIFO
-# and every north-south wire, and the south strip gets three fifths of the height that the columns leave, for the
-# scheduler, the largest unit.
+# and most north-south wires: about 700 of them cross it between the north and south strips, so it is 230 um wide.
+# The south strip gets three fifths of the height that the columns leave, for the scheduler, the largest unit.
 set halo $::env(MACRO_HALO)
 set channel 60.0
 set gap [expr {2 * $halo}]
-set spine 170.0
+set spine 230.0
 set pair_height [expr {2 * $bank_height + $channel}]
 set column_height [expr {$header_height + $gap + 2 * $pair_height + $gap + $log_height + $gap}]
 set side_strip [expr {($core_x1 - $core_x0 - 2 * $bank_width - $spine) / 2}]

@@ -42,7 +42,7 @@ proc place_group {edge from to names} {
     set start [expr {($vertical ? $y0 : $x0) + $from * $length}]
     set step [expr {($to - $from) * $length / max($count - 1, 1)}]
     set layer [expr {$vertical ? "Metal3" : "Metal2"}]
-    set pitch [expr {$vertical ? 0.48 : 0.42}]
+    set pitch [expr {$vertical ? 0.42 : 0.48}]
     set i 0
     foreach name $names {
         set along [expr {round(($start + $i * $step) / $pitch) * $pitch}]

@@ -1,0 +1,6 @@
+# Regions are dropped once the global placement has used them
+# The buffers of repair and of the clock tree join no region and are kept out of all of them, so that inside the
+# SRAM channels and unit bands they would be pushed hundreds of microns away.
+set block [ord::get_db_block]
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }

@@ -1,0 +1,133 @@
+# ECO on the routed database: incremental repair of setup, hold, slew and load, with only the touched nets routed again
+set out $::env(ECO_OUT)
+
+# Design at both corners
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach lib $::env(ECO_LIBS_[string toupper $corner]) { read_liberty -corner $corner $lib }
+}
+read_db $::env(ECO_ODB)
+read_sdc $::env(ECO_SDC)
+source $::env(ECO_WIRE_RC)
+set block [ord::get_db_block]
+
+# Extraction with the flow's rules, which hold the nominal process. The slow corner takes 11% more resistance and
+# capacitance and the fast corner 11% less, the spread of the kit's RC corners.
+proc extract {tag} {
+    extract_parasitics -ext_model_file $::env(ECO_RULES)
+    write_spef $::env(ECO_OUT)/$tag.spef
+    foreach corner {slow fast} factor {1.11 0.89} {
+        exec python3 $::env(PROJECT_DIR)/flow/spef_scale.py $::env(ECO_OUT)/$tag.spef $::env(ECO_OUT)/${tag}_$corner.spef $factor
+        read_spef -corner $corner $::env(ECO_OUT)/${tag}_$corner.spef
+    }
+}
+
+# Figures for the before-and-after table
+proc limit_violations {} {
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    regexp -all {VIOLATED} $text
+}
+proc figures {} {
+    set values {}
+    foreach corner {slow fast} {
+        lappend values [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+            [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]
+    }
+    lappend values [limit_violations]
+}
+
+# Connections of every net, with the place and cell of each pin, to find the nets that the repair touched
+proc net_pins {block} {
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set items {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend items [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                [$inst getLocation] [$inst getOrient]]
+        }
+        dict set pins [$net getName] [lsort $items]
+    }
+    return $pins
+}
+
+extract before
+set before [figures]
+set cells_before [llength [$block getInsts]]
+
+# Repair
+# Fillers make way for the new cells, and every edit lands in one incremental session of the global router.
+remove_fillers
+set pins_before [net_pins $block]
+set masters_before {}
+foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
+source $::env(PROJECT_DIR)/flow/route_setup.tcl
+global_route -start_incremental
+# Small margins cover what this extraction and that of sign-off still differ by, about 0.1 ns of setup on the
+# longest paths.
+repair_design
+repair_timing -setup -setup_margin 0.1
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+
+# Nets whose pins were added, removed, moved or resized lose their wires, and only they are routed again.
+set touched {}
+dict for {name items} [net_pins $block] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $items} { lappend touched $name }
+}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name]} {
+        incr added
+    } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+        incr resized
+    }
+}
+foreach name $touched {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+if {[llength $touched]} {
+    detailed_route -output_drc $out/eco_drc.rpt -verbose 1
+}
+filler_placement sg13g2_fill_*
+global_connect
+check_placement
+
+# Result
+set markers 0
+if {[file exists $out/eco_drc.rpt]} {
+    set file [open $out/eco_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+}
+with_output_to_variable antenna {check_antennas}
+extract after
+set after [figures]
+write_db $out/6_1_fill.odb
+write_sdc $out/6_1_fill.sdc
+
+# Timing and clock tree of the final layout
+set ::timing_report_file [file rootname $::env(ECO_REPORT)]_timing.txt
+source $::env(PROJECT_DIR)/flow/report_timing.tcl
+set ::clock_report_file [file rootname $::env(ECO_REPORT)]_clock.txt
+source $::env(PROJECT_DIR)/flow/clock_report.tcl
+
+set report [open $::env(ECO_REPORT) w]
+puts $report "ECO on the routed database: $added cells added, $resized resized, [llength $touched] nets routed again,\
+[expr {[llength [$block getInsts]] - $cells_before}] instances more in all (fillers included)\n"
+puts $report [format "%-24s %10s %10s" figure before after]
+set names {"slow setup slack" "slow setup TNS" "slow hold slack" "slow hold TNS" "fast setup slack" "fast setup TNS" \
+           "fast hold slack" "fast hold TNS" "slew, load, fanout misses"}
+foreach name $names old $before new $after {
+    puts $report [format "%-24s %10.3f %10.3f" $name $old $new]
+}
+puts $report "\nRouter markers after the ECO: $markers"
+foreach line [split $antenna \n] {
+    if {[string match *violations* $line]} { puts $report [string trim $line] }
+}
+close $report
