@@ -313,7 +313,7 @@ module ist_scheduler
     assign missed[entry]       = table_enabled[entry] & deadline_due[entry] & ~running_one[entry];
 
     ist_descriptor u_entry (
-      .clk             (clk),
+      .clk             (gated_clk),
       .compare_clk     (gated_clk),
       .rst_n           (rst_n),
       .timebase        (timebase),
@@ -800,6 +800,9 @@ module ist_scheduler
 
   // Timebase and descriptor changes arrive while the sequencer clock runs
   assert property (@(posedge clk) disable iff (!rst_n) tick_apply | timebase_load | write_commit |-> clock_on);
+
+  // Table writes and updates arrive while the sequencer clock runs
+  assert property (@(posedge clk) disable iff (!rst_n) (|table_write) | (|table_update) |-> clock_on);
 
   // One event per cycle
   assert property (@(posedge clk) disable iff (!rst_n) $onehot0({sequence_event, run_miss_now, miss_start}));
