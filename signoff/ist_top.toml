@@ -56,3 +56,8 @@ scheme = "other"
 from = ["rst_core_n", "rst_fabric_n"]
 modes = ["capture", "shift"]
 reason = "in test mode each domain's reset comes straight from its port past the synchronizer, so that shifting never resets a domain; the tester holds the resets static while the clocks run"
+
+[decks]
+# The kit's extra rules run on one core each and took over half an hour on this die; a release of over 10,000
+# cells leaves them out too
+extra_rules = false
