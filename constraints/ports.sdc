@@ -56,10 +56,9 @@ set_input_delay {*}$fabric_clock -min 0.0 $packet_inputs
 set_output_delay {*}$fabric_clock -max $packet_budget $packet_outputs
 set_output_delay {*}$fabric_clock -min 0.0 $packet_outputs
 
-# Resets, each on its own domain
-# A reset is held to the crossing bound from its port alone, so its delay at the port is zero.
-set_input_delay {*}$core_clock 0.0 [get_ports rst_core_n]
-set_input_delay {*}$fabric_clock 0.0 [get_ports rst_fabric_n]
+# Resets
+# The reset ports get no input delay: they are asynchronous, and resets.sdc bounds them from the port alone. A
+# delay given against the mean clock arrival would add that arrival (about 2.3 ns) to the bound.
 
 # Test pins reach registers of both clocks
 set shared_test_inputs [get_ports {test_mode scan_enable}]
