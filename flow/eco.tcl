@@ -11,12 +11,12 @@ read_sdc $::env(ECO_SDC)
 source $::env(ECO_WIRE_RC)
 set block [ord::get_db_block]
 
-# Extraction with the flow's rules, which hold the nominal process. The slow corner takes 11% more resistance and
-# capacitance and the fast corner 11% less, the spread of the kit's RC corners.
+# Extraction with the flow's rules, which hold the nominal process. The slow corner takes 12% more capacitance and
+# the fast corner 12% less, the spread of the RC corners that sign-off applies to these rules.
 proc extract {tag} {
     extract_parasitics -ext_model_file $::env(ECO_RULES)
     write_spef $::env(ECO_OUT)/$tag.spef
-    foreach corner {slow fast} factor {1.11 0.89} {
+    foreach corner {slow fast} factor {1.12 0.88} {
         exec python3 $::env(PROJECT_DIR)/flow/spef_scale.py $::env(ECO_OUT)/$tag.spef $::env(ECO_OUT)/${tag}_$corner.spef $factor
         read_spef -corner $corner $::env(ECO_OUT)/${tag}_$corner.spef
     }
@@ -64,9 +64,9 @@ set masters_before {}
 foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
 source $::env(PROJECT_DIR)/flow/route_setup.tcl
 global_route -start_incremental
-# Small margins cover what this extraction and that of sign-off still differ by, about 0.1 ns of setup on the
-# longest paths.
-repair_design
+# Small margins cover what this extraction and that of sign-off still differ by: about 0.1 ns of setup on the
+# longest paths, and a few picoseconds of slew, which left one pin 1 ps over its limit.
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.03
 detailed_placement

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scales the resistance and capacitance of a SPEF file, for a corner of the RC process spread."""
+"""Scales the capacitance of a SPEF file, for a corner of the RC process spread."""
 
 import argparse
 
@@ -8,7 +8,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("source")
     parser.add_argument("target")
-    parser.add_argument("factor", type=float, help="factor on every resistance and capacitance")
+    parser.add_argument("factor", type=float, help="factor on every capacitance")
     args = parser.parse_args()
 
     section = None
@@ -20,7 +20,7 @@ def main():
                 if keyword == "*D_NET":
                     words[2] = f"{float(words[2]) * args.factor:.6g}"
                     line = " ".join(words) + "\n"
-                if keyword in ("*CAP", "*RES"):
+                if keyword == "*CAP":
                     section = keyword
                 elif keyword != "*D_NET":
                     section = None
