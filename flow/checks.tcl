@@ -10,7 +10,24 @@ check_setup -verbose > $::env(CHECK_REPORT)
 set report [open $::env(CHECK_REPORT)]
 set found [string trim [read $report]]
 close $report
-if {$found ne ""} {
+
+# The reset ports are asynchronous: resets.sdc bounds them with set_max_delay from the port and gives them no input
+# delay, so only they may stand in the list of inputs without one.
+set asynchronous {}
+set sdc [open constraints/resets.sdc]
+foreach line [split [read $sdc] "\n"] {
+    if {[regexp {^set_max_delay .*-from \[get_ports \{([^\}]*)\}\]} $line -> ports]} {
+        lappend asynchronous {*}$ports
+    }
+}
+close $sdc
+if {[regexp {There are \d+ input ports missing set_input_delay\.\n((?:  \S+\n?)+)} $found section ports]} {
+    if {[llength [lsort -unique [concat $asynchronous $ports]]] == [llength [lsort -unique $asynchronous]]} {
+        set found [string trim [string map [list $section ""] $found]]
+        regsub {^Warning: } $found "" found
+    }
+}
+if {$found ne "" && $found ne "Warning:"} {
     puts $found
     incr faults
 }
