@@ -4,7 +4,7 @@ Pitlochry-IST is the in-system structural test controller of a four-core automot
 
 ![Routed layout: eight pattern banks in two columns of facing pairs, the header and signature macros at the south end, the log macros at the north, the channel units along the four edges](doc/layout.png)
 
-**The block is not signed off.** The whole sign-off of commit daf34f0 (runs/006) passed 28 checks and failed two: one pin 1 ps over its slew limit, which the ECO margin of commit e430297 addresses, and the run record, which had no row yet. Of the project's own targets, quarter-rate power misses (42.5% of full load against 40%). Both stand in `signoff/pending` or in runs/ with their figures. A whole sign-off of commit e430297 was started to confirm the slew repair and write the record; its outcome is in runs/007 where it finished before this landing.
+**The block is not signed off.** The whole sign-off of commit daf34f0 (runs/006) passed 28 checks and failed two: one pin 1 ps over its slew limit, which the ECO margin of commit e430297 addresses, and the run record, which had no row yet. Of the project's own targets, quarter-rate power misses (42.5% of full load against 40%). Both stand in `signoff/pending` or in runs/ with their figures. On the layout of commit e430297, with that margin, a later partial sign-off passed electrical (28 of 28 items) and slack (57 of 57); the rest of that run had not finished when this version landed.
 
 ## Targets and results
 
