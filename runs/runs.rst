@@ -14,7 +14,7 @@ Record  Commit    Stage reached            WNS (ns)    TNS    Hold (ns)       Ov
 004     d7f8611   route and ECO            +0.136      0      +0.098          2,709 (GR)      0 (router)   1.059 mm2
 005     d7f8611   whole sign-off, no DRC   >= 0        0      >= 0            -               0 (7 decks)  1.059 mm2
 006     daf34f0   whole sign-off           +0.230      0      +0.088          3,622 (GR)      0            1.067 mm2
-007     e430297   ECO, partial sign-off    >= 0        0      -               -               -            -
+007     e430297   whole sign-off, PASS     +0.424      0      +0.088          3,622 (GR)      0            1.067 mm2
 ======  ========  =======================  ==========  =====  ==============  ==============  ===========  ===========
 
 Record 003's area is the synthesized cell area at twelve descriptors, before scan; the others are after

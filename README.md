@@ -4,18 +4,18 @@ Pitlochry-IST is the in-system structural test controller of a four-core automot
 
 ![Routed layout: eight pattern banks in two columns of facing pairs, the header and signature macros at the south end, the log macros at the north, the channel units along the four edges](doc/layout.png)
 
-**The block is not signed off.** The whole sign-off of commit daf34f0 (runs/006) passed 28 checks and failed two: one pin 1 ps over its slew limit, which the ECO margin of commit e430297 addresses, and the run record, which had no row yet. Of the project's own targets, quarter-rate power misses (42.5% of full load against 40%). Both stand in `signoff/pending` or in runs/ with their figures. On the layout of commit e430297, with that margin, a later partial sign-off passed electrical (28 of 28 items) and slack (57 of 57); the rest of that run had not finished when this version landed.
+**The block is not signed off.** The whole sign-off of commit e430297 gave SIGNOFF PASS (runs/007: 29 checks passed, setup +0.424 ns, hold +0.088 ns, DRC and LVS clean, IR drop 0.57%), but one of the project's own targets misses: quarter-rate standard-cell power is 42.5% of full load against 40% (runs/006). It stands in `signoff/pending` with its cause. The project's checks were last run on the layout of runs/006, which the ECO of runs/007 changed by 25 added and 19 resized cells. The kit's extra DRC rules are left out of the sign-off runs, as at a release of over 10,000 cells.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, every mode, slow corner with 5% OCV | >= 0 | +0.230 ns (func, capture), +0.981 ns (shift) | sign-off, runs/006 |
-| Hold, every mode, fast corner | >= 0 | +0.088 ns | sign-off, runs/006 |
-| Slew, capacitance, fanout | Liberty and SDC | 1 pin 0.75 ps over | sign-off, runs/006 |
-| Static IR drop at full-load power | 1.6% (2% at 1.25 times) | 0.57% | sign-off, runs/006 |
-| DRC (main rules), LVS, routing, antennas | 0 | 0, pass, 0 markers, 0 | sign-off, runs/006 |
-| Bench, coverage, mutants, gate simulation | pass, 90% | 12 of 12, lines 100% and branches 99.4%, 29 of 30 and 17 of 20, pass | sign-off, runs/006 |
+| Setup, every mode, slow corner with 5% OCV | >= 0 | +0.424 ns | sign-off, runs/007 |
+| Hold, every mode, fast corner | >= 0 | +0.088 ns | sign-off, runs/007 |
+| Slew, capacitance, fanout | Liberty and SDC | met (1 pin 0.75 ps over in runs/006, mended by the ECO margin) | sign-off, runs/007 |
+| Static IR drop at full-load power | 1.6% (2% at 1.25 times) | 0.57% | sign-off, runs/007 |
+| DRC (main rules), LVS, routing, antennas | 0 | 0, pass, 0 markers, 0 | sign-off, runs/007 |
+| Bench, coverage, mutants, gate simulation | pass, 90% | 12 of 12, lines 100% and branches 99.4%, 29 of 30 and 17 of 20, pass | sign-off, runs/007 |
 | Shift stalls at full rate | 0 | 0 | bench full_load |
 | Shifts in the full-load window | >= 3072 | 3200 | bench full_load |
 | Idle standard-cell power | <= 15% of full load | 13.7% | power-ratio, runs/006 |
@@ -24,7 +24,7 @@ Pitlochry-IST is the in-system structural test controller of a four-core automot
 | SRAM enables in idle; bank reads per cycle while streaming | 0; <= 1 | 0; 1 | enable-counts, runs/006 |
 | Utilization of the free area (scan-inserted cells) | 56% | 56.0% | floorplan check, runs/004 |
 | Aspect ratio | <= 1.3 | 1.291 (die 2132.16 x 1651.86 um) | runs/004 |
-| Instances | about 31,000 (ceiling 62,000) | 34,790 synthesized (32,719 logic), 55,708 placed | sign-off, runs/003 and 006 |
+| Instances | about 31,000 (ceiling 62,000) | 34,790 synthesized (32,719 logic), 55,709 placed | sign-off, runs/003 and 007 |
 | Isolation after the acknowledge | <= 3 cycles | 2 cycles | bench core model |
 | Scan chains | 16, none ending on a synchronizer | 16 (15 x 610-611 on clk_core, 703 on clk_fabric), all shift | scan-shift, runs/006 |
 | Control outputs after reset, four states | none unknown | none unknown (RTL and netlist) | xprop-reset, runs/006 |
