@@ -110,3 +110,9 @@ max = 0
 [[goal]]
 figure = "bench_stream_shifts"
 min = 3072
+
+# Outline fixed at RTL freeze: 2132.16 x 1651.86 um, where the scan-inserted
+# cells take 56% of the area that the macros and their halos leave free.
+[[goal]]
+figure = "die_area_um2"
+max = 3522030
