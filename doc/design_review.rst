@@ -213,3 +213,90 @@ that the stream reads. No run sends a DESC_WRITE with an early or late
 ``pkt_in_last``, a read with payload words or a set that wraps past word 4095,
 and no run forces a meeting in one cycle. For an unknown type the bench accepts
 an ACK or a DATA reply, so it checks the status 3 but not the reply type.
+
+Clock gating after RTL freeze
+=============================
+
+The quarter-rate power target missed after RTL freeze (42.5% of full load
+against 40%). The power table of the final layout put the cause in two clock
+branches that ran every cycle of a test whatever its rate. The scheduler's
+gated clock stayed open for the whole test, because the sequencer runs, and it
+carried the 425 inferred gates of the descriptor table. The channel unit's
+clock was open from the start of a test to the end of its flush and fed about
+150 inferred gates, although each stage of the unit loads only in the cycle
+after its own pulse. The change gives the descriptor table a root gate of its
+own, puts three stage gates behind the channel unit's root gate (shift,
+response sample and MISR update) and a gate on the fetch unit's prefetch FIFO
+storage. The change was read against the requirements, case by case, before
+it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 22
+
+   * - No.
+     - Case worked through
+     - Severity
+     - Outcome
+     - Covered by
+   * - T1
+     - A DESC_WRITE arrives while a test streams. ``desc_write`` sets
+       ``write_capture``, and the table writes one cycle later on
+       ``write_commit``. The table clock must run in that cycle although the
+       sequencer is busy with the test.
+     - checked
+     - The table gate's enable is registered from ``write_capture``, so it is
+       high in exactly the ``write_commit`` cycle.
+     - ``sched`` (descriptor rewritten while it runs, read back by
+       DESC_READ), and the scheduler's assertion that every table write,
+       update or compare finds the table clock on
+   * - T2
+     - A test ends with a miss and the descriptor advances. The update
+       pipeline goes from LOAD through FIRST and SECOND to STORE and may wait
+       in STORE while a write holds the bus.
+     - checked
+     - The enable covers every cycle after one in which the update state is
+       not idle, so STORE always finds the table clock on, also when it
+       waits.
+     - ``sched`` (miss while running, one DEADLINE_MISS, one advance at test
+       end), the same assertion
+   * - T3
+     - Release and deadline compares are refreshed in the cycle after any
+       change (tick, write, update, start, finish, block). After a reset the
+       flags are stale until the first sequencer edge.
+     - checked
+     - The table enable holds the change and the stale flag of the cycle
+       before, and is gated by the sequencer's own next enable, so every
+       table register loads on exactly the edges it did before the change.
+     - every run with a test; equivalence of the netlist with the RTL
+       holds the table's behaviour to this RTL only
+   * - T4
+     - Quarter rate: a shift pulse every fourth cycle, a capture pulse, the
+       unload window of zeros and a checkpoint. The ring and phase shifter
+       load only with a shift pulse, the response register one cycle later,
+       the MISR and checkpoint copy one cycle after that, while the
+       checkpoint flags must fall again in the next cycle.
+     - checked
+     - The stage gates open on ``command_shift``, ``sample`` and ``update``,
+       each a flop and a superset of its registers' enables. The checkpoint
+       flags and the mask loading stay on the unit's root clock, and only
+       the mask swap moves to the sample stage.
+     - ``quarter_rate``, ``half_rate`` and ``full_load`` (every signature
+       against the reference model), ``wrap``
+   * - T5
+     - Scan shift and capture through the new gates.
+     - checked
+     - Each new gate takes ``test_enable`` like the other RTL gates, so it
+       is open in both test modes.
+     - scan-shift check through all 16 chains
+   * - T6
+     - The enable of a root gate has little of the cycle, because the gate's
+       clock arrives near the root while the enable flop's clock arrives at
+       full insertion delay.
+     - risk
+     - The table gate's enable comes straight from a flop on the raw clock.
+       The stage and FIFO gates sit behind their unit's root gate and take
+       their enables from flops on that unit's clock, so their paths have
+       nearly the whole cycle.
+     - sign-off timing with the clock tree built, clock gating checks at
+       the slow corner included

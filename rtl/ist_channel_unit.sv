@@ -34,6 +34,9 @@ module ist_channel_unit
 );
 
   logic         unit_clk;
+  logic         shift_clk;
+  logic         sample_clk;
+  logic         update_clk;
   logic         stop;
   logic         isolation;
 
@@ -66,6 +69,29 @@ module ist_channel_unit
     .enable      (unit_enable),
     .test_enable (test_enable),
     .gated_clk   (unit_clk)
+  );
+
+  // Stage gates behind the root gate. Each stage's registers load only in the cycle after its own
+  // pulse flop is set, so at a lower shift rate their clock trees run at that rate and not every cycle.
+  ist_clock_gate u_shift_gate (
+    .clk         (unit_clk),
+    .enable      (command_shift),
+    .test_enable (test_enable),
+    .gated_clk   (shift_clk)
+  );
+
+  ist_clock_gate u_sample_gate (
+    .clk         (unit_clk),
+    .enable      (sample),
+    .test_enable (test_enable),
+    .gated_clk   (sample_clk)
+  );
+
+  ist_clock_gate u_update_gate (
+    .clk         (unit_clk),
+    .enable      (update),
+    .test_enable (test_enable),
+    .gated_clk   (update_clk)
   );
 
   // Stream input register
@@ -107,7 +133,7 @@ module ist_channel_unit
 
   // Stimulus side
   ist_decompressor u_decompressor (
-    .clk      (unit_clk),
+    .clk      (shift_clk),
     .rst_n    (rst_n),
     .shift    (shift_pulse),
     .restart  (command_first & ~command_compact),
@@ -142,7 +168,7 @@ module ist_channel_unit
   end
 
   // Scan-out port register
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge sample_clk) begin
     if (sample) begin
       response <= chain_out;
     end
@@ -150,6 +176,7 @@ module ist_channel_unit
 
   ist_xmask u_xmask (
     .clk        (unit_clk),
+    .swap_clk   (sample_clk),
     .mask_valid (stream_bus.mask_valid),
     .mask_high  (stream_bus.mask_high),
     .mask_word  (stream_bus.mask),
@@ -160,6 +187,7 @@ module ist_channel_unit
 
   ist_compactor u_compactor (
     .clk              (unit_clk),
+    .update_clk       (update_clk),
     .rst_n            (rst_n),
     .update           (update),
     .compact          (update_compact),

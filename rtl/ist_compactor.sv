@@ -2,6 +2,7 @@
 // per shift of the later windows. At a checkpoint its updated value is copied to the checkpoint register.
 module ist_compactor (
   input  logic         clk,
+  input  logic         update_clk,
   input  logic         rst_n,
   input  logic         update,
   input  logic         compact,
@@ -26,7 +27,7 @@ module ist_compactor (
 
   assign misr_next = {misr[62:0], 1'b0} ^ (misr[63] ? 64'h1b : 64'h0) ^ spatial;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     if (update) begin
       misr <= compact ? misr_next : 64'd0;
     end
@@ -43,7 +44,7 @@ module ist_compactor (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     if (update && checkpoint) begin
       checkpoint_misr <= misr_next;
     end

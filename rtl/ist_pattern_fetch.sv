@@ -53,6 +53,7 @@ module ist_pattern_fetch
 
   logic        fetch_on;
   logic        fetch_clk;
+  logic        fifo_clk;
   logic        finish;
   logic        write_pending;
 
@@ -409,8 +410,15 @@ module ist_pattern_fetch
 
   assign selected = pair_data[select_bank[2:1]];
 
-  // Prefetch FIFO
-  always_ff @(posedge fetch_clk) begin
+  // Prefetch FIFO, its storage behind a gate of its own that opens only for a word from the banks
+  ist_clock_gate u_fifo_gate (
+    .clk         (fetch_clk),
+    .enable      (select_valid),
+    .test_enable (test_enable),
+    .gated_clk   (fifo_clk)
+  );
+
+  always_ff @(posedge fifo_clk) begin
     if (select_valid) begin
       fifo_word[write_pointer[2:0]] <= {select_tag, selected};
     end

@@ -119,10 +119,13 @@ module ist_scheduler
   localparam logic [3:0] EVENT_DEADLINE_MISS   = 4'd5;
   localparam logic [3:0] EVENT_RELEASE_TIMEOUT = 4'd6;
 
-  // Root gate
+  // Root gates
   logic clock_on;
   logic gated_clk;
   logic busy;
+  logic clock_next;
+  logic table_on;
+  logic table_clk;
 
   // Timebase
   logic        tick_seen;
@@ -250,21 +253,34 @@ module ist_scheduler
       write_capture <= 1'b0;
       write_commit  <= 1'b0;
       clock_on      <= 1'b0;
+      table_on      <= 1'b0;
     end else begin
       tick_seen     <= timebase_tick;
       tick_apply    <= tick_seen;
       timebase_load <= timebase_write;
       write_capture <= desc_write;
       write_commit  <= write_capture;
-      clock_on      <= tick_seen | timebase_write | write_capture | header_write_valid | busy;
+      clock_on      <= clock_next;
+      table_on      <= clock_next & (write_capture | (update_state != UPDATE_IDLE) | change | ~flags_fresh);
     end
   end
+
+  assign clock_next = tick_seen | timebase_write | write_capture | header_write_valid | busy;
 
   ist_clock_gate u_gate (
     .clk         (clk),
     .enable      (clock_on),
     .test_enable (test_enable),
     .gated_clk   (gated_clk)
+  );
+
+  // The descriptor table has a root gate of its own, open only in the cycles in which the sequencer clock
+  // runs and a write, an update or a compare is due, so that it stays stopped while a test streams.
+  ist_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (table_on),
+    .test_enable (test_enable),
+    .gated_clk   (table_clk)
   );
 
   // Timebase
@@ -313,8 +329,8 @@ module ist_scheduler
     assign missed[entry]       = table_enabled[entry] & deadline_due[entry] & ~running_one[entry];
 
     ist_descriptor u_entry (
-      .clk             (gated_clk),
-      .compare_clk     (gated_clk),
+      .clk             (table_clk),
+      .compare_clk     (table_clk),
       .rst_n           (rst_n),
       .timebase        (timebase),
       .write           (table_write[entry]),
@@ -803,6 +819,9 @@ module ist_scheduler
 
   // Table writes and updates arrive while the sequencer clock runs
   assert property (@(posedge clk) disable iff (!rst_n) (|table_write) | (|table_update) |-> clock_on);
+
+  // Table writes, updates and compares arrive while the table clock runs
+  assert property (@(posedge clk) disable iff (!rst_n) clock_on & ((|table_write) | (|table_update) | ~flags_fresh) |-> table_on);
 
   // One event per cycle
   assert property (@(posedge clk) disable iff (!rst_n) $onehot0({sequence_event, run_miss_now, miss_start}));

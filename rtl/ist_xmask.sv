@@ -1,6 +1,7 @@
 // Double-buffered X-mask: mask words for the next window load while the current window's mask is in use.
 module ist_xmask (
   input  logic         clk,
+  input  logic         swap_clk,
   input  logic         mask_valid,
   input  logic         mask_high,
   input  logic [63:0]  mask_word,
@@ -19,6 +20,9 @@ module ist_xmask (
     if (mask_valid && mask_high) begin
       next_mask[127:64] <= mask_word;
     end
+  end
+
+  always_ff @(posedge swap_clk) begin
     if (swap) begin
       mask <= next_mask;
     end
