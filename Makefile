@@ -228,9 +228,10 @@ $(HANDOFF)/ist_top_%.sdc: $(HANDOFF)/ist_top_slow.lib flow/mode_sdc.tcl
 
 # ---------------------------------------------------------------- sign-off
 # Every result is rebuilt where its inputs changed (a clean checkout builds all), then the sign-off command and the
-# project's own checks run. The checks come from make fragments in scripts/, which may add their targets to
-# SIGNOFF_CHECKS themselves. Each check runs even after another failed, and the target fails if any did.
-SIGNOFF_CHECKS = check-floorplan test-check-floorplan gating-share test-gating-share
+# project's own checks run, all on the final database. The checks come from make fragments in scripts/, which may
+# add their targets to SIGNOFF_CHECKS themselves. Each check runs even after another failed, and the target fails
+# if any did. Their outputs are gathered in build/signoff_checks.txt.
+SIGNOFF_CHECKS = check-floorplan test-check-floorplan gating-share test-gating-share clock-check test-clock-check
 -include $(wildcard scripts/*.mk)
 
 # Scan shift, reset, SRAM enables and power ratio, each with the test that shows it failing on a planted fault
@@ -242,16 +243,23 @@ endif
 # The sign-off command stays on a line of its own, so that make -n prints it and does not run it.
 .PHONY: signoff
 signoff: $(RESULTS)/final.def handoff $(FLOW_BUILD)/routed.png
-	@rm -f $(FLOW_BUILD)/signoff.failed
+	@rm -f $(FLOW_BUILD)/signoff.failed build/signoff_checks.txt
+	git rev-parse --short HEAD > build/signoff_commit.txt; git status --porcelain --untracked-files=no >> build/signoff_commit.txt
 	signoff run signoff/ist_top.toml -j $(THREADS) 2>&1 | tee $(FLOW_BUILD)/signoff.log; \
 	  [ $${PIPESTATUS[0]} -eq 0 ] || touch $(FLOW_BUILD)/signoff.failed
 	@for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; touch $(FLOW_BUILD)/signoff.failed; }; \
+	  { echo "==== $$check"; $(MAKE) --no-print-directory CHECK_STAGE=final $$check 2>&1 \
+	    || { echo "$$check failed"; touch $(FLOW_BUILD)/signoff.failed; }; } | tee -a build/signoff_checks.txt; \
 	done
 	@if [ -e $(FLOW_BUILD)/signoff.failed ]; then echo "sign-off or a check of the project failed"; exit 1; fi
+	@echo "sign-off and every check of the project passed on the final database"
 
 # ---------------------------------------------------------------- checks of the placed design
 PLACED_ODB = $(LAYOUT_RESULTS)/3_6_place_repair_timing.odb
+
+# The floorplan, gating and clock checks read the placement in CI and the final database in sign-off.
+CHECK_STAGE ?= placed
+STAGE_DEF = $(RESULTS)/$(CHECK_STAGE).def
 
 # Every mode's constraints match the design and leave no endpoint untimed; macros are legal and supplies connected
 .PHONY: layout-checks
@@ -268,6 +276,26 @@ layout-checks: $(RESULTS)/placed.def
 $(RESULTS)/placed.v: $(RESULTS)/placed.def
 	echo 'read_db $(PLACED_ODB); write_verilog $@' > $(FLOW_BUILD)/write_netlist.tcl
 	$(call layout_script,$(FLOW_BUILD)/write_netlist.tcl,$(FLOW_BUILD)/write_netlist.log)
+
+# Final netlist
+$(RESULTS)/final.v: $(RESULTS)/final.def
+	echo 'read_db $(RESULTS)/final.odb; write_verilog $@' > $(FLOW_BUILD)/write_final_netlist.tcl
+	$(call layout_script,$(FLOW_BUILD)/write_final_netlist.tcl,$(FLOW_BUILD)/write_final_netlist.log)
+
+# Insertion delay and skew of each clock, and clock fanout, from the clock report of the final database
+.PHONY: clock-check test-clock-check
+clock-check: $(RESULTS)/final.def
+	set -o pipefail; python3 scripts/clock_check.py $(FLOW_BUILD)/eco_clock.txt | tee $(FLOW_BUILD)/clock_check.txt
+
+# Passes only if the check fails on a report that lacks a corner and has clock nets over the fanout limit
+test-clock-check:
+	@mkdir -p $(FLOW_BUILD)
+	@if python3 scripts/clock_check.py tests/cases/clock_report_faults.txt > $(FLOW_BUILD)/clock_faults.log; then \
+	  cat $(FLOW_BUILD)/clock_faults.log; echo "the clock check passed a report with planted faults"; exit 1; fi
+	@for fault in "no latency line for clk_fabric at the fast corner" "clock fanout 11 on 3 nets"; do \
+	  grep -qF "$$fault" $(FLOW_BUILD)/clock_faults.log || { cat $(FLOW_BUILD)/clock_faults.log; echo "missed: $$fault"; exit 1; }; \
+	done
+	@echo "the clock check found every planted fault"
 
 # The placed netlist against the RTL
 EQUIVALENCE_WORK = $(FLOW_BUILD)/equivalence
@@ -291,8 +319,8 @@ signoff-early: $(RESULTS)/placed.def
 
 # Floorplan and scan targets
 .PHONY: check-floorplan test-check-floorplan
-check-floorplan: $(RESULTS)/placed.def
-	python3 scripts/check_floorplan.py --placed $(RESULTS)/placed.def --floorplan $(RESULTS)/2_floorplan.def \
+check-floorplan: $(STAGE_DEF)
+	python3 scripts/check_floorplan.py --placed $(STAGE_DEF) --floorplan $(RESULTS)/2_floorplan.def \
 	  --lef $(KIT_CELL_LEFS) --summary $(FLOW_BUILD)/floorplan_summary.json
 
 # Passes only if the check finds the faults planted in the bad summary
@@ -308,8 +336,8 @@ test-check-floorplan:
 
 # Flops behind clock gates
 .PHONY: gating-share test-gating-share
-gating-share: $(RESULTS)/placed.v
-	python3 scripts/gating_share.py $< | tee $(FLOW_BUILD)/gating_share.txt
+gating-share: $(RESULTS)/$(CHECK_STAGE).v
+	set -o pipefail; python3 scripts/gating_share.py $< | tee $(FLOW_BUILD)/gating_share.txt
 
 # Passes only if the check fails on a netlist with a free-running register group and names that group
 test-gating-share:

@@ -98,7 +98,8 @@ def read_def(path):
     nets = {}
     for statement in statements(text, "NETS"):
         name = unescape(statement.split()[1])
-        nets[name] = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", statement)]
+        connections = statement.split(" + ", 1)[0]
+        nets[name] = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", connections)]
     return {"die": die, "rows": rows, "components": components, "pins": pins, "nets": nets}
 
 

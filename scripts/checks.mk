@@ -3,7 +3,8 @@ include tools/sim.mk
 
 CHECKS_BUILD = build/checks
 CHECK_THREADS ?= 4
-CHECK_LAYOUT = build/flow/results/placed.def
+CHECK_STAGE ?= placed
+CHECK_LAYOUT = build/flow/results/$(CHECK_STAGE).def
 
 .PHONY: enable-counts test-enable-counts scan-shift test-scan-shift xprop-reset test-xprop-reset power-ratio test-power-ratio
 

@@ -34,8 +34,9 @@ def routed(layout):
     return Path(layout).name in ("final.def", "routed.def")
 
 
+# The flow's rules, which sign-off also extracts with at the typical corner
 def typical_rc_rules():
-    return PDK_ROOT / "ihp-sg13g2" / "libs.tech" / "librelane" / "openrcx" / "ihp-sg13g2.nom.magic.rules"
+    return PLATFORM / "rcx_patterns.rules"
 
 
 def tech_lef():

@@ -15,6 +15,7 @@ from pathlib import Path
 import bench_runs
 import flow_views
 import gating_share
+import power_table
 from bench_runs import ROOT, CheckError
 
 RUNS = ["full_load", "idle", "quarter_rate"]
@@ -27,6 +28,7 @@ VECTOR = re.compile(r"^\[(\d+):(\d+)\]$")
 SRAM_PINS = ["A_CLK", "A_MEN", "A_REN", "A_WEN"]
 READ_WHEN = "A_MEN&!A_WEN&A_REN"
 WRITE_WHEN = "A_MEN&A_WEN&!A_REN"
+BANK = re.compile(r"^u_fetch\.u_bank\d+\.")
 
 
 class Signal:
@@ -97,7 +99,8 @@ def code_source(taken):
 def window_vcd(raw, target, window_ps, pins, macros):
     """Cuts a whole-run VCD to a window and adds a variable for every instance pin on each dumped net.
 
-    Returns the reads and writes of each SRAM macro in the window, counted at its clock."""
+    Returns the reads, writes and enabled cycles of each SRAM macro in the window, counted at its clock, and the
+    most pattern banks read at one clock edge."""
     signals = {}
     header = []
     depth = []
@@ -149,8 +152,9 @@ def window_vcd(raw, target, window_ps, pins, macros):
             if all(pin in member for pin in SRAM_PINS):
                 clocks.setdefault(member["A_CLK"], []).append((instance, member))
                 watched.update(member[pin] for pin in SRAM_PINS)
-                accesses[instance] = [0, 0]
+                accesses[instance] = [0, 0, 0]
         before = {}
+        bank_reads = Counter()
 
         values = {code: "x" for code in signals}
         start_ps, end_ps = window_ps
@@ -219,11 +223,14 @@ def window_vcd(raw, target, window_ps, pins, macros):
                             if before[member["A_MEN"]] == "1":
                                 accesses[instance][0] += before[member["A_REN"]] == "1"
                                 accesses[instance][1] += before[member["A_WEN"]] == "1"
+                                accesses[instance][2] += 1
+                                if BANK.match(instance) and before[member["A_REN"]] == "1":
+                                    bank_reads[time_ps] += 1
                     change(code, value, started)
             if not started:
                 dump_all()
             out.write(f"#{end_ps}\n")
-    return accesses
+    return accesses, max(bank_reads.values(), default=0)
 
 
 # ---------------------------------------------------------------- power
@@ -250,14 +257,16 @@ def sram_energies():
 def sram_power(accesses, masters, energies, window_ns):
     """Macro power in W from access counts, per-access energy and leakage."""
     total = 0.0
-    for instance, (reads, writes) in accesses.items():
+    for instance, (reads, writes, _) in accesses.items():
         read, write, leakage = energies[masters[instance]]
         total += (reads * read + writes * write) * 1e-12 / (window_ns * 1e-9) + leakage * 1e-9
     return total
 
 
-def report_power(layout, spef, vcd, log, extract_to=None):
-    """Power groups and the annotated share of pins; with extract_to, only extracts parasitics into that SPEF."""
+def report_power(layout, spef, vcd, log, extract_to=None, instances=None):
+    """Power groups and the annotated share of pins; with extract_to, only extracts parasitics into that SPEF.
+
+    With instances, the power of every instance goes to that file too."""
     env = dict(os.environ)
     env.update({
         "POWER_RC_RULES": str(flow_views.typical_rc_rules()) if extract_to else "",
@@ -270,6 +279,7 @@ def report_power(layout, spef, vcd, log, extract_to=None):
         "POWER_WIRE_RC": str(flow_views.wire_rc()),
         "POWER_SCOPE": "/".join(SCOPE),
         "POWER_VCD": str(Path(vcd).absolute()) if vcd else "",
+        "POWER_INSTANCES": str(Path(instances).absolute()) if instances else "",
     })
     with open(log, "w") as handle:
         result = subprocess.run(["openroad", "-exit", "-no_init", "-threads", "1", REPORT_SCRIPT], cwd=ROOT, env=env,
@@ -359,6 +369,8 @@ def main():
     seconds = {}
     verdicts = {}
     activity = {}
+    enabled = {}
+    most_reads = {}
     for run in RUNS:
         windowed = folder / f"{run}.vcd"
         if run in given:
@@ -367,9 +379,11 @@ def main():
             print(f"{run}: activity taken from {given[run]}")
             continue
         record = folder / f"{run}.window"
-        if args.reuse and windowed.is_file() and record.is_file() and record.read_text().split()[5:] == stamp:
+        if args.reuse and windowed.is_file() and record.is_file() and record.read_text().split()[7:] == stamp:
             activity[run] = windowed
-            start, end, verdicts[run], seconds[run], sram[run] = record.read_text().split()[:5]
+            start, end, verdicts[run], seconds[run], sram[run], enabled[run], most_reads[run] = record.read_text().split()[:7]
+            enabled[run] = int(enabled[run])
+            most_reads[run] = int(most_reads[run])
             windows[run] = (float(start), float(end))
             seconds[run] = float(seconds[run])
             sram[run] = float(sram[run])
@@ -384,18 +398,21 @@ def main():
             failures.append(f"{run}: no activity window (FIGURE {run}_start_ns and {run}_end_ns) or no VCD")
             continue
         windows[run] = (start, end)
-        accesses = window_vcd(raw, windowed, (int(start * 1000), int(end * 1000)), pins, masters)
+        accesses, most_reads[run] = window_vcd(raw, windowed, (int(start * 1000), int(end * 1000)), pins, masters)
+        enabled[run] = sum(counts[2] for counts in accesses.values())
         raw.unlink()
         if len(accesses) != len(masters):
             failures.append(f"{run}: {len(accesses)} of {len(masters)} SRAM macros have their clock and enables in the activity")
         sram[run] = sram_power(accesses, masters, energies, end - start)
         activity[run] = windowed
-        record.write_text(f"{start} {end} {verdicts[run]} {seconds[run]:.1f} {sram[run]:.6e} {' '.join(stamp)}\n")
+        record.write_text(f"{start} {end} {verdicts[run]} {seconds[run]:.1f} {sram[run]:.6e} {enabled[run]} {most_reads[run]} "
+                          f"{' '.join(stamp)}\n")
 
     # Power of each window, in parallel sessions
     results = {}
     with ThreadPoolExecutor(max_workers=max(1, args.threads)) as pool:
-        jobs = {run: pool.submit(report_power, layout, spef, activity[run], folder / f"{run}.power.log") for run in activity}
+        jobs = {run: pool.submit(report_power, layout, spef, activity[run], folder / f"{run}.power.log",
+                                 instances=folder / f"{run}.instances") for run in activity}
         for run, job in jobs.items():
             try:
                 results[run] = job.result()
@@ -424,6 +441,26 @@ def main():
             failures.append(f"{run}: only {100 * annotated:.1f}% of the pins took activity from the simulation")
     print("  cells: sequential, combinational and clock power of the standard cells, which alone make the ratio")
     print("  SRAM: reads and writes counted at each macro's clock, times the Liberty energy of each, plus leakage (estimate)")
+
+    # SRAM enables on the final netlist: none in idle, at most one pattern bank read at a clock edge
+    for run in RUNS:
+        if run not in enabled:
+            continue
+        print(f"  {run}: {enabled[run]} SRAM enables in the window, at most {most_reads[run]} pattern bank reads at one edge")
+        if run == "idle" and enabled[run] != 0:
+            failures.append(f"idle: {enabled[run]} SRAM enables in the window, none allowed")
+        if most_reads[run] > 1:
+            failures.append(f"{run}: {most_reads[run]} pattern banks read at one clock edge, at most one allowed")
+
+    # Where the power goes, by kind of cell and by unit
+    try:
+        attribution = power_table.Attribution(netlist)
+        for run in RUNS:
+            if run in results:
+                cells, counts = attribution.table(power_table.read_instance_power(folder / f"{run}.instances"))
+                print(power_table.format_table(run, cells, counts))
+    except (CheckError, OSError) as error:
+        failures.append(f"power by kind and unit: {error}")
 
     free, flops = free_running(instances, aliases)
     print(f"free-running flops: {sum(free.values())} of {flops}")

@@ -29,4 +29,7 @@ if {$::env(POWER_VCD) ne ""} {
   read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
   report_activity_annotation
   report_power -digits 6
+  if {[info exists ::env(POWER_INSTANCES)] && $::env(POWER_INSTANCES) ne ""} {
+    report_power -instances [get_cells *] -digits 6 > $::env(POWER_INSTANCES)
+  }
 }

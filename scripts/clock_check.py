@@ -1,0 +1,76 @@
+#!/usr/bin/env python3
+"""Insertion delay and skew of each clock on the final layout, from the clock report of its last ECO round."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+CLOCKS = ["clk_core", "clk_fabric"]
+CORNERS = ["slow", "fast"]
+FANOUT_LIMIT = 8
+LATENCY_LINE = re.compile(r"^(clk_\w+)\s+(slow|fast)\s+(\d+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*$")
+FANOUT_LINE = re.compile(r"^Clock nets: (\d+), largest fanout (\d+), (\d+) over (\d+)\s*$")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("report", help="clock report of the final layout")
+    args = parser.parse_args()
+
+    failures = []
+    try:
+        lines = Path(args.report).read_text().splitlines()
+    except OSError as error:
+        print(f"FAIL {error}")
+        sys.exit(1)
+
+    latency = {}
+    fanout = None
+    section = None
+    for line in lines:
+        if line.startswith("Clock latency"):
+            section = "latency"
+            continue
+        if line.startswith("Port registers") or line.startswith("SRAM clock pins"):
+            section = None
+            continue
+        match = LATENCY_LINE.match(line)
+        if section == "latency" and match:
+            clock, corner = match.group(1), match.group(2)
+            latency[(clock, corner)] = (int(match.group(3)), *(float(match.group(index)) for index in range(4, 8)))
+            continue
+        match = FANOUT_LINE.match(line)
+        if match:
+            fanout = tuple(int(match.group(index)) for index in range(1, 5))
+
+    print(f"{'clock':<11}{'corner':<8}{'flops':>7}{'min (ns)':>10}{'mean':>8}{'max':>8}{'skew':>8}")
+    for clock in CLOCKS:
+        for corner in CORNERS:
+            if (clock, corner) not in latency:
+                failures.append(f"no latency line for {clock} at the {corner} corner")
+                continue
+            flops, low, mean, high, skew = latency[(clock, corner)]
+            print(f"{clock:<11}{corner:<8}{flops:>7}{low:>10.3f}{mean:>8.3f}{high:>8.3f}{skew:>8.3f}")
+            if flops == 0:
+                failures.append(f"{clock} at the {corner} corner reaches no flop")
+            if abs(high - low - skew) > 0.002:
+                failures.append(f"{clock} at the {corner} corner: skew {skew} is not max less min")
+
+    if fanout is None:
+        failures.append("no clock-net fanout line")
+    else:
+        nets, largest, over, limit = fanout
+        print(f"clock nets {nets}, largest fanout {largest}")
+        if limit != FANOUT_LIMIT or over != 0 or largest > FANOUT_LIMIT:
+            failures.append(f"clock fanout {largest} on {over} nets against the kit's limit of {FANOUT_LIMIT}")
+
+    for failure in failures:
+        print(f"FAIL {failure}")
+    if failures:
+        sys.exit(1)
+    print("clock report complete, clock fanout within the limit")
+
+
+if __name__ == "__main__":
+    main()
