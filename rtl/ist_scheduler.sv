@@ -265,7 +265,8 @@ module ist_scheduler
     end
   end
 
-  assign clock_next = tick_seen | timebase_write | write_capture | header_write_valid | busy;
+  assign clock_next = tick_seen | timebase_write | desc_write | write_capture | desc_read | read_pending
+                    | header_write_valid | busy;
 
   ist_clock_gate u_gate (
     .clk         (clk),
@@ -290,7 +291,7 @@ module ist_scheduler
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       timebase <= '0;
     end else if (timebase_load) begin
@@ -313,7 +314,7 @@ module ist_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (write_capture) begin
       write_deadline <= write_release + {16'd0, write_relative};
     end
@@ -792,7 +793,7 @@ module ist_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (read_now) begin
       read_running  <= select_running;
       read_enabled  <= select_enabled;
@@ -814,8 +815,9 @@ module ist_scheduler
   assign busy = running | (update_state != UPDATE_IDLE) | ~winner_fresh | header_write | start_ready | miss_seen
               | blocked_change;
 
-  // Timebase and descriptor changes arrive while the sequencer clock runs
+  // Timebase and descriptor changes, and the registers of reads and writes, load while the sequencer clock runs
   assert property (@(posedge clk) disable iff (!rst_n) tick_apply | timebase_load | write_commit |-> clock_on);
+  assert property (@(posedge clk) disable iff (!rst_n) write_capture | read_now |-> clock_on);
 
   // Table writes and updates arrive while the sequencer clock runs
   assert property (@(posedge clk) disable iff (!rst_n) (|table_write) | (|table_update) |-> clock_on);
