@@ -14,7 +14,12 @@ endef
 # Layout: the ORFS flow with laypnr in place of openroad
 LAYOUT_EXE = /usr/local/bin/laypnr
 LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(CURDIR)/$(LAYOUT_WORK) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS)
+	WORK_HOME=$(CURDIR)/$(LAYOUT_WORK) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) CTS_ARGS='$(LAYOUT_CTS_ARGS)'
+
+# Clock tree options of laypnr's own. They replace the flow's CTS_* settings, so the fanout limit of 8 is given again.
+# Without -max_slew the leaves aim at the library's pace (83.6 ps at the slow corner), well inside the specification's
+# 150 ps at typical, and the tree put an inverter pair and two or three leaves behind every inferred gate.
+LAYOUT_CTS_ARGS = -sink_clustering_size 8 -max_slew 0.15
 
 # A laypnr session on its own: $(call layout_script,script,log)
 define layout_script
