@@ -123,7 +123,7 @@ LAYOUT_LOGS = $(LAYOUT_WORK)/logs/ihp-sg13g2/ist_top/base
 CTS_SCRIPTS = flow/clock_tree.tcl flow/post_cts.tcl flow/clock_report.tcl flow/report_timing.tcl
 
 $(STAMPS)/cts.hash: $(STAMPS)/repair.hash FORCE
-	$(call stamp,$< $(CTS_SCRIPTS),,Clock)
+	$(call stamp,$< $(CTS_SCRIPTS),$(LAYOUT_CTS_ARGS),Clock)
 
 # The flow's clock tree step starts from 3_place.odb, so the repaired placement takes its place.
 $(RESULTS)/4_cts.def: $(STAMPS)/cts.hash $(RESULTS)/placed.def
