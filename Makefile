@@ -190,39 +190,66 @@ $(RESULTS)/final.def: $(STAMPS)/eco.hash $(RESULTS)/routed.def
 
 # ---------------------------------------------------------------- hand-off views
 # GDS, abstract, a Liberty model and parasitics for each corner, the scan-inserted netlist with its chains, and
-# the constraints of each mode as read on the final layout. Each corner is written in a session of its own.
+# the constraints of each mode as read on the final layout. Each corner's model is written in a session of its own.
 HANDOFF = build/handoff
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift capture
 KIT_LIBS_slow = $(KIT_SLOW_LIBS)
 KIT_LIBS_typ = $(KIT_TYP_LIBS)
 KIT_LIBS_fast = $(KIT_FAST_LIBS)
+FILL_MASTERS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 .PHONY: handoff
-handoff: $(HANDOFF)/ist_top.gds $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ist_top_$(corner).lib) \
-	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/ist_top_$(mode).sdc) $(HANDOFF)/ist_top.v
+handoff: $(HANDOFF)/ist_top.gds $(HANDOFF)/ist_top.lef $(HANDOFF)/ist_top.v $(HANDOFF)/ist_top_chains.txt \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ist_top_$(corner).lib $(HANDOFF)/ist_top_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/ist_top_$(mode).sdc)
 
+# The GDS that DRC and LVS judged, with the SRAM cells merged
 $(HANDOFF)/ist_top.gds: $(RESULTS)/final.def
 	@mkdir -p $(HANDOFF)
 	cp $(RESULTS)/final.gds $@
 
+# Abstract: every layer that the layout uses is blocked over the whole block
+$(HANDOFF)/ist_top.lef: $(RESULTS)/final.def
+	@mkdir -p $(HANDOFF)
+	echo 'read_db $(RESULTS)/final.odb; write_abstract_lef -bloat_occupied_layers $@' > $(HANDOFF)/abstract.tcl
+	$(call layout_script,$(HANDOFF)/abstract.tcl,$(HANDOFF)/abstract.log)
+
+# Scan-inserted, routed netlist without the fill cells, and its chains traced from scan_in to scan_out
 $(HANDOFF)/ist_top.v: $(RESULTS)/final.def
 	@mkdir -p $(HANDOFF)
-	cp $(ECO_RESULTS)/6_final.v $@
-	cp $(RESULTS)/scan_chains.txt $(HANDOFF)/ist_top_scan_chains.txt
+	echo 'read_db $(RESULTS)/final.odb; write_verilog -remove_cells {$(FILL_MASTERS)} $@' > $(HANDOFF)/netlist.tcl
+	$(call layout_script,$(HANDOFF)/netlist.tcl,$(HANDOFF)/netlist.log)
 
-# The slow session also writes the abstract.
-$(HANDOFF)/ist_top_%.lib: $(RESULTS)/final.def flow/timing_view.tcl $(SDC_FILES)
+$(HANDOFF)/ist_top_chains.txt: $(HANDOFF)/ist_top.v scripts/chain_description.py constraints/shift.sdc constraints/capture.sdc
+	python3 scripts/chain_description.py --netlist $< --liberty $(firstword $(KIT_SLOW_LIBS)) \
+	  --shift constraints/shift.sdc --capture constraints/capture.sdc --output $@
+
+# Parasitics as sign-off extracts them: the kit's nominal rules for the typical corner, and every capacitance
+# times 1.12 for the slow corner (max RC) and 0.88 for the fast one (min RC), with resistance unscaled.
+# The extraction runs in OpenROAD from the DEF, because sign-off's parasitics come from that extractor and the
+# layout tool's own extraction differs from them net by net.
+SPEF_SCALE_slow = 1.12
+SPEF_SCALE_fast = 0.88
+
+$(HANDOFF)/ist_top_typ.spef: $(RESULTS)/final.def flow/extract_view.tcl
 	@mkdir -p $(HANDOFF)
-	VIEW_CORNER=$* VIEW_LIBS='$(KIT_LIBS_$*)' VIEW_RULES=$(RC_RULES) VIEW_ODB=$(RESULTS)/final.odb \
-	  VIEW_SDC=constraints/func.sdc VIEW_SPEF=$(HANDOFF)/ist_top_$*.spef VIEW_LIB=$@ \
-	  $(if $(filter slow,$*),VIEW_LEF=$(HANDOFF)/ist_top.lef) \
+	VIEW_LEFS='$(KIT_TECH_LEF) $(KIT_CELL_LEFS)' VIEW_DEF=$(RESULTS)/final.def VIEW_RULES=$(RC_RULES) VIEW_SPEF=$@ \
+	  openroad -no_splash -no_init -threads $(THREADS) -exit flow/extract_view.tcl > $(HANDOFF)/extract.log 2>&1 \
+	  || { tail -n 30 $(HANDOFF)/extract.log; exit 1; }
+
+$(HANDOFF)/ist_top_slow.spef $(HANDOFF)/ist_top_fast.spef: $(HANDOFF)/ist_top_%.spef: $(HANDOFF)/ist_top_typ.spef flow/spef_scale.py
+	python3 flow/spef_scale.py $< $@ $(SPEF_SCALE_$*)
+
+# Timing model of each corner, on that corner's parasitics
+$(HANDOFF)/ist_top_%.lib: $(HANDOFF)/ist_top_%.spef $(RESULTS)/final.def flow/timing_view.tcl $(SDC_FILES)
+	VIEW_CORNER=$* VIEW_LIBS='$(KIT_LIBS_$*)' VIEW_ODB=$(RESULTS)/final.odb VIEW_SPEF=$< VIEW_SDC=constraints/func.sdc VIEW_LIB=$@ \
 	  $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/timing_view.tcl > $(HANDOFF)/view_$*.log 2>&1 \
 	  || { tail -n 30 $(HANDOFF)/view_$*.log; exit 1; }
 
-$(HANDOFF)/ist_top_%.sdc: $(HANDOFF)/ist_top_slow.lib flow/mode_sdc.tcl
-	VIEW_LIBS='$(KIT_SLOW_LIBS)' VIEW_ODB=$(RESULTS)/final.odb VIEW_SPEF=$(HANDOFF)/ist_top_slow.spef \
-	  VIEW_SDC=constraints/$*.sdc VIEW_OUT=$@ \
+# Constraints of each mode with the port budgets resolved against the final clock tree at the slow corner
+$(HANDOFF)/ist_top_%.sdc: $(HANDOFF)/ist_top_slow.spef flow/mode_sdc.tcl $(SDC_FILES)
+	VIEW_LIBS='$(KIT_SLOW_LIBS)' VIEW_ODB=$(RESULTS)/final.odb VIEW_SPEF=$< VIEW_SDC=constraints/$*.sdc VIEW_OUT=$@ \
 	  $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/mode_sdc.tcl > $(HANDOFF)/sdc_$*.log 2>&1 \
 	  || { tail -n 30 $(HANDOFF)/sdc_$*.log; exit 1; }
 
