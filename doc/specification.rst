@@ -307,6 +307,22 @@ budget).
 Floorplan and clocking
 ======================
 
+The floorplan follows the stream. Pattern words leave a bank through the
+capture register under its pins, pass the pair select and the spine select
+into the prefetch FIFO, and go out on the broadcast bus to the input register
+of each channel unit. Each unit drives its core's pins, so it sits at the edge
+that faces that core. The banks take the middle of the block, where every unit
+is about equally far away, and the units, the scheduler, the command unit and
+the packet port share the strips around them.
+
+.. figure:: placement_units.png
+   :alt: Final placement coloured by unit, with the SRAM macros in dark grey
+
+   Final placement by unit. Registers keep their unit's name through
+   synthesis, and each gate takes the unit of most of the named cells on its
+   nets. Clock tree cells stay grey. The picture is drawn from the final DEF
+   by ``make placement-units``.
+
 Macros
 ------
 
@@ -316,13 +332,13 @@ pins on one long edge, so each is turned to face the logic it serves.
 
 The banks stand in two columns of two facing pairs each. In a pair the upper
 macro is placed R0 and the lower one MX, so their pin edges face each other
-across a 60 um channel. That channel holds the capture and write registers, the
-pair select and the hold delay cells for the SRAM inputs (the kit's fast view
-asks for about 0.4 ns of hold on A_DIN). A vertical spine between the columns
-carries the spine select, the prefetch FIFO and all north-south traffic. The
-header and signature macros close the columns at the south, facing the
-scheduler and checker, and the two log macros close them at the north, facing
-the command unit. Every macro has a 10 um halo.
+across a channel of 60 um, which comes to 58.14 um once the macros snap to the
+rows. Inside the two 10 um halos that leaves about 38 um of rows for the
+capture and write registers, the pair select and the hold delay
+cells for the SRAM inputs (the kit's fast view asks for about 0.4 ns of hold on
+A_DIN). The header and signature macros close the columns at the south, facing
+the scheduler and checker, and the two log macros close them at the north,
+beside the spine and facing the command unit. Every macro has a 10 um halo.
 
 .. list-table::
    :header-rows: 1
@@ -331,27 +347,90 @@ the command unit. Every macro has a 10 um halo.
      - Place
      - Orientation
      - Pins face
-   * - ``u_bank0`` to ``u_bank7``
-     - two columns of two pairs
+   * - ``u_bank0`` to ``u_bank3``
+     - west column, pairs 0-1 and 2-3
+     - upper R0, lower MX
+     - the pair channel
+   * - ``u_bank4`` to ``u_bank7``
+     - east column, pairs 4-5 and 6-7
      - upper R0, lower MX
      - the pair channel
    * - ``u_header``, ``u_signature``
-     - south end of the columns
+     - south end of the west and east columns
      - R0
      - south
    * - ``u_log_low``, ``u_log_high``
-     - north end of the columns
+     - north end of the columns, beside the spine
      - MX
      - north
 
-Strips and pins
----------------
+A column holds, from the south, a 256-word macro, two pairs and a log macro,
+with two halos between neighbours. That is
+118.78 + 20 + 442.68 + 20 + 442.68 + 20 + 118.78 = 1,182.92 um, where a pair is
+2 x 191.34 + 60 = 442.68 um. The macro sizes are in the section Budgets.
 
-Each channel unit lies in a strip along its own core's edge. The packet port
-and the command unit share the north strip with core 1's unit, and the
-scheduler and checker share the south strip with core 3's unit. The scheduler
-holds the descriptor table, the largest group of standard cells, so the south
-strip is the deepest.
+Outline
+-------
+
+The core holds the scan-inserted cells at 56% of the area that the macros and
+their halos leave free. After the scan swap at 12 descriptors the cells take
+A = 0.972 mm², and the macros with their halos take 1.7046 mm², so the core
+needs 1.7046 + 0.972 / 0.56 = 3.4404 mm². We took 4,400 sites by 431 rows,
+2,112.00 x 1,629.18 um or 3.4408 mm², which puts the cells at 55.99% of the
+free area. The die adds 10.08 um at the west and east and 11.34 um at the north
+and south for the pins and the supply taps, and is 2,132.16 x 1,651.86 um.
+
+The shape comes from the traffic that must pass the macro columns. About 700
+wires run between the north and south strips, and they can only pass beside
+the columns or through the spine between them, because the macros block the
+lower four metals. A first outline at an aspect ratio of 1.21, with a
+170 um spine, overflowed global routing by 45,000 tracks, nearly all vertical
+and in the spine. The outline is therefore as wide as the limit of 1.3 allows,
+with an aspect ratio of 1.291, and the spine is 230 um wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip
+     - Size
+     - Holds
+   * - Spine
+     - 230 um wide
+     - the north-south wires, the fetch's write data to the banks, about a
+       third of the descriptor table and the command unit's request words
+   * - West and east
+     - 156.52 um each, (2,112.00 - 2 x 784.48 - 230) / 2
+     - channel units 0 and 2
+   * - South
+     - 268.38 um below the header and signature macros, three fifths of the
+       446.26 um that the columns leave, snapped to the rows
+     - channel unit 3, the scheduler, the checker, the prefetch FIFO and the
+       broadcast bus registers
+   * - North
+     - 179.84 um above the log macros
+     - channel unit 1, the packet port and the command unit
+
+The scheduler holds the descriptor table, the largest group of standard cells,
+so the south strip is the deepest. The channel units, the packet port and the
+bank wrappers' registers are kept in bands (inclusive regions) during global
+placement, each unit along its own edge and each wrapper's registers in the
+band under its macro's pins. The bands are removed before the resizing step of
+placement, so that the repair buffers and later the clock tree can go where
+they are needed. The prefetch FIFO and the broadcast bus registers have no
+band, and the placer put them in the south-east corner of the south strip,
+beside the signature macro (x from 1,832 um, y up to 344 um). The command unit
+spreads from the north strip down the top of the spine, and the descriptor
+table from the south strip up the spine. The final cells, without fill, take
+61.0% of the free area.
+
+Pins
+----
+
+Each channel unit lies in a strip along its own core's edge, and its pins lie
+on that edge. The packet port and the command unit share the north strip with
+core 1's unit, and the packet pins lie east of the spine. The clock, reset,
+tick and test pins of the core domain lie on the south edge east of core 3's
+pins.
 
 .. list-table::
    :header-rows: 1
@@ -375,9 +454,12 @@ strip is the deepest.
 
 A core's 263 pins are 128 scan-in and 128 scan-out channels, the scan and clock
 enables, and five wrapper signals. Channel pins follow the core's chain order
-along the edge, with ``chN_chain_in[k]`` beside ``chN_chain_out[k]``. On the
-busiest edge (north, about 2,100 um at the outline of run 002) the pins are
-about 5 um apart, more than ten Metal2 or Metal3 tracks.
+along the edge, with ``chN_chain_in[k]`` beside ``chN_chain_out[k]``. The west
+and east groups span the middle 70% of their edges and are about 4.4 um apart
+on Metal3. Core 1's group spans 43% of the north edge and is about 3.5 um
+apart on Metal2, more than seven Metal2 tracks. The exact order and the
+spans are given in the *Pitlochry-IST Integration Notes*, section Outline and
+pins.
 
 Clocking
 --------
