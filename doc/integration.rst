@@ -6,9 +6,91 @@ Pitlochry-IST is a hard block, ``ist_top``, placed flat with its twelve SRAM
 macros. It tests one of the SoC's four cores at a time through that core's 128
 scan channels and its quiesce and isolation wrapper, and it talks to software
 through a 64-bit packet port on the fabric. These notes say what the SoC must
-provide and what it must do around the block. The ports and their behaviour
-are specified in the *Pitlochry-IST Interface*, and the port budgets in the
-*Pitlochry-IST Specification*, section Budgets.
+provide around the block, which views it gets and how software drives a test.
+The ports and their behaviour are specified in the *Pitlochry-IST Interface*,
+and the derivation of the port budgets in the *Pitlochry-IST Specification*,
+section Budgets.
+
+Outline and pins
+================
+
+The block is 2132.16 um wide and 1651.86 um tall, with its origin at the lower
+left corner. Every core's pins lie on the edge that faces that core, so the
+SoC should place each core on its own side of the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 14 66
+
+   * - Edge
+     - Layer
+     - Span of the edge
+     - Pins, in order
+   * - West
+     - Metal3
+     - 16% to 86%
+     - core 0 group, from south to north
+   * - East
+     - Metal3
+     - 16% to 86%
+     - core 2 group, from south to north
+   * - North
+     - Metal2
+     - 5% to 48%
+     - core 1 group, from west to east
+   * - North
+     - Metal2
+     - 55% to 95%
+     - ``rst_fabric_n``, ``clk_fabric``, ``pkt_in_valid``, ``pkt_in_last``,
+       ``pkt_in_data[0]`` to ``[63]``, ``pkt_in_ready``, ``pkt_out_valid``,
+       ``pkt_out_last``, ``pkt_out_data[0]`` to ``[63]``, ``pkt_out_ready``,
+       from west to east
+   * - South
+     - Metal2
+     - 5% to 48%
+     - core 3 group, from west to east
+   * - South
+     - Metal2
+     - 50% to 95%
+     - ``clk_core``, ``rst_core_n``, ``timebase_tick``, ``test_mode``,
+       ``scan_enable``, then ``scan_in[k]`` beside ``scan_out[k]`` for k = 0
+       to 15, from west to east
+
+The group of core N is ``chN_scan_enable``, ``chN_clock_enable``,
+``coreN_quiesce_req``, ``coreN_isolate``, ``coreN_safe_state``,
+``coreN_quiesce_ack`` and ``coreN_wake``, followed by the channel pairs
+``chN_chain_in[k]``, ``chN_chain_out[k]`` for k = 0 to 127, so the channels
+follow the core's chain order along the edge. The pins within a span are spread
+evenly and snapped to the routing grid (0.42 um on Metal3 and
+0.48 um on Metal2). A core's 263 pins are about 4.4 um apart on the west and
+east edges and 3.5 um apart on the north edge. Each signal pin is a
+0.72 um by 0.2 um rectangle at the die edge.
+
+Signals route on Metal2 to Metal5 inside the block, and the power grid uses
+Metal1, Metal5, TopMetal1 and TopMetal2. The abstract blocks all seven layers
+over the whole outline, so the SoC routes nothing across the block and reaches
+every pin from outside the die edge.
+
+Supply taps
+-----------
+
+Each rail has six TopMetal2 taps, three on the west edge and three on the east,
+each 26.08 um long from the die edge and 2.2 um wide. They lie on the block's
+own TopMetal2 stripes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Tap centres in the current layout (y, um), west and east edges alike
+   * - VDD
+     - 289.54, 818.74, 1347.94
+   * - VSS
+     - 251.74, 856.54, 1385.74
+
+The SoC's grid must join all twelve taps. The block has no other supply
+connection, and its SRAM supplies (``VDD!``, ``VDDARRAY!``) are joined to VDD
+inside it.
 
 Clocks
 ======
@@ -17,8 +99,12 @@ Clocks
 under test shifts and captures on its own clock in the cycles in which
 ``chN_clock_enable`` is high, and the channel and wrapper ports are timed
 against ``clk_core`` at the block boundary. The SoC's clock tree must therefore
-deliver the cores' clock with a latency that is balanced to the block's clock
-pin, so that the external delays of the specification hold at both ends.
+deliver the cores' clock balanced to the block's registers, not to its clock
+pin. Inside the block, ``clk_core`` reaches its registers 1.94 to 2.32 ns after
+the pin at the slow corner (mean 2.13 ns) and 0.79 to 0.94 ns after it at the
+fast corner. ``clk_fabric`` reaches its registers 0.82 to 0.85 ns after the pin
+at the slow corner. The timing models hold these latencies, so the SoC's
+timer sees them without further settings.
 
 ``clk_fabric`` (100 MHz) is the clock of the packet port. It is asynchronous to
 ``clk_core``, and the block synchronizes everything that crosses between them.
@@ -27,11 +113,103 @@ pin, so that the external delays of the specification hold at both ends.
 made in the ``clk_core`` domain. Every tick advances the timebase by one, so a
 tick that is wider than a cycle counts more than once.
 
+Port budgets
+------------
+
+Every output comes straight from a flop and every input goes straight into one,
+except ``pkt_out_ready``, the resets, the clocks and the test pins. The SoC
+must meet the external delays below on its side of each port, counted from the
+mean arrival of the clock at the block's registers. The minimum delay is 0 for
+every group, so data from the SoC must not change before that clock edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Clock
+     - Period (ns)
+     - SoC's share, func and capture (ns)
+     - SoC's share, shift (ns)
+   * - ``chN_chain_in``, ``chN_chain_out``, ``chN_scan_enable``,
+       ``chN_clock_enable``
+     - clk_core
+     - 8.333
+     - 4.5
+     - 16
+   * - ``coreN_quiesce_req``, ``coreN_isolate``, ``coreN_safe_state``,
+       ``coreN_quiesce_ack``, ``coreN_wake``
+     - clk_core
+     - 8.333
+     - 3.7
+     - 16
+   * - ``pkt_*``
+     - clk_fabric
+     - 10.0
+     - 4.5
+     - 16
+   * - ``timebase_tick``
+     - clk_core
+     - 8.333
+     - 3.0
+     - 16
+   * - ``test_mode``, ``scan_enable``
+     - both
+     - 8.333 and 10.0
+     - 3.333 and 4.0
+     - 16
+   * - ``scan_in[0]`` to ``[14]``, ``scan_out[0]`` to ``[14]``
+     - clk_core
+     - 8.333
+     - 3.333
+     - 16
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - clk_fabric
+     - 10.0
+     - 4.0
+     - 16
+
+Both clocks run at 40 ns in shift mode. The block was closed with every input
+driven by an ``sg13g2_buf_4`` and every output loaded with 20 fF, so a weaker
+driver or a larger load must be checked against the timing models.
+``pkt_out_ready`` drives the load enable of 65 flops through a buffer tree
+inside the block.
+
+The resets are asynchronous. Their wires from the port to the block's
+synchronizers are bounded at 8.0 ns inside the block, and the SoC has no budget
+to meet on them beyond the rules of the next section.
+
 Resets
 ======
 
 Both resets are active low. They may be asserted asynchronously, and the block
-releases each through its own synchronizer. The SoC must follow these rules:
+releases each through its own two-flop synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Reset
+     - Inside the block
+     - At the ports
+   * - ``rst_core_n`` alone
+     - The core domain is cleared. Descriptors are disabled, the timebase is 0,
+       the registers take their reset values and the log is empty. Memory
+       contents stay. A running test ends at once.
+     - ``coreN_quiesce_req`` and every ``chN_*`` output clear at once.
+       ``coreN_isolate`` and ``coreN_safe_state`` keep their value.
+       ``pkt_in_ready`` falls on a ``clk_fabric`` edge, and a RESET_CORE event
+       follows the end of the reset.
+   * - ``rst_fabric_n`` alone
+     - The fabric side is cleared. The command unit abandons the request in
+       progress and drops a partial reply. Tests go on.
+     - ``pkt_in_ready`` and ``pkt_out_valid`` fall at once. A RESET_FABRIC
+       event follows the end of the reset.
+   * - Both together
+     - Everything is cleared.
+     - Every output clears, ``coreN_isolate`` and ``coreN_safe_state``
+       included.
+
+The SoC must follow these rules:
 
 * After a core-domain reset alone, the SoC must reset the core that was under
   test. That is the core whose ``coreN_isolate`` is still high, because the
@@ -50,7 +228,8 @@ releases each through its own synchronizer. The SoC must follow these rules:
   through it.
 
 Requests in flight when either reset is asserted can be lost. Software learns
-of it from the RESET_CORE or RESET_FABRIC event and issues them again.
+of it from the RESET_CORE or RESET_FABRIC event and issues them again. The full
+behaviour is in the *Pitlochry-IST Interface*, section Resets of one domain.
 
 The core under test
 ===================
@@ -82,83 +261,321 @@ outputs.
   and the test is retried later. It can stay high, but every retry is then
   aborted in the same way until it falls.
 
+Loading a test
+==============
+
+Software drives the block only through request packets on the packet port. A
+test needs a header entry, the pattern words, the golden signatures and a
+descriptor, and the scheduler then starts it when its release comes. The
+formats are in the *Pitlochry-IST Interface*, sections Requests, Registers,
+Pattern sets and Descriptors and scheduling.
+
+#. Load the pattern words with PATTERN_LOAD (type 7) at the set's start
+   address S. A set of N patterns of chain length L is N(2 + L/2) + 2 words
+   long. A set that runs past word 4095 is loaded with two requests, one up to
+   4095 and one from 0, because a request never wraps.
+#. Write the header entry with HEADER_WRITE (type 5) at the index that the
+   descriptors will name as their pattern set.
+#. Write the golden signatures with SIGNATURE_WRITE (type 6) from the
+   signature base B. A set has one checkpoint after every C windows and always
+   one after window N, so it needs N div C signatures, one more if C does not
+   divide N, and exactly one if C is 0.
+#. Write the descriptor with DESC_WRITE (type 3): core, pattern set and enable,
+   then period and relative deadline, then the first release.
+#. Set CONTROL[0] with a REG_WRITE to register 1 to let the scheduler start
+   tests. The SoC must tick ``timebase_tick`` for releases to come due.
+
+Every request gets one reply, and software should check its status before it
+goes on. For example, the full-load set of the testbench has S = 0x1C0, N = 24,
+L = 128, full rate, B = 0 and C = 6. It is 1,586 words long, its header entry
+is ``00006000800181C0``, and it needs four signatures at entries 0 to 3.
+
+Each test ends with an event. TEST_PASS (code 1) means every checkpoint
+matched, and TEST_FAIL (code 2) gives the number of failing checkpoints in
+bits 15:8 of the event header. WAKE_ABORT, QUIESCE_TIMEOUT, DEADLINE_MISS and
+RELEASE_TIMEOUT report a test that did not run its course.
+
+Reading the failure log
+-----------------------
+
+Every failing checkpoint writes one log entry. STATUS[24:16] (register 2)
+counts the entries, and STATUS[25] is set when entries were dropped because
+the log was full. Read the entries with LOG_READ (type 8) from entry 0, up to
+the count. Each entry gives the pattern set (bits 63:56), the descriptor
+(55:51), the core (50:49), the index of the failing checkpoint (48:37) and
+timebase bits 31:0 at the compare. Checkpoint k of a set compares with
+signature entry (B + k) mod 256, so the index locates the failing windows.
+Write CONTROL[1] to empty the log once it has been read.
+
+Hand-off views
+==============
+
+``make handoff`` builds every view from the final routed database into
+``build/handoff/``. Each timing view is written in a session of its own, with
+only that corner's cell and SRAM libraries loaded. The views are written from
+the constraints without the inputs' driving cell, which would otherwise be
+counted into every arc.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - File
+     - Contents
+   * - ``ist_top.gds``
+     - routed layout with the SRAM cells merged and the pin shapes on their
+       metal, the GDS that sign-off's DRC and LVS judged
+   * - ``ist_top.lef``
+     - abstract with the size, the signal pins, the supply taps and
+       obstructions over the whole outline on Metal1 to Metal5, TopMetal1 and
+       TopMetal2
+   * - ``ist_top_slow.lib``, ``ist_top_typ.lib``, ``ist_top_fast.lib``
+     - timing models at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C
+   * - ``ist_top.v``
+     - scan-inserted, routed netlist without the fill cells
+   * - ``ist_top_chains.txt``
+     - chain description, traced through ``ist_top.v``
+   * - ``ist_top_slow.spef``, ``ist_top_typ.spef``, ``ist_top_fast.spef``
+     - parasitics of each corner
+   * - ``ist_top_func.sdc``, ``ist_top_shift.sdc``, ``ist_top_capture.sdc``
+     - each mode's constraints as read on the final layout, with the port
+       budgets resolved against its clock tree
+
+The abstract, the timing models, the chains of the netlist and the parasitics
+each have a check, and each check has a test that shows it failing on a
+planted fault. ``make check-views`` runs the
+checks and ``make test-check-views`` the tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 43 35
+
+   * - Target
+     - Compares
+     - Planted fault of its test
+   * - ``check-abstract``
+     - the LEF's size, pins and taps with the final DEF, each signal pin's
+       edge, layer and order with the pin map above, the taps' layer and
+       edges, and the obstruction layers with those the layout uses
+     - ``ch1_chain_in[5]`` and ``ch1_chain_out[5]`` swapped, one VDD tap on
+       TopMetal1, the Metal4 obstruction removed
+   * - ``check-timing-models``
+     - each corner's model with flat timing of the final layout, as described
+       below
+     - the late clock-to-output arc of ``ch1_chain_in[0]`` 0.2 ns slower in
+       the slow model
+   * - ``check-chains``
+     - the chains traced through the hand-off netlist
+     - a small netlist of three chains, one of them cut and one flop on an
+       inverted scan enable
+   * - ``check-spef``
+     - each corner's SPEF with sign-off's SPEF of that corner
+     - the capacitance of ``scan_out[0]`` half as large again
+
+Timing models
+-------------
+
+A model holds setup and hold checks for every input against its clock and
+clock-to-output delays for every output, with the clock tree inside. The
+constraints of the functional mode are read with ``scan_enable`` left free, so
+that the scan paths are in the model as well and one model serves all three
+modes. ``test_mode`` is static and has no arc. The checks of the inputs
+already hold the block's 5% early and late derates. The clock-to-output delays
+do not, and the SoC's timer derates them like those of any cell. The fast
+corner uses the SRAMs' 1.32 V, -55 C view, the only fast view the kit has.
+
+``make check-timing-models`` reads each model back into the timer and compares
+it with flat timing of the final layout at the same corner, on that corner's
+cells, SRAM views and SPEF. Both sides get the same constraints (the two
+clocks at their ports, 0.1 ns of slew at every input, 20 fF on every output,
+zero port delays and the 5% derates). For every input of a list that covers
+each interface the check compares the worst setup and hold slack, and for
+every output the worst slack against a zero output delay. The list holds
+``pkt_in_data[0]``, ``pkt_in_data[63]``, ``pkt_in_last``, ``pkt_in_valid``,
+``pkt_out_ready``, ``pkt_in_ready``, ``pkt_out_data[0]``, ``pkt_out_data[63]``,
+``pkt_out_last`` and ``pkt_out_valid``, for each core ``chN_chain_out[0]``,
+``chN_chain_out[127]``, ``chN_chain_in[0]``, ``chN_chain_in[127]``, the scan
+and clock enables and the five wrapper signals, and ``timebase_tick``,
+``scan_in[0]``, ``scan_in[14]``, ``scan_in[15]``, ``scan_out[0]``,
+``scan_out[14]``, ``scan_out[15]`` and ``scan_enable`` on both clocks. The
+model may give up to 10 ps more slack than flat timing and up to 50 ps less.
+The second bound is the looser one because a pessimistic model costs the SoC
+some margin but hides no miss, while an optimistic one would.
+
+Parasitics
+----------
+
+Sign-off extracts the final layout with the kit's ``IHP_rcx_patterns.rules``,
+which describe the nominal process only. It takes max RC at the slow corner as
+that extraction with every capacitance times 1.12, and min RC at the fast
+corner as every capacitance times 0.88, and leaves resistance as extracted.
+The hand-off SPEFs are made the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Corner
+     - RC
+   * - ``ist_top_slow.spef``
+     - slow_1p08V_125C
+     - nominal extraction, capacitance times 1.12, resistance unscaled
+   * - ``ist_top_typ.spef``
+     - typ_1p20V_25C
+     - nominal extraction
+   * - ``ist_top_fast.spef``
+     - fast_1p32V_m40C
+     - nominal extraction, capacitance times 0.88, resistance unscaled
+
+The extraction runs in OpenROAD's extractor from the final DEF, with the via
+resistances of the technology LEF, as sign-off's does, and writes every value
+in picofarads and ohms (``*C_UNIT 1 PF``). Sign-off's own files state the
+factor in ``*C_UNIT`` instead. ``make check-spef`` compares the hand-off SPEF
+of each corner net by net with sign-off's SPEF of the last run, and fails where
+any net's total capacitance or resistance differs by more than one part in
+10,000.
+
+Chain description
+-----------------
+
+``ist_top_chains.txt`` is traced through the hand-off netlist from each
+``scan_in`` port, through buffers, inverters and delay cells, to the scan data
+input of the first flop, from each flop's output to the next scan data input,
+and from the last flop to its ``scan_out`` port. The trace also follows each
+flop's clock back to its port, through the clock tree and clock gates, and its
+scan enable back to ``scan_enable``. It fails if a chain is broken, forks,
+ends on another chain's port or mixes clocks, if a flop takes an inverted or
+foreign scan enable, if a scan flop is on no chain, or if there are not 16
+chains, and it then writes no description.
+
+The file is plain text. Lines starting with ``#`` are comments. The head gives
+the chain count and the settings of the two test pins in each test mode, read
+from the mode constraints.
+
+::
+
+    chains 16
+    shift scan_enable=1 test_mode=1
+    capture scan_enable=0 test_mode=1
+
+Each chain follows as a block.
+
+::
+
+    chain 0
+    scan_in scan_in[0]
+    scan_out scan_out[0]
+    clock clk_core
+    length 610
+    scan_out_inverted 0
+    # position inverted flop
+    1 0 u_channel3.u_xmask.mask[4]$_DFFE_PP_
+    2 0 u_channel3.u_xmask.next_mask[4]$_DFFE_PP_
+    ...
+    end
+
+Position 1 is the flop whose scan data comes from ``scan_in``, and the last
+position drives ``scan_out``. After ``length`` shifts the bit shifted in first
+sits in the last flop. ``inverted`` is 1 where an odd number of inverters lies
+between ``scan_in`` and the flop, so that the flop holds the complement of the
+bit shifted in, and ``scan_out_inverted`` says the same of the scan output.
+Flop names are instance names of ``ist_top.v`` without Verilog escapes.
+
+In the current layout the trace finds 16 complete chains: chains 0 and 7 hold
+610 flops, chains 1 to 6 and 8 to 14 hold 611, all on ``clk_core``, and chain
+15 holds 703 flops on ``clk_fabric``. No chain inverts.
+
 Test mode
 =========
 
 ``test_mode`` = 1 selects the block's own scan test. In that mode each domain
 takes its reset straight from its port, past the synchronizer, so shifting a
 chain never resets a domain. The tester must therefore hold ``rst_core_n`` and
-``rst_fabric_n`` high while it shifts. The block has 16 chains from
-``scan_in`` to ``scan_out``, 15 on ``clk_core`` and chain 15 on
-``clk_fabric``, and both clocks run at 40 ns in shift mode. ``scan_enable`` is
-also the test enable of every clock gate.
+``rst_fabric_n`` high while it shifts. ``scan_enable`` is also the test enable
+of every clock gate, so every register is clocked while it is high.
 
 While the block's own scan test runs, all of its outputs toggle with scan data,
 including ``coreN_isolate``, ``coreN_safe_state`` and ``chN_clock_enable``. The
 SoC must keep the cores out of mission mode, for example in reset, for the
 whole scan test, and reset the block with both resets afterwards.
 
-Pins
-====
-
-Every core's pins lie on the edge that faces it, in the core's chain order, with
-``chN_chain_in[k]`` beside ``chN_chain_out[k]``. The wrapper signals of a core
-lie on the same edge.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Pins
-   * - West
-     - core 0 channels and wrapper
-   * - North
-     - core 1 channels and wrapper, packet port, ``clk_fabric``,
-       ``rst_fabric_n``
-   * - East
-     - core 2 channels and wrapper
-   * - South
-     - core 3 channels and wrapper, ``timebase_tick``, ``clk_core``,
-       ``rst_core_n``, ``test_mode``, ``scan_enable``, ``scan_in``,
-       ``scan_out``
-
-Signals route on Metal2 to Metal5 inside the block. The block's supply pins are
-six TopMetal2 taps per rail, three on the west edge and three on the east.
-
 IR drop
 =======
 
 Static drop within the block must stay within 2% per rail at 1.25 times
-full-load power, measured from its TopMetal2 taps. Drops in a hierarchy add, so
-this 2% is the block's share only. The drop of the SoC's grid up to the taps
-comes on top of it and must fit in the SoC's own share of its supply limit. The
-full-load current per rail is estimated in the *Pitlochry-IST Specification*,
-section Budgets.
+full-load power, measured from its TopMetal2 taps, which is 1.6% at full-load
+power. Drops in a hierarchy add, so this 2% is the block's share only. The
+drop of the SoC's grid up to the taps comes on top of it and must fit in the
+SoC's own share of its supply limit.
 
-Hand-off views
-==============
+Sign-off measured 0.57% (6.8 mV) at full load, where the block draws 41.5 mW
+at the typical corner (the SRAM part rests on the macros' Liberty energies and
+is an estimate). That is about 35 mA per rail at 1.2 V, or 43 mA at 1.25 times
+full load, about 7 mA for each of the six taps of a rail.
 
-The Makefile builds every view from the repository and the installed tools.
+Power and enables
+=================
+
+This section takes the figures of the release run. The runs are the
+testbench's ``idle``, ``quarter_rate`` and ``full_load`` windows on the final
+netlist at the typical corner. Macro power comes from the SRAM models and is an
+estimate.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
 
-   * - View
-     - Contents
-   * - GDS
-     - routed layout with the SRAM macros merged in
-   * - LEF
-     - abstract with pins, supply taps and routing blockages
-   * - Liberty
-     - timing model of the block at the slow and fast corners
-   * - Netlist
-     - scan-inserted netlist, with a chain description giving each chain's
-       flops in shift order
-   * - SPEF
-     - parasitics of the routed block
-   * - SDC
-     - constraints for the func, shift and capture modes
-   * - Power and enables
-     - power and SRAM enable counts of the testbench's ``idle``,
-       ``quarter_rate`` and ``full_load`` runs
+   * - Run
+     - Total (mW)
+     - Clock tree (mW)
+     - Registers (mW)
+     - Combinational (mW)
+     - Macros, estimate (mW)
+     - Ratio to full load
+     - SRAM enables
+     - Bank reads per cycle
+   * - ``idle``
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``quarter_rate``
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``full_load``
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+
+Open items
+==========
+
+* Quarter-rate standard-cell power is 42.5% of full load against the
+  specification's 40%. The item stands on the sign-off pending list.
+* The project's own checks were last run on an earlier layout, which the ECO of
+  the final one changed by 25 added and 19 resized cells.
+* The kit's extra DRC rule decks have not been run to completion on the final
+  GDS. ``make drc-extra`` runs the kit's decks, the extra rules included, in
+  the background under a time limit of 6 hours (``DRC_EXTRA_TIMEOUT``), two
+  decks at a time with two threads each, and records in
+  ``build/drc_extra/summary.txt`` which decks finished and what each found. A
+  deck that the time limit stops counts as not finished, and so does the run.
+  In a trial of 10 minutes neither the density deck nor the extra rules deck
+  finished.
+* The table of the section Power and enables is still empty.
+* At the slow corner the model's hold check of ``pkt_in_valid`` is 43 ps more
+  pessimistic than flat timing, within the stated bound.
