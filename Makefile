@@ -267,12 +267,13 @@ SIGNOFF_CHECKS += scan-shift test-scan-shift xprop-reset test-xprop-reset enable
 	power-ratio test-power-ratio
 endif
 
+# SIGNOFF_FLAGS passes --record, which renews runs/signoff.csv, or --release, which applies the release bars.
 # The sign-off command stays on a line of its own, so that make -n prints it and does not run it.
 .PHONY: signoff
 signoff: $(RESULTS)/final.def handoff $(FLOW_BUILD)/routed.png
 	@rm -f $(FLOW_BUILD)/signoff.failed build/signoff_checks.txt
 	git rev-parse --short HEAD > build/signoff_commit.txt; git status --porcelain --untracked-files=no >> build/signoff_commit.txt
-	signoff run signoff/ist_top.toml -j $(THREADS) 2>&1 | tee $(FLOW_BUILD)/signoff.log; \
+	signoff run signoff/ist_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(FLOW_BUILD)/signoff.log; \
 	  [ $${PIPESTATUS[0]} -eq 0 ] || touch $(FLOW_BUILD)/signoff.failed
 	@for check in $(SIGNOFF_CHECKS); do \
 	  { echo "==== $$check"; $(MAKE) --no-print-directory CHECK_STAGE=final $$check 2>&1 \
