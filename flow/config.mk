@@ -59,8 +59,10 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/report_placed.tcl
 
 # Clock tree
 # Root gates and SRAM leaves are arranged before the tree. Leaves drive at most 8 pins, the kit's fanout limit,
-# and the tree builder keeps that limit up to the root without a set distance between buffers. With one (160 to
-# 800 um) it split the leaves behind the inferred gates and built 5,400 buffers in place of 2,500.
+# and the tree builder keeps that limit up to the root without a set distance between buffers. The leaves aim at
+# the specification's clock slew rather than the library's own pace, through the layout tool's options in tools/,
+# which repeat the fanout limit. The tree then has about 2,200 cells in place of 5,579 (record 009): at the library's
+# pace every inferred gate got an inverter pair and two or three leaves for its five flops.
 # Timing repair waits for the constraints to be read again on the built tree.
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree.tcl
 export CTS_CLUSTER_SIZE = 8
