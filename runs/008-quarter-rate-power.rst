@@ -20,7 +20,7 @@ Layout and parasitics                                      Full load   Idle     
 Commit e430297 (record 007), hand-off typical SPEF         35.04 mW    4.79 mW     14.90 mW
 Same flow, scheduler RTL from before commit 52ffa11        34.06 mW    7.03 mW     14.83 mW
 Commit 31001e8 (attempt 1), hand-off typical SPEF          31.19 mW    4.54 mW     11.68 mW
-Commit 31001e8, extracted with the kit's magic-based rules 21.74 mW    -           -
+Commit 31001e8, kit's magic-based extraction rules         21.74 mW    -           -
 Commit 31001e8, no activity file (0.1 toggle per cycle)    37.31 mW    -           -
 =========================================================  ==========  ==========  ============
 
@@ -67,19 +67,22 @@ Each attempt is an RTL change after freeze, for the reason above, read first aga
    whose enable now also holds a descriptor read or write one cycle ahead. Their inferred gates leave the
    free-running root (201 gates hung on it in record 007, 147 now).
 
-==================================  ============  ============  ============
-Figure                              Record 007    Attempt 1     Attempt 2
-==================================  ============  ============  ============
-Full load, cells                    35.04 mW      31.19 mW      32.35 mW
-Idle, cells                         4.79 mW       4.54 mW       4.29 mW
-Quarter rate, cells                 14.90 mW      11.68 mW      11.69 mW
-Idle over full load (15%)           13.7%         14.5%         13.3%
-Quarter rate over full load (40%)   42.5%         37.4%         36.1%
-Clock gates (RTL and inferred)      1,576         1,590         1,590
-Gates on the free-running root      201           -             147
-Setup slack after the ECO, slow     +0.464 ns     +0.641 ns     +0.114 ns
-Hold slack after the ECO, fast      +0.095 ns     +0.093 ns     +0.088 ns
-==================================  ============  ============  ============
+==================================  ============  ============  ============  ============
+Figure                              Record 007    Attempt 1     Attempt 2     With tree
+==================================  ============  ============  ============  ============
+Full load, cells                    35.04 mW      31.19 mW      32.35 mW      31.83 mW
+Idle, cells                         4.79 mW       4.54 mW       4.29 mW       3.79 mW
+Quarter rate, cells                 14.90 mW      11.68 mW      11.69 mW      11.00 mW
+Idle over full load (15%)           13.7%         14.5%         13.3%         11.9%
+Quarter rate over full load (40%)   42.5%         37.4%         36.1%         34.5%
+Clock gates (RTL and inferred)      1,576         1,590         1,590         1,590
+Gates on the free-running root      201           -             147           -
+Setup slack after the ECO, slow     +0.464 ns     +0.641 ns     +0.114 ns     +0.318 ns
+Hold slack after the ECO, fast      +0.095 ns     +0.093 ns     +0.088 ns     +0.088 ns
+==================================  ============  ============  ============  ============
+
+The last column is attempt 2 with the clock tree's leaves aimed at the specification's clock slew (commit
+4f7b1f9, record 009), which takes about 3,400 cells off the clk_core tree.
 
 Attempt 1 met the quarter-rate target but took idle to 14.5%, because full load fell more than idle did.
 Attempt 2 took the idle margin back. No SRAM was enabled in the idle window of either, and no cycle read more
