@@ -26,6 +26,9 @@ define layout_script
 	$(LAYOUT_EXE) -exit -no_init -threads $(THREADS) $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 endef
 
+# Global-route messages that give the overflow, the last of them after repair
+LAYOUT_OVERFLOW = overflow|GRT-0012|GRT-9010
+
 # Messages of a layout session that name an object of the constraints that matches nothing
 LAYOUT_UNMATCHED = STA-0363|STA-0364|STA-0365|STA-0366|STA-0367|STA-0471|STA-0472|STA-0473|not found\.
 
