@@ -145,7 +145,7 @@ $(RESULTS)/5_1_grt.def: $(STAMPS)/grt.hash $(RESULTS)/4_cts.def
 	$(LAYOUT_MAKE) do-5_1_grt
 	$(call save_def,$(LAYOUT_RESULTS)/5_1_grt.odb,$@)
 	cp $(LAYOUT_REPORTS)/5_1_timing.txt $(FLOW_BUILD)/
-	grep -iE 'overflow|GRT-0012' $(LAYOUT_LOGS)/5_1_grt.log | tail -n 12 > $(FLOW_BUILD)/5_1_overflow.txt || true
+	grep -iE '$(LAYOUT_OVERFLOW)' $(LAYOUT_LOGS)/5_1_grt.log | tail -n 12 > $(FLOW_BUILD)/5_1_overflow.txt || true
 
 # ---------------------------------------------------------------- detailed route, antennas, fill cells, final database and GDS
 .PHONY: route
