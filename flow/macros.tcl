@@ -33,25 +33,29 @@ lassign [macro_size $macro(log_low)] log_width log_height
 
 # Column geometry
 # Facing pin edges share a 60 um channel, so 40 um of rows remain between the halos for capture registers and hold cells.
-# Back-to-back macros stand two halos apart. The spine between the columns holds the fetch select, the prefetch FIFO
-# and most north-south wires: about 700 of them cross it between the north and south strips, so it is 230 um wide.
+# Back-to-back macros stand two halos apart. Every north-south wire passes the columns in the spine or in a side strip.
+# With both side strips at 157 um, the spine carried up to 750 nets across a row of banks on about 770 vertical tracks
+# after the layer adjustments, and the east strip at most 240 on about 490. The east strip is therefore 110 um, enough
+# for core 2's band of 72 um and its halo, and the spine takes the 46 um that it gives up. The west strip keeps 157 um
+# for the 300 to 450 nets beside the west column.
 # The south strip gets three fifths of the height that the columns leave, for the scheduler, the largest unit.
 set halo $::env(MACRO_HALO)
 set channel 60.0
 set gap [expr {2 * $halo}]
-set spine 230.0
+set spine 276.0
+set east_strip 110.0
 set pair_height [expr {2 * $bank_height + $channel}]
 set column_height [expr {$header_height + $gap + 2 * $pair_height + $gap + $log_height + $gap}]
-set side_strip [expr {($core_x1 - $core_x0 - 2 * $bank_width - $spine) / 2}]
+set west_strip [expr {$core_x1 - $core_x0 - 2 * $bank_width - $spine - $east_strip}]
 set south_strip [expr {0.6 * ($core_y1 - $core_y0 - $column_height)}]
-if {$side_strip < 2 * $halo || $south_strip < 2 * $halo} {
+if {$west_strip < 2 * $halo || $south_strip < 2 * $halo} {
     utl::error FLW 903 "Core of [expr {$core_x1 - $core_x0}] x [expr {$core_y1 - $core_y0}] um is too small for the macro columns."
 }
-set west_x [expr {$core_x0 + $side_strip}]
-set east_x [expr {$core_x1 - $side_strip - $bank_width}]
+set west_x [expr {$core_x0 + $west_strip}]
+set east_x [expr {$core_x1 - $east_strip - $bank_width}]
 set base_y [expr {$core_y0 + $south_strip}]
-utl::info FLW 904 [format "Columns %.1f um tall, side strips %.1f um, spine %.1f um, south strip %.1f um" \
-    $column_height $side_strip $spine $south_strip]
+utl::info FLW 904 [format "Columns %.1f um tall, west strip %.1f um, spine %.1f um, east strip %.1f um, south strip %.1f um" \
+    $column_height $west_strip $spine $east_strip $south_strip]
 
 # Macros snap to the site grid and to whole rows
 proc place_sram {inst x y orientation core_x0 core_y0} {
