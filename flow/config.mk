@@ -45,7 +45,9 @@ export POST_PDN_TCL = $(PROJECT_DIR)/flow/supply_pins.tcl
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
-export PLACE_DENSITY = 0.68
+# The placer spreads the cells to 62% at most, which the rest of the core allows now that the unit bands are no
+# larger than their cells need.
+export PLACE_DENSITY = 0.62
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/drop_regions.tcl
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
