@@ -64,10 +64,12 @@ set masters_before {}
 foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
 source $::env(PROJECT_DIR)/flow/route_setup.tcl
 global_route -start_incremental
-# Small margins cover what this extraction and that of sign-off still differ by: about 0.1 ns of setup on the
-# longest paths, and a few picoseconds of slew, which left one pin 1 ps over its limit.
+# Margins cover what this extraction and that of sign-off still differ by, and leave sign-off some setup in hand.
+# With a setup margin of 0.1 ns the ECO stopped at +0.074 ns in its own view and sign-off read +0.008 ns on the
+# scheduler's descriptor read path; with 0.3 ns sign-off read +0.174 ns. The slew margin covers a few picoseconds
+# of slew, which left one pin 1 ps over its limit.
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 0.1
+repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.03
 detailed_placement
 
