@@ -386,7 +386,10 @@ the columns or through the spine between them, because the macros block the
 lower four metals. A first outline at an aspect ratio of 1.21, with a
 170 um spine, overflowed global routing by 45,000 tracks, nearly all vertical
 and in the spine. The outline is therefore as wide as the limit of 1.3 allows,
-with an aspect ratio of 1.291, and the spine is 230 um wide.
+with an aspect ratio of 1.291. With equal side strips and a 230 um spine, the
+spine carried up to 750 nets across a row of banks and the east strip at most
+240, so the east strip was narrowed to 110 um, which still holds core 2's band
+and its halo, and the spine is 276 um wide (run 010).
 
 .. list-table::
    :header-rows: 1
@@ -395,12 +398,15 @@ with an aspect ratio of 1.291, and the spine is 230 um wide.
      - Size
      - Holds
    * - Spine
-     - 230 um wide
+     - 276 um wide
      - the north-south wires, the fetch's write data to the banks, about a
        third of the descriptor table and the command unit's request words
-   * - West and east
-     - 156.52 um each, (2,112.00 - 2 x 784.48 - 230) / 2
-     - channel units 0 and 2
+   * - West
+     - 157.04 um, 2,112.00 - 2 x 784.48 - 276 - 110
+     - channel unit 0
+   * - East
+     - 110 um
+     - channel unit 2
    * - South
      - 268.38 um below the header and signature macros, three fifths of the
        446.26 um that the columns leave, snapped to the rows
@@ -414,7 +420,9 @@ The scheduler holds the descriptor table, the largest group of standard cells,
 so the south strip is the deepest. The channel units, the packet port and the
 bank wrappers' registers are kept in bands (inclusive regions) during global
 placement, each unit along its own edge and each wrapper's registers in the
-band under its macro's pins. The bands are removed before the resizing step of
+band under its macro's pins. The placer keeps every cell outside a band's
+group out of the band, so each band is only 1.6 times as deep as its named
+cells need (2.0 for core 0), and the rest of the core takes the unnamed logic. The bands are removed before the resizing step of
 placement, so that the repair buffers and later the clock tree can go where
 they are needed. The prefetch FIFO and the broadcast bus registers have no
 band, and the placer put them in the south-east corner of the south strip,
