@@ -508,18 +508,25 @@ power. Drops in a hierarchy add, so this 2% is the block's share only. The
 drop of the SoC's grid up to the taps comes on top of it and must fit in the
 SoC's own share of its supply limit.
 
-Sign-off measured 0.57% (6.8 mV) at full load, where the block draws 41.5 mW
-at the typical corner (the SRAM part rests on the macros' Liberty energies and
-is an estimate). That is about 35 mA per rail at 1.2 V, or 43 mA at 1.25 times
-full load, about 7 mA for each of the six taps of a rail.
+Sign-off of the release (run 012) measured 0.59% (7.1 mV) on VDD and 0.56%
+(6.7 mV) on VSS at full load, where the block draws 39.5 mW at the typical
+corner (the SRAM part rests on the macros' Liberty power and is an estimate).
+That is about 33 mA per rail at 1.2 V, or 41 mA at 1.25 times full load, about
+7 mA for each of the six taps of a rail.
 
 Power and enables
 =================
 
-This section takes the figures of the release run. The runs are the
-testbench's ``idle``, ``quarter_rate`` and ``full_load`` windows on the final
-netlist at the typical corner. Macro power comes from the SRAM models and is an
-estimate.
+The figures come from the project's power check in the release run (run 012,
+commit f0e1b99, ``make signoff``): the testbench's ``idle``, ``quarter_rate``
+and ``full_load`` windows simulated on the final netlist, with the activity of
+every pin, the typical corner (1.20 V, 25 C) and the hand-off's typical SPEF,
+which equals sign-off's. The clock tree column holds the tree's buffers and the
+clock gates. Macro power comes from the SRAM models and is an estimate. The
+ratio is that of the standard cells alone, which the specification limits to
+15% in idle and 40% at quarter rate. The enables are the SRAM macros' enabled
+clock edges in the window, and the bank reads the most pattern banks read at
+one clock edge.
 
 .. list-table::
    :header-rows: 1
@@ -534,48 +541,57 @@ estimate.
      - SRAM enables
      - Bank reads per cycle
    * - ``idle``
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+     - 3.75
+     - 2.47
+     - 1.27
+     - 0.01
+     - 0.00
+     - 11.4%
+     - 0
+     - 0
    * - ``quarter_rate``
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+     - 11.43
+     - 5.91
+     - 4.31
+     - 1.20
+     - 0.01
+     - 34.7%
+     - 1,578
+     - 1
    * - ``full_load``
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+     - 39.56
+     - 9.13
+     - 14.07
+     - 9.69
+     - 6.67
+     - 100%
+     - 4,207
+     - 1
+
+Sign-off's own power check gives 39.46 mW for the full-load window. It takes
+its activity from a run of the RTL bench, which explains the 0.1 mW between
+the two. Counting the macros' reads and writes times their Liberty energies
+instead gives 11.9 mW of SRAM power at full load, against the 6.7 mW of the
+power report, so the SRAM share is uncertain by about that much. In idle most
+of the power is the free-running root of the clk_core and clk_fabric trees
+(2.09 mW) and the packet port's fabric-side registers (1.04 mW).
 
 Open items
 ==========
 
-* Quarter-rate standard-cell power is 42.5% of full load against the
-  specification's 40%. The item stands on the sign-off pending list.
-* The project's own checks were last run on an earlier layout, which the ECO of
-  the final one changed by 25 added and 19 resized cells.
-* The kit's extra DRC rule decks have not been run to completion on the final
-  GDS. ``make drc-extra`` runs the kit's decks, the extra rules included, in
-  the background under a time limit of 6 hours (``DRC_EXTRA_TIMEOUT``), two
-  decks at a time with two threads each, and records in
-  ``build/drc_extra/summary.txt`` which decks finished and what each found. A
-  deck that the time limit stops counts as not finished, and so does the run.
-  In a trial of 10 minutes neither the density deck nor the extra rules deck
-  finished.
-* The table of the section Power and enables is still empty.
+* Global routing ends 559 tracks over its adjusted capacity, on 509 gcell
+  edges that all still have free tracks, mostly in the spine where the
+  scheduler stands. Detailed routing clears it with no violation, but the
+  spine has less margin for later metal-only changes than the rest of the
+  block.
+* Setup slack at the slow corner is +0.174 ns and hold slack at the fast
+  corner +0.050 ns, both from sign-off of the release. The worst setup path
+  runs from the scheduler's sequencer into the descriptor read registers.
+* The kit's extra DRC rule decks are left out of sign-off, as at a release of
+  over 10,000 cells. ``make drc-extra`` runs the kit's decks, the extra rules
+  included, in the background under a time limit of 6 hours
+  (``DRC_EXTRA_TIMEOUT``), and records in ``build/drc_extra/summary.txt``
+  which decks finished and what each found. A deck that the time limit stops
+  counts as not finished. Run 012 records what the run on the release GDS gave.
 * At the slow corner the model's hold check of ``pkt_in_valid`` is 43 ps more
   pessimistic than flat timing, within the stated bound.
