@@ -15,7 +15,16 @@ Record  Commit    Stage reached            WNS (ns)    TNS    Hold (ns)       Ov
 005     d7f8611   whole sign-off, no DRC   >= 0        0      >= 0            -               0 (7 decks)  1.059 mm2
 006     daf34f0   whole sign-off           +0.230      0      +0.088          3,622 (GR)      0            1.067 mm2
 007     e430297   whole sign-off, PASS     +0.424      0      +0.088          3,622 (GR)      0            1.067 mm2
+008     31001e8   route, clock gates 1     +0.641 (f)  0      +0.093 (f)      -               0 (router)   -
+008     e6ebf8d   route, clock gates 2     +0.114 (f)  0      +0.088 (f)      -               0 (router)   -
+009     4f7b1f9   route, tree slew aim     +0.129 (f)  0      +0.075 (f)      -               0 (router)   1.044 mm2
+010     13c49be   global route, floorplan  +0.986 (g)  0      +0.100 (g)      29 (GR)         -            -
+011     0803724   whole sign-off, PASS     +0.008      0      +0.050          559 (GR)        0            1.073 mm2
+012     f0e1b99   release, PASS            +0.174      0      +0.050          559 (GR)        0            1.073 mm2
 ======  ========  =======================  ==========  =====  ==============  ==============  ===========  ===========
 
 Record 003's area is the synthesized cell area at twelve descriptors, before scan; the others are after
 the scan swap.
+Slack marked (f) is the flow's own after the ECO, and (g) the flow's at global route; the others are
+sign-off's. Record 009 ran commit 7a7e626 with the tree options of commit 4f7b1f9, and record 010 commit
+7a7e626 with the floorplan of commit 13c49be, both on record 007's RTL.
