@@ -4,38 +4,45 @@ Pitlochry-IST is the in-system structural test controller of a four-core automot
 
 ![Routed layout: eight pattern banks in two columns of facing pairs, the header and signature macros at the south end, the log macros at the north, the channel units along the four edges](doc/layout.png)
 
-**The block is not signed off.** The whole sign-off of commit e430297 gave SIGNOFF PASS (runs/007: 29 checks passed, setup +0.424 ns, hold +0.088 ns, DRC and LVS clean, IR drop 0.57%), but one of the project's own targets misses: quarter-rate standard-cell power is 42.5% of full load against 40% (runs/006). It stands in `signoff/pending` with its cause. The project's checks were last run on the layout of runs/006, which the ECO of runs/007 changed by 25 added and 19 resized cells. The kit's extra DRC rules are left out of the sign-off runs, as at a release of over 10,000 cells.
+**Release 1.0.** `make signoff` in a fresh clone of commit f0e1b99 with an empty build folder rebuilt the layout and every hand-off view, and gave `SIGNOFF PASS ist_top: 29 passed` with every check of the project passing on the same final database (runs/012). `signoff run signoff/ist_top.toml --release` then ran on that build with nothing pending (runs/012 gives its verdict). The release commit is tagged `v1.0`. Later commits change only documents and run records. The kit's extra DRC rules are left out of sign-off, as at a release of over 10,000 cells, and runs/012 records what a separate run of them on the release GDS found.
+
+What stays open: global routing still ends 559 tracks over its adjusted capacity, mostly in the spine where the scheduler stands, although detailed routing clears it (runs/010 and 011). Setup margin at the slow corner is +0.174 ns and hold margin at the fast corner +0.050 ns. Four mutants survive, none of which can change a port (tb/README.rst).
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
+Every figure below comes from the release run (runs/012, commit f0e1b99), unless the last column names another.
+
+| Target | Limit | Measured | Check |
 |---|---|---|---|
-| Setup, every mode, slow corner with 5% OCV | >= 0 | +0.424 ns | sign-off, runs/007 |
-| Hold, every mode, fast corner | >= 0 | +0.088 ns | sign-off, runs/007 |
-| Slew, capacitance, fanout | Liberty and SDC | met (1 pin 0.75 ps over in runs/006, mended by the ECO margin) | sign-off, runs/007 |
-| Static IR drop at full-load power | 1.6% (2% at 1.25 times) | 0.57% | sign-off, runs/007 |
-| DRC (main rules), LVS, routing, antennas | 0 | 0, pass, 0 markers, 0 | sign-off, runs/007 |
-| Bench, coverage, mutants, gate simulation | pass, 90% | 12 of 12, lines 100% and branches 99.4%, 29 of 30 and 17 of 20, pass | sign-off, runs/007 |
+| Setup, every mode, slow corner with 5% OCV | >= 0 | +0.174 ns | sign-off |
+| Hold, every mode, fast corner | >= 0 | +0.050 ns | sign-off |
+| Slew, capacitance, fanout; clock slew at typical | Liberty and SDC; 150 ps | met; met | sign-off |
+| Static IR drop at full-load power | 1.6% (2% at 1.25 times) | 0.59% VDD, 0.56% VSS | sign-off |
+| DRC (main rules), LVS, routing, antennas | 0 | 0, pass, 0 violations, 0 | sign-off |
+| Bench, coverage, mutants, gate simulation | pass, 90%, 85% and 70% | 12 of 12, lines 100% and branches 98.9%, 29 of 30 and 17 of 20, pass | sign-off |
 | Shift stalls at full rate | 0 | 0 | bench full_load |
 | Shifts in the full-load window | >= 3072 | 3200 | bench full_load |
-| Idle standard-cell power | <= 15% of full load | 13.7% | power-ratio, runs/006 |
-| Quarter-rate standard-cell power | <= 40% of full load | **42.5%** (open) | power-ratio, runs/006 |
-| Flops behind clock gates | >= 90% | 97.4% (261 of 9,866 free) | gating-share, runs/006 |
-| SRAM enables in idle; bank reads per cycle while streaming | 0; <= 1 | 0; 1 | enable-counts, runs/006 |
-| Utilization of the free area (scan-inserted cells) | 56% | 56.0% | floorplan check, runs/004 |
-| Aspect ratio | <= 1.3 | 1.291 (die 2132.16 x 1651.86 um) | runs/004 |
-| Instances | about 31,000 (ceiling 62,000) | 34,790 synthesized (32,719 logic), 55,709 placed | sign-off, runs/003 and 007 |
+| Idle standard-cell power | <= 15% of full load | 11.4% (3.75 of 32.89 mW) | power-ratio |
+| Quarter-rate standard-cell power | <= 40% of full load | 34.7% (11.42 of 32.89 mW) | power-ratio |
+| Flops behind clock gates | >= 90% | 97.3% (262 of 9,867 free) | gating-share |
+| SRAM enables in idle; bank reads per cycle while streaming | 0; <= 1 | 0; 1 | enable-counts (RTL), power-ratio (final netlist) |
+| Utilization of the free area (scan-inserted cells) | 56% | 56.0% (61.8% with the final cells, no fill) | check-floorplan |
+| Aspect ratio; die area | <= 1.3; <= 3,522,030 um2 | 1.291; 3,522,030 um2 (2132.16 x 1651.86 um) | check-floorplan, sign-off goals |
+| Instances | about 31,000 (ceiling 62,000) | 34,788 synthesized, 56,578 placed without fill | sign-off, cell-breakdown |
+| Clock latency and skew, slow corner | fanout <= 8 | clk_core 2.11 to 2.66 ns (skew 0.55 ns), clk_fabric 0.86 to 0.89 ns | clock-check |
+| Global-route overflow | 0 | 559 tracks on 509 gcell edges (open) | flow, runs/011 |
 | Isolation after the acknowledge | <= 3 cycles | 2 cycles | bench core model |
-| Scan chains | 16, none ending on a synchronizer | 16 (15 x 610-611 on clk_core, 703 on clk_fabric), all shift | scan-shift, runs/006 |
-| Control outputs after reset, four states | none unknown | none unknown (RTL and netlist) | xprop-reset, runs/006 |
+| Scan chains | 16, none ending on a synchronizer | 16 (15 x 610-611 on clk_core, 703 on clk_fabric), all shift | scan-shift, check-chains |
+| Control outputs after reset, four states | none unknown | none unknown (RTL and final netlist) | xprop-reset |
+| Hand-off views | each read back | abstract, three timing models, 16 chains and three SPEFs match the layout | check-abstract, check-timing-models, check-chains, check-spef |
 
-Power figures include SRAM power only where stated, and that part is an estimate from the macros' Liberty energies. The full-load window draws 41.5 mW in all (sign-off, typical corner).
+Power figures include SRAM power only where stated, and that part is an estimate from the SRAM models. The full-load window draws 39.46 mW in all at the typical corner (sign-off). The split of each window by kind of cell and by unit is in doc/integration.rst and runs/012.
 
-RTL freeze: the RTL is frozen at commit 52ffa11 (IST_DESCRIPTORS = 12) with the outline of runs/004: die 2132.16 x 1651.86 um, die_area_um2 3,522,030, core 2112.00 x 1629.18 um, aspect ratio 1.291, where the scan-inserted cells take 56.0% of the area that the macros and their 10 um halos leave free. A later RTL change needs a reason from a report, a review or a failing test.
+RTL freeze: the RTL was frozen at commit 52ffa11 (IST_DESCRIPTORS = 12) with the outline of runs/004: die 2132.16 x 1651.86 um, die_area_um2 3,522,030, core 2112.00 x 1629.18 um, aspect ratio 1.291, where the scan-inserted cells take 56.0% of the area that the macros and their 10 um halos leave free. Two RTL changes followed, both to the clock gating, for the quarter-rate power target (runs/008 and the *Pitlochry-IST Design Review*, section Clock gating after RTL freeze).
 
 ## Working with the repository
 
-The test command is `make ci`, which `.ci/run` calls after installing pytest. It runs the reference model's tests, the sign-off command's function checks (lock, design, bench, coverage and mutants) and the flow through placement with its checks: constraints in every mode, macro legality and supplies, equivalence of the placed netlist with the RTL, the early sign-off of the placed DEF, the floorplan and scan targets, and the share of gated flops. `make signoff` rebuilds every result from a clean checkout to GDS and the hand-off views (about five minutes on 8 threads), then runs the whole sign-off and the project's own checks.
+The test command is `make ci`, which `.ci/run` calls after installing pytest. It runs the reference model's tests, the sign-off command's function checks (lock, design, bench, coverage and mutants) and the flow through placement with its checks: constraints in every mode, macro legality and supplies, equivalence of the placed netlist with the RTL, the early sign-off of the placed DEF, the floorplan and scan targets, and the share of gated flops. `make signoff` rebuilds every result from a clean checkout to GDS and the hand-off views (about 15 minutes on 8 threads), then runs the whole sign-off (about 35 minutes) and every check of the project on the same final database, gathers their output in `build/signoff_checks.txt`, and fails if any of them fails. `make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`.
 
 The project needs the installed sign-off command `signoff`, which is the project's sign-off, OpenROAD-flow-scripts with the IHP SG13G2 platform, Verilator and Python 3 with pytest. The synthesis, layout, simulation and equivalence tools, their versions and the step each one runs are described in `tools/README.rst`. Every generated file goes under `build/`, which may be a link to a cache folder.
 
@@ -45,7 +52,11 @@ The project needs the installed sign-off command `signoff`, which is the project
 | `make signoff` | every result from a clean checkout, the whole sign-off and the project's checks |
 | `make handoff` | GDS, LEF, Liberty per corner, the scan-inserted netlist with its chain description, SPEF per corner and the SDC of each mode, under `build/handoff/` |
 | `make cases` | the bench's case files in `tests/cases/`, from the reference model |
-| `make scan-shift`, `xprop-reset`, `enable-counts`, `power-ratio`, `gating-share`, `check-floorplan` | the project's own checks; each has a `test-` target that shows it failing on a planted fault |
+| `make scan-shift`, `xprop-reset`, `enable-counts`, `power-ratio`, `gating-share`, `check-floorplan`, `clock-check` | the project's own checks; each has a `test-` target that shows it failing on a planted fault |
+| `make check-views` | the hand-off views read back: abstract, timing models against flat timing, chains, parasitics against sign-off's (`test-check-views` plants a fault in each) |
+| `make cell-breakdown`, `spine-report`, `congestion-image` | the cells of the final layout by kind, the traffic and overflow in the spine, and a picture of the global-route congestion |
+| `make placement-units` | `doc/placement_units.png`, the final placement coloured by unit |
+| `make drc-extra` | the kit's DRC decks with the extra rules on the hand-off GDS, in the background, with a record of the decks that finished |
 
 | Folder | Contents |
 |---|---|
