@@ -292,17 +292,20 @@ balanced within each domain. No chain ends on the first stage of a
 synchronizer. The chain description is a hand-off view.
 
 Clock gates are ``sg13g2_slgcp_1`` cells, with the test enable on
-``scan_enable``. The RTL instantiates 26 of them in ``ist_clock_gate`` as root
-gates: one for each channel unit and each wrapper control, each macro, the
-fetch unit, the checker, the command unit, the scheduler and the storage of
-each FIFO. A root gate's clock arrives early, so its enable comes from a flop
-and is computed one cycle ahead. Synthesis infers gates for the other register
-enables (1,703 of them at 16 descriptors, run 002), and the scan swap moves
-their test enables onto ``scan_enable`` too.
+``scan_enable``. The RTL instantiates 40 of them in ``ist_clock_gate``. The
+root gates are one for each channel unit and each wrapper control, each macro,
+the fetch unit, the checker, the command unit, the scheduler, the descriptor
+table and the storage of each FIFO. A root gate's clock arrives early, so its
+enable comes from a flop and is computed one cycle ahead. Behind its root gate
+each channel unit has three stage gates (shift, response sample and MISR
+update), and the fetch unit one for its prefetch FIFO, each opened by the flop
+of its own pulse, so that a stage's clock tree runs at the shift rate. Synthesis
+infers gates for the other register enables (1,550 at 12 descriptors, run 012),
+and the scan swap moves their test enables onto ``scan_enable`` too.
 
-At least 90% of the flops must be behind a gate. Run 003 has 97.4% at 12
-descriptors, but the idle power target is the binding one (see the idle power
-budget).
+At least 90% of the flops must be behind a gate. Run 012 has 97.3% at 12
+descriptors, but the power targets are the binding ones (see the idle power
+budget, and run 008 for quarter rate).
 
 Floorplan and clocking
 ======================
@@ -429,7 +432,7 @@ band, and the placer put them in the south-east corner of the south strip,
 beside the signature macro (x from 1,832 um, y up to 344 um). The command unit
 spreads from the north strip down the top of the spine, and the descriptor
 table from the south strip up the spine. The final cells, without fill, take
-61.0% of the free area.
+61.8% of the free area (run 012).
 
 Pins
 ----
