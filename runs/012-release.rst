@@ -33,6 +33,14 @@ The project's checks, from ``build/signoff_checks.txt``::
 
 Each check's ``test-`` target also found its planted faults in the same run.
 
+``signoff run signoff/ist_top.toml --release --out build/signoff/release -j 6`` on the same build, at commit
+2d58b5d (tag ``v1.0``), with an empty pending list, started 02:04::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS ist_top: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+It read the same figures: setup +0.174 ns, hold +0.050 ns, 39.46 mW.
+
 ==========================================  ==================  ==================
 Figure                                      Record 007          This run
 ==========================================  ==================  ==================
