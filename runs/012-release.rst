@@ -89,14 +89,14 @@ The kit's extra DRC rules
 -------------------------
 
 ``make drc-extra`` started the kit's decks, the extra rules included, on the release GDS at 02:14, two decks
-at a time with two threads each and a limit of 6 hours. By 02:55, when this record was written:
+at a time with two threads each and a limit of 6 hours. By 02:46, when this record was written:
 
 - The density deck finished after 1,377 s with 38 markers, all of them density and fill rules: Activ
   32.89% (at least 35%), Metal1 to Metal5 between 19.60% and 31.08% (at least 35%), TopMetal1 and TopMetal2
   6.60% and 5.66% (at least 25%), and the fill rules M2Fil.h (10), M5Fil.h (20) and AFil.g (1). The block
   has no metal fill.
 - The schottkydiode deck finished after 170 s with no marker.
-- The sg13g2_maximal deck, which holds the main and the extra rules, had run for 41 minutes and not
+- The sg13g2_maximal deck, which holds the main and the extra rules, had run for 32 minutes and not
   finished; the kit's remaining decks had not started.
 
 The run's own summary (``build/drc_extra/summary.txt``) is written only at its end, which this record
