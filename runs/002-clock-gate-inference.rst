@@ -3,8 +3,8 @@ Clock gates inferred behind the reset bypass
 
 Commits 9eb73ff and 9bc71a1, IST_DESCRIPTORS = 16.
 
-Synthesis reported ``[SEQ-011] module ist_top: 0 clock gates for 0 bits ... no gate for 66 bits
-in small sets and 1200 with a late or untimed enable``, although each unit synthesized alone got
+Synthesis reported no clock gate for ist_top, 66 bits in small sets and 1,200 with a late or
+untimed enable (its message is quoted in ``tools/README.rst``), although each unit synthesized alone got
 gates (the channel unit 117 gates for 576 bits). We narrowed it down on copies of the RTL. With
 ``ist_reset_sync``'s output taken straight from its second stage, the full design got 1,828 gates.
 With the test-mode bypass mux in place and the reset ports under ``set_max_delay`` and

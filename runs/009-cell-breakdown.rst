@@ -13,19 +13,15 @@ Cause
 
 The largest class with no limit behind it was the clk_core tree. Each of the 1,550 inferred gates clocks about
 five flops, yet the tree put 2.9 cells behind each gate on average, an inverter into two or three leaf inverters
-(``clockgate$_1`` drives four flops through four ``sg13g2_inv_1``). The tree builder's own note gives the
-reason::
-
-    [INFO LPN-0154] Where the rows have room, leaves of the tree aim at a slew of 83.6 ps at the registers
-    (the libraries' pace and -load_ratio; -max_slew sets another) and drive 8 pin(s) at most
-    [INFO CTS-0016]     Fanout distribution for the current clock = 1:620, 2:1173, 3:764, 4:167, 5:464, ...
+(``clockgate$_1`` drives four flops through four ``sg13g2_inv_1``). The tree builder's log gives the reason
+(its lines are quoted in ``tools/README.rst``): its leaves aimed at a slew of 83.6 ps at the registers, the
+libraries' own pace, and 620 of its leaves drove a single sink.
 
 The flops behind one gate lie apart (the gate's net spans 106 um at the median and 293 um at the 90th
 percentile), so 83.6 ps split them into leaves of one to three flops. The specification allows 150 ps of clock
-slew at typical. The tree now aims at 150 ps at the slow corner, and each gate drives its flops through one leaf::
-
-    [INFO CTS-0016]     Fanout distribution for the current clock = 1:82, 2:27, 3:14, 4:231, 5:1319, ...
-    [INFO CTS-0901]  Latency 2014.7 - 2262.5 ps, skew 247.8 ps, largest slew at a register 161.3 ps
+slew at typical. The tree now aims at 150 ps at the slow corner, and each gate drives its flops through one
+leaf: 1,319 leaves drive five sinks and only 82 drive one, the latency runs from 2.015 to 2.263 ns, and the
+largest slew at a register is 161 ps at the corner the tree is built for.
 
 Results
 -------
@@ -84,9 +80,9 @@ A hold margin of 0.05 ns in place of 0.1 ns, on top of the tree change, took the
 tree from 724 to 528, but global route then added 1,625 in place of 756 (702 endpoints, stalled at
 ``u_channel2.u_wrapper.acknowledge`` at +0.031 ns). The margin stays at 0.1 ns.
 
-Switching off the layout tool's crosstalk cures (``set_signoff_parts -noise_cures 0``, which no limit of the
-specification asks for) saved 257 buffers and 170 resizes in the resizing step of placement, tried on its own.
-The setting belongs to the placement stages and was not run through the flow.
+Switching off the layout tool's crosstalk repair (its option is named in ``tools/README.rst``), which no limit
+of the specification asks for, saved 257 buffers and 170 resizes in the resizing step of placement, tried on
+its own. The setting belongs to the placement stages and was not run through the flow.
 
 Open
 ----
