@@ -17,15 +17,15 @@ timed to their clocks at a delay of 0 and scan_enable is held at 0. Layout and s
 same constraints as before. Timing test_mode to both clocks, or any exception through it, gave no
 gates again, and case analysis on test_mode did not help either.
 
-===================================  ============  ============
-Figure                               Before        After
-===================================  ============  ============
-Synthesized cells (buffers)          56,392 (4,933)  39,271 (2,417)
-Inferred clock gates                 0             1,703
-Flops behind a clock gate            63.5%         97.5%
-Scan-inserted cell area              1.160 mm2     1.062 mm2
+===================================  ================  ================
+Figure                               Before            After
+===================================  ================  ================
+Synthesized cells (buffers)          56,392 (4,933)    39,271 (2,417)
+Inferred clock gates                 0                 1,703
+Flops behind a clock gate            63.5%             97.5%
+Scan-inserted cell area              1.160 mm2         1.062 mm2
 Placed slack clk_core / clk_fabric   +0.80 / +1.98 ns  +0.70 / +1.45 ns
-===================================  ============  ============
+===================================  ================  ================
 
 The scan swap moved all 1,703 inferred gates' test enables onto scan_enable. The core shrank to
 2084.16 x 1727.46 um for 56.0%. A first run at the new outline missed clk_fabric by 0.082 ns on
