@@ -18,16 +18,16 @@ The worst clk_core paths were SRAM reads into their capture registers, as planne
     rebuffer16189/X (sg13g2_buf_8)       7.028
     u_fetch.u_bank4.read_data[49]/D      7.045  required 7.744  slack 0.700
 
-=================================  ==================
-Figure                             Value
-=================================  ==================
-Synthesized cells (buffers)        56,392 (4,933)
-Flops                              10,612
-Cell area before scan              0.932 mm2
-Utilization (scan-inserted)        57.4%
-Placed slack clk_core / clk_fabric +0.80 / +1.98 ns
-Flops behind a clock gate          6,736 (63.5%)
-=================================  ==================
+===================================  ==================
+Figure                               Value
+===================================  ==================
+Synthesized cells (buffers)          56,392 (4,933)
+Flops                                10,612
+Cell area before scan                0.932 mm2
+Utilization (scan-inserted)          57.4%
+Placed slack clk_core / clk_fabric   +0.80 / +1.98 ns
+Flops behind a clock gate            6,736 (63.5%)
+===================================  ==================
 
 What failed: synthesis inferred no clock gates, so 36.5% of the flops ran free and about
 20,000 cells were enable multiplexers (record 002). Not run: clock tree, routing, sign-off.
