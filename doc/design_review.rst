@@ -228,7 +228,12 @@ after its own pulse. The change gives the descriptor table a root gate of its
 own, puts three stage gates behind the channel unit's root gate (shift,
 response sample and MISR update) and a gate on the fetch unit's prefetch FIFO
 storage. The change was read against the requirements, case by case, before
-it was built.
+it was built. Run 012, the release, covers every case below: all twelve
+testbench runs pass on the RTL and on the final netlist, the scan shift
+passes through all 16 chains, and sign-off's slack check passes in every mode
+and corner with the gating checks of the new gates included. Quarter-rate
+power fell from 42.5% to 34.7% of full load and idle from 13.7% to 11.4%
+(run 008 has each step).
 
 .. list-table::
    :header-rows: 1
