@@ -89,15 +89,16 @@ The kit's extra DRC rules
 -------------------------
 
 ``make drc-extra`` started the kit's decks, the extra rules included, on the release GDS at 02:14, two decks
-at a time with two threads each and a limit of 6 hours. By 02:46, when this record was written:
+at a time with two threads each and a limit of 6 hours. By 03:17, when this record was written:
 
 - The density deck finished after 1,377 s with 38 markers, all of them density and fill rules: Activ
   32.89% (at least 35%), Metal1 to Metal5 between 19.60% and 31.08% (at least 35%), TopMetal1 and TopMetal2
   6.60% and 5.66% (at least 25%), and the fill rules M2Fil.h (10), M5Fil.h (20) and AFil.g (1). The block
   has no metal fill.
-- The schottkydiode deck finished after 170 s with no marker.
-- The sg13g2_maximal deck, which holds the main and the extra rules, had run for 32 minutes and not
-  finished; the kit's remaining decks had not started.
+- The schottkydiode deck (170 s), the activ deck (148 s) and the nwell deck (1,565 s) finished with no
+  marker.
+- The sg13g2_maximal deck, which holds the main and the extra rules, had run for 62 minutes and not
+  finished, the activfiller deck had started, and the kit's remaining decks had not.
 
 The run's own summary (``build/drc_extra/summary.txt``) is written only at its end, which this record
 does not reach, so the extra rules stand unjudged except for the two decks above.
@@ -113,5 +114,5 @@ Open
 - Four mutants survive; none can change a port (``tb/README.rst``).
 - The block has no metal fill and is below the kit's minimum densities; fill is left to the chip or to a
   fill step that the flow does not yet have.
-- The extra DRC rules of the sg13g2_maximal deck and the kit's later decks were not finished on the release
-  GDS.
+- The extra DRC rules of the sg13g2_maximal deck and the kit's later decks had not finished on the release
+  GDS when the record was written.

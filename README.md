@@ -6,7 +6,7 @@ Pitlochry-IST is the in-system structural test controller of a four-core automot
 
 **Release 1.0.** `make signoff` in a fresh clone of commit f0e1b99 with an empty build folder rebuilt the layout and every hand-off view, and gave `SIGNOFF PASS ist_top: 29 passed` with every check of the project passing on the same final database (runs/012). `signoff run signoff/ist_top.toml --release` then passed on that build with nothing pending (`SIGNOFF PASS ist_top: 30 passed`), at commit 2d58b5d, which only adds the run's figures to `runs/signoff.csv` and is tagged `v1.0`. Later commits change only documents and run records. The kit's extra DRC rules are left out of sign-off, as at a release of over 10,000 cells, and runs/012 records what a separate run of them on the release GDS found.
 
-What stays open: global routing still ends 559 tracks over its adjusted capacity, mostly in the spine where the scheduler stands, although detailed routing clears it (runs/010 and 011). Setup margin at the slow corner is +0.174 ns and hold margin at the fast corner +0.050 ns. Four mutants survive, none of which can change a port (tb/README.rst). The block has no metal fill, and the kit's density deck finds it below the minimum densities; of the kit's extra rules, the density and Schottky diode decks finished on the release GDS and the main deck with the extra rules had not finished after 32 minutes (runs/012).
+What stays open: global routing still ends 559 tracks over its adjusted capacity, mostly in the spine where the scheduler stands, although detailed routing clears it (runs/010 and 011). Setup margin at the slow corner is +0.174 ns and hold margin at the fast corner +0.050 ns. Four mutants survive, none of which can change a port (tb/README.rst). The block has no metal fill, and the kit's density deck finds it below the minimum densities; of the kit's extra rule decks, density, Schottky diode, activ and nwell finished on the release GDS (only density found anything), and the main deck with the extra rules had not finished after 62 minutes (runs/012).
 
 ## Targets and results
 
