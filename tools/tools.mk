@@ -14,12 +14,16 @@ endef
 # Layout: the ORFS flow with laypnr in place of openroad
 LAYOUT_EXE = /usr/local/bin/laypnr
 LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(CURDIR)/$(LAYOUT_WORK) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) CTS_ARGS='$(LAYOUT_CTS_ARGS)'
+	WORK_HOME=$(CURDIR)/$(LAYOUT_WORK) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) CTS_ARGS='$(LAYOUT_CTS_ARGS)' \
+	ESTIMATE_HOOK=$(CURDIR)/tools/estimate_rules.tcl ESTIMATE_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 
 # Clock tree options of laypnr's own. They replace the flow's CTS_* settings, so the fanout limit of 8 is given again.
 # Without -max_slew the leaves aim at the library's pace (83.6 ps at the slow corner), well inside the specification's
 # 150 ps at typical, and the tree put an inverter pair and two or three leaves behind every inferred gate.
-LAYOUT_CTS_ARGS = -sink_clustering_size 8 -max_slew 0.15
+# -no_inverters keeps the tree to buffers. On release 1.0's placement the tree builder took inverters (its log lacks
+# CTS-0934, which it writes when it keeps to the buffer family) and built 4,038 cells with a pair behind most inferred
+# gates; with buffers alone the same placement got 2,142 cells, and the same RTL or floorplan alone got about 2,100.
+LAYOUT_CTS_ARGS = -sink_clustering_size 8 -max_slew 0.15 -no_inverters
 
 # A laypnr session on its own: $(call layout_script,script,log)
 define layout_script
