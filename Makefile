@@ -90,7 +90,7 @@ $(RESULTS)/2_floorplan.def: $(STAMPS)/floorplan.hash $(RESULTS)/synth.v
 .PHONY: place
 place: $(RESULTS)/3_place.def
 
-PLACE_SCRIPTS = flow/regions.tcl flow/scan_stitch.tcl flow/drop_regions.tcl
+PLACE_SCRIPTS = flow/regions.tcl flow/scan_stitch.tcl flow/drop_regions.tcl flow/scan_enable_tree.tcl
 
 $(STAMPS)/place.hash: $(STAMPS)/floorplan.hash FORCE
 	$(call stamp,$< $(PLACE_SCRIPTS),,Placement)
@@ -120,7 +120,7 @@ cts: $(RESULTS)/4_cts.def
 
 LAYOUT_REPORTS = $(LAYOUT_WORK)/reports/ihp-sg13g2/ist_top/base
 LAYOUT_LOGS = $(LAYOUT_WORK)/logs/ihp-sg13g2/ist_top/base
-CTS_SCRIPTS = flow/clock_tree.tcl flow/post_cts.tcl flow/clock_report.tcl flow/report_timing.tcl
+CTS_SCRIPTS = tools/estimate_rules.tcl flow/clock_tree.tcl flow/post_cts.tcl flow/clock_report.tcl flow/report_timing.tcl
 
 $(STAMPS)/cts.hash: $(STAMPS)/repair.hash FORCE
 	$(call stamp,$< $(CTS_SCRIPTS),$(LAYOUT_CTS_ARGS),Clock)
@@ -136,7 +136,7 @@ $(RESULTS)/4_cts.def: $(STAMPS)/cts.hash $(RESULTS)/placed.def
 .PHONY: grt
 grt: $(RESULTS)/5_1_grt.def
 
-GRT_SCRIPTS = flow/route_setup.tcl flow/post_grt.tcl flow/report_timing.tcl
+GRT_SCRIPTS = tools/estimate_rules.tcl flow/route_setup.tcl flow/post_grt.tcl flow/report_timing.tcl
 
 $(STAMPS)/grt.hash: $(STAMPS)/cts.hash FORCE
 	$(call stamp,$< $(GRT_SCRIPTS),,Global)

@@ -2,6 +2,9 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Estimates from the extraction rules, for the tree and the repair after it
+source $::env(ESTIMATE_HOOK)
+
 # Root gates are the RTL's ist_clock_gate instances; synthesis names the gates that it infers clockgate$N.
 set root_gates {}
 set sram_gates {}

@@ -48,6 +48,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 # The placer spreads the cells to 62% at most, which the rest of the core allows now that the unit bands are no
 # larger than their cells need.
 export PLACE_DENSITY = 0.62
+# The hook before repair_design also builds scan_enable anew as a buffer tree of fanout 8 (flow/scan_enable_tree.tcl).
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/drop_regions.tcl
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
@@ -63,15 +64,19 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/report_placed.tcl
 # Root gates and SRAM leaves are arranged before the tree. Leaves drive at most 8 pins, the kit's fanout limit,
 # and the tree builder keeps that limit up to the root without a set distance between buffers. The leaves aim at
 # the specification's clock slew rather than the library's own pace, through the layout tool's options in tools/,
-# which repeat the fanout limit. The tree then has about 2,200 cells in place of 5,579 (record 009): at the library's
-# pace every inferred gate got an inverter pair and two or three leaves for its five flops.
-# Timing repair waits for the constraints to be read again on the built tree.
+# which repeat the fanout limit, and the tree is built of buffers alone (record 013). Both the tree and the repairs
+# after it estimate wires from the extraction rules.
+# Timing repair waits for the constraints to be read again on the built tree. Hold is repaired to 0.05 ns above
+# zero here and at global route. The constraints already hold sign-off's 0.05 ns of uncertainty and 5% derates, so
+# the margin covers only what the estimate misses: with the extraction rules, the global-route estimate of each
+# register's clock arrival at the fast corner came within 0.09 ns of the extracted one (1st to 99th percentile,
+# 0.08 ns apart). The ECO repairs what is left on the extracted layout.
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree.tcl
 export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export LAYOUT_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.05
 
 # Global route
 # Signals on Metal2 to Metal5, pins on Metal1. The layer adjustments are set just before global routing, so that

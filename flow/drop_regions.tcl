@@ -4,3 +4,6 @@
 set block [ord::get_db_block]
 foreach group [$block getGroups] { odb::dbGroup_destroy $group }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
+# scan_enable tree, built on the placement without the regions
+source $::env(PROJECT_DIR)/flow/scan_enable_tree.tcl

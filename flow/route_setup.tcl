@@ -1,4 +1,6 @@
 # Before global routing: signal layers and the share of each kept back for the detailed router
+# Estimates from the extraction rules, where the layout tool has them
+if {[info exists ::env(ESTIMATE_HOOK)]} { source $::env(ESTIMATE_HOOK) }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # The vertical layers are the scarce ones, because every north-south wire passes beside the macro columns, which
