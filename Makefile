@@ -320,7 +320,8 @@ test-clock-check:
 	@mkdir -p $(FLOW_BUILD)
 	@if python3 scripts/clock_check.py tests/cases/clock_report_faults.txt > $(FLOW_BUILD)/clock_faults.log; then \
 	  cat $(FLOW_BUILD)/clock_faults.log; echo "the clock check passed a report with planted faults"; exit 1; fi
-	@for fault in "no latency line for clk_fabric at the fast corner" "clock fanout 11 on 3 nets"; do \
+	@for fault in "no latency line for clk_fabric at the fast corner" "clock fanout 11 on 3 nets" \
+	  "root branches hold 4320 flops at the slow corner, the clocks 9866" "no tree cell count for clk_core"; do \
 	  grep -qF "$$fault" $(FLOW_BUILD)/clock_faults.log || { cat $(FLOW_BUILD)/clock_faults.log; echo "missed: $$fault"; exit 1; }; \
 	done
 	@echo "the clock check found every planted fault"

@@ -59,12 +59,35 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# Root branch of a clock net: the gate of the RTL nearest the clock port on its way up, or the port itself
+proc root_branch {net} {
+    upvar #0 clock_branch_of branch_of
+    if {[info exists branch_of($net)]} { return $branch_of($net) }
+    set branch ""
+    foreach bterm [$net getBTerms] { set branch "[$bterm getName] (ungated)" }
+    foreach iterm [$net getITerms] {
+        if {$branch ne "" || ![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+            set branch [root_branch [[$inst findITerm CLK] getNet]]
+            if {[string match {* (ungated)} $branch] && [string match *.u_cell [$inst getName]]} {
+                set branch [string range [$inst getName] 0 end-7]
+            }
+        } elseif {[repeater_output $inst] ne ""} {
+            set branch [root_branch [[$inst findITerm A] getNet]]
+        }
+    }
+    set branch_of($net) $branch
+    return $branch
+}
+
 # Latencies of every register clock pin, by clock and corner
 set macro_pins {}
 foreach pin [all_registers -clock_pins] {
     set odb_inst [$block findInst [get_full_name [get_property $pin instance]]]
     set name [$odb_inst getName]
     set is_macro [[$odb_inst getMaster] isBlock]
+    set branch [root_branch [[$odb_inst findITerm [get_property $pin lib_pin_name]] getNet]]
     foreach corner {slow fast} {
         set found [rise_latency $pin $corner]
         if {![llength $found]} continue
@@ -74,6 +97,7 @@ foreach pin [all_registers -clock_pins] {
             continue
         }
         dict lappend latency $clock,$corner $time
+        dict lappend branch_latency $corner,$branch $time
         dict set pin_latency $clock,$corner $name $time
         if {[dict exists $port_registers $name]} { dict lappend port_latency $clock,$corner [list $time $name] }
     }
@@ -93,6 +117,14 @@ foreach key [lsort [dict keys $latency]] {
     lassign [stats [dict get $latency $key]] count low mean high
     puts $report [format "%-10s %-5s %8d %8.3f %8.3f %8.3f %8.3f" $clock $corner $count $low $mean $high [expr {$high - $low}]]
     set clock_mean($key) $mean
+}
+
+puts $report "\nRoot branches: latency in ns at register clock pins\n"
+puts $report [format "%-34s %-5s %6s %8s %8s %8s %8s" branch corner flops min mean max skew]
+foreach key [lsort [dict keys $branch_latency]] {
+    lassign [split $key ,] corner branch
+    lassign [stats [dict get $branch_latency $key]] count low mean high
+    puts $report [format "%-34s %-5s %6d %8.3f %8.3f %8.3f %8.3f" $branch $corner $count $low $mean $high [expr {$high - $low}]]
 }
 
 puts $report "\nPort registers against the mean of their clock\n"
@@ -152,4 +184,23 @@ foreach net [dict keys $clock_nets] {
     if {$fanout > 8} { incr over }
 }
 puts $report "\nClock nets: [dict size $clock_nets], largest fanout $worst, $over over 8"
+
+# Buffers and inverters of each clock's tree, down from its port through gates
+proc tree_cells {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set out [repeater_output $inst]
+        if {$out ne "" && $out ne "NULL"} {
+            incr count [expr {1 + [tree_cells $out]}]
+        } elseif {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            incr count [tree_cells [[$inst findITerm GCLK] getNet]]
+        }
+    }
+    return $count
+}
+foreach clock {clk_core clk_fabric} {
+    puts $report "Clock tree cells: $clock [tree_cells [[$block findBTerm $clock] getNet]]"
+}
 close $report

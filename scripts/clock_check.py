@@ -11,6 +11,12 @@ CORNERS = ["slow", "fast"]
 FANOUT_LIMIT = 8
 LATENCY_LINE = re.compile(r"^(clk_\w+)\s+(slow|fast)\s+(\d+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*$")
 FANOUT_LINE = re.compile(r"^Clock nets: (\d+), largest fanout (\d+), (\d+) over (\d+)\s*$")
+BRANCH_LINE = re.compile(r"^(\S+(?: \(ungated\))?)\s+(slow|fast)\s+(\d+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*$")
+TREE_LINE = re.compile(r"^Clock tree cells: (clk_\w+) (\d+)\s*$")
+
+# Aims of the clock tree at the slow corner, reported beside the checks
+SKEW_AIM_NS = 0.35
+TREE_AIM_CELLS = 2500
 
 
 def main():
@@ -26,14 +32,27 @@ def main():
         sys.exit(1)
 
     latency = {}
+    branches = []
+    tree = {}
     fanout = None
     section = None
     for line in lines:
         if line.startswith("Clock latency"):
             section = "latency"
             continue
+        if line.startswith("Root branches"):
+            section = "branches"
+            continue
         if line.startswith("Port registers") or line.startswith("SRAM clock pins"):
             section = None
+            continue
+        match = BRANCH_LINE.match(line)
+        if section == "branches" and match:
+            branches.append((match.group(1), match.group(2), int(match.group(3)), *(float(match.group(index)) for index in range(4, 8))))
+            continue
+        match = TREE_LINE.match(line)
+        if match:
+            tree[match.group(1)] = int(match.group(2))
             continue
         match = LATENCY_LINE.match(line)
         if section == "latency" and match:
@@ -56,6 +75,30 @@ def main():
                 failures.append(f"{clock} at the {corner} corner reaches no flop")
             if abs(high - low - skew) > 0.002:
                 failures.append(f"{clock} at the {corner} corner: skew {skew} is not max less min")
+
+    if not branches:
+        failures.append("no root branch lines")
+    else:
+        print(f"\n{'root branch':<40}{'corner':<8}{'flops':>7}{'min (ns)':>10}{'mean':>8}{'max':>8}{'skew':>8}")
+        for branch, corner, flops, low, mean, high, skew in sorted(branches, key=lambda item: (item[1] != "slow", item[0])):
+            print(f"{branch:<40}{corner:<8}{flops:>7}{low:>10.3f}{mean:>8.3f}{high:>8.3f}{skew:>8.3f}")
+        for corner in CORNERS:
+            counted = sum(item[2] for item in branches if item[1] == corner)
+            total = sum(latency[(clock, corner)][0] for clock in CLOCKS if (clock, corner) in latency)
+            if counted != total:
+                failures.append(f"root branches hold {counted} flops at the {corner} corner, the clocks {total}")
+    print()
+    for clock in CLOCKS:
+        if clock not in tree:
+            failures.append(f"no tree cell count for {clock}")
+        else:
+            print(f"clock tree cells {clock} {tree[clock]}")
+
+    if ("clk_core", "slow") in latency and "clk_core" in tree:
+        skew = latency[("clk_core", "slow")][4]
+        print(f"aim: clk_core skew at the slow corner {skew:.3f} ns, at most {SKEW_AIM_NS} ns: {'met' if skew <= SKEW_AIM_NS else 'missed'}")
+        cells = tree["clk_core"]
+        print(f"aim: clk_core tree {cells} cells, at most {TREE_AIM_CELLS}: {'met' if cells <= TREE_AIM_CELLS else 'missed'}")
 
     if fanout is None:
         failures.append("no clock-net fanout line")
