@@ -45,9 +45,11 @@ export POST_PDN_TCL = $(PROJECT_DIR)/flow/supply_pins.tcl
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
-# The placer spreads the cells to 62% at most, which the rest of the core allows now that the unit bands are no
-# larger than their cells need.
-export PLACE_DENSITY = 0.62
+# The placer spreads the cells to 58% at most. It judges congestion on the full track capacity, since the layer
+# adjustments are set only for global routing, and at 62% it packed the scheduler's half of the spine so that
+# global routing ended 582 tracks over, 385 of them vertical in the spine; at 58% it ended 143 over, 17 in the
+# spine (record 015).
+export PLACE_DENSITY = 0.58
 # The hook before repair_design also builds scan_enable anew as a buffer tree of fanout 8 (flow/scan_enable_tree.tcl).
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/drop_regions.tcl
 export GPL_ROUTABILITY_DRIVEN = 1

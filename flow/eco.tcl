@@ -64,11 +64,22 @@ set masters_before {}
 foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
 source $::env(PROJECT_DIR)/flow/route_setup.tcl
 global_route -start_incremental
+
+# The scan_enable tree's nets are released, so that a leaf whose sinks the clock tree step moved past its load
+# limit gets a buffer here.
+foreach inst [$block getInsts] {
+    if {![string match scan_enable_tree_* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] isDoNotTouch]} { [$iterm getNet] setDoNotTouch 0 }
+    }
+}
+
 # Margins cover what this extraction and that of sign-off still differ by, and leave sign-off some setup in hand.
 # With a setup margin of 0.1 ns the ECO stopped at +0.074 ns in its own view and sign-off read +0.008 ns on the
-# scheduler's descriptor read path; with 0.3 ns sign-off read +0.174 ns. The slew margin covers a few picoseconds
-# of slew, which left one pin 1 ps over its limit.
-repair_design -slew_margin 5 -cap_margin 5
+# scheduler's descriptor read path; with 0.3 ns sign-off read +0.174 ns. The slew margin covers what sign-off's
+# slow extraction adds on long nets: on a 1.75 mm net behind an inv_2, sign-off read 2.549 ns at two pins where the
+# ECO had it under its 5% margin of the 2.507 ns limit.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.03
 detailed_placement
