@@ -168,11 +168,12 @@ for {set level 1} {$level <= $depth} {incr level} {
     set number 0
     foreach node [lindex $tiers [expr {$depth - $level}]] {
         lassign $node x y node_loads
+        # A net named as its cell stops a netlist reader that keeps cells and wires in one name space.
         set name scan_enable_tree_L${level}_$number
         set inst [odb::dbInst_create $block $smallest $name]
         $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
         $inst setPlacementStatus PLACED
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_out]
         [$inst findITerm A] connect [lindex $inputs $number]
         [$inst findITerm X] connect $net
         lappend tree_insts $inst
