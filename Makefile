@@ -166,7 +166,7 @@ $(RESULTS)/routed.def: $(STAMPS)/route.hash $(RESULTS)/5_1_grt.def
 eco final: $(RESULTS)/final.def
 
 ECO_RESULTS = $(LAYOUT_WORK)/results/ihp-sg13g2/ist_top/eco
-ECO_SCRIPTS = flow/eco.tcl flow/spef_scale.py flow/route_setup.tcl flow/report_timing.tcl flow/clock_report.tcl scripts/gds_pins.py
+ECO_SCRIPTS = flow/eco.tcl flow/spef_scale.py flow/extract_view.tcl flow/route_setup.tcl flow/report_timing.tcl flow/clock_report.tcl scripts/gds_pins.py
 # The flow's extraction rules hold one model, for the nominal process, so every corner is extracted with it.
 RC_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
@@ -178,7 +178,7 @@ $(RESULTS)/final.def: $(STAMPS)/eco.hash $(RESULTS)/routed.def
 	mkdir -p $(ECO_RESULTS)
 	ECO_ODB=$(LAYOUT_RESULTS)/6_final.odb ECO_SDC=$(LAYOUT_RESULTS)/6_final.sdc ECO_OUT=$(ECO_RESULTS) \
 	  ECO_LIBS_SLOW='$(KIT_SLOW_LIBS)' ECO_LIBS_FAST='$(KIT_FAST_LIBS)' \
-	  ECO_RULES=$(RC_RULES) \
+	  ECO_RULES=$(RC_RULES) ECO_LEFS='$(KIT_TECH_LEF) $(KIT_CELL_LEFS)' ECO_THREADS=$(THREADS) \
 	  ECO_REPORT=$(FLOW_BUILD)/eco.txt ECO_WIRE_RC=$(KIT_WIRE_RC) PROJECT_DIR=$(CURDIR) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	  $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/eco.tcl > $(FLOW_BUILD)/eco.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/eco.log; exit 1; }
 	$(LAYOUT_MAKE) FLOW_VARIANT=eco do-6_report

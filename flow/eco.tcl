@@ -11,11 +11,18 @@ read_sdc $::env(ECO_SDC)
 source $::env(ECO_WIRE_RC)
 set block [ord::get_db_block]
 
-# Extraction with the flow's rules, which hold the nominal process. The slow corner takes 12% more capacitance and
-# the fast corner 12% less, the spread of the RC corners that sign-off applies to these rules.
+# Extraction as sign-off extracts: OpenROAD's, with the flow's rules, which hold the nominal process. The layout
+# tool's own extraction with the same rules read up to 0.04 ns more hold than sign-off on a scan hop, and up to 30%
+# less clock slew on long wires. The slow corner takes 12% more capacitance and the fast corner 12% less, the spread
+# of the RC corners that sign-off applies to these rules.
 proc extract {tag} {
-    extract_parasitics -ext_model_file $::env(ECO_RULES)
-    write_spef $::env(ECO_OUT)/$tag.spef
+    write_def $::env(ECO_OUT)/$tag.def
+    set ::env(VIEW_LEFS) $::env(ECO_LEFS)
+    set ::env(VIEW_DEF) $::env(ECO_OUT)/$tag.def
+    set ::env(VIEW_RULES) $::env(ECO_RULES)
+    set ::env(VIEW_SPEF) $::env(ECO_OUT)/$tag.spef
+    exec openroad -no_splash -no_init -threads $::env(ECO_THREADS) -exit $::env(PROJECT_DIR)/flow/extract_view.tcl \
+        > $::env(ECO_OUT)/$tag.extract.log 2>@1
     foreach corner {slow fast} factor {1.12 0.88} {
         exec python3 $::env(PROJECT_DIR)/flow/spef_scale.py $::env(ECO_OUT)/$tag.spef $::env(ECO_OUT)/${tag}_$corner.spef $factor
         read_spef -corner $corner $::env(ECO_OUT)/${tag}_$corner.spef
@@ -81,7 +88,8 @@ foreach inst [$block getInsts] {
 # ECO had it under its 5% margin of the 2.507 ns limit.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.3
-repair_timing -hold -hold_margin 0.03
+# Hold aims at the specification's margin of 0.05 ns, on the same extraction as sign-off.
+repair_timing -hold -hold_margin 0.05
 detailed_placement
 
 # Nets whose pins were added, removed, moved or resized lose their wires, and only they are routed again.
