@@ -303,6 +303,11 @@ of its own pulse, so that a stage's clock tree runs at the shift rate. Synthesis
 infers gates for the other register enables (1,550 at 12 descriptors, run 012),
 and the scan swap moves their test enables onto ``scan_enable`` too.
 
+``scan_enable`` reaches the 9,867 flops and 1,590 gates through a buffer tree
+that a script builds after global placement. The tree groups the pins in eights
+by place, level by level, so it has five levels and 1,640 buffers, and later
+repairs may size its cells but not add to it (run 014).
+
 At least 90% of the flops must be behind a gate. Run 012 has 97.3% at 12
 descriptors, but the power targets are the binding ones (see the idle power
 budget, and run 008 for quarter rate).
@@ -428,8 +433,16 @@ group out of the band, so each band is only 1.6 times as deep as its named
 cells need (2.0 for core 0), and the rest of the core takes the unnamed logic. The bands are removed before the resizing step of
 placement, so that the repair buffers and later the clock tree can go where
 they are needed. The prefetch FIFO and the broadcast bus registers have no
-band, and the placer put them in the south-east corner of the south strip,
-beside the signature macro (x from 1,832 um, y up to 344 um). The command unit
+band, and the placer puts them in the south-east corner of the south strip,
+beside the signature macro. Every bus bit reaches the input registers of all
+four channel units, which lie along their bands, so the bus is about as long
+(about 5.4 mm a bit) wherever it starts. In the south-east corner it lies on
+its way from core 3's band to core 2's band without taking room from the
+scheduler, and it does not cross the spine. Regions at the foot of the spine
+and between the bank rows split the scheduler or filled the spine, and global
+routing then ended 1,952 and 2,700 tracks over (run 015). The placer spreads
+the cells to 58% at most, because at 62% it packed the scheduler's half of the
+spine beyond what global routing could carry. The command unit
 spreads from the north strip down the top of the spine, and the descriptor
 table from the south strip up the spine. The final cells, without fill, take
 61.8% of the free area (run 012).
@@ -476,10 +489,24 @@ Clocking
 --------
 
 ``clk_core`` enters at the south and ``clk_fabric`` at the north. Each tree
-runs from its port to the root gates and from them to their leaves. Every macro
-clock and its capture register share one gated leaf in the pair channel, which
-keeps their skew small for the SRAM read path. No divided clock crosses the
-boundary. The core under test shifts on its own clock in the cycles in which
+runs from its port to the root gates, through the stage gates and the inferred
+gates, to the flops. The tree is built of buffers only, each driving at most 8
+pins, the kit's fanout limit, and its leaves aim at 150 ps of slew at the slow
+corner. Behind an inferred gate one buffer drives the gate's four to five flops,
+so the tree has about one cell for each inferred gate plus the levels above
+them (1,968 cells on ``clk_core`` in run 016, against 4,038 in release 1.0,
+whose tree used inverter pairs). Each root gate stands beside the flops that
+compute its enable. Every macro clock hangs on its wrapper's gate ahead of the
+buffers that lead to the capture registers, so the macro is clocked about
+0.4 ns before its capture registers, which the SRAM read path gains.
+
+The tree and the timing repairs after it estimate wires from the same
+extraction rules as the final extraction, and hold is repaired to 0.05 ns above
+zero on top of the constraints' 0.05 ns uncertainty and 5% derates (run 013).
+Skew comes mostly from inside the branches: the inferred gates' leaves differ by
+up to 0.3 ns, and the capture registers behind each SRAM gate come last. Run
+016 gives the latency and skew of every root branch. No divided clock crosses
+the boundary. The core under test shifts on its own clock in the cycles in which
 ``chN_clock_enable`` is high, so throttling is only a change in the enable
 pattern. The latency of the port registers is bounded by the port budgets
 below.

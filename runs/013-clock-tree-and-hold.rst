@@ -52,14 +52,14 @@ percentile of the differences, so the repair at global route saw hold misses tha
 same estimate taken with the flow's extraction rules, which the final extraction uses too, came within
 0.09 ns:
 
-==========================================  ===================  ===================
-Final less estimate, per register           Slow corner (ns)     Fast corner (ns)
+==========================================  =========================  =========================
+Final less estimate, per register           Slow corner (ns)           Fast corner (ns)
 (median; 1st to 99th percentile)
-==========================================  ===================  ===================
-After the tree, without the rules           +0.071; -0.019/+0.163  -0.142; -0.241/-0.005
-Global route, without the rules             -0.253; -0.454/0.000   -0.267; -0.476/-0.026
-Global route, with the rules                +0.062; +0.013/+0.132  -0.056; -0.090/-0.013
-==========================================  ===================  ===================
+==========================================  =========================  =========================
+After the tree, without the rules           +0.071; -0.019 to +0.163   -0.142; -0.241 to -0.005
+Global route, without the rules             -0.253; -0.454 to 0.000    -0.267; -0.476 to -0.026
+Global route, with the rules                +0.062; +0.013 to +0.132   -0.056; -0.090 to -0.013
+==========================================  =========================  =========================
 
 Fix
 ---
@@ -95,8 +95,45 @@ Attempt 2's skew sits inside the branches, not between them. Each branch spreads
 the slow corner, and the registers behind the SRAM gates come last: the gate stands at its macro's clock pin
 and reaches 65 capture registers along the macro's edge through a tree of its own.
 
+Sign-off on the full flow
+-------------------------
+
+The first release candidate (commit 3165487, records 014 and 015 in its flow) passed every sign-off check but
+two. Its clocks check found 8 register clock pins at up to 190.5 ps of slew at typical, against the
+specification's 150 ps, and its hold slack was +0.033 ns, under the 0.05 ns that this release aims for.
+
+Each of the 8 pins was the far end of a leaf that one buffer drove across up to a millimetre. Synthesis gives a
+gate to every set of registers that share an enable, and the placer puts each register by its data, so one of
+the five flops of ``u_scheduler.descriptor[11]``'s gate stood 590 um from the other four. The tree builder's
+estimate kept such a wire within its aim, and the layout tool's extraction put it at 134 ps, but sign-off's
+extraction, which OpenROAD repeats for the hand-off SPEF, gave 190 ps. We read the same layout with that SPEF
+and found the same 8 pins, then tried three cures on the candidate's placement:
+
+===============================================  ==========  ====================  =============
+Cure                                             Tree cells  Pins over 150 ps,     Skew, slow
+                                                             typical               (ns)
+===============================================  ==========  ====================  =============
+None (candidate)                                 1,968       8 (190 ps)            0.543
+Sink clusters at most 150 um across              2,560       1 (166 ps)            0.408
+Sink clusters at most 300 um across              2,215       3 (181 ps)            -
+Leaves aimed at 120 ps                           2,432       1 (170 ps)            0.409
+Long clock wires buffered at 300 um              2,375       1 (152 ps)            3.200
+A buffer beside each flop over 400 um away       2,035       0 (133 ps)            0.515
+===============================================  ==========  ====================  =============
+
+The buffering of long clock wires also cut the root's trunk and unbalanced the tree. The flow now gives each
+register clock pin that lies more than 400 um from its driver a buffer of its own beside it
+(``flow/post_cts.tcl``), 67 of them, before the repair that follows the tree.
+
+Hold at sign-off read 0.04 ns less than the ECO's own view on the worst path, a scan hop from
+``u_channel0.u_compactor.misr[56]`` into the isolation reset synchronizer (+0.033 against +0.075 ns). The ECO
+now extracts the routed layout with OpenROAD, as sign-off and the hand-off SPEF do, and repairs hold to 0.05 ns
+in that view. On the candidate's layout that took 1,213 hold buffers, since many scan hops and short paths end
+between +0.04 and +0.05 ns once the extraction is sign-off's; a margin of 0.06 ns took 1,580. The aim of at most
+1,600 hold buffers and +0.05 ns of hold is therefore not met together; record 016 gives the release's figures.
+
 Not checked
 -----------
 
-None of these attempts ran sign-off. The power of attempts 2 and 4 comes from ``make power-ratio`` and is in
-record 016.
+The attempts on release 1.0's placement did not run sign-off. The power of attempts 2 and 4 comes from
+``make power-ratio`` and is in record 016.

@@ -57,11 +57,48 @@ routing, so it packs the spine to the placement density. With the scan_enable tr
 (records 013 and 014) the layout had 582 tracks of overflow, 385 of them vertical in the spine.
 
 ==============================================  ============  ============  ============
-Attempt (candidate of records 013 and 014)      Overflow      Spine,        Setup at
+Attempt (flow of records 013 and 014)           Overflow      Spine,        Setup at
                                                 (tracks)      vertical      global route
 ==============================================  ============  ============  ============
 Placement density 0.62                          582           385           -
 Swelling aimed at 85% of the routing capacity   618           -             -
-Placement density 0.58                          143           -             +1.141 ns
-Placement density 0.54                          -             -             -
+Density 0.62, 100 rounds of the global router   428           -             -
+Placement density 0.58                          143           17            +1.141 ns
+Placement density 0.54                          326           -             +0.735 ns
 ==============================================  ============  ============  ============
+
+Each row is one placement from the same flow, ``make THREADS=4 grt`` from the stage that changed. The placer
+was asked to swell cells until the estimated demand stays at 85% of capacity, which is about what the layer
+adjustments keep back, and the overflow rose. The global router given 100 rounds in place of 30 was still
+falling at the 30th round on the layout at 0.62 and ended at 428; at 0.58 it ended at 143 either way. At 0.58
+the spine carries the scheduler with 17 tracks of overflow. At 0.54 the overflow rose again to 326; we did not
+look into where, and one placement can differ from the next by a few hundred tracks (record 010). The density
+is 0.58 (commit 538c6a7).
+
+Result
+------
+
+The release run (record 016) places as the 0.58 attempt did and ends global routing 143 tracks over its
+adjusted capacity on 135 gcell edges, all with free tracks, against 559 in release 1.0. ``make spine-report``
+on both layouts::
+
+                      release 1.0                       release 1.1
+    direction   north  spine  west  east  cols  south   north  spine  west  east  cols  south
+    vertical       47    357    11     6    18      6       6     17    18     2    10      6
+    horizontal     61     22     0     0    18     13      78      2     0     0     2      2
+
+    Most nets across the spine: 808 (1.0), 819 (1.1), on 1,080 free vertical tracks.
+
+.. figure:: 015-congestion-before.png
+
+   Global-route congestion of release 1.0 (``make congestion-image``), 80% to 100% of the adjusted capacity.
+
+.. figure:: 015-congestion-after.png
+
+   The same for release 1.1.
+
+The spine is clear. What is left lies in the north strip above the spine, where the command unit, the packet
+port and core 1's band meet between the two log macros (78 tracks horizontal), and in single gcells along the
+west strip and at macro corners. The aim of zero is not met; four attempts on placement and one on the router
+are above, and the FIFO's four places did not help either. Detailed routing clears every edge (0 router
+markers, record 016).

@@ -21,10 +21,15 @@ Record  Commit    Stage reached            WNS (ns)    TNS    Hold (ns)       Ov
 010     13c49be   global route, floorplan  +0.986 (g)  0      +0.100 (g)      29 (GR)         -            -
 011     0803724   whole sign-off, PASS     +0.008      0      +0.050          559 (GR)        0            1.073 mm2
 012     f0e1b99   release, PASS            +0.174      0      +0.050          559 (GR)        0            1.073 mm2
+013     -         route, tree and hold     +0.428 (f)  0      +0.077 (f)      300 (GR)        0 (router)   1.044 mm2
+014     b701b11   global route, SE tree    +0.818 (g)  0      +0.100 (g)      194 (GR)        -            1.058 mm2
+015     538c6a7   global route, density    +1.141 (g)  0      +0.216 (g)      143 (GR)        -            -
 ======  ========  =======================  ==========  =====  ==============  ==============  ===========  ===========
 
 Record 003's area is the synthesized cell area at twelve descriptors, before scan; the others are after
 the scan swap.
 Slack marked (f) is the flow's own after the ECO, and (g) the flow's at global route; the others are
 sign-off's. Record 009 ran commit 7a7e626 with the tree options of commit 4f7b1f9, and record 010 commit
-7a7e626 with the floorplan of commit 13c49be, both on record 007's RTL.
+7a7e626 with the floorplan of commit 13c49be, both on record 007's RTL. Record 013's row is its attempt 2, release 1.0's
+placement with the tree and hold settings of commits 6517f70 and b701b11, record 014's the tree alone on release 1.0's flow (area at global route), and record
+015's the flow of commit 538c6a7 at global route.
