@@ -7,16 +7,16 @@ ist_top,bench_quarter_rate_end_ns,125499
 ist_top,bench_quarter_rate_start_ns,18057
 ist_top,bench_shift_stall_cycles,0
 ist_top,bench_stream_shifts,3200
-ist_top,cell_area_um2,1.0732e+06
+ist_top,cell_area_um2,1.03711e+06
 ist_top,core_area_um2,3.44083e+06
 ist_top,die_area_um2,3.52203e+06
 ist_top,excepted_endpoints,7928
 ist_top,exceptions,14
-ist_top,hold_slack_ns,0.050102
+ist_top,hold_slack_ns,0.082842
 ist_top,max_delays_ns,8
 ist_top,period_ns,8.333
-ist_top,power_mw,39.4593
-ist_top,setup_slack_ns,0.173936
+ist_top,power_mw,38.5549
+ist_top,setup_slack_ns,0.258804
 ist_top,synth_cells,34788
 ist_top,timed_endpoints,72647
-ist_top,wire_length_um,6.87943e+06
+ist_top,wire_length_um,6.68465e+06
