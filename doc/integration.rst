@@ -172,7 +172,10 @@ Both clocks run at 40 ns in shift mode. The block was closed with every input
 driven by an ``sg13g2_buf_4`` and every output loaded with 20 fF, so a weaker
 driver or a larger load must be checked against the timing models.
 ``pkt_out_ready`` drives the load enable of 65 flops through a buffer tree
-inside the block.
+inside the block. ``scan_enable`` drives the root of its buffer tree near the
+middle of the die, about 900 um from the pin, so the pin presents 0.235 pF in
+the typical timing model (0.018 pF in release 1.0), and the SoC's driver must
+bring it within its transition limit of 2.34 ns.
 
 The resets are asynchronous. Their wires from the port to the block's
 synchronizers are bounded at 8.0 ns inside the block, and the SoC has no budget
@@ -508,17 +511,17 @@ power. Drops in a hierarchy add, so this 2% is the block's share only. The
 drop of the SoC's grid up to the taps comes on top of it and must fit in the
 SoC's own share of its supply limit.
 
-Sign-off of the release (run 012) measured 0.59% (7.1 mV) on VDD and 0.56%
-(6.7 mV) on VSS at full load, where the block draws 39.5 mW at the typical
-corner (the SRAM part rests on the macros' Liberty power and is an estimate).
-That is about 33 mA per rail at 1.2 V, or 41 mA at 1.25 times full load, about
-7 mA for each of the six taps of a rail.
+Sign-off of release 1.1 (run 016) measured 0.50% (6.0 mV) on both VDD and VSS
+at full load, where the block draws 38.6 mW at the typical corner (the SRAM
+part rests on the macros' Liberty power and is an estimate). That is about
+32 mA per rail at 1.2 V, or 40 mA at 1.25 times full load, about 7 mA for each
+of the six taps of a rail.
 
 Power and enables
 =================
 
-The figures come from the project's power check in the release run (run 012,
-commit f0e1b99, ``make signoff``): the testbench's ``idle``, ``quarter_rate``
+The figures come from the project's power check in the release run (run 016,
+commit 4eaabb1, ``make signoff``): the testbench's ``idle``, ``quarter_rate``
 and ``full_load`` windows simulated on the final netlist, with the activity of
 every pin, the typical corner (1.20 V, 25 C) and the hand-off's typical SPEF,
 which equals sign-off's. The clock tree column holds the tree's buffers and the
@@ -541,57 +544,57 @@ one clock edge.
      - SRAM enables
      - Bank reads per cycle
    * - ``idle``
-     - 3.75
-     - 2.47
+     - 3.55
+     - 2.26
      - 1.27
      - 0.01
      - 0.00
-     - 11.4%
+     - 11.1%
      - 0
      - 0
    * - ``quarter_rate``
-     - 11.43
-     - 5.91
-     - 4.31
+     - 11.16
+     - 5.71
+     - 4.23
      - 1.20
      - 0.01
-     - 34.7%
+     - 34.8%
      - 1,578
      - 1
    * - ``full_load``
-     - 39.56
-     - 9.13
-     - 14.07
-     - 9.69
+     - 38.69
+     - 9.16
+     - 13.75
+     - 9.11
      - 6.67
      - 100%
      - 4,207
      - 1
 
-Sign-off's own power check gives 39.46 mW for the full-load window. It takes
+Sign-off's own power check gives 38.55 mW for the full-load window. It takes
 its activity from a run of the RTL bench, which explains the 0.1 mW between
 the two. Counting the macros' reads and writes times their Liberty energies
 instead gives 11.9 mW of SRAM power at full load, against the 6.7 mW of the
 power report, so the SRAM share is uncertain by about that much. In idle most
 of the power is the free-running root of the clk_core and clk_fabric trees
-(2.09 mW) and the packet port's fabric-side registers (1.04 mW).
+(1.88 mW) and the packet port's fabric-side registers (1.04 mW).
 
 Open items
 ==========
 
-* Global routing ends 559 tracks over its adjusted capacity, on 509 gcell
-  edges that all still have free tracks, mostly in the spine where the
-  scheduler stands. Detailed routing clears it with no violation, but the
-  spine has less margin for later metal-only changes than the rest of the
-  block.
-* Setup slack at the slow corner is +0.174 ns and hold slack at the fast
-  corner +0.050 ns, both from sign-off of the release. The worst setup path
-  runs from the scheduler's sequencer into the descriptor read registers.
+* Global routing ends 143 tracks over its adjusted capacity, on 135 gcell
+  edges that all still have free tracks, in the north strip above the spine
+  and at single gcells by the macros. Detailed routing clears it with no
+  violation.
+* Setup slack at the slow corner is +0.259 ns and hold slack at the fast
+  corner +0.083 ns, both from sign-off of release 1.1. clk_core's registers
+  spread over 0.598 ns at the slow corner and 0.367 ns at the fast corner
+  (run 016), which the port budgets already count from the mean arrival.
 * The kit's extra DRC rule decks are left out of sign-off, as at a release of
   over 10,000 cells. ``make drc-extra`` runs the kit's decks, the extra rules
   included, in the background under a time limit of 6 hours
   (``DRC_EXTRA_TIMEOUT``), and records in ``build/drc_extra/summary.txt``
   which decks finished and what each found. A deck that the time limit stops
-  counts as not finished. Run 012 records what the run on the release GDS gave.
+  counts as not finished. Run 016 records what the run on the release GDS gave.
 * At the slow corner the model's hold check of ``pkt_in_valid`` is 43 ps more
   pessimistic than flat timing, within the stated bound.

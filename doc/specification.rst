@@ -445,7 +445,7 @@ the cells to 58% at most, because at 62% it packed the scheduler's half of the
 spine beyond what global routing could carry. The command unit
 spreads from the north strip down the top of the spine, and the descriptor
 table from the south strip up the spine. The final cells, without fill, take
-61.8% of the free area (run 012).
+59.7% of the free area (run 016).
 
 Pins
 ----
@@ -494,18 +494,24 @@ gates, to the flops. The tree is built of buffers only, each driving at most 8
 pins, the kit's fanout limit, and its leaves aim at 150 ps of slew at the slow
 corner. Behind an inferred gate one buffer drives the gate's four to five flops,
 so the tree has about one cell for each inferred gate plus the levels above
-them (1,968 cells on ``clk_core`` in run 016, against 4,038 in release 1.0,
-whose tree used inverter pairs). Each root gate stands beside the flops that
-compute its enable. Every macro clock hangs on its wrapper's gate ahead of the
-buffers that lead to the capture registers, so the macro is clocked about
-0.4 ns before its capture registers, which the SRAM read path gains.
+them. A register clock pin more than 400 um from the driver of its leaf gets a
+buffer of its own beside it, because sign-off's extraction gave such a wire up
+to 190 ps of slew at typical. Run 016 has 2,035 cells on ``clk_core``, 67 of
+them such buffers, against 4,038 in release 1.0, whose tree used inverter
+pairs. Each root gate stands beside the flops that compute its enable. Every
+macro clock hangs on its wrapper's gate ahead of the buffers that lead to the
+capture registers, so the macro is clocked 0.36 to 0.59 ns before its capture
+registers, which the SRAM read path gains.
 
 The tree and the timing repairs after it estimate wires from the same
 extraction rules as the final extraction, and hold is repaired to 0.05 ns above
 zero on top of the constraints' 0.05 ns uncertainty and 5% derates (run 013).
+The ECO then times the routed layout on sign-off's own extraction and repairs
+hold to 0.05 ns there.
 Skew comes mostly from inside the branches: the inferred gates' leaves differ by
-up to 0.3 ns, and the capture registers behind each SRAM gate come last. Run
-016 gives the latency and skew of every root branch. No divided clock crosses
+up to 0.3 ns, and the capture registers behind each SRAM gate come last. In run
+016 clk_core spans 1.98 to 2.58 ns at the slow corner, and the run's record
+gives the latency and skew of every root branch. No divided clock crosses
 the boundary. The core under test shifts on its own clock in the cycles in which
 ``chN_clock_enable`` is high, so throttling is only a change in the enable
 pattern. The latency of the port registers is bounded by the port budgets

@@ -24,6 +24,8 @@ Record  Commit    Stage reached            WNS (ns)    TNS    Hold (ns)       Ov
 013     -         route, tree and hold     +0.428 (f)  0      +0.077 (f)      300 (GR)        0 (router)   1.044 mm2
 014     b701b11   global route, SE tree    +0.818 (g)  0      +0.100 (g)      194 (GR)        -            1.058 mm2
 015     538c6a7   global route, density    +1.141 (g)  0      +0.216 (g)      143 (GR)        -            -
+016     3165487   whole sign-off, FAIL     +0.420      0      +0.033          143 (GR)        0            1.033 mm2
+016     4eaabb1   release 1.1, PASS        +0.259      0      +0.083          143 (GR)        0            1.037 mm2
 ======  ========  =======================  ==========  =====  ==============  ==============  ===========  ===========
 
 Record 003's area is the synthesized cell area at twelve descriptors, before scan; the others are after
