@@ -45,7 +45,27 @@ adds as many as the tree's repair or more. The report of the hold buffers on rel
     global_route          1831    1705       106      20        0
 
 "Spare" buffers sit on paths that still meet hold at the fast corner on the final layout without them: 88%
-of all. We then read each register's clock arrival on the same layout three ways, estimated after the tree,
+of all. The same report places them (``make hold-report`` on release 1.0's final layout and fast SPEF)::
+
+    mode        buffers  area um2
+    functional     2273     26672
+    shift           799      8800
+
+    launching unit -> capturing unit  buffers      capturing branch           buffers
+    u_scheduler -> u_command              405      port                           819
+    u_channel3 -> port                    312      u_command.u_gate               617
+    u_fetch -> u_fetch                    262      u_channel0.u_sample_gate       194
+    u_command -> u_command                212      u_scheduler.u_gate             194
+    u_scheduler -> u_scheduler            211      u_channel3.u_sample_gate       166
+    u_channel2 -> port                    206      u_channel1.u_sample_gate       153
+
+    mode               paths skew>hold  spare for skew mean skew  sum skew  sum buf   worst
+    functional (func)   1954       83%    87%      11%     0.089    173.30   347.35  +0.070
+    shift (shift)        615      100%    93%       7%     0.123     75.88    95.81  +0.050
+
+Clock skew, capture less launch at the fast corner, is 0.097 ns on the mean buffered path, against 0.172 ns of
+hold buffer delay on it, and on 10% of the paths the buffers are needed only because of skew. Most of the
+delay that the buffers add was not needed at all. We then read each register's clock arrival on the same layout three ways, estimated after the tree,
 estimated on the global routes, and extracted after the ECO. The estimate on the global routes priced the
 clock trunks by their layers and came out 0.25 ns late at the median, with 0.45 ns between the 1st and 99th
 percentile of the differences, so the repair at global route saw hold misses that routing never made. The

@@ -19,8 +19,7 @@ kept from further buffering, while the repairs may still size its cells.
 Results
 -------
 
-Run F of the tree's development, ``make THREADS=4 grt`` on release 1.0's RTL and flow with the tree, and the
-candidate of record 016 after the ECO:
+Run F of the tree's development, ``make THREADS=4 grt`` on release 1.0's RTL and flow with the tree:
 
 =====================  =======  ============================  ============================
 Level                  Cells    After placement repair        After global route (run F)
@@ -40,6 +39,10 @@ leaf), and the worst setup slack from the port 24.28 ns under the four-cycle bou
 The shift mode holds scan_enable at 1 by case analysis, so sign-off times no path from it there.
 
 Placement timing did not get worse: clk_core slack after placement repair was 0.943 ns against 0.944 ns.
+
+In the release layout (record 016) the tree keeps its 1,640 buffers through the ECO, which may now buffer its
+nets, and the worst slew at its loads at the slow corner, on the hand-off's slow SPEF, is 1.608 ns, at the SCE
+pin of the fetch unit's root gate.
 
 Notes
 -----
