@@ -4,11 +4,11 @@ Pitlochry-IST is the in-system structural test controller of a four-core automot
 
 ![Routed layout: eight pattern banks in two columns of facing pairs, the header and signature macros at the south end, the log macros at the north, the channel units along the four edges](doc/layout.png)
 
-**Release 1.1.** `make signoff` in a fresh clone of commit 4eaabb1 with an empty build folder rebuilt the layout and every hand-off view, and gave `SIGNOFF PASS ist_top: 29 passed` with every check of the project passing on the same final database (runs/016). `signoff run signoff/ist_top.toml --release` then ran on that build at commit c2433d4, which only adds the run's figures to `runs/signoff.csv`; later commits change only documents, run records and comments. The release is tagged `v1.1` at c2433d4. It keeps release 1.0's RTL, testbench and outline, and rebuilds the clock tree, the hold repair and the scan_enable tree (runs/013 to 015). Release 1.0 is commit f0e1b99 with its figures in 2d58b5d, tagged `v1.0`; later commits leave its history as it was.
+**Release 1.1.** `make signoff` in a fresh clone of commit 4eaabb1 with an empty build folder rebuilt the layout and every hand-off view, and gave `SIGNOFF PASS ist_top: 29 passed` with every check of the project passing on the same final database (runs/016). `signoff run signoff/ist_top.toml --release` then passed on that build with nothing pending (`SIGNOFF PASS ist_top: 30 passed`), at commit c2433d4, which only adds the run's figures to `runs/signoff.csv`; later commits change only documents, run records and comments. The release is tagged `v1.1` at c2433d4. It keeps release 1.0's RTL, testbench and outline, and rebuilds the clock tree, the hold repair and the scan_enable tree (runs/013 to 015). Release 1.0 is commit f0e1b99 with its figures in 2d58b5d, tagged `v1.0`; later commits leave its history as it was.
 
 What is closed: the clk_core tree is 2,035 cells in place of 4,038, built of buffers (runs/013); the hold repair works on estimates from the extraction rules and, in the ECO, on sign-off's own extraction, so hold at sign-off is +0.083 ns with 2,203 hold buffers in place of +0.050 ns with 3,072; scan_enable is a placed tree of 1,640 buffers in place of 2,536 (runs/014); cell area fell to 1.0371 mm2 and setup rose to +0.259 ns.
 
-What stays open (runs/016 gives each with its attempts): clk_core skew at the slow corner is 0.598 ns against an aim of 0.35 ns (0.552 ns in release 1.0), inside the root branches; 2,203 hold buffers against an aim of 1,600; full-load standard-cell power is 32.01 mW against an aim of 30.5 mW; global routing ends 143 tracks over its adjusted capacity, none in the spine, where detailed routing leaves no marker (runs/015). Four mutants survive, none of which can change a port (tb/README.rst). The block has no metal fill and is below the kit's minimum densities. The kit's extra rule decks found nothing beyond the density and fill rules on the release GDS by the time of the record, and runs/016 lists the decks that had not finished.
+What stays open (runs/016 gives each with its attempts): clk_core skew at the slow corner is 0.598 ns against an aim of 0.35 ns (0.552 ns in release 1.0), and 0.367 ns at the fast corner (0.250 ns), inside the root branches; 2,203 hold buffers against an aim of 1,600; full-load standard-cell power is 32.01 mW against an aim of 30.5 mW; global routing ends 143 tracks over its adjusted capacity, 19 of them in the spine against 379 in release 1.0, and detailed routing leaves no marker (runs/015). Four mutants survive, none of which can change a port (tb/README.rst). The block has no metal fill and is below the kit's minimum densities. The kit's extra rule decks found nothing beyond the density and fill rules on the release GDS by the time of the record, and runs/016 lists the decks that had not finished.
 
 ## Targets and results
 
