@@ -97,8 +97,8 @@ on both layouts::
 
    The same for release 1.1.
 
-The spine is clear. What is left lies in the north strip above the spine, where the command unit, the packet
-port and core 1's band meet between the two log macros (78 tracks horizontal), and in single gcells along the
+The spine keeps 19 tracks of overflow, against 379. Most of what is left lies in the north strip above the
+spine, where the command unit, the packet port and core 1's band meet between the two log macros (78 tracks horizontal), and in single gcells along the
 west strip and at macro corners. The aim of zero is not met; four attempts on placement and one on the router
 are above, and the FIFO's four places did not help either. Detailed routing clears every edge (0 router
 markers, record 016).
