@@ -595,6 +595,9 @@ Open items
   included, in the background under a time limit of 6 hours
   (``DRC_EXTRA_TIMEOUT``), and records in ``build/drc_extra/summary.txt``
   which decks finished and what each found. A deck that the time limit stops
-  counts as not finished. Run 016 records what the run on the release GDS gave.
+  counts as not finished. Run 016 records what the run on the release GDS gave: besides the missing
+  metal fill, 9,728 Metal1 pin boxes off the 5 nm grid, all inside the kit's
+  SRAM macros, whose own views hold them so; the sg13g2_maximal deck had not
+  finished after two hours.
 * At the slow corner the model's hold check of ``pkt_in_valid`` is 43 ps more
   pessimistic than flat timing, within the stated bound.

@@ -8,7 +8,7 @@ Pitlochry-IST is the in-system structural test controller of a four-core automot
 
 What is closed: the clk_core tree is 2,035 cells in place of 4,038, built of buffers (runs/013); the hold repair works on estimates from the extraction rules and, in the ECO, on sign-off's own extraction, so hold at sign-off is +0.083 ns with 2,203 hold buffers in place of +0.050 ns with 3,072; scan_enable is a placed tree of 1,640 buffers in place of 2,536 (runs/014); cell area fell to 1.0371 mm2 and setup rose to +0.259 ns.
 
-What stays open (runs/016 gives each with its attempts): clk_core skew at the slow corner is 0.598 ns against an aim of 0.35 ns (0.552 ns in release 1.0), and 0.367 ns at the fast corner (0.250 ns), inside the root branches; 2,203 hold buffers against an aim of 1,600; full-load standard-cell power is 32.01 mW against an aim of 30.5 mW; global routing ends 143 tracks over its adjusted capacity, 19 of them in the spine against 379 in release 1.0, and detailed routing leaves no marker (runs/015). Four mutants survive, none of which can change a port (tb/README.rst). The block has no metal fill and is below the kit's minimum densities. The kit's extra rule decks found nothing beyond the density and fill rules on the release GDS by the time of the record, and runs/016 lists the decks that had not finished.
+What stays open (runs/016 gives each with its attempts): clk_core skew at the slow corner is 0.598 ns against an aim of 0.35 ns (0.552 ns in release 1.0), and 0.367 ns at the fast corner (0.250 ns), inside the root branches; 2,203 hold buffers against an aim of 1,600; full-load standard-cell power is 32.01 mW against an aim of 30.5 mW; global routing ends 143 tracks over its adjusted capacity, 19 of them in the spine against 379 in release 1.0, and detailed routing leaves no marker (runs/015). Four mutants survive, none of which can change a port (tb/README.rst). The block has no metal fill and is below the kit's minimum densities. Of the kit's extra rule decks on the release GDS, 38 finished: density found the missing fill (38 markers), offgrid found 9,728 Metal1 pin boxes off the 5 nm grid, all inside the kit's SRAM macros, which hold them off the grid in their own views, and the other 36 found nothing. The sg13g2_maximal deck had not finished after two hours and stays unjudged (runs/016).
 
 ## Targets and results
 
