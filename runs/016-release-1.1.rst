@@ -203,8 +203,8 @@ uncertainty and the 5% derates of the constraints stand for the fast corner's on
 The kit's extra DRC rules
 -------------------------
 
-``scripts/drc_extra.py`` with the settings of ``make drc-extra`` (three decks at a time, two threads each, a limit
-of 6 hours) started on the release GDS at 06:41, as soon as the release run had written it. By 08:41, when this
+``scripts/drc_extra.py``, the script behind ``make drc-extra``, started on the release GDS at 06:41, as soon as
+the release run had written it, with a limit of 6 hours and three decks at a time of two threads each. By 08:41, when this
 record was written, 38 of the kit's decks had finished and one had not:
 
 - density (1,370 s): 38 markers, all density and fill rules. The block has no metal fill: Activ 32.83% (at
