@@ -67,8 +67,7 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/report_placed.tcl
 # and the tree builder keeps that limit up to the root without a set distance between buffers. The leaves aim at
 # the specification's clock slew rather than the library's own pace, through the layout tool's options in tools/,
 # which repeat the fanout limit, and the tree is built of buffers alone (record 013). Both the tree and the repairs
-# after it estimate wires from the extraction rules. Release 1.1 (record 016) measured 2,035 cells on clk_core, 67 of
-# them beside far register clock pins, a spread of 1.98 to 2.58 ns at the slow corner, and 2,203 hold buffers.
+# after it estimate wires from the extraction rules.
 # Timing repair waits for the constraints to be read again on the built tree. Hold is repaired to 0.05 ns above
 # zero here and at global route. The constraints already hold sign-off's 0.05 ns of uncertainty and 5% derates, so
 # the margin covers only what the estimate misses: with the extraction rules, the global-route estimate of each
