@@ -253,6 +253,9 @@ $(HANDOFF)/ist_top_%.sdc: $(HANDOFF)/ist_top_slow.spef flow/mode_sdc.tcl $(SDC_F
 	  $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/mode_sdc.tcl > $(HANDOFF)/sdc_$*.log 2>&1 \
 	  || { tail -n 30 $(HANDOFF)/sdc_$*.log; exit 1; }
 
+# ---------------------------------------------------------------- release 1.2 by ECO
+include eco/eco.mk
+
 # ---------------------------------------------------------------- sign-off
 # Every result is rebuilt where its inputs changed (a clean checkout builds all), then the sign-off command and the
 # project's own checks run, all on the final database. The checks come from make fragments in scripts/, which may
