@@ -11,6 +11,11 @@ safe-state handshake. This document gives what is seen at those ports, fully
 enough to verify the block from. How the block is built is in the
 *Pitlochry-IST Specification*.
 
+This document describes version 2 of the block, which is release 1.2. It adds
+the test outcome flags (section Test outcomes) to version 1, which is release
+1.1, and changes nothing else. ID[15:8] reads 1 in release 1.1 and 2 in release
+1.2. In version 1, STATUS[63:48] reads 0 and CONTROL[3] is ignored.
+
 Ports
 =====
 
@@ -387,7 +392,8 @@ A PATTERN_LOAD of two words at 0x1C0 with tag 0x05 and its reply.
 
 A REG_READ of the ID register with tag 0x07 is the single word
 ``2070010000000000``. In this build it is answered by ``B070010000000000`` and
-the payload word ``000000001570010C``. A REG_READ of two registers from index
+the payload word ``000000001570020C``, where release 1.1 gives
+``000000001570010C``. A REG_READ of two registers from index
 15 (``206002000000000F``) runs past the register space and is answered by
 ``B06000010000000F``, a DATA reply with status 1 and no payload. A request of
 type 9 with tag 0x15 and length 0 (``9150000000000001``) gets the ACK
@@ -425,7 +431,7 @@ define read 0.
      - STATUS
      - RO
      -
-     - test, blocked cores, log and lost events
+     - test, blocked cores, log, lost events and test outcomes
    * - 3
      - TIMEBASE
      - RW
@@ -470,7 +476,7 @@ define read 0.
      - 0x1570
    * - ID
      - 15:8
-     - version, 1
+     - version, 1 in release 1.1 and 2 in release 1.2
    * - ID
      - 7:0
      - ``IST_DESCRIPTORS``
@@ -483,6 +489,9 @@ define read 0.
    * - CONTROL
      - 2
      - events-lost clear (write 1, reads 0)
+   * - CONTROL
+     - 3
+     - outcome clear (write 1, reads 0)
    * - STATUS
      - 0
      - test running
@@ -504,6 +513,12 @@ define read 0.
    * - STATUS
      - 47:32
      - events lost, saturating
+   * - STATUS
+     - 51:48
+     - passed, one bit per core (section Test outcomes)
+   * - STATUS
+     - 55:52
+     - failed, one bit per core
    * - LAST_RESULT
      - 4:0
      - descriptor
@@ -674,6 +689,34 @@ has been passed to the egress FIFO. When the queue is full, a new event is
 dropped and STATUS[47:32] counts it. For example, ``E000010103030002`` reports
 TEST_PASS of descriptor 3, pattern set 3, on core 2, with no failing
 checkpoint.
+
+Test outcomes
+=============
+
+STATUS[55:48] keeps the outcome of every core's tests since the flags were
+last cleared, so software can poll for results even when it has missed
+events. Bit 48 + N is set when a test of core N ends with TEST_PASS, and bit
+52 + N when one ends with TEST_FAIL. No other event sets a bit, so a wake abort
+or a quiesce timeout leaves the flags as they are. For example, after core 0
+has passed and core 2 has failed, STATUS[55:48] reads 0x41. A core that both
+passed and failed since the clear has both of its bits set.
+
+The bits are sticky. Writing CONTROL with bit 3 set clears all eight, and
+writing it with bit 3 clear leaves them alone. Bit 3 reads 0. Software must
+write bit 0 as it wants the scheduler enable, because the same write sets it.
+
+A testbench can check the flags from the ports with these timing rules:
+
+* A bit is set on the clk_core edge at which its TEST_PASS or TEST_FAIL event
+  enters the event queue, or is dropped because the queue is full. The bit is
+  therefore set before the event's header leaves on ``pkt_out_data``, and a
+  lost event or a stalled egress hides no outcome.
+* The clear acts on the clk_core edge after the one at which the command unit
+  takes the CONTROL word from the ingress FIFO, as the events-lost clear does.
+  A test end on that edge keeps its own bit, and the other bits are cleared.
+* Requests are handled in order, so a STATUS read that follows the CONTROL
+  write sees the clear. A STATUS read returns the flags as they stand when its
+  data word is built.
 
 Pattern sets
 ============
@@ -919,10 +962,11 @@ Core-domain reset alone
 -----------------------
 
 * The core domain is cleared. Descriptors are disabled, the timebase is 0, the
-  registers take their reset values and the log is empty. Memory contents
-  stay.
+  registers take their reset values, the outcome flags are clear and the log is
+  empty. Memory contents stay.
 * ``coreN_quiesce_req`` and every ``chN_*`` output clear at once. A running
-  test ends at once, and the SoC must then reset the core that was under test.
+  test ends at once without an end event, so it sets no outcome flag. The SoC
+  must then reset the core that was under test.
 * ``coreN_isolate`` and ``coreN_safe_state`` keep their value. Where they are
   high, they fall only after the reset has ended and ``coreN_quiesce_ack`` is
   then sampled low. Until then the core is blocked.
@@ -945,7 +989,8 @@ Fabric-domain reset alone
   abandons the request in progress, which gets no reply, and drops a partial
   reply. Words already written stay written, and a write already passed to
   another unit completes. Both FIFOs restart empty.
-* Tests go on, and their events wait in the queue.
+* Tests go on, and their events wait in the queue. The outcome flags keep
+  their value, and a test that ends during the reset sets its bit as usual.
 * After the reset ends, a RESET_FABRIC event is sent.
 
 Both domains together
@@ -995,5 +1040,8 @@ Meetings on one resource
      - Events queue, four deep, and further ones are counted as lost.
    * - Events-lost clear and a lost event in the same cycle
      - The count is 1 afterwards.
+   * - Outcome clear and a test end in the same cycle
+     - The test end's own bit is set afterwards, and the other seven bits are
+       cleared.
    * - Checkpoint interval that does not divide N
      - A last checkpoint follows window N.

@@ -23,6 +23,13 @@ event. What is seen at the ports and registers is specified bit for bit in the
 *Pitlochry-IST Interface*. This document describes how the block is built and
 derives its sizes and margins.
 
+This is version 2 of the block, release 1.2. It adds a sticky pass flag and a
+sticky fail flag for each core in STATUS[55:48], which software clears with
+CONTROL[3], and it is made as a functional ECO on the routed layout of release
+1.1, which is version 1. Nothing else changes. ID[15:8] reads 1 in release 1.1
+and 2 in release 1.2. The sizes and layout figures below are those of release
+1.1.
+
 Units
 =====
 
@@ -41,8 +48,8 @@ Units
    * - Command
      - ``ist_command`` (``u_command``)
      - Packet decoder, reply builder, configuration and status registers, the
-       event queue, and the write and read paths into the banks, headers,
-       signatures, descriptors and failure log
+       event queue, the test outcome flags, and the write and read paths into
+       the banks, headers, signatures, descriptors and failure log
    * - Scheduler
      - ``ist_scheduler`` (``u_scheduler``)
      - 48-bit timebase, descriptor table, EDF selection tree, update pipeline,
@@ -237,6 +244,15 @@ reply for each request, in order. It handles one request at a time. The event
 queue runs on the free-running clock, so that no event is missed while the
 command unit's own clock is stopped. Test events go first, and each reset event
 waits in a flag until a cycle without a test event.
+
+The eight test outcome flags of version 2 sit beside the event queue on the
+same free-running clock. A flag is set from the scheduler's TEST_PASS or
+TEST_FAIL event in the cycle in which the scheduler raises it, ahead of the
+queue. A full queue or a stalled fabric therefore never hides an outcome. The
+outcome clear of CONTROL[3] is a strobe registered like the log and
+events-lost clears, and it acts one cycle after the CONTROL word is taken. A
+set in the cycle of the clear wins over the clear. The flags are reset with the
+core domain and keep their value through a fabric-domain reset alone.
 
 Clocks, resets and modes
 ========================
@@ -814,11 +830,12 @@ Verification
 ============
 
 The specification and a Python reference model (decompressor, mask, compactor,
-MISR, EDF order and golden signatures) come before the RTL. The self-checking
-top-level testbench is written from the specification. It models the four
-cores' chains with injectable faults, starts every test from random chain
-contents, and checks every ``chN_chain_in`` value, the pulse spacing and the
-handshake of each core.
+MISR, EDF order and golden signatures) come before the RTL. For version 2 the
+model also gives the outcome flags, and it writes the scenario that the
+``outcome`` run plays. The self-checking top-level testbench is written from
+the specification. It models the four cores' chains with injectable faults,
+starts every test from random chain contents, and checks every
+``chN_chain_in`` value, the pulse spacing and the handshake of each core.
 
 .. list-table::
    :header-rows: 1
@@ -861,6 +878,11 @@ handshake of each core.
        their statuses, a reply at one word per cycle
    * - ``wrap``
      - EDF order and periods across the timebase wrap
+   * - ``outcome``
+     - The outcome scenario of the reference model, step by step: pass and
+       fail on every core, the clear, a clear in the cycle of a pass and of a
+       fail, each reset alone in mid-test, a wake abort and a quiesce timeout
+       setting nothing, and the version in ID
 
 RTL assertions hold that the fetch reads at most one bank per cycle, never
 reads and writes a bank in the same cycle, and enables no bank while it is
