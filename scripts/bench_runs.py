@@ -9,6 +9,7 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+SOURCES = ROOT
 PDK_ROOT = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
 CELL_MODELS = PDK_ROOT / "ihp-sg13g2" / "libs.ref" / "sg13g2_stdcell" / "verilog"
 SRAM_MODELS = PDK_ROOT / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "verilog"
@@ -19,8 +20,21 @@ class CheckError(Exception):
     """A check that cannot run, which counts as a failure."""
 
 
+def use_sources(folder):
+    """Takes design.json and the check harnesses from another source tree, such as the patched copy of an ECO."""
+    global SOURCES
+    SOURCES = ROOT / folder if folder else ROOT
+    if not (SOURCES / "design.json").is_file():
+        raise SystemExit(f"FAIL no design.json in {folder}")
+
+
+def source(name):
+    """A file of the source tree, as a path from the repository root."""
+    return os.path.relpath(SOURCES / name, ROOT)
+
+
 def design():
-    return json.loads((ROOT / "design.json").read_text())
+    return json.loads((SOURCES / "design.json").read_text())
 
 
 def bench_files(override=None):

@@ -156,15 +156,17 @@ def main():
     parser.add_argument("--runs", nargs="+", default=DEFAULT_RUNS, help="bench tests, as in +test=NAME")
     parser.add_argument("--patch", help="patch to one RTL file, applied to a copy for this check only")
     parser.add_argument("--bench-files", nargs="+", help="bench sources in place of design.json's")
+    parser.add_argument("--sources", help="source tree with its own design.json and tb/checks; default the repository")
     parser.add_argument("--build", default="build/checks/enable_counts", help="build folder")
     parser.add_argument("--threads", type=int, default=4, help="compile jobs")
     args = parser.parse_args()
+    bench_runs.use_sources(args.sources)
 
     folder = ROOT / args.build
     try:
         replace = patched_copy(args.patch, folder) if args.patch else {}
-        sources = (bench_runs.rtl_files(replace) + bench_runs.kit_models() + MONITORS
-                   + bench_runs.bench_files(args.bench_files))
+        monitors = [bench_runs.source(name) for name in MONITORS]
+        sources = bench_runs.rtl_files(replace) + bench_runs.kit_models() + monitors + bench_runs.bench_files(args.bench_files)
         top = bench_runs.design()["bench"]["top"]
         executable, build_seconds = bench_runs.verilator_build(folder, top, sources, args.threads)
     except CheckError as error:

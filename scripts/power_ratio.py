@@ -325,9 +325,11 @@ def main():
                         help="a windowed activity file in place of a run's simulation")
     parser.add_argument("--reuse", action="store_true", help="take windowed activity of an earlier call where present")
     parser.add_argument("--bench-files", nargs="+", help="bench sources in place of design.json's")
+    parser.add_argument("--sources", help="source tree with its own design.json and tb/checks; default the repository")
     parser.add_argument("--build", default="build/checks/power_ratio", help="build folder")
     parser.add_argument("--threads", type=int, default=4, help="parallel power sessions")
     args = parser.parse_args()
+    bench_runs.use_sources(args.sources)
 
     folder = ROOT / args.build
     folder.mkdir(parents=True, exist_ok=True)
@@ -341,7 +343,8 @@ def main():
         masters = {name: master for name, master, _ in instances if master.startswith("RM_")}
         energies = sram_energies()
         files = package_files() + bench_runs.kit_models() + [str(netlist.absolute())]
-        files += [str(ROOT / name) for name in DUMP] + [str(ROOT / name) for name in bench_runs.bench_files(args.bench_files)]
+        files += [str(ROOT / bench_runs.source(name)) for name in DUMP]
+        files += [str(ROOT / name) for name in bench_runs.bench_files(args.bench_files)]
         file_list = folder / "files.f"
         file_list.write_text("\n".join(files) + "\n")
     except CheckError as error:

@@ -141,8 +141,10 @@ def main():
     parser.add_argument("--simulator", required=True,
                         help="simulator command with {top}, {files} (a file list) and {plusargs}")
     parser.add_argument("--seed", type=int, default=1, help="seed of the random shift data")
+    parser.add_argument("--sources", help="source tree with its own design.json and tb/checks; default the repository")
     parser.add_argument("--build", default="build/checks/scan_shift", help="build folder")
     args = parser.parse_args()
+    bench_runs.use_sources(args.sources)
 
     folder = ROOT / args.build
     folder.mkdir(parents=True, exist_ok=True)
@@ -162,7 +164,7 @@ def main():
         masters = {master for master in instances.values() if FLOP.match(master)}
         write_layout(folder / "ist_scan_layout.sv", chains, masters)
         files = [str(folder / "ist_scan_layout.sv")] + bench_runs.kit_models() + [str(netlist.absolute())]
-        files += [str(ROOT / name) for name in HARNESS]
+        files += [str(ROOT / bench_runs.source(name)) for name in HARNESS]
         file_list = folder / "files.f"
         file_list.write_text("\n".join(files) + "\n")
     except CheckError as error:

@@ -37,8 +37,10 @@ def main():
     which.add_argument("--rtl", action="store_true", help="the RTL of design.json instead of a netlist")
     which.add_argument("--design", help="another SystemVerilog file with a module ist_top")
     parser.add_argument("--simulator", required=True, help="four-state simulator command with {top}, {files} and {plusargs}")
+    parser.add_argument("--sources", help="source tree with its own design.json and tb/checks; default the repository")
     parser.add_argument("--build", default="build/checks/xprop_reset", help="build folder")
     args = parser.parse_args()
+    bench_runs.use_sources(args.sources)
 
     folder = ROOT / args.build
     folder.mkdir(parents=True, exist_ok=True)
@@ -48,7 +50,7 @@ def main():
         print(f"FAIL {error}")
         sys.exit(1)
     file_list = folder / "files.f"
-    file_list.write_text("\n".join(files + [str(ROOT / name) for name in HARNESS]) + "\n")
+    file_list.write_text("\n".join(files + [str(ROOT / bench_runs.source(name)) for name in HARNESS]) + "\n")
 
     command = shlex.split(args.simulator.format(top=TOP, files=file_list, plusargs=""))
     log = folder / "simulation.log"
