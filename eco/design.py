@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Writes the design description of the patched sources: every path moves under the copy, and the bench gains its
-outcome run."""
+"""Writes the design description of the patched sources: every path moves under the copy. The bench keeps its twelve
+runs, and plays the outcome case inside fail_log."""
 
 import json
 import sys
@@ -19,8 +19,6 @@ bench = design["bench"]
 bench["files"] = moved(bench["files"])
 bench["inc"] = moved(bench["inc"])
 bench["data"] = moved(bench["data"])
-if "+test=outcome" not in bench["plusargs"]:
-    bench["plusargs"].append("+test=outcome")
 design["model"] = f"{copy}/{design['model']}"
 json.dump(design, sys.stdout, indent=2)
 print()
