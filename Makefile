@@ -273,8 +273,8 @@ endif
 # SIGNOFF_FLAGS passes --record, which renews runs/signoff.csv, or --release, which applies the release bars.
 # The sign-off command stays on a line of its own, so that make -n prints it and does not run it.
 .PHONY: signoff
-signoff: $(RESULTS)/final.def handoff $(FLOW_BUILD)/routed.png
-	@rm -f $(FLOW_BUILD)/signoff.failed build/signoff_checks.txt
+signoff: $(RESULTS)/final.def handoff $(FLOW_BUILD)/routed.png eco-inputs
+	@rm -f $(FLOW_BUILD)/signoff.failed build/signoff_checks.txt $(ECO_BUILD)/signoff_checks.txt
 	git rev-parse --short HEAD > build/signoff_commit.txt; git status --porcelain --untracked-files=no >> build/signoff_commit.txt
 	signoff run signoff/ist_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(FLOW_BUILD)/signoff.log; \
 	  [ $${PIPESTATUS[0]} -eq 0 ] || touch $(FLOW_BUILD)/signoff.failed
@@ -282,8 +282,14 @@ signoff: $(RESULTS)/final.def handoff $(FLOW_BUILD)/routed.png
 	  { echo "==== $$check"; $(MAKE) --no-print-directory CHECK_STAGE=final $$check 2>&1 \
 	    || { echo "$$check failed"; touch $(FLOW_BUILD)/signoff.failed; }; } | tee -a build/signoff_checks.txt; \
 	done
+	signoff run signoff/ist_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(ECO_BUILD)/signoff.log; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || touch $(FLOW_BUILD)/signoff.failed
+	@for check in $(ECO_SIGNOFF_CHECKS); do \
+	  { echo "==== $$check"; $(MAKE) --no-print-directory CHECK_STAGE=final $$check 2>&1 \
+	    || { echo "$$check failed"; touch $(FLOW_BUILD)/signoff.failed; }; } | tee -a $(ECO_BUILD)/signoff_checks.txt; \
+	done
 	@if [ -e $(FLOW_BUILD)/signoff.failed ]; then echo "sign-off or a check of the project failed"; exit 1; fi
-	@echo "sign-off and every check of the project passed on the final database"
+	@echo "sign-off and every check of the project passed on the final databases of release 1.1 and of the ECO"
 
 # ---------------------------------------------------------------- checks of the placed design
 PLACED_ODB = $(LAYOUT_RESULTS)/3_6_place_repair_timing.odb
@@ -413,7 +419,7 @@ clean-flow:
 	find $(FLOW_BUILD) -mindepth 1 -maxdepth 1 ! -name STATUS.md -exec rm -rf {} +
 
 # ---------------------------------------------------------------- model, bench and the CI entry point
-.PHONY: cases test-model function ci
+.PHONY: cases test-model function eco-function ci
 
 # Case files of the bench, from the reference model
 cases:
@@ -426,10 +432,15 @@ test-model:
 function:
 	signoff run signoff/ist_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
 
+# Lock, design description and the patched bench of the ECO configuration
+eco-function: eco-src
+	signoff run signoff/ist_top_eco.toml --only lock,design,bench --out build/signoff/eco-function -j $(THREADS)
+
 # The test command of the README
 ci:
 	$(MAKE) test-model
 	$(MAKE) function
+	$(MAKE) eco-function
 	$(MAKE) ci-flow
-	@echo "ci: model tests, sign-off function checks and the flow through placement passed"
-	@echo "3 passed, 0 failed"
+	@echo "ci: model tests, sign-off function checks of both configurations and the flow through placement passed"
+	@echo "4 passed, 0 failed"
