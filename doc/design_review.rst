@@ -305,3 +305,115 @@ power fell from 42.5% to 34.7% of full load and idle from 13.7% to 11.4%
        nearly the whole cycle.
      - sign-off timing with the clock tree built, clock gating checks at
        the slow corner included
+
+Outcome flags of release 1.2
+============================
+
+Version 2 adds the per-core outcome flags in STATUS[55:48], the outcome clear
+in CONTROL[3] and the version 2 in ID (*Pitlochry-IST Interface*, section Test
+outcomes). The block changes by an ECO on release 1.1's routed database, so
+the change was read against the interface and against that database, case by
+case, before the ECO script was written. The flags sit in the command unit
+beside the event queue, on the free-running clk_core behind a clock gate of
+their own, and are set from the scheduler's event register. The output word
+of a register read takes the flags and the new version between its old logic
+and its flops. Record 017 has the plan and the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 22
+
+   * - No.
+     - Case worked through
+     - Severity
+     - Outcome
+     - Covered by
+   * - U1
+     - A test ends in the cycle in which the outcome clear acts. The clear
+       and the set meet in the same flop.
+     - checked
+     - The next value is the old flags without the clear, OR the set, so
+       the test's own bit stays and the others clear. The flags' gate opens
+       for either.
+     - ``fail_log`` (the clear swept across the test end over consecutive
+       core edges, each trial checked against the events-lost count); the
+       fault in which the clear wins fails the testbench
+   * - U2
+     - A core-domain reset alone in the middle of a test. The test ends
+       without an end event.
+     - checked
+     - The flags take the command unit's core-domain reset, so they read 0
+       from the first cycle after the reset. No end event means no flag.
+     - ``fail_log`` (reset in mid-test, STATUS read in the first cycle
+       after it); the fault without a reset fails ``wake``, ``core_reset``
+       and ``fail_log``
+   * - U3
+     - A fabric-domain reset alone while a test runs. The test goes on, and
+       its end event may wait in the queue.
+     - checked
+     - The flags have no fabric-domain reset, and the flag is set when the
+       event is raised, not when it is sent, so the outcome is kept.
+     - ``fail_log`` (reset in mid-test, STATUS read in the first cycle
+       after it); the fault in which the fabric reset clears the flags
+       fails the testbench
+   * - U4
+     - A test ends while the event queue is full, so its end event is lost.
+     - checked
+     - The flags are set from the scheduler's event register ahead of the
+       queue, so a lost event still sets its bit.
+     - ``fail_log`` (each collision trial drops the end event from a full
+       queue)
+   * - U5
+     - A register read of STATUS or ID is built in the cycle in which an
+       event's second word goes out.
+     - checked
+     - The new read terms hold only in the register-send state while no
+       event word is being finished, exactly where the RTL selects the
+       register value, so every other word of the output register is as in
+       release 1.1.
+     - sign-off equivalence of the ECO netlist with the synthesized patched
+       RTL; ``backpressure`` (register reads against a stalled egress)
+   * - U6
+     - The nine new flops join the scan chains. One chain growing by nine
+       would leave the clk_core chains 610 to 620 flops long, against the
+       rule that they are balanced within a domain.
+     - checked
+     - Each new flop goes into a different chain, the nearest of the
+       shortest ones, so the clk_core chains hold 611 or 612 flops. Chain 15
+       (clk_fabric, 703 flops) stays the longest, so a pattern still shifts
+       in 703 cycles. The chain description is written again with them.
+     - scan-shift check through all 16 chains of the ECO netlist
+   * - U7
+     - Hold on the new paths: the event register is on the scheduler's gated
+       leaf and the flags behind a new gate on a free-running leaf, and the
+       new scan hops are short.
+     - risk
+     - Hold is repaired on the new endpoints alone, to 0.05 ns, on
+       sign-off's extraction, and the ECO routes again after each repair.
+       The flags' gate takes the free-running leaf whose arrival puts the
+       flags' clock nearest to the outcome clear's, since the nearest leaf
+       left the flags 0.41 ns late and a scan hop 0.06 ns short of hold.
+     - sign-off slack in every mode and corner, and the hold report
+   * - U8
+     - The leaves that take the new flops.
+     - checked
+     - The flags' gate takes a free load of a clk_core leaf within 400 um
+       (U7) and drives its eight flags, the fanout limit. A leaf is a net
+       that drives sinks alone, because a load on a trunk delayed a whole
+       subtree and broke hold on a path of release 1.1. The outcome clear
+       takes a free load of the events-lost clear's leaf. The scan-enable tree has
+       no free load near the command unit, so two new leaf buffers hang
+       under the nearest tree net with room.
+     - sign-off clocks and electrical; the clock check
+   * - U9
+     - Scan shift and capture through the flags' gate.
+     - checked
+     - The gate's test enable is on scan_enable like every other gate, so
+       it is open in both test modes.
+     - scan-shift check through all 16 chains
+   * - U10
+     - The version moves from 1 to 2 in ID[15:8].
+     - checked
+     - Bits 8 and 9 of the output word change only for a read of index 0.
+     - every run's reset check reads ID; the fault that keeps version 1
+       fails all twelve runs

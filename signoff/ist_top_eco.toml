@@ -63,3 +63,74 @@ reason = "in test mode each domain's reset comes straight from its port past the
 # The kit's extra rules run on one core each and took over half an hour on this die; a release of over 10,000
 # cells leaves them out too
 extra_rules = false
+
+# The change as an ECO on release 1.1's final database: the layout outside the new cells stays as it was
+[frozen]
+start = "build/flow/results/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["eco_outcome_gate", "u_command.outcome*"]
+reason = """netlist and logic are left out because the change adds registers, gates and connections to the command \
+unit's read path and to a scan chain. base_layers is left out because new cells stand in sites that fill held. No \
+layer is held because the touched nets are routed again on Metal2 to Metal5, beside wires that keep their place. \
+The clock tree gains the flags' clock gate on a free load of a clk_core leaf, the eight flags behind it and the \
+outcome clear on a free load of the command unit's gated leaf, which the except list names."""
+
+# Targets of the ECO from its plan (record 017): the 68 cells of the change, buffers for the nets of release 1.1
+# that it takes over the fanout limit and room for repair of the new paths, no cell of release 1.1 removed or
+# moved, and the touched nets with the neighbours that the router moves
+[[goal]]
+figure = "cells_added"
+max = 80
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 600
+
+# Faults planted in the changed RTL, each of which the patched testbench must catch
+[[fault]]
+patch = "eco/faults/outcome_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/outcome_pass_fail_swapped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/outcome_core_off_by_one.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/outcome_fabric_reset_clears.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/outcome_not_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/outcome_version_1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/outcome_wake_abort_sets.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/outcome_lost_clear_clears.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/outcome_clear_lost_on_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/outcome_status_shifted.patch"
+fails = "bench"
