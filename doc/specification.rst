@@ -305,7 +305,9 @@ Scan uses the kit's scan flops (``sg13g2_sdfrbp``). They are swapped in by a
 script after the floorplan and stitched by location after the first global
 placement into 16 chains, 15 on ``clk_core`` and chain 15 on ``clk_fabric``,
 balanced within each domain. No chain ends on the first stage of a
-synchronizer. The chain description is a hand-off view.
+synchronizer. The chain description is a hand-off view. Version 2 adds nine
+flops by ECO, each in a different clk_core chain, so its clk_core chains hold
+611 or 612 flops and chain 15 (703 flops) still sets the shift length.
 
 Clock gates are ``sg13g2_slgcp_1`` cells, with the test enable on
 ``scan_enable``. The RTL instantiates 40 of them in ``ist_clock_gate``. The
@@ -831,8 +833,8 @@ Verification
 
 The specification and a Python reference model (decompressor, mask, compactor,
 MISR, EDF order and golden signatures) come before the RTL. For version 2 the
-model also gives the outcome flags, and it writes the scenario that the
-``outcome`` run plays. The self-checking top-level testbench is written from
+model also gives the outcome flags, and it writes the scenario that
+``fail_log`` plays at its end in version 2. The self-checking top-level testbench is written from
 the specification. It models the four cores' chains with injectable faults,
 starts every test from random chain contents, and checks every
 ``chN_chain_in`` value, the pulse spacing and the handshake of each core.
@@ -878,11 +880,13 @@ starts every test from random chain contents, and checks every
        their statuses, a reply at one word per cycle
    * - ``wrap``
      - EDF order and periods across the timebase wrap
-   * - ``outcome``
-     - The outcome scenario of the reference model, step by step: pass and
-       fail on every core, the clear, a clear in the cycle of a pass and of a
-       fail, each reset alone in mid-test, a wake abort and a quiesce timeout
-       setting nothing, and the version in ID
+
+In version 2, ``fail_log`` then plays the outcome scenario of the reference
+model step by step: pass and fail on every core, the clear, a clear in the
+cycle of a pass and of a fail, each reset alone in mid-test with a STATUS read
+in the first cycle after it, a wake abort and a quiesce timeout setting
+nothing, and the version in ID. The bench has twelve runs at most, so the
+scenario joins an existing run.
 
 RTL assertions hold that the fetch reads at most one bank per cycle, never
 reads and writes a bank in the same cycle, and enables no bank while it is
