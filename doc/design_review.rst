@@ -398,7 +398,12 @@ and its flops. Record 017 has the plan and the runs.
      - The leaves that take the new flops.
      - checked
      - The flags' gate takes a free load of a clk_core leaf within 400 um
-       (U7) and drives its eight flags, the fanout limit. A leaf is a net
+       (U7) and drives a leaf buffer of its own, which drives the eight
+       flags, the fanout limit. The first sign-off run of the ECO had the
+       gate drive the flags directly and failed the clock slew limit at the
+       typical corner (0.30 ns against 0.15 ns, record 017); the ECO script
+       now also fails if a new flop's clock slew exceeds the worst of
+       release 1.1's flops at the slow corner. A leaf is a net
        that drives sinks alone, because a load on a trunk delayed a whole
        subtree and broke hold on a path of release 1.1. The outcome clear
        takes a free load of the events-lost clear's leaf. The scan-enable tree has

@@ -52,16 +52,18 @@ eco-layout: $(ECO_RESULTS_DIR)/final.def
 $(ECO_STAMPS)/layout.hash: $(RESULTS)/final.def FORCE
 	$(call stamp,eco/rtl.patch $(ECO_LAYOUT_SCRIPTS) $(RESULTS)/final.def $(RESULTS)/scan_chains.txt,)
 
+# $(call eco_env,layout folder,report folder): what the ECO script reads
+eco_env = ECO_ODB=$(RESULTS)/final.odb ECO_SDC=$(LAYOUT_RESULTS)/6_final.sdc ECO_CHAINS=$(RESULTS)/scan_chains.txt \
+	  ECO_OUT=$(1) ECO_BUILD=$(2) ECO_LIBS_SLOW='$(KIT_SLOW_LIBS)' ECO_LIBS_FAST='$(KIT_FAST_LIBS)' \
+	  ECO_RULES=$(RC_RULES) ECO_LEFS='$(KIT_TECH_LEF) $(KIT_CELL_LEFS)' ECO_THREADS=$(THREADS) ECO_WIRE_RC=$(KIT_WIRE_RC) \
+	  ESTIMATE_HOOK=$(CURDIR)/tools/estimate_rules.tcl ESTIMATE_RULES=$(RC_RULES) \
+	  PROJECT_DIR=$(CURDIR) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
+
 $(ECO_RESULTS_DIR)/final.def: $(ECO_STAMPS)/layout.hash $(RESULTS)/final.def
 	rm -rf $(ECO_LAYOUT) $(ECO_RESULTS_DIR)
 	mkdir -p $(ECO_LAYOUT) $(ECO_RESULTS_DIR)
-	ECO_ODB=$(RESULTS)/final.odb ECO_SDC=$(LAYOUT_RESULTS)/6_final.sdc ECO_CHAINS=$(RESULTS)/scan_chains.txt \
-	  ECO_OUT=$(ECO_LAYOUT) ECO_BUILD=$(ECO_BUILD) ECO_LIBS_SLOW='$(KIT_SLOW_LIBS)' ECO_LIBS_FAST='$(KIT_FAST_LIBS)' \
-	  ECO_RULES=$(RC_RULES) ECO_LEFS='$(KIT_TECH_LEF) $(KIT_CELL_LEFS)' ECO_THREADS=$(THREADS) ECO_WIRE_RC=$(KIT_WIRE_RC) \
-	  ESTIMATE_HOOK=$(CURDIR)/tools/estimate_rules.tcl ESTIMATE_RULES=$(RC_RULES) \
-	  PROJECT_DIR=$(CURDIR) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
-	  $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) eco/outcome.tcl > $(ECO_BUILD)/eco.log 2>&1 \
-	  || { tail -n 30 $(ECO_BUILD)/eco.log; exit 1; }
+	$(call eco_env,$(ECO_LAYOUT),$(ECO_BUILD)) $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) eco/outcome.tcl \
+	  > $(ECO_BUILD)/eco.log 2>&1 || { tail -n 30 $(ECO_BUILD)/eco.log; exit 1; }
 	$(LAYOUT_MAKE) FLOW_VARIANT=eco12 do-6_report
 	$(LAYOUT_MAKE) FLOW_VARIANT=eco12 do-gds
 	cp $(ECO_LAYOUT)/6_final.odb $(ECO_RESULTS_DIR)/final.odb
@@ -72,11 +74,35 @@ $(ECO_RESULTS_DIR)/final.def: $(ECO_STAMPS)/layout.hash $(RESULTS)/final.def
 	cp $(ECO_LAYOUT)/6_final.def $@
 	cat $(ECO_BUILD)/eco.txt
 
+# The ECO script's own check of the new flops' clock slew, seen failing: with the flags clocked straight from their
+# gate, as in the first layout of the change, the script must stop on that check.
+ECO_FAULT = $(ECO_BUILD)/fault_clock
+.PHONY: test-eco-clock-slew
+test-eco-clock-slew: $(RESULTS)/final.def
+	rm -rf $(ECO_FAULT)
+	mkdir -p $(ECO_FAULT)
+	cp eco/outcome.tcl $(ECO_FAULT)/outcome.tcl
+	patch -s $(ECO_FAULT)/outcome.tcl < tests/cases/eco_clock_direct.patch
+	@if $(call eco_env,$(ECO_FAULT),$(ECO_FAULT)) $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) $(ECO_FAULT)/outcome.tcl \
+	  > $(ECO_FAULT)/eco.log 2>&1; then echo "the ECO passed with the flags clocked straight from their gate"; exit 1; fi
+	@grep "clock slew at the new flops" $(ECO_FAULT)/eco.log \
+	  || { tail -n 20 $(ECO_FAULT)/eco.log; echo "the ECO failed, but not on the clock slew of the new flops"; exit 1; }
+	@echo "the ECO's clock slew check stopped the layout with the flags clocked straight from their gate"
+ECO_SIGNOFF_CHECKS += test-eco-clock-slew
+
 # Picture of the ECO's final layout
 $(ECO_BUILD)/routed.png: $(ECO_RESULTS_DIR)/final.def flow/image.tcl
 	LEF_FILES='$(KIT_TECH_LEF) $(KIT_CELL_LEFS)' IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIRES=0 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -threads $(THREADS) flow/image.tcl > $(ECO_BUILD)/image_routed.log 2>&1
 
+# The strip of the placement that holds the ECO's new cells, coloured by kind over release 1.1's cells
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/eco_cells.png
+$(ECO_BUILD)/eco_cells.png: $(ECO_RESULTS_DIR)/final.def $(RESULTS)/final.def eco/picture.py scripts/placement_units.py
+	$(PYTHON_EXE) eco/picture.py --start $(RESULTS)/final.def --def $(ECO_RESULTS_DIR)/final.def --lef $(KIT_CELL_LEFS) \
+	  --output $@
+
 # Everything that the ECO's sign-off and checks read
 .PHONY: eco-inputs
-eco-inputs: $(ECO_RESULTS_DIR)/final.def $(ECO_BUILD)/synth/synth.v eco-handoff $(ECO_BUILD)/routed.png
+eco-inputs: $(ECO_RESULTS_DIR)/final.def $(ECO_BUILD)/synth/synth.v eco-handoff $(ECO_BUILD)/routed.png \
+	$(ECO_BUILD)/eco_cells.png

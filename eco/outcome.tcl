@@ -126,6 +126,19 @@ proc limit_misses {} {
 set before [list [worst_slack -max -scene slow] [worst_slack -min -scene fast] [worst_slack -min -scene slow] none none none \
     [limit_misses]]
 set pins_before [net_pins]
+
+# Worst slew at the clock pins of registers, at the slow corner with the tree propagated; the new clock pins may be
+# no worse than the worst of release 1.1, whose tree met sign-off's clock slew limit
+proc clock_slew {insts} {
+    set worst 0
+    foreach inst $insts {
+        set slew [get_property [sta::db_to_sta_pin [$inst findITerm CLK]] slew_max]
+        if {$slew > $worst} { set worst $slew }
+    }
+    return $worst
+}
+set release_flops [dict values $registers]
+set release_clock_slew [clock_slew $release_flops]
 set cells_before [llength [$block getInsts]]
 set masters_before {}
 foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
@@ -202,13 +215,18 @@ set keep [gate eco_outcome_keep sg13g2_inv_1 [list A $clear]]
 set enable [gate eco_outcome_enable sg13g2_or3_1 [list A $clear B $test_pass C $test_fail] X]
 set flag_clock [add_net eco_outcome_clock]
 set clock_gate [add_cell eco_outcome_gate sg13g2_slgcp_1 [list GATE $enable GCLK $flag_clock]]
+# The gate drives a leaf buffer of its own, as each clock gate of release 1.1 drives leaves of the tree: the gate
+# alone, with the eight flops spread over 140 um, gave their clock pins 0.30 ns of slew at the typical corner,
+# twice sign-off's clock slew limit.
+set flag_leaf_clock [add_net eco_outcome_leaf_clock]
+set leaf_buffer [add_cell eco_outcome_gate_leaf sg13g2_buf_4 [list A $flag_clock X $flag_leaf_clock]]
 set flags {}
 foreach bit {0 1 2 3 4 5 6 7} {
     set flag($bit) [add_net "u_command.outcome\\\[$bit\\\]"]
     set next [add_net "eco_outcome_next_${bit}_out"]
     add_cell eco_outcome_next_$bit sg13g2_a21o_1 [list A1 $flag($bit) A2 $keep B1 $set_bit($bit) X $next]
     lappend flags [add_cell "u_command.outcome\\\[$bit\\\]\$_DFFE_PP0P_" sg13g2_sdfrbpq_1 \
-        [list D $next Q $flag($bit) CLK $flag_clock]]
+        [list D $next Q $flag($bit) CLK $flag_leaf_clock]]
 }
 
 # Register read: REG_SEND (state 8) of index 0 (ID) or 2 (STATUS), while no event word is being finished. The ID's
@@ -340,9 +358,11 @@ foreach net [$block getNets] {
 }
 
 # Of the leaves with room within 400 um, the gate takes the one that brings the flags' clock nearest to the outcome
-# clear's at the fast corner. Every new path starts or ends at a register of the command unit or the scheduler, and
-# the nearest leaf alone had put the flags 0.41 ns behind the outcome clear, which broke hold on the scan hop
-# between them.
+# clear's at the fast corner, among those that clock the flags no later at the slow corner than release 1.1's latest
+# register. Every new path starts or ends at a register of the command unit or the scheduler, and the nearest leaf
+# alone had put the flags 0.41 ns behind the outcome clear, which broke hold on the scan hop between them. The
+# closest arrival alone, with the leaf buffer, made the flags the latest registers of clk_core at the slow corner and
+# added 0.022 ns to its skew.
 proc clock_arrival {iterm} {
     with_output_to_variable text [list report_arrival -scene fast -digits 4 [$iterm getName]]
     if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
@@ -350,22 +370,35 @@ proc clock_arrival {iterm} {
     }
     expr {($early + $late) / 2.0}
 }
+proc latest_arrival {iterms} {
+    set latest 0
+    foreach iterm $iterms {
+        set arrival [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+        if {$arrival > $latest} { set latest $arrival }
+    }
+    return $latest
+}
+set release_latest [latest_arrival [lmap inst $release_flops { $inst findITerm CLK }]]
 set target [clock_arrival [$lost_clear findITerm CLK]]
-set probe [[lindex $flags 0] findITerm CLK]
+set flag_clocks [lmap inst $flags { $inst findITerm CLK }]
+set probe [lindex $flag_clocks 0]
 set flag_leaf ""
 foreach net $core_leaves {
     if {[load_count $net] >= $fanout_limit} continue
     if {[distance [centre [driver $net]] [centre $clock_gate]] > 400 * $dbu} continue
     [$clock_gate findITerm CLK] connect $net
     set gap [expr {abs([clock_arrival $probe] - $target)}]
+    set late [expr {[latest_arrival $flag_clocks] > $release_latest}]
     [$clock_gate findITerm CLK] disconnect
-    if {$flag_leaf eq "" || $gap < $best_gap} {
+    if {$flag_leaf eq "" || $late < $best_late || ($late == $best_late && $gap < $best_gap)} {
         set flag_leaf $net
         set best_gap $gap
+        set best_late $late
     }
 }
 if {$flag_leaf eq ""} { error "no clk_core leaf with a free load near the flags' gate" }
 [$clock_gate findITerm CLK] connect $flag_leaf
+set flags_latest [latest_arrival $flag_clocks]
 
 # Core-domain reset: the nets behind the events-lost clear's reset source
 set reset_source [source_of [pin_net $lost_clear RESET_B]]
@@ -458,7 +491,7 @@ while {[llength $left]} {
     set position [lsearch -exact $chain_flops($number) $previous]
     set chain_flops($number) [linsert $chain_flops($number) [expr {$position + 1}] [string map {\\ {}} [$inst getName]]]
     incr chain_length($number)
-    lappend insertions [list $number [$inst getName] $previous $following]
+    lappend insertions [list $number [$inst getName] $previous $following $chain_length($number)]
     set left [lsearch -all -inline -not -exact $left $inst]
 }
 
@@ -551,6 +584,7 @@ foreach name [touched_nets] {
     set xs [lmap iterm $moved { lindex [centre [$iterm getInst]] 0 }]
     set ys [lmap iterm $moved { lindex [centre [$iterm getInst]] 1 }]
     set middle [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    if {![llength $old_loads]} { error "new net $name has [load_count $net] loads, over the fanout limit" }
     set nearest [lindex $old_loads 0]
     foreach iterm $old_loads {
         if {[distance [centre [$iterm getInst]] $middle] < [distance [centre [$nearest getInst]] $middle]} { set nearest $iterm }
@@ -678,6 +712,11 @@ while {$rounds < 3 && ([endpoint_slack max slow] < 0.3 || [endpoint_slack min fa
 }
 set touched [touched_nets]
 check_placement
+set new_clock_slew [clock_slew $new_flops]
+if {$new_clock_slew > $release_clock_slew} {
+    error "clock slew at the new flops [format %.3f $new_clock_slew] ns, over release 1.1's worst\
+[format %.3f $release_clock_slew] ns"
+}
 
 # ---------------------------------------------------------------- result
 with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
@@ -722,13 +761,15 @@ puts $report "Release 1.2 ECO: [llength $added_cells] cells of the change ([llen
 buffers, $resized cells of release 1.1 resized, [llength $touched] nets routed again"
 puts $report "fill: $lifted fill cells of release 1.1 removed under new cells, $new_fill new fill cells in their remaining sites"
 foreach insertion $insertions {
-    lassign $insertion number name previous following
-    puts $report "chain $number, now $chain_length($number) flops: $name after $previous"
+    lassign $insertion number name previous following length
+    puts $report "chain $number, $length flops with $name after $previous"
 }
 puts $report "clock: the flags' gate on [$flag_leaf getName], now [load_count $flag_leaf] loads, the flags'\
-clock [format %.3f $best_gap] ns from the outcome clear's at the fast corner before routing; the outcome clear on\
+clock [format %.3f $best_gap] ns from the outcome clear's at the fast corner and at most [format %.3f $flags_latest] ns\
+at the slow corner (release 1.1's latest register [format %.3f $release_latest] ns) before routing; the outcome clear on\
 [[pin_net $clear_flop CLK] getName], now [load_count [pin_net $clear_flop CLK]] loads"
 puts $report [format "%-32s %10s %10s" figure before after]
+puts $report [format "%-32s %10.3f %10.3f" "clock slew, 1.1 flops / new, slow" $release_clock_slew $new_clock_slew]
 foreach name {"setup slack, slow" "hold slack, fast" "hold slack, slow" "new paths setup, slow" \
               "new paths hold, fast" "new paths hold, slow" "slew, load and fanout misses"} old $before new $after {
     if {[string is double -strict $old]} { set old [format %.3f $old] }

@@ -68,12 +68,12 @@ extra_rules = false
 [frozen]
 start = "build/flow/results/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco_outcome_gate", "u_command.outcome*"]
+except = ["eco_outcome_gate*", "u_command.outcome*"]
 reason = """netlist and logic are left out because the change adds registers, gates and connections to the command \
 unit's read path and to a scan chain. base_layers is left out because new cells stand in sites that fill held. No \
 layer is held because the touched nets are routed again on Metal2 to Metal5, beside wires that keep their place. \
-The clock tree gains the flags' clock gate on a free load of a clk_core leaf, the eight flags behind it and the \
-outcome clear on a free load of the command unit's gated leaf, which the except list names."""
+The clock tree gains the flags' clock gate on a free load of a clk_core leaf, the gate's leaf buffer, the eight \
+flags behind it and the outcome clear on a free load of the command unit's gated leaf, which the except list names."""
 
 # Targets of the ECO from its plan (record 017): the 68 cells of the change, buffers for the nets of release 1.1
 # that it takes over the fanout limit and room for repair of the new paths, no cell of release 1.1 removed or
