@@ -419,7 +419,7 @@ clean-flow:
 	find $(FLOW_BUILD) -mindepth 1 -maxdepth 1 ! -name STATUS.md -exec rm -rf {} +
 
 # ---------------------------------------------------------------- model, bench and the CI entry point
-.PHONY: cases test-model function eco-function ci
+.PHONY: cases test-model check-docs test-check-docs function eco-function ci
 
 # Case files of the bench, from the reference model
 cases:
@@ -427,6 +427,20 @@ cases:
 
 test-model:
 	python3 -m pytest -q -p no:cacheprovider tests/model
+
+# The project's reStructuredText documents parse without a warning
+DOCS = $(sort $(wildcard doc/*.rst runs/*.rst tb/*.rst tools/*.rst))
+check-docs:
+	python3 scripts/check_docs.py $(DOCS)
+
+test-check-docs:
+	@mkdir -p build/checks
+	@if python3 scripts/check_docs.py tests/cases/doc_faults.rst > build/checks/doc_faults.log 2>&1; then \
+	  cat build/checks/doc_faults.log; echo "the document check passed a document with planted faults"; exit 1; fi
+	@for f in 'Title underline too short' 'Unknown interpreted text role' 'emphasis start-string without end-string' \
+	  'row 2 does not contain the same number of items'; do \
+	  grep -q "$$f" build/checks/doc_faults.log || { cat build/checks/doc_faults.log; echo "missed: $$f"; exit 1; }; done
+	@echo "the document check found each of the four planted faults"
 
 # Lock, design description, bench, coverage and mutants, by the sign-off command
 function:
@@ -439,8 +453,9 @@ eco-function: eco-src
 # The test command of the README
 ci:
 	$(MAKE) test-model
+	$(MAKE) check-docs test-check-docs
 	$(MAKE) function
 	$(MAKE) eco-function
 	$(MAKE) ci-flow
-	@echo "ci: model tests, sign-off function checks of both configurations and the flow through placement passed"
-	@echo "4 passed, 0 failed"
+	@echo "ci: model tests, the document check, sign-off function checks of both configurations and the flow through placement passed"
+	@echo "5 passed, 0 failed"
