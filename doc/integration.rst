@@ -11,6 +11,14 @@ The ports and their behaviour are specified in the *Pitlochry-IST Interface*,
 and the derivation of the port budgets in the *Pitlochry-IST Specification*,
 section Budgets.
 
+These notes describe release 1.2, version 2 of the block. It is release 1.1's
+routed layout with the per-core test outcome flags added by a functional ECO:
+STATUS[55:48], the outcome clear in CONTROL[3] and version 2 in ID[15:8]
+(*Pitlochry-IST Interface*, section Test outcomes). Its outline, pins, pin
+order, supply taps and abstract are release 1.1's, and no cell of release 1.1
+moved. Section Changes in release 1.2 lists what changes for the SoC. Where a
+figure below differs between the releases, both are given.
+
 Outline and pins
 ================
 
@@ -100,11 +108,14 @@ under test shifts and captures on its own clock in the cycles in which
 ``chN_clock_enable`` is high, and the channel and wrapper ports are timed
 against ``clk_core`` at the block boundary. The SoC's clock tree must therefore
 deliver the cores' clock balanced to the block's registers, not to its clock
-pin. Inside the block, ``clk_core`` reaches its registers 1.94 to 2.32 ns after
-the pin at the slow corner (mean 2.13 ns) and 0.79 to 0.94 ns after it at the
-fast corner. ``clk_fabric`` reaches its registers 0.82 to 0.85 ns after the pin
-at the slow corner. The timing models hold these latencies, so the SoC's
-timer sees them without further settings.
+pin. Inside the block of release 1.2, ``clk_core`` reaches its registers 1.98
+to 2.60 ns after the pin at the slow corner (mean 2.23 ns) and 0.85 to 1.21 ns
+after it at the fast corner. ``clk_fabric`` reaches its registers 0.89 to
+0.93 ns after the pin at the slow corner. These are the mean of early and late
+arrival from the clock check of the release 1.2 database; release 1.1's are
+the same but for the latest clk_core register at the slow corner, 2.58 ns. The
+timing models hold these latencies, so the SoC's timer sees them without
+further settings.
 
 ``clk_fabric`` (100 MHz) is the clock of the packet port. It is asynchronous to
 ``clk_core``, and the block synchronizes everything that crosses between them.
@@ -314,7 +325,7 @@ Hand-off views
 ==============
 
 ``make handoff`` builds every view from the final routed database into
-``build/handoff/``. Each timing view is written in a session of its own, with
+``build/handoff/``. Each timing view is written in a run of its own, with
 only that corner's cell and SRAM libraries loaded. The views are written from
 the constraints without the inputs' driving cell, which would otherwise be
 counted into every arc.
@@ -484,9 +495,10 @@ between ``scan_in`` and the flop, so that the flop holds the complement of the
 bit shifted in, and ``scan_out_inverted`` says the same of the scan output.
 Flop names are instance names of ``ist_top.v`` without Verilog escapes.
 
-In the current layout the trace finds 16 complete chains: chains 0 and 7 hold
-610 flops, chains 1 to 6 and 8 to 14 hold 611, all on ``clk_core``, and chain
-15 holds 703 flops on ``clk_fabric``. No chain inverts.
+In release 1.2 the trace finds 16 complete chains: chains 0, 2 to 6, 11 and
+12 hold 612 flops, chains 1, 7 to 10, 13 and 14 hold 611, all on
+``clk_core``, and chain 15 holds 703 flops on ``clk_fabric``. No chain inverts.
+In release 1.1 chain 0 holds 610 flops and chains 1 to 14 hold 611.
 
 Test mode
 =========
@@ -511,8 +523,8 @@ power. Drops in a hierarchy add, so this 2% is the block's share only. The
 drop of the SoC's grid up to the taps comes on top of it and must fit in the
 SoC's own share of its supply limit.
 
-Sign-off of release 1.1 (run 016) measured 0.50% (6.0 mV) on both VDD and VSS
-at full load, where the block draws 38.6 mW at the typical corner (the SRAM
+Sign-off of release 1.2 (run 017) measured 0.50% (6.0 mV) on both VDD and VSS
+at full load, as did that of release 1.1 (run 016), where the block draws 38.6 mW at the typical corner (the SRAM
 part rests on the macros' Liberty power and is an estimate). That is about
 32 mA per rail at 1.2 V, or 40 mA at 1.25 times full load, about 7 mA for each
 of the six taps of a rail.
@@ -520,8 +532,8 @@ of the six taps of a rail.
 Power and enables
 =================
 
-The figures come from the project's power check in the release run (run 016,
-commit 4eaabb1, ``make signoff``): the testbench's ``idle``, ``quarter_rate``
+The figures come from the project's power check of release 1.1 in its release
+run (run 016, commit 4eaabb1, ``make signoff``): the testbench's ``idle``, ``quarter_rate``
 and ``full_load`` windows simulated on the final netlist, with the activity of
 every pin, the typical corner (1.20 V, 25 C) and the hand-off's typical SPEF,
 which equals sign-off's. The clock tree column holds the tree's buffers and the
@@ -579,6 +591,46 @@ power report, so the SRAM share is uncertain by about that much. In idle most
 of the power is the free-running root of the clk_core and clk_fabric trees
 (1.88 mW) and the packet port's fabric-side registers (1.04 mW).
 
+Release 1.2 draws the same within 0.04 mW: the power check of the ECO database
+(run 017) gives 32.05 mW of standard-cell power at full load against 32.01 mW,
+3.55 mW in idle (11.1%) and 11.16 mW at quarter rate (34.8%), with the same
+SRAM enables and bank reads.
+
+Changes in release 1.2
+======================
+
+Release 1.2 is release 1.1's routed database with 76 cells added by a
+functional ECO. No cell of release 1.1 was removed, resized or moved, and 420
+nets were routed again, the touched nets with the neighbours that the router
+moved (run 017). For the SoC:
+
+* Ports, pins, pin order, outline and supply taps are unchanged, and the
+  abstract ``ist_top.lef`` is byte for byte release 1.1's. The port budgets and
+  the constraints of each mode are unchanged too; the mode SDCs written from
+  the release 1.2 layout name ``u_scheduler.run_set[0]`` as the register at the
+  mean clk_core arrival where release 1.1's name ``u_scheduler.timer[1]``.
+* The timing models, the netlist, the chain description, the parasitics and
+  the GDS are new. ``make eco-handoff`` builds them from the ECO database into
+  ``build/eco/handoff/`` under release 1.1's file names, and ``make
+  eco-check-views`` reads them back as ``make check-views`` does release 1.1's.
+  The ECO touched no port's logic; the models were written again from the
+  release 1.2 layout and checked against its flat timing, and the SoC should
+  read them in place of release 1.1's.
+* Scan: nine flops joined nine different clk_core chains, so chains 0, 2 to 6,
+  11 and 12 now hold 612 flops (section Chain description). Patterns made for
+  release 1.1's chains do not fit release 1.2, and the block's own scan
+  patterns must be generated again from the release 1.2 chain description.
+  Chain 15 (703 flops) is still the longest, so a shift still takes 703
+  cycles.
+* Software: ID[15:8] reads 2. STATUS[51:48] and STATUS[55:52] hold the
+  per-core pass and fail flags, and writing CONTROL with bit 3 set clears them
+  (*Pitlochry-IST Interface*, section Test outcomes). Software written for
+  version 1 runs unchanged, as long as it writes CONTROL bit 3 as 0, because
+  version 1 ignores that bit and reads STATUS[63:48] as 0.
+* A core-domain reset clears the flags, and a fabric-domain reset alone leaves
+  them, so software that reads them after a RESET_FABRIC event still sees every
+  outcome since its last clear.
+
 Open items
 ==========
 
@@ -586,18 +638,22 @@ Open items
   edges that all still have free tracks, in the north strip above the spine
   and at single gcells by the macros. Detailed routing clears it with no
   violation.
-* Setup slack at the slow corner is +0.259 ns and hold slack at the fast
-  corner +0.083 ns, both from sign-off of release 1.1. clk_core's registers
-  spread over 0.598 ns at the slow corner and 0.367 ns at the fast corner
-  (run 016), which the port budgets already count from the mean arrival.
+* Setup slack at the slow corner is +0.258 ns and hold slack at the fast
+  corner +0.083 ns, from sign-off of release 1.2 (+0.259 ns and +0.083 ns in
+  release 1.1). clk_core's registers spread over 0.620 ns at the slow corner
+  and 0.365 ns at the fast corner in release 1.2 (0.598 ns and 0.367 ns in
+  release 1.1; the outcome flags are the latest registers at the slow corner),
+  which the port budgets already count from the mean arrival.
 * The kit's extra DRC rule decks are left out of sign-off, as at a release of
   over 10,000 cells. ``make drc-extra`` runs the kit's decks, the extra rules
   included, in the background under a time limit of 6 hours
   (``DRC_EXTRA_TIMEOUT``), and records in ``build/drc_extra/summary.txt``
   which decks finished and what each found. A deck that the time limit stops
-  counts as not finished. Run 016 records what the run on the release GDS gave: besides the missing
+  counts as not finished. Runs 016 and 017 record what the runs on the
+  release 1.1 and release 1.2 GDS gave, the same on both: besides the missing
   metal fill, 9,728 Metal1 pin boxes off the 5 nm grid, all inside the kit's
   SRAM macros, whose own views hold them so; the sg13g2_maximal deck had not
-  finished after two hours.
+  finished after two hours on release 1.1's GDS, nor after 1 hour 13
+  minutes on release 1.2's. ``make eco-drc-extra`` runs the decks on the ECO's GDS.
 * At the slow corner the model's hold check of ``pkt_in_valid`` is 43 ps more
   pessimistic than flat timing, within the stated bound.

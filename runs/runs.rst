@@ -26,6 +26,9 @@ Record  Commit    Stage reached            WNS (ns)    TNS    Hold (ns)       Ov
 015     538c6a7   global route, density    +1.141 (g)  0      +0.216 (g)      143 (GR)        -            -
 016     3165487   whole sign-off, FAIL     +0.420      0      +0.033          143 (GR)        0            1.033 mm2
 016     4eaabb1   release 1.1, PASS        +0.259      0      +0.083          143 (GR)        0            1.037 mm2
+017     e8401ce   ECO sign-off, FAIL       +0.258      0      +0.083          -               0            1.038 mm2
+017     601c475   ECO sign-off, PASS       +0.258      0      +0.083          -               0            1.038 mm2
+017     0215394   release 1.2, PASS        +0.258      0      +0.083          -               0            1.038 mm2
 ======  ========  =======================  ==========  =====  ==============  ==============  ===========  ===========
 
 Record 003's area is the synthesized cell area at twelve descriptors, before scan; the others are after
@@ -34,4 +37,6 @@ Slack marked (f) is the flow's own after the ECO, and (g) the flow's at global r
 sign-off's. Record 009 ran commit 7a7e626 with the tree options of commit 4f7b1f9, and record 010 commit
 7a7e626 with the floorplan of commit 13c49be, both on record 007's RTL. Record 013's row is its attempt 2, release 1.0's
 placement with the tree and hold settings of commits 6517f70 and b701b11, record 014's the tree alone on release 1.0's flow (area at global route), and record
-015's the flow of commit 538c6a7 at global route.
+015's the flow of commit 538c6a7 at global route. Record 017's rows are the ECO configuration's sign-off on
+release 1.1's database with the outcome flags added (its trials 6 and 8, and its release run); the ECO routes incrementally, so the
+overflow column stays empty.

@@ -2,63 +2,83 @@
 
 Pitlochry-IST is the in-system structural test controller of a four-core automotive zonal SoC. Once software has moved a core's tasks away, the block quiesces and isolates that core, streams compressed scan patterns from eight pattern banks into its 128 scan channels, compacts the responses into a 64-bit MISR and compares each checkpoint with a golden signature. Twelve test descriptors, ordered earliest deadline first against a 48-bit timebase, decide which core is tested when, so that every core is covered within its fault-tolerant time interval. The block is built in IHP SG13G2 at 120 MHz, placed flat with twelve SRAM macros, and talks to the SoC over a 64-bit packet port on the 100 MHz fabric clock.
 
-![Routed layout: eight pattern banks in two columns of facing pairs, the header and signature macros at the south end, the log macros at the north, the channel units along the four edges](doc/layout.png)
+![Routed layout of release 1.2: eight pattern banks in two columns of facing pairs, the header and signature macros at the south end, the log macros at the north, the channel units along the four edges](doc/layout.png)
 
-**Release 1.1.** `make signoff` in a fresh clone of commit 4eaabb1 with an empty build folder rebuilt the layout and every hand-off view, and gave `SIGNOFF PASS ist_top: 29 passed` with every check of the project passing on the same final database (runs/016). `signoff run signoff/ist_top.toml --release` then passed on that build with nothing pending (`SIGNOFF PASS ist_top: 30 passed`), at commit c2433d4, which only adds the run's figures to `runs/signoff.csv`; later commits change only documents, run records and comments. The release is tagged `v1.1` at c2433d4. It keeps release 1.0's RTL, testbench and outline, and rebuilds the clock tree, the hold repair and the scan_enable tree (runs/013 to 015). Release 1.0 is commit f0e1b99 with its figures in 2d58b5d, tagged `v1.0`; later commits leave its history as it was.
+**Version 2, release 1.2.** Release 1.2 adds per-core test outcome flags to release 1.1: STATUS[51:48] holds a bit per core set by a test that ends with TEST_PASS and STATUS[55:52] one set by TEST_FAIL, CONTROL[3] clears all eight, and ID[15:8] reads 2 (version 1 stays release 1.1's). It is made the way a released block is changed: release 1.1's RTL, testbench, cases, constraints and flow stay as they are and rebuild its database, and the change is a set of patches and a script in `eco/` on that routed database, with a sign-off configuration of its own, `signoff/ist_top_eco.toml` (runs/017). The ECO adds 76 cells, removes, resizes and moves no cell of release 1.1, and routes 420 nets again; outline, pins, pin order and placement are release 1.1's, as sign-off's frozen check shows. `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit 0215394 with an empty build folder is the release run of both configurations: it rebuilt both databases, passed both sign-offs (`SIGNOFF PASS ist_top: 30 passed`, `SIGNOFF PASS ist_top_eco: 32 passed`) and every check of the project on both, in 1 hour 21 minutes on seven threads (runs/017). Release 1.2 is tagged `v1.2`, at the commit that records that run.
 
-What is closed: the clk_core tree is 2,035 cells in place of 4,038, built of buffers (runs/013); the hold repair works on estimates from the extraction rules and, in the ECO, on sign-off's own extraction, so hold at sign-off is +0.083 ns with 2,203 hold buffers in place of +0.050 ns with 3,072; scan_enable is a placed tree of 1,640 buffers in place of 2,536 (runs/014); cell area fell to 1.0371 mm2 and setup rose to +0.259 ns.
+The picture above is `build/eco/routed.png` of the release run, drawn without wires by `flow/image.tcl`; `doc/eco_cells.png`, drawn by `make eco-picture` in the same run, shows the ECO's new cells (red flops, orange clock gate and leaf buffer, blue buffers, green gates) over release 1.1's placement, in the strip of the die that holds them.
 
-What stays open (runs/016 gives each with its attempts): clk_core skew at the slow corner is 0.598 ns against an aim of 0.35 ns (0.552 ns in release 1.0), and 0.367 ns at the fast corner (0.250 ns), inside the root branches; 2,203 hold buffers against an aim of 1,600; full-load standard-cell power is 32.01 mW against an aim of 30.5 mW; global routing ends 143 tracks over its adjusted capacity, 19 of them in the spine against 379 in release 1.0, and detailed routing leaves no marker (runs/015). Four mutants survive, none of which can change a port (tb/README.rst). The block has no metal fill and is below the kit's minimum densities. Of the kit's extra rule decks on the release GDS, 38 finished: density found the missing fill (38 markers), offgrid found 9,728 Metal1 pin boxes off the 5 nm grid, all inside the kit's SRAM macros, which hold them off the grid in their own views, and the other 36 found nothing. The sg13g2_maximal deck had not finished after two hours and stays unjudged (runs/016).
+**Release 1.1** (runs/016) is tagged `v1.1` at commit c2433d4, whose release run was made from commit 4eaabb1; it rebuilds from that commit and, unchanged, from this one, since `make` builds release 1.1's database first. Release 1.0 is commit f0e1b99 with its figures in 2d58b5d, tagged `v1.0`.
+
+What is closed in release 1.2: the outcome flags as the *Pitlochry-IST Interface*, section Test outcomes, gives them, with the clear against a test end in the same cycle, a core-domain reset clearing them and a fabric-domain reset leaving them; the patched testbench plays that scenario against the reference model and ten faults planted in the changed RTL each fail it; sign-off of the ECO database passes with its goals met (cells added 76 of at most 80, none removed or moved, 420 of at most 600 nets routed again), and every check of the project passes on it.
+
+What stays open (runs/016 and 017 give each with its attempts): clk_core skew at the slow corner is 0.620 ns against an aim of 0.35 ns (0.598 ns in release 1.1; the outcome flags are the latest registers, runs/017); 2,207 hold buffers against an aim of 1,600; full-load standard-cell power is 32.05 mW against an aim of 30.5 mW; global routing of release 1.1 ends 143 tracks over its adjusted capacity and detailed routing leaves no marker. Four mutants survive in release 1.1's RTL, none of which can change a port (tb/README.rst). The block has no metal fill and is below the kit's minimum densities. The kit's extra rule decks on the release 1.2 GDS: see runs/017, section The kit's extra DRC decks.
 
 ## Targets and results
 
-Release 1.1 figures come from its release run (runs/016, commit 4eaabb1), release 1.0 figures from runs/012 (commit f0e1b99), unless the last column names another.
+Release 1.2 figures come from the release run of runs/017 (commit 0215394): the ECO configuration's sign-off and the project's checks on the ECO database. Release 1.1 figures come from its release run (runs/016, commit 4eaabb1), unless the last column names another.
 
-| Target | Limit or aim | Release 1.1 | Release 1.0 | Check |
+| Target | Limit or aim | Release 1.2 | Release 1.1 | Check |
 |---|---|---|---|---|
-| Setup, every mode, slow corner with 5% OCV | >= 0 (aim +0.15 ns) | +0.259 ns | +0.174 ns | sign-off |
-| Hold, every mode, fast corner | >= 0 (aim +0.05 ns) | +0.083 ns | +0.050 ns | sign-off |
-| Slew, capacitance, fanout; clock slew at typical | Liberty and SDC; 150 ps | met; met | met; met | sign-off |
-| Static IR drop at full-load power | 1.6% (2% at 1.25 times) | 0.50% VDD, 0.50% VSS | 0.59%, 0.56% | sign-off |
+| Setup, every mode, slow corner with 5% OCV | >= 0 (aim +0.15 ns) | +0.258 ns | +0.259 ns | sign-off |
+| Hold, every mode, fast corner | >= 0 (aim +0.05 ns) | +0.083 ns | +0.083 ns | sign-off |
+| Slew, capacitance, fanout; clock slew at typical | Liberty and SDC; 150 ps | met; 132.0 ps | met; 132.5 ps (in the release run of runs/017) | sign-off |
+| Static IR drop at full-load power | 1.6% (2% at 1.25 times) | 0.50% VDD, 0.50% VSS | 0.50%, 0.50% | sign-off |
 | DRC (main rules), LVS, routing, antennas | 0 | 0, pass, 0 violations, 0 | same | sign-off |
-| Bench, coverage, mutants, gate simulation | pass, 90%, 85% and 70% | 12 of 12, pass, 29 of 30 and 17 of 20, pass | 12 of 12, lines 100% and branches 98.9%, same mutants, pass | sign-off |
+| Bench, coverage, mutants, gate simulation | pass, 90%, 85% and 70% | 12 of 12 (patched bench), pass, 29 of 30 and 17 of 20, pass | 12 of 12, pass, 29 of 30 and 17 of 20, pass | sign-off |
+| Faults planted in the changed RTL | each fails the bench | 10 of 10 | - | sign-off faults |
+| Cells added, removed, moved; nets routed again | <= 80, 0, 0; <= 600 | 76, 0, 0; 420 (0 resized) | - | sign-off frozen and goals |
 | Shift stalls at full rate; shifts in the full-load window | 0; >= 3072 | 0; 3200 | 0; 3200 | bench full_load |
-| Idle standard-cell power | <= 15% of full load | 11.1% (3.54 of 32.01 mW) | 11.4% (3.75 of 32.89 mW) | power-ratio |
-| Quarter-rate standard-cell power | <= 40% of full load | 34.8% (11.15 of 32.01 mW) | 34.7% | power-ratio |
-| Full-load standard-cell power | aim <= 30.5 mW | 32.01 mW (open) | 32.89 mW | power-ratio |
-| Full-load power, all cells, SRAM estimated | - | 38.55 mW | 39.46 mW | sign-off |
-| Flops behind clock gates | >= 90% | 97.3% (262 of 9,867 free) | 97.3% | gating-share |
-| SRAM enables in idle; bank reads per cycle while streaming | 0; <= 1 | 0; 1 | 0; 1 | enable-counts, power-ratio |
-| Utilization of the free area (scan-inserted cells) | 56% | 56.0% (59.7% with the final cells, no fill) | 56.0% (61.8%) | check-floorplan |
+| Idle standard-cell power | <= 15% of full load | 11.1% (3.55 of 32.05 mW) | 11.1% (3.54 of 32.01 mW) | power-ratio |
+| Quarter-rate standard-cell power | <= 40% of full load | 34.8% (11.16 of 32.05 mW) | 34.8% (11.15 of 32.01 mW) | power-ratio |
+| Full-load standard-cell power | aim <= 30.5 mW | 32.05 mW (open) | 32.01 mW | power-ratio |
+| Full-load power, all cells, SRAM estimated | - | 38.59 mW | 38.55 mW | sign-off |
+| Flops behind clock gates | >= 90% | 97.3% (262 of 9,876 free) | 97.3% (262 of 9,867 free) | gating-share |
+| SRAM enables in idle; bank reads per cycle | 0; <= 1 | 0; 1 | 0; 1 | enable-counts, power-ratio |
+| Utilization of the free area (scan-inserted cells) | 56% | 56.0% (59.8% with the final cells, no fill) | 56.0% (59.7%) | check-floorplan |
 | Aspect ratio; die area | <= 1.3; <= 3,522,030 um2 | 1.291; 3,522,030 um2 (2132.16 x 1651.86 um) | same | check-floorplan, sign-off goals |
-| Cell area | aim <= 1.045 mm2 | 1.0371 mm2 | 1.0732 mm2 | sign-off |
-| Instances | about 31,000 (ceiling 62,000) | 34,788 synthesized, 52,115 placed without fill | 34,788, 56,578 | sign-off, cell-breakdown |
-| clk_core tree | aim <= 2,500 cells, fanout <= 8 | 2,035 cells, fanout 8 | 4,038 cells | clock-check |
-| clk_core latency and skew, slow corner | aim skew <= 0.35 ns | 1.98 to 2.58 ns, skew 0.598 ns (open) | 2.11 to 2.66 ns, 0.552 ns | clock-check |
-| Hold buffers | aim <= 1,600 | 2,203 (open) | 3,072 | hold-report |
-| scan_enable buffers | about 1,400 | 1,640 | 2,536 | cell-breakdown |
-| Global-route overflow | aim 0 | 143 tracks on 135 gcell edges (open) | 559 tracks | flow, runs/015 |
+| Cell area | aim <= 1.045 mm2 | 1.0384 mm2 | 1.0371 mm2 | sign-off |
+| Instances | about 31,000 (ceiling 62,000) | 34,850 synthesized (patched RTL), 52,191 placed without fill | 34,788, 52,115 | sign-off, cell-breakdown |
+| clk_core tree | aim <= 2,500 cells, fanout <= 8 | 2,036 cells, fanout 8 | 2,035 cells | clock-check |
+| clk_core latency and skew, slow corner | aim skew <= 0.35 ns | 1.98 to 2.60 ns, skew 0.620 ns (open) | 1.98 to 2.58 ns, 0.598 ns | clock-check |
+| Hold buffers | aim <= 1,600 | 2,207 (open) | 2,203 | hold-report |
+| scan_enable buffers | about 1,400 | 1,642 | 1,640 | cell-breakdown |
+| Global-route overflow | aim 0 | release 1.1's (the ECO routes incrementally) | 143 tracks on 135 gcell edges (open) | flow, runs/015 |
 | Isolation after the acknowledge | <= 3 cycles | 2 cycles | 2 cycles | bench core model |
-| Scan chains | 16, none ending on a synchronizer | 16 (15 x 610-611 on clk_core, 703 on clk_fabric), all shift | same | scan-shift, check-chains |
-| Control outputs after reset, four states | none unknown | none unknown (RTL and final netlist) | same | xprop-reset |
-| Hand-off views | each read back | abstract, three timing models, 16 chains and three SPEFs match the layout | same | check-abstract, check-timing-models, check-chains, check-spef |
+| Scan chains | 16, none ending on a synchronizer | 16 (7 x 611 and 8 x 612 on clk_core, 703 on clk_fabric), all shift | 16 (610 and 14 x 611, 703) | scan-shift, check-chains |
+| Control outputs after reset, four states | none unknown | none unknown (patched RTL and ECO netlist) | same | xprop-reset |
+| Hand-off views | each read back | abstract (equal to release 1.1's), three timing models, 16 chains and three SPEFs match the layout | same | eco-check-views, check-views |
 
 Power figures include SRAM power only where stated, and that part is an estimate from the SRAM models. The split of each window by kind of cell and by unit is in doc/integration.rst and runs/016.
 
-RTL freeze: the RTL was frozen at commit 52ffa11 (IST_DESCRIPTORS = 12) with the outline of runs/004: die 2132.16 x 1651.86 um, die_area_um2 3,522,030, core 2112.00 x 1629.18 um, aspect ratio 1.291, where the scan-inserted cells take 56.0% of the area that the macros and their 10 um halos leave free. Two RTL changes followed, both to the clock gating, for the quarter-rate power target (runs/008 and the *Pitlochry-IST Design Review*, section Clock gating after RTL freeze). Release 1.1 changes no RTL.
+RTL freeze: the RTL was frozen at commit 52ffa11 (IST_DESCRIPTORS = 12) with the outline of runs/004: die 2132.16 x 1651.86 um, die_area_um2 3,522,030, core 2112.00 x 1629.18 um, aspect ratio 1.291, where the scan-inserted cells take 56.0% of the area that the macros and their 10 um halos leave free. Two RTL changes followed, both to the clock gating, for the quarter-rate power target (runs/008 and the *Pitlochry-IST Design Review*, section Clock gating after RTL freeze). Release 1.1 changes no RTL. Release 1.2 changes the command unit's RTL only through `eco/rtl.patch`, applied to a copy under build/ (the *Pitlochry-IST Design Review*, section Outcome flags of release 1.2).
+
+## Release 1.2 by ECO
+
+`eco/` holds the change: `rtl.patch` (the command unit and the ID version), `model.patch` (the reference model, whose case generator then writes the outcome scenario), `tb.patch` (the outcome steps at the end of the `fail_log` run), `design.py` (the design description of the patched copy), `faults/` (ten faults of the changed RTL for sign-off's faults check) and `outcome.tcl`, the gate-level change as a script of OpenROAD and odb commands on release 1.1's final database. `make` applies the patches to a copy of the sources under `build/eco/src`, synthesizes the patched RTL, which sign-off's equivalence check compares the ECO netlist with, and runs the script. The script finds release 1.1's registers and nets by query, places each new cell in free sites beside the logic it joins with every cell of release 1.1 locked, puts the nine new scan flops each into a different clk_core chain and writes the chain description again, hangs the flags' clock gate on a free load of a clk_core leaf, repairs timing and hold on the new paths alone on sign-off's extraction, and routes only the nets whose pins changed. The ECO layout stage took 3 minutes 14 seconds on eight threads, against 5 minutes 36 seconds for release 1.1's flow from synthesis to GDS on the same machine (runs/017).
+
+| Make target | Result |
+|---|---|
+| `make eco-src`, `eco-synth`, `eco-layout` | the patched sources, their synthesis, and the ECO database with its GDS, netlist and chain list under `build/eco/results/` |
+| `make eco-handoff`, `eco-check-views` | the hand-off views of release 1.2 under `build/eco/handoff/`, with the same names as release 1.1's, and their checks |
+| `make eco-scan-shift`, `eco-xprop-reset`, `eco-enable-counts`, `eco-power-ratio`, `eco-gating-share`, `eco-check-floorplan`, `eco-clock-check`, `eco-hold-report` | the project's checks on the ECO database and the patched bench |
+| `make test-eco-clock-slew` | the ECO script on a patched copy with the flags clocked straight from their gate, which must stop on the script's clock slew check |
+| `make eco-drc-extra` | the kit's DRC decks with the extra rules on the ECO's GDS, in the background, under a five-hour limit |
+| `make eco-picture` | `build/eco/eco_cells.png`, the new cells over release 1.1's placement (`doc/eco_cells.png` is a copy of it) |
 
 ## Working with the repository
 
-The test command is `make ci`, which `.ci/run` calls after installing pytest. It runs the reference model's tests, the sign-off command's function checks (lock, design, bench, coverage and mutants) and the flow through placement with its checks: constraints in every mode, macro legality and supplies, equivalence of the placed netlist with the RTL, the early sign-off of the placed DEF, the floorplan and scan targets, and the share of gated flops. `make signoff` rebuilds every result from a clean checkout to GDS and the hand-off views (about 15 minutes on 8 threads), then runs the whole sign-off (about 35 minutes) and every check of the project on the same final database, gathers their output in `build/signoff_checks.txt`, and fails if any of them fails. `make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`.
+The test command is `make ci`, which `.ci/run` calls after installing `patch`, pytest and docutils. It runs the reference model's tests, the document check (every reStructuredText document of the project parses without a warning; `test-check-docs` shows it failing on planted faults), the sign-off command's function checks of release 1.1 (lock, design, bench, coverage and mutants), the ECO configuration's lock, design and bench checks on the patched sources, and release 1.1's flow through placement with its checks: constraints in every mode, macro legality and supplies, equivalence of the placed netlist with the RTL, the early sign-off of the placed DEF, the floorplan and scan targets, and the share of gated flops. The ECO's layout and its whole sign-off are not in CI; the release run of runs/017 covers them. `make signoff` rebuilds every result from a clean checkout: release 1.1's layout to GDS and its hand-off views, then the ECO, its views and pictures. It then runs release 1.1's whole sign-off and every check of the project on its final database, then the ECO configuration's sign-off and every check of the project on the ECO database, gathers their output in `build/signoff_checks.txt` and `build/eco/signoff_checks.txt`, and fails if any of them fails. `make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars to both configurations.
 
-The project needs the installed sign-off command `signoff`, which is the project's sign-off, OpenROAD-flow-scripts with the IHP SG13G2 platform, Verilator and Python 3 with pytest. The synthesis, layout, simulation and equivalence tools, their versions and the step each one runs are described in `tools/README.rst`. Every generated file goes under `build/`, which may be a link to a cache folder.
+The project needs the installed sign-off command `signoff`, which is the project's sign-off, OpenROAD-flow-scripts with the IHP SG13G2 platform, Verilator, `patch`, and Python 3 with pytest and docutils; the pictures use KLayout's Python module. The synthesis, layout, simulation and equivalence tools, their versions and the step each one runs are described in `tools/README.rst`. Every generated file goes under `build/`, which may be a link to a cache folder.
 
 | Make target | Result |
 |---|---|
 | `make ci` | the checks of every landing (about 15 minutes) |
-| `make signoff` | every result from a clean checkout, the whole sign-off and the project's checks |
+| `make signoff` | every result from a clean checkout, both sign-off configurations and the project's checks on each final database |
 | `make handoff` | GDS, LEF, Liberty per corner, the scan-inserted netlist with its chain description, SPEF per corner and the SDC of each mode, under `build/handoff/` |
 | `make cases` | the bench's case files in `tests/cases/`, from the reference model |
+| `make check-docs`, `test-check-docs` | the project's reStructuredText documents parsed with docutils, failing on any warning, and the check shown failing on `tests/cases/doc_faults.rst` |
 | `make scan-shift`, `xprop-reset`, `enable-counts`, `power-ratio`, `gating-share`, `check-floorplan`, `clock-check` | the project's own checks; each has a `test-` target that shows it failing on a planted fault; the clock check also gives each root branch's latency and skew and the tree's size |
 | `make check-views` | the hand-off views read back: abstract, timing models against flat timing, chains, parasitics against sign-off's (`test-check-views` plants a fault in each) |
 | `make cell-breakdown`, `spine-report`, `congestion-image` | the cells of the final layout by kind, the traffic and overflow in the spine, and a picture of the global-route congestion |
@@ -74,6 +94,7 @@ The project needs the installed sign-off command `signoff`, which is the project
 | `constraints/` | SDC by mode (`func`, `shift`, `capture`), and the synthesis and layout constraints |
 | `flow/` | floorplan, pins, power grid, scan, clock tree, routing and ECO scripts with the flow settings |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configuration, the specification's locked limits and the pending list |
+| `signoff/` | the sign-off configurations of release 1.1 (`ist_top.toml`) and of the ECO (`ist_top_eco.toml`), the specification's locked limits and the pending list |
+| `eco/` | release 1.2's change: patches of the RTL, model and bench, faults of the changed RTL, and the ECO script |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
