@@ -249,7 +249,10 @@ threads each. By 14:45, when this record was first written, 37 of the kit's 39 d
   topvia1, topvia2, via1 and vian finished with no marker (65 s to 1,018 s each).
 - angle was still running, as was sg13g2_maximal, which had written no line after reading the layout in
   1 hour 13 minutes, as on release 1.1's GDS. A second run of that deck alone, with eight threads
-  (``klayout -b -r`` on the kit's ``sg13g2_maximal.drc`` with the script's switches), started at 14:43.
+  (``klayout -b -r`` on the kit's ``sg13g2_maximal.drc`` with the script's switches), started at 14:43, used
+  45 minutes of processor time in its first 37 minutes, little more than one core, and was stopped. The deck
+  holds loops of its own script over edge pairs, which run on one thread; which step both runs were in could not
+  be seen, since the deck writes its results only at its end.
 
 What stays open
 ---------------

@@ -74,7 +74,7 @@ The project needs the installed sign-off command `signoff`, which is the project
 
 | Make target | Result |
 |---|---|
-| `make ci` | the checks of every landing (about 15 minutes) |
+| `make ci` | the checks of every landing (8 minutes 34 seconds on three threads from a fresh clone of commit e5da708 with an empty HOME, through `.ci/run`) |
 | `make signoff` | every result from a clean checkout, both sign-off configurations and the project's checks on each final database |
 | `make handoff` | GDS, LEF, Liberty per corner, the scan-inserted netlist with its chain description, SPEF per corner and the SDC of each mode, under `build/handoff/` |
 | `make cases` | the bench's case files in `tests/cases/`, from the reference model |
