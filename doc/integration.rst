@@ -651,9 +651,10 @@ Open items
   which decks finished and what each found. A deck that the time limit stops
   counts as not finished. Runs 016 and 017 record what the runs on the
   release 1.1 and release 1.2 GDS gave, the same on both: besides the missing
-  metal fill, 9,728 Metal1 pin boxes off the 5 nm grid, all inside the kit's
-  SRAM macros, whose own views hold them so; the sg13g2_maximal deck had not
-  finished after two hours on release 1.1's GDS, nor after 1 hour 13
-  minutes on release 1.2's. ``make eco-drc-extra`` runs the decks on the ECO's GDS.
+  metal fill (38 density and fill markers), 9,728 Metal1 pin boxes off the
+  5 nm grid, all inside the kit's SRAM macros, whose own views hold them so.
+  On release 1.2's GDS all 39 decks finished, sg13g2_maximal in 6,680 s with
+  no marker; on release 1.1's that deck had not finished after two hours.
+  ``make eco-drc-extra`` runs the decks on the ECO's GDS.
 * At the slow corner the model's hold check of ``pkt_in_valid`` is 43 ps more
   pessimistic than flat timing, within the stated bound.

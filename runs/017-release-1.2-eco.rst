@@ -233,9 +233,10 @@ reads release 1.1's sign-off parasitics and could not run in trial 8's build bef
 The kit's extra DRC decks
 -------------------------
 
-``make eco-drc-extra``'s script, ``scripts/drc_extra.py``, started on the ECO's GDS of the eight-thread build (whose
-DEF equals the release run's) at 13:32 on 2026-12-21, with a limit of 5 hours and three decks at a time of two
-threads each. By 14:45, when this record was first written, 37 of the kit's 39 decks had finished:
+``make eco-drc-extra``'s script, ``scripts/drc_extra.py``, started on the ECO's GDS of the eight-thread build at 13:32
+on 2026-12-21, with a limit of 5 hours and three decks at a time of two threads each. That build's DEF equals the
+release run's, and KLayout's layout comparison found its GDS identical to the release run's. Every one of the kit's 39 decks finished, the last at 15:23, and the script's summary
+(``build/eco/drc_extra/summary.txt``) ends ``result: every deck finished, 9766 markers in 6688 s``:
 
 - density (956 s): 38 markers, all density and fill rules (M1.j to M5.j, TM1.c, TM2.c, AFil.g, M2Fil.h 10 and
   M5Fil.h 20), as many as on release 1.1's GDS (record 016). The block has no metal fill.
@@ -247,12 +248,13 @@ threads each. By 14:45, when this record was first written, 37 of the kit's 39 d
   metaln, metalnfiller, metalslits, mim, nbulay, npnsubstratetie, nwell, pad, passiv, pin, psd, pwellblock,
   schottkydiode, sealring, solderbump, thickgateox, topmetal1, topmetal1filler, topmetal2, topmetal2filler,
   topvia1, topvia2, via1 and vian finished with no marker (65 s to 1,018 s each).
-- angle was still running, as was sg13g2_maximal, which had written no line after reading the layout in
-  1 hour 13 minutes, as on release 1.1's GDS. A second run of that deck alone, with eight threads
-  (``klayout -b -r`` on the kit's ``sg13g2_maximal.drc`` with the script's switches), started at 14:43, used
-  45 minutes of processor time in its first 37 minutes, little more than one core, and was stopped. The deck
-  holds loops of its own script over edge pairs, which run on one thread; which step both runs were in could not
-  be seen, since the deck writes its results only at its end.
+- angle (1,145 s) finished with no marker.
+- sg13g2_maximal, which had not finished in two hours on release 1.1's GDS (record 016), finished in 6,680 s
+  with no marker in any of the 272 rules of its report. It wrote no line between reading the layout and its end.
+  A second run of that deck alone, with eight threads (``klayout -b -r`` on the kit's ``sg13g2_maximal.drc``
+  with the script's switches), started at 14:43, used 45 minutes of processor time in its first 37 minutes,
+  little more than one core, and was stopped. The deck holds loops of its own script over edge pairs, which
+  run on one thread, so more threads need not shorten it.
 
 What stays open
 ---------------
@@ -262,8 +264,8 @@ What stays open
   load near the gate clocks them earlier (trial 7). Their paths keep 2.95 ns of setup slack; the port budgets
   count from the mean arrival, which is unchanged (2.231 ns).
 - Hold buffers 2,207 and full-load standard-cell power 32.05 mW stay over their aims, as in release 1.1.
-- The kit's extra DRC decks: the block has no metal fill and is below the kit's minimum densities, the kit's
-  SRAM views hold 9,728 Metal1 pin boxes off the grid, and the sg13g2_maximal deck stays unjudged (section The
-  kit's extra DRC decks).
+- The kit's extra DRC decks: the block has no metal fill and is below the kit's minimum densities (38 density
+  and fill markers), and the kit's SRAM views hold 9,728 Metal1 pin boxes off the grid (section The kit's extra
+  DRC decks). The other 37 decks, sg13g2_maximal among them, found nothing.
 - Release 1.1's global route ends 143 tracks over its adjusted capacity (record 016); the ECO routes
   incrementally on it and detailed routing leaves no marker.
