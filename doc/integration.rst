@@ -653,8 +653,9 @@ Open items
   release 1.1 and release 1.2 GDS gave, the same on both: besides the missing
   metal fill (38 density and fill markers), 9,728 Metal1 pin boxes off the
   5 nm grid, all inside the kit's SRAM macros, whose own views hold them so.
-  On release 1.2's GDS all 39 decks finished, sg13g2_maximal in 6,680 s with
-  no marker; on release 1.1's that deck had not finished after two hours.
+  All 39 decks finished on both GDS in the runs of record 017, sg13g2_maximal
+  in 6,680 s on release 1.2's and in 6,384 s on release 1.1's, with no marker
+  on either; the run of record 016 had stopped watching it after two hours.
   ``make eco-drc-extra`` runs the decks on the ECO's GDS.
 * At the slow corner the model's hold check of ``pkt_in_valid`` is 43 ps more
   pessimistic than flat timing, within the stated bound.

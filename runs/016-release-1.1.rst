@@ -222,6 +222,6 @@ record was written, 38 of the kit's decks had finished and one had not:
 - sg13g2_maximal had run for two hours without writing a line after loading the layout, as on release 1.0's
   GDS, where it ran 93 minutes before that run was stopped. It stays unjudged.
 
-On release 1.0's GDS the same decks, run from 03:56 to 05:29 this session, had finished 35, with markers only in
+On release 1.0's GDS the same decks, run from 03:56 to 05:29 before this record was written, had finished 35, with markers only in
 density (the same 38); angle and offgrid were then still running.
 

@@ -256,6 +256,12 @@ release run's, and KLayout's layout comparison found its GDS identical to the re
   little more than one core, and was stopped. The deck holds loops of its own script over edge pairs, which
   run on one thread, so more threads need not shorten it.
 
+The same script then ran on release 1.1's hand-off GDS of the eight-thread build (``make drc-extra``'s command, four decks at
+a time of two threads each) from 15:51 to 17:38, and every one of the 39 decks finished there too (summary
+``result: every deck finished, 9766 markers in 6393 s``): sg13g2_maximal in 6,384 s with no marker in its 272
+rules, density with the same 38 markers, offgrid with the same 9,728, and the other 36 decks with none. The
+sg13g2_maximal deck that record 016 left unjudged on release 1.1 thus found nothing on it.
+
 What stays open
 ---------------
 
@@ -266,6 +272,7 @@ What stays open
 - Hold buffers 2,207 and full-load standard-cell power 32.05 mW stay over their aims, as in release 1.1.
 - The kit's extra DRC decks: the block has no metal fill and is below the kit's minimum densities (38 density
   and fill markers), and the kit's SRAM views hold 9,728 Metal1 pin boxes off the grid (section The kit's extra
-  DRC decks). The other 37 decks, sg13g2_maximal among them, found nothing.
+  DRC decks). The other 37 decks, sg13g2_maximal among them, found nothing, on release 1.1's GDS as on release
+  1.2's.
 - Release 1.1's global route ends 143 tracks over its adjusted capacity (record 016); the ECO routes
   incrementally on it and detailed routing leaves no marker.

@@ -12,7 +12,7 @@ The picture above is `build/eco/routed.png` of the release run, drawn without wi
 
 What is closed in release 1.2: the outcome flags as the *Pitlochry-IST Interface*, section Test outcomes, gives them, with the clear against a test end in the same cycle, a core-domain reset clearing them and a fabric-domain reset leaving them; the patched testbench plays that scenario against the reference model and ten faults planted in the changed RTL each fail it; sign-off of the ECO database passes with its goals met (cells added 76 of at most 80, none removed or moved, 420 of at most 600 nets routed again), and every check of the project passes on it.
 
-What stays open (runs/016 and 017 give each with its attempts): clk_core skew at the slow corner is 0.620 ns against an aim of 0.35 ns (0.598 ns in release 1.1; the outcome flags are the latest registers, runs/017); 2,207 hold buffers against an aim of 1,600; full-load standard-cell power is 32.05 mW against an aim of 30.5 mW; global routing of release 1.1 ends 143 tracks over its adjusted capacity and detailed routing leaves no marker. Four mutants survive in release 1.1's RTL, none of which can change a port (tb/README.rst). The block has no metal fill and is below the kit's minimum densities. Of the kit's 39 extra rule decks on the release 1.2 GDS, all finished (the sg13g2_maximal deck in 6,680 s, which had not finished in two hours on release 1.1's); besides the density and fill markers, only the offgrid deck found markers, 9,728 Metal1 pin boxes inside the kit's SRAM macro views (runs/017, section The kit's extra DRC decks).
+What stays open (runs/016 and 017 give each with its attempts): clk_core skew at the slow corner is 0.620 ns against an aim of 0.35 ns (0.598 ns in release 1.1; the outcome flags are the latest registers, runs/017); 2,207 hold buffers against an aim of 1,600; full-load standard-cell power is 32.05 mW against an aim of 30.5 mW; global routing of release 1.1 ends 143 tracks over its adjusted capacity and detailed routing leaves no marker. Four mutants survive in release 1.1's RTL, none of which can change a port (tb/README.rst). The block has no metal fill and is below the kit's minimum densities. Of the kit's 39 extra rule decks, all finished on the GDS of both releases (the sg13g2_maximal deck in 6,680 s on release 1.2's and 6,384 s on release 1.1's, with no marker); besides the density and fill markers, only the offgrid deck found markers, 9,728 Metal1 pin boxes inside the kit's SRAM macro views (runs/017, section The kit's extra DRC decks).
 
 ## Targets and results
 
@@ -25,7 +25,7 @@ Release 1.2 figures come from the release run of runs/017 (commit 0215394): the 
 | Slew, capacitance, fanout; clock slew at typical | Liberty and SDC; 150 ps | met; 132.0 ps | met; 132.5 ps (in the release run of runs/017) | sign-off |
 | Static IR drop at full-load power | 1.6% (2% at 1.25 times) | 0.50% VDD, 0.50% VSS | 0.50%, 0.50% | sign-off |
 | DRC (main rules), LVS, routing, antennas | 0 | 0, pass, 0 violations, 0 | same | sign-off |
-| The kit's extra DRC decks (not part of sign-off) | - | 39 of 39 decks finished: density 38 (no metal fill), offgrid 9,728 (inside the SRAM macro views), the other 37 0 | 38 of 39 finished; the same markers; sg13g2_maximal unfinished after 2 hours | eco-drc-extra, drc-extra (runs/016, 017) |
+| The kit's extra DRC decks (not part of sign-off) | - | 39 of 39 decks finished: density 38 (no metal fill), offgrid 9,728 (inside the SRAM macro views), the other 37 0 | 39 of 39 finished (runs/017); the same markers | eco-drc-extra, drc-extra (runs/016, 017) |
 | Bench, coverage, mutants, gate simulation | pass, 90%, 85% and 70% | 12 of 12 (patched bench), pass, 29 of 30 and 17 of 20, pass | 12 of 12, pass, 29 of 30 and 17 of 20, pass | sign-off |
 | Faults planted in the changed RTL | each fails the bench | 10 of 10 | - | sign-off faults |
 | Cells added, removed, moved; nets routed again | <= 80, 0, 0; <= 600 | 76, 0, 0; 420 (0 resized) | - | sign-off frozen and goals |
