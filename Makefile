@@ -194,6 +194,7 @@ $(RESULTS)/final.def: $(STAMPS)/eco.hash $(RESULTS)/routed.def
 HANDOFF = build/handoff
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift capture
+HANDOFF_GRADES = 120 133
 KIT_LIBS_slow = $(KIT_SLOW_LIBS)
 KIT_LIBS_typ = $(KIT_TYP_LIBS)
 KIT_LIBS_fast = $(KIT_FAST_LIBS)
@@ -202,7 +203,7 @@ FILL_MASTERS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 .PHONY: handoff
 handoff: $(HANDOFF)/ist_top.gds $(HANDOFF)/ist_top.lef $(HANDOFF)/ist_top.v $(HANDOFF)/ist_top_chains.txt \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ist_top_$(corner).lib $(HANDOFF)/ist_top_$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/ist_top_$(mode).sdc)
+	$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/ist_top_$(grade)_$(mode).sdc))
 
 # The GDS that DRC and LVS judged, with the SRAM cells merged
 $(HANDOFF)/ist_top.gds: $(RESULTS)/final.def
@@ -247,16 +248,22 @@ $(HANDOFF)/ist_top_%.lib: $(HANDOFF)/ist_top_%.spef $(RESULTS)/final.def flow/ti
 	  $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/timing_view.tcl > $(HANDOFF)/view_$*.log 2>&1 \
 	  || { tail -n 30 $(HANDOFF)/view_$*.log; exit 1; }
 
-# Constraints of each mode with the port budgets resolved against the final clock tree at the slow corner
-$(HANDOFF)/ist_top_%.sdc: $(HANDOFF)/ist_top_slow.spef flow/mode_sdc.tcl $(SDC_FILES)
-	VIEW_LIBS='$(KIT_SLOW_LIBS)' VIEW_ODB=$(RESULTS)/final.odb VIEW_SPEF=$< VIEW_SDC=constraints/$*.sdc VIEW_OUT=$@ \
-	  $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/mode_sdc.tcl > $(HANDOFF)/sdc_$*.log 2>&1 \
-	  || { tail -n 30 $(HANDOFF)/sdc_$*.log; exit 1; }
-
-# ---------------------------------------------------------------- release 1.2 by ECO
-include eco/eco.mk
+# Constraints of each mode of each grade with the port budgets resolved against the final clock tree at the slow corner
+define mode_sdc
+$(HANDOFF)/ist_top_$(1)_$(2).sdc: $(HANDOFF)/ist_top_slow.spef flow/mode_sdc.tcl $(SDC_FILES)
+	GRADE=$(1) VIEW_LIBS='$(KIT_SLOW_LIBS)' VIEW_ODB=$(RESULTS)/final.odb VIEW_SPEF=$$< VIEW_SDC=constraints/$(2).sdc \
+	  VIEW_OUT=$$@ $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/mode_sdc.tcl > $(HANDOFF)/sdc_$(1)_$(2).log 2>&1 \
+	  || { tail -n 30 $(HANDOFF)/sdc_$(1)_$(2).log; exit 1; }
+endef
+$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(eval $(call mode_sdc,$(grade),$(mode)))))
 
 # ---------------------------------------------------------------- sign-off
+# The 133 MHz grade's design description: design.json with clk_core at 7.5 ns
+GRADE_DESIGN = build/grade133/design.json
+$(GRADE_DESIGN): design.json scripts/grade_design.py
+	@mkdir -p $(dir $@)
+	python3 scripts/grade_design.py $< $@
+
 # Every result is rebuilt where its inputs changed (a clean checkout builds all), then the sign-off command and the
 # project's own checks run, all on the final database. The checks come from make fragments in scripts/, which may
 # add their targets to SIGNOFF_CHECKS themselves. Each check runs even after another failed, and the target fails
@@ -273,23 +280,19 @@ endif
 # SIGNOFF_FLAGS passes --record, which renews runs/signoff.csv, or --release, which applies the release bars.
 # The sign-off command stays on a line of its own, so that make -n prints it and does not run it.
 .PHONY: signoff
-signoff: $(RESULTS)/final.def handoff $(FLOW_BUILD)/routed.png eco-inputs
-	@rm -f $(FLOW_BUILD)/signoff.failed build/signoff_checks.txt $(ECO_BUILD)/signoff_checks.txt
+signoff: $(RESULTS)/final.def handoff $(FLOW_BUILD)/routed.png $(GRADE_DESIGN)
+	@rm -f $(FLOW_BUILD)/signoff.failed build/signoff_checks.txt
 	git rev-parse --short HEAD > build/signoff_commit.txt; git status --porcelain --untracked-files=no >> build/signoff_commit.txt
 	signoff run signoff/ist_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(FLOW_BUILD)/signoff.log; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || touch $(FLOW_BUILD)/signoff.failed
+	signoff run signoff/ist_top_133.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(FLOW_BUILD)/signoff_133.log; \
 	  [ $${PIPESTATUS[0]} -eq 0 ] || touch $(FLOW_BUILD)/signoff.failed
 	@for check in $(SIGNOFF_CHECKS); do \
 	  { echo "==== $$check"; $(MAKE) --no-print-directory CHECK_STAGE=final $$check 2>&1 \
 	    || { echo "$$check failed"; touch $(FLOW_BUILD)/signoff.failed; }; } | tee -a build/signoff_checks.txt; \
 	done
-	signoff run signoff/ist_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(ECO_BUILD)/signoff.log; \
-	  [ $${PIPESTATUS[0]} -eq 0 ] || touch $(FLOW_BUILD)/signoff.failed
-	@for check in $(ECO_SIGNOFF_CHECKS); do \
-	  { echo "==== $$check"; $(MAKE) --no-print-directory CHECK_STAGE=final $$check 2>&1 \
-	    || { echo "$$check failed"; touch $(FLOW_BUILD)/signoff.failed; }; } | tee -a $(ECO_BUILD)/signoff_checks.txt; \
-	done
 	@if [ -e $(FLOW_BUILD)/signoff.failed ]; then echo "sign-off or a check of the project failed"; exit 1; fi
-	@echo "sign-off and every check of the project passed on the final databases of release 1.1 and of the ECO"
+	@echo "sign-off of both grades and every check of the project passed on the final database"
 
 # ---------------------------------------------------------------- checks of the placed design
 PLACED_ODB = $(LAYOUT_RESULTS)/3_6_place_repair_timing.odb
@@ -298,16 +301,19 @@ PLACED_ODB = $(LAYOUT_RESULTS)/3_6_place_repair_timing.odb
 CHECK_STAGE ?= placed
 STAGE_DEF = $(RESULTS)/$(CHECK_STAGE).def
 
-# Every mode's constraints match the design and leave no endpoint untimed; macros are legal and supplies connected
+# Every mode's constraints of both grades match the design and leave no endpoint untimed; macros are legal and
+# supplies connected
 .PHONY: layout-checks
 layout-checks: $(RESULTS)/placed.def
-	@for mode in $(MODE_SDCS); do \
-	  log=$(FLOW_BUILD)/checks_$$(basename $$mode .sdc).log; \
-	  CHECK_LIBS='$(KIT_SLOW_LIBS)' CHECK_ODB=$(PLACED_ODB) CHECK_SDC=$$mode CHECK_REPORT=$${log%.log}.rpt \
+	@for grade in $(HANDOFF_GRADES); do for mode in $(MODE_SDCS); do \
+	  log=$(FLOW_BUILD)/checks_$${grade}_$$(basename $$mode .sdc).log; \
+	  GRADE=$$grade CHECK_LIBS='$(KIT_SLOW_LIBS)' CHECK_ODB=$(PLACED_ODB) CHECK_SDC=$$mode CHECK_REPORT=$${log%.log}.rpt \
 	    $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/checks.tcl > $$log 2>&1 || { tail -n 30 $$log; exit 1; }; \
 	  if grep -E '$(LAYOUT_UNMATCHED)' $$log; then echo "$$mode names objects that match nothing"; exit 1; fi; \
-	  echo "$$mode: constraints, macros and supplies checked"; \
-	done
+	  case $$grade-$$mode in *shift*) period=40;; 120-*) period=8.333;; 133-*) period=7.5;; esac; \
+	  grep -q "clk_core period $$period ns" $$log || { echo "$$mode, $$grade MHz grade: clk_core is not at $$period ns"; exit 1; }; \
+	  echo "$$mode, $$grade MHz grade: constraints, macros and supplies checked"; \
+	done; done
 
 # Placed netlist
 $(RESULTS)/placed.v: $(RESULTS)/placed.def
@@ -350,10 +356,11 @@ $(EQUIVALENCE_WORK)/passed: $(RESULTS)/placed.v
 	$(call equivalence,$(EQUIVALENCE_WORK),$(RTL_FILES))
 	touch $@
 
-# Constraints and taps of the placed design before routing
+# Constraints and taps of the placed design before routing, for both grades
 .PHONY: signoff-early
-signoff-early: $(RESULTS)/placed.def
-	signoff run signoff/ist_top.toml --early $(RESULTS)/placed.def
+signoff-early: $(RESULTS)/placed.def $(GRADE_DESIGN)
+	signoff run signoff/ist_top.toml --early $(RESULTS)/placed.def --out build/signoff/early
+	signoff run signoff/ist_top_133.toml --early $(RESULTS)/placed.def --out build/signoff/early-133
 
 # Floorplan and scan targets
 .PHONY: check-floorplan test-check-floorplan
@@ -419,7 +426,7 @@ clean-flow:
 	find $(FLOW_BUILD) -mindepth 1 -maxdepth 1 ! -name STATUS.md -exec rm -rf {} +
 
 # ---------------------------------------------------------------- model, bench and the CI entry point
-.PHONY: cases test-model check-docs test-check-docs function eco-function ci
+.PHONY: cases test-model check-docs test-check-docs function function-133 ci
 
 # Case files of the bench, from the reference model
 cases:
@@ -446,16 +453,16 @@ test-check-docs:
 function:
 	signoff run signoff/ist_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
 
-# Lock, design description and the patched bench of the ECO configuration
-eco-function: eco-src
-	signoff run signoff/ist_top_eco.toml --only lock,design,bench --out build/signoff/eco-function -j $(THREADS)
+# Lock, design description and bench of the 133 MHz grade, whose bench runs at its clk_core period
+function-133: $(GRADE_DESIGN)
+	signoff run signoff/ist_top_133.toml --only lock,design,bench --out build/signoff/function-133 -j $(THREADS)
 
 # The test command of the README
 ci:
 	$(MAKE) test-model
 	$(MAKE) check-docs test-check-docs
 	$(MAKE) function
-	$(MAKE) eco-function
+	$(MAKE) function-133
 	$(MAKE) ci-flow
 	@echo "ci: model tests, the document check, sign-off function checks of both configurations and the flow through placement passed"
 	@echo "5 passed, 0 failed"

@@ -1,6 +1,7 @@
 # ist_top in scan capture: clocks at speed, resets straight from their ports
 set mode capture
-set core_period 8.333
+source constraints/grade.sdc
+set core_period $functional_core_period
 set fabric_period 10.0
 source constraints/clocks.sdc
 

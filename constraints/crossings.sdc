@@ -1,8 +1,5 @@
 # Clock-domain crossings of ist_top: the two packet FIFOs and the synchronizers
 
-# Longest bound on any crossing, under the clk_core period
-set crossing_bound 8.0
-
 # Synchronizers: Gray pointers of both packet FIFOs and the flags of the reset handshake
 # Each bit comes from a register of the other clock into the first flop of an ist_sync, so only its wire is bounded, and hold is not checked.
 set synchronizer_inputs [get_pins *_sync.stage*/D]

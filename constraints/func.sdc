@@ -1,6 +1,7 @@
 # ist_top in functional mode
 set mode func
-set core_period 8.333
+source constraints/grade.sdc
+set core_period $functional_core_period
 set fabric_period 10.0
 source constraints/clocks.sdc
 

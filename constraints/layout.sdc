@@ -1,7 +1,9 @@
 # ist_top for synthesis and layout: functional clocks with the test pins free
 # Leaving test_mode and scan_enable unset lets repair see the reset bypass, the scan enable tree and the shift paths beside the functional ones.
 set mode func
-set core_period 8.333
+set grade 133
+source constraints/grade.sdc
+set core_period $functional_core_period
 set fabric_period 10.0
 source constraints/clocks.sdc
 source constraints/ports.sdc

@@ -12,9 +12,14 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
 set fabric_clock [at_mean_arrival clk_fabric]
 
-# Test ports take 40% of their clock in every mode, and in scan shift so does every other port.
+# Test ports take 40% of their clock, which in the functional and capture modes is the 120 MHz part's clk_core in
+# both grades. In scan shift every other port takes 40% too.
 set test_share 0.4
-set core_test_budget [expr {$test_share * $core_period}]
+if {$mode eq "shift"} {
+    set core_test_budget [expr {$test_share * $core_period}]
+} else {
+    set core_test_budget [expr {$test_share * $test_port_period}]
+}
 set fabric_test_budget [expr {$test_share * $fabric_period}]
 if {$mode eq "shift"} {
     set channel_budget $core_test_budget

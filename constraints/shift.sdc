@@ -1,5 +1,6 @@
 # ist_top in scan shift: both clocks at 40 ns, every flop on its chain
 set mode shift
+source constraints/grade.sdc
 set core_period 40.0
 set fabric_period 40.0
 source constraints/clocks.sdc

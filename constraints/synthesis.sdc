@@ -1,6 +1,9 @@
 # ist_top for synthesis: functional clocks, with the resets and test_mode timed to clk_core
+# Synthesis and layout build the one netlist and layout of both grades at the 133 MHz grade's period.
 set mode func
-set core_period 8.333
+set grade 133
+source constraints/grade.sdc
+set core_period $functional_core_period
 set fabric_period 10.0
 source constraints/clocks.sdc
 source constraints/ports.sdc

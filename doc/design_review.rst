@@ -306,8 +306,8 @@ power fell from 42.5% to 34.7% of full load and idle from 13.7% to 11.4%
      - sign-off timing with the clock tree built, clock gating checks at
        the slow corner included
 
-Outcome flags of release 1.2
-============================
+Outcome flags of version 2
+==========================
 
 Version 2 adds the per-core outcome flags in STATUS[55:48], the outcome clear
 in CONTROL[3] and the version 2 in ID (*Pitlochry-IST Interface*, section Test
@@ -317,7 +317,12 @@ case, before the ECO script was written. The flags sit in the command unit
 beside the event queue, on the free-running clk_core behind a clock gate of
 their own, and are set from the scheduler's event register. The output word
 of a register read takes the flags and the new version between its old logic
-and its flops. Record 017 has the plan and the runs.
+and its flops. Record 017 has the plan and the runs. Release 2.0 builds
+version 2 from its RTL, so rows U6 to U8, on the ECO's chains, leaves and hold
+repair, hold for release 1.2 alone. In release 2.0 the flags are registers of
+the command unit like any other, stitched, clocked and repaired by the flow,
+and the sign-off of the release 2.0 layout covers the other rows where they
+name the ECO netlist.
 
 .. list-table::
    :header-rows: 1

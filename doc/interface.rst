@@ -11,10 +11,12 @@ safe-state handshake. This document gives what is seen at those ports, fully
 enough to verify the block from. How the block is built is in the
 *Pitlochry-IST Specification*.
 
-This document describes version 2 of the block, which is release 1.2. It adds
-the test outcome flags (section Test outcomes) to version 1, which is release
-1.1, and changes nothing else. ID[15:8] reads 1 in release 1.1 and 2 in release
-1.2. In version 1, STATUS[63:48] reads 0 and CONTROL[3] is ignored.
+This document describes version 2 of the block, which releases 1.2 and 2.0
+implement. Version 2 adds the test outcome flags (section Test outcomes) to
+version 1, which is release 1.1, and changes nothing else. ID[15:8] reads 1 in
+version 1 and 2 in version 2. In version 1, STATUS[63:48] reads 0 and
+CONTROL[3] is ignored. Both speed grades of release 2.0 behave alike at the
+ports, cycle for cycle on ``clk_core``.
 
 Ports
 =====
@@ -392,7 +394,7 @@ A PATTERN_LOAD of two words at 0x1C0 with tag 0x05 and its reply.
 
 A REG_READ of the ID register with tag 0x07 is the single word
 ``2070010000000000``. In this build it is answered by ``B070010000000000`` and
-the payload word ``000000001570020C``, where release 1.1 gives
+the payload word ``000000001570020C``, where version 1 gives
 ``000000001570010C``. A REG_READ of two registers from index
 15 (``206002000000000F``) runs past the register space and is answered by
 ``B06000010000000F``, a DATA reply with status 1 and no payload. A request of
@@ -476,7 +478,8 @@ define read 0.
      - 0x1570
    * - ID
      - 15:8
-     - version, 1 in release 1.1 and 2 in release 1.2
+     - version, 1 in version 1 (release 1.1) and 2 in version 2 (releases 1.2
+       and 2.0)
    * - ID
      - 7:0
      - ``IST_DESCRIPTORS``

@@ -23,12 +23,14 @@ event. What is seen at the ports and registers is specified bit for bit in the
 *Pitlochry-IST Interface*. This document describes how the block is built and
 derives its sizes and margins.
 
-This is version 2 of the block, release 1.2. It adds a sticky pass flag and a
-sticky fail flag for each core in STATUS[55:48], which software clears with
-CONTROL[3], and it is made as a functional ECO on the routed layout of release
-1.1, which is version 1. Nothing else changes. ID[15:8] reads 1 in release 1.1
-and 2 in release 1.2. The sizes and layout figures below are those of release
-1.1.
+This is version 2 of the block. Beside version 1's function it holds a sticky
+pass flag and a sticky fail flag for each core in STATUS[55:48], which software
+clears with CONTROL[3], and ID[15:8] reads 2. Release 1.1 was version 1, and
+release 1.2 added version 2 to release 1.1's routed layout by a functional ECO.
+Release 2.0 builds version 2 from its RTL as one netlist and one layout, which
+is sold as a 120 MHz part and as a 133 MHz part (section Speed grades). Both
+earlier releases rebuild from their tags. Where a size or layout figure below
+comes from release 1.1, the text says so and names its run.
 
 Units
 =====
@@ -275,7 +277,7 @@ domain alone does, and what the other domain sees, is specified in the
      - clk_fabric
      - Case analysis
    * - func
-     - 8.333 ns
+     - 8.333 ns (7.5 ns)
      - 10.0 ns
      - test_mode 0, scan_enable 0
    * - shift
@@ -283,11 +285,12 @@ domain alone does, and what the other domain sees, is specified in the
      - 40 ns
      - test_mode 1, scan_enable 1
    * - capture
-     - 8.333 ns
+     - 8.333 ns (7.5 ns)
      - 10.0 ns
      - test_mode 1, scan_enable 0
 
-Every mode is timed with 250 ps setup and 50 ps hold uncertainty and with 5%
+The periods in parentheses are those of the 133 MHz grade (section Speed
+grades). Every mode is timed with 250 ps setup and 50 ps hold uncertainty and with 5%
 early and late derates. Setup is checked at slow_1p08V_125C, and hold at both
 slow_1p08V_125C and fast_1p32V_m40C. The SRAMs' fast view is characterised at
 1.32 V and -55 C and stands in for the fast corner.
@@ -298,6 +301,32 @@ layout and sign-off treat them, synthesis kept every register enable behind the
 test-mode reset bypass as a multiplexer and inferred no clock gate at all
 (run 002, *Clock gates inferred behind the reset bypass*).
 
+Speed grades
+============
+
+Release 2.0 has one netlist and one layout, which is sold as a 120 MHz part and
+as a 133 MHz part. The grades differ only in the clk_core period of the func
+and capture modes (8.333 ns and 7.5 ns) and in the bound on the crossings and
+the asynchronous resets (8.0 ns and 7.0 ns), the clk_core period less a margin
+of 0.333 ns and 0.5 ns. Every other constraint has one value in both. The port
+budgets are absolute times, because the cores and the fabric are no faster in
+the 133 MHz part. The test ports keep 40% of the 120 MHz period (3.333 ns),
+which is 44% of 7.5 ns. A share of each grade's own period would have put
+3.0 ns on them at 133 MHz, a third difference between the grades. The fabric
+clock, the shift clock, the uncertainties and the derates are the same too.
+
+``constraints/grade.sdc`` derives both periods and bounds in one place. Each
+mode's constraints read the grade from the variable ``GRADE`` (120 or 133),
+which sign-off sets for each configuration, and synthesis and layout build
+the one netlist and layout at the 133 MHz grade's 7.5 ns. The bench, the
+power runs and every figure of sign-off are given for each grade at its own
+period, so that the 133 MHz grade's power comes from a bench at 7.5 ns.
+
+Nothing of the function changes with the grade. Every latency is counted in
+clk_core cycles, so the ring generator's one-cycle update and the isolation
+within three cycles of the acknowledge hold at both periods, and the testbench
+passes unchanged at both.
+
 Scan and clock gating
 =====================
 
@@ -305,9 +334,8 @@ Scan uses the kit's scan flops (``sg13g2_sdfrbp``). They are swapped in by a
 script after the floorplan and stitched by location after the first global
 placement into 16 chains, 15 on ``clk_core`` and chain 15 on ``clk_fabric``,
 balanced within each domain. No chain ends on the first stage of a
-synchronizer. The chain description is a hand-off view. Version 2 adds nine
-flops by ECO, each in a different clk_core chain, so its clk_core chains hold
-611 or 612 flops and chain 15 (703 flops) still sets the shift length.
+synchronizer. The chain description is a hand-off view. Chain 15 (703 flops on
+``clk_fabric``) sets the shift length, and the clk_core chains are shorter.
 
 Clock gates are ``sg13g2_slgcp_1`` cells, with the test enable on
 ``scan_enable``. The RTL instantiates 40 of them in ``ist_clock_gate``. The

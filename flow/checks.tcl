@@ -4,6 +4,7 @@ read_db $::env(CHECK_ODB)
 read_sdc $::env(CHECK_SDC)
 set block [ord::get_db_block]
 set faults 0
+utl::info FLW 953 "clk_core period [format %g [get_property [get_clocks clk_core] period]] ns"
 
 # Constraints: every endpoint timed, every input and output with a delay, every register clocked
 check_setup -verbose > $::env(CHECK_REPORT)

@@ -1,5 +1,28 @@
 #!/usr/bin/env python3
-"""Writes the bench's pattern sets and scheduling scenarios into tests/cases/."""
+"""Writes the bench's pattern sets, scheduling scenarios and outcome scenario into tests/cases/.
+
+outcome.hex plays the test outcome flags of version 2. After the two comment lines it holds one step per line, a
+32-bit word {op[7:0], arg[15:0], expect[7:0]} in 8 hex digits. Bits 1:0 of arg give the core, bit 8 is 1 for a
+failing test, and the other bits are 0. expect is STATUS[55:48] as the model gives it after the step, and for an ID
+read it is the version (ID[15:8]). STATUS may be read after any step and must then match expect.
+
+  op    step
+  0x01  one test of the core, run to its end, passing or failing
+  0x02  CONTROL write with bit 3 set (the outcome clear)
+  0x03  the outcome clear acting in the cycle in which a test of the core ends, passing or failing
+  0x04  core-domain reset alone in the middle of a test of the core
+  0x05  fabric-domain reset alone in the middle of a test of the core
+  0x06  STATUS read, the first request after the step before it, so after 0x04 or 0x05 it is sent in the first cycle
+        after the reset ends
+  0x07  ID read
+  0x08  a test of the core that ends with WAKE_ABORT
+  0x09  a test of the core that ends with QUIESCE_TIMEOUT
+
+The test cut by 0x05 goes on to its end, passing or failing as arg says. Reads do not wait for that end, and every
+other step does. The scenario gives the test the outcome that its core's flag already holds, so the read after the
+reset does not depend on whether the test ended before it. The tests of 0x08 and 0x09 are not retried within the
+scenario.
+"""
 
 import pathlib
 import random
@@ -24,6 +47,44 @@ SETS = [
     PatternSet("bankend", 4, 0x9C2, 16, 6, 3, 24, 1003, [(2, 3), (3, 15), (5, 9)]),
     PatternSet("nondiv", 5, 0xC00, 8, 5, 2, 32, 1004, [(1, 2), (3, 6), (4, 0)]),
     PatternSet("next", 6, 0xD00, 128, 8, 4, 40, 1005, [(0, 33), (7, 127)]),
+]
+
+# outcome scenario steps
+OP_TEST = 0x01
+OP_CLEAR = 0x02
+OP_CLEAR_AT_END = 0x03
+OP_CORE_RESET = 0x04
+OP_FABRIC_RESET = 0x05
+OP_STATUS = 0x06
+OP_ID = 0x07
+OP_WAKE_ABORT = 0x08
+OP_QUIESCE_TIMEOUT = 0x09
+
+# steps as (op, core, failing)
+OUTCOME_STEPS = [
+    (OP_ID, 0, 0),
+    (OP_STATUS, 0, 0),
+    (OP_WAKE_ABORT, 1, 0),
+    (OP_TEST, 0, 0),
+    (OP_TEST, 1, 0),
+    (OP_TEST, 2, 1),
+    (OP_TEST, 3, 1),
+    (OP_TEST, 0, 1),
+    (OP_CLEAR, 0, 0),
+    (OP_QUIESCE_TIMEOUT, 2, 0),
+    (OP_TEST, 1, 1),
+    (OP_TEST, 3, 0),
+    (OP_TEST, 2, 0),
+    (OP_CLEAR_AT_END, 1, 0),
+    (OP_TEST, 3, 1),
+    (OP_CLEAR_AT_END, 0, 1),
+    (OP_TEST, 2, 1),
+    (OP_TEST, 1, 0),
+    (OP_FABRIC_RESET, 1, 0),
+    (OP_STATUS, 0, 0),
+    (OP_CORE_RESET, 3, 0),
+    (OP_STATUS, 0, 0),
+    (OP_TEST, 3, 0),
 ]
 
 # descriptors as (core, period, relative deadline, release)
@@ -98,9 +159,37 @@ def scenario_words(timebase, table):
     return lines, order
 
 
-def hex_file(title, lines):
+def outcome_words(steps):
+    flags = model.OutcomeFlags()
+    lines = []
+    for op, core, failing in steps:
+        code = model.TEST_FAIL if failing else model.TEST_PASS
+        if op == OP_TEST:
+            flags.cycle(code, core)
+        elif op == OP_CLEAR:
+            flags.cycle(clear=True)
+        elif op == OP_CLEAR_AT_END:
+            flags.cycle(code, core, clear=True)
+        elif op == OP_CORE_RESET:
+            flags.core_reset()
+        elif op == OP_FABRIC_RESET:
+            before = flags.flags
+            flags.fabric_reset()
+            flags.cycle(code, core)
+            if flags.flags != before:
+                raise RuntimeError(f"the test that the fabric reset cuts on core {core} would change the flags")
+        elif op == OP_WAKE_ABORT:
+            flags.cycle(model.WAKE_ABORT, core)
+        elif op == OP_QUIESCE_TIMEOUT:
+            flags.cycle(model.QUIESCE_TIMEOUT, core)
+        expect = (model.id_word(flags.version) >> 8) & 0xFF if op == OP_ID else flags.flags
+        lines.append(op << 24 | failing << 16 | core << 8 | expect)
+    return lines
+
+
+def hex_file(title, lines, digits=16):
     text = [f"// {title}, written by model/gen_cases.py", f"// rebuild: {COMMAND}"]
-    text += [f"{word:016x}" for word in lines]
+    text += [f"{word:0{digits}x}" for word in lines]
     return "\n".join(text) + "\n"
 
 
@@ -120,6 +209,9 @@ def case_files():
         lines, order = scenario_words(timebase, table)
         files[f"edf_{name}.hex"] = hex_file(f"Scheduling scenario {name}", lines)
         summary.append(f"edf_{name}: order {' '.join(map(str, order))}")
+    lines = outcome_words(OUTCOME_STEPS)
+    files["outcome.hex"] = hex_file("Outcome flag scenario of version 2", lines, 8)
+    summary.append(f"outcome: {len(lines)} steps, expect {' '.join(f'{word & 0xFF:02x}' for word in lines)}")
     return files, summary
 
 

@@ -1,4 +1,4 @@
-"""Reference model of the IST stream path, the bench core and the EDF order.
+"""Reference model of the IST stream path, the bench core, the EDF order and the test outcome flags.
 
 Where the specification leaves room, the model reads it as follows:
 - Window w < N shifts the stimulus of pattern w, and window N shifts zeros without updating the ring.
@@ -10,6 +10,7 @@ Where the specification leaves room, the model reads it as follows:
 - The masks of window 0 are laid out but never used, because window 0 is not compacted.
 - A fault (p, k, i) flips cell i of chain k just after the capture that follows window p.
 - The EDF order is taken at the written timebase, and each test end moves its descriptor on by one period.
+- The outcome flags change once per clk_core cycle, and a CONTROL write counts in the cycle in which its clear acts.
 """
 
 CHANNELS = 128
@@ -314,3 +315,54 @@ def edf_order(timebase, descriptors, limit=None):
         entry["release"] = (entry["release"] + entry["period"]) & TIME_MASK
         entry["deadline"] = (entry["release"] + entry["relative"]) & TIME_MASK
     return order
+
+
+# Identity and test outcome flags
+
+ID_CODE = 0x1570
+DESCRIPTORS = 12
+
+# ID[15:8] reads 1 in release 1.1 and 2 in release 1.2
+RELEASES = {1: "1.1", 2: "1.2"}
+LATEST = 2
+
+TEST_PASS = 1
+TEST_FAIL = 2
+WAKE_ABORT = 3
+QUIESCE_TIMEOUT = 4
+DEADLINE_MISS = 5
+RELEASE_TIMEOUT = 6
+RESET_CORE = 7
+RESET_FABRIC = 8
+
+
+def id_word(version=LATEST, descriptors=DESCRIPTORS):
+    return ID_CODE << 16 | version << 8 | descriptors
+
+
+class OutcomeFlags:
+    """STATUS[55:48]: bit c is set by a pass of core c and bit 4 + c by a fail. Version 1 has no flags."""
+
+    def __init__(self, version=LATEST):
+        self.version = version
+        self.flags = 0
+
+    def cycle(self, code=None, core=0, clear=False):
+        """One clk_core cycle, with the event that the scheduler raises in it and whether a clear acts in it."""
+        if self.version < 2:
+            return
+        if clear:
+            self.flags = 0
+        if code == TEST_PASS:
+            self.flags |= 1 << core
+        elif code == TEST_FAIL:
+            self.flags |= 1 << (4 + core)
+
+    def core_reset(self):
+        self.flags = 0
+
+    def fabric_reset(self):
+        """A fabric-domain reset alone leaves the flags as they are."""
+
+    def status(self):
+        return self.flags << 48

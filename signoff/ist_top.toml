@@ -1,63 +1,59 @@
-include = "signoff/ist_top.limits.toml"
+# The 120 MHz part
+include = ["signoff/ist_top.limits.toml", "signoff/ist_top_common.toml"]
 design = "design.json"
-
-[files]
-synth = "build/flow/results/synth.v"
-def = "build/flow/results/final.def"
-gds = "build/flow/results/final.gds"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { GRADE = "120" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { GRADE = "120" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
+vars = { GRADE = "120" }
 
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+# Faults planted in the test outcome flags of the command unit, each of which the bench must catch
+[[fault]]
+patch = "tests/cases/faults/outcome_clear_lost_on_set.patch"
+fails = "bench"
 
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+[[fault]]
+patch = "tests/cases/faults/outcome_clear_wins.patch"
+fails = "bench"
 
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+[[fault]]
+patch = "tests/cases/faults/outcome_core_off_by_one.patch"
+fails = "bench"
 
-[[inserted]]
-hold = { scan_enable = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched by location after the first placement; the RTL ties scan_out low"
+[[fault]]
+patch = "tests/cases/faults/outcome_fabric_reset_clears.patch"
+fails = "bench"
 
-# Crossings in functional mode
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_packet_port.u_ingress.write_gray", "u_packet_port.u_ingress.read_gray", "u_packet_port.u_egress.write_gray", "u_packet_port.u_egress.read_gray", "u_packet_port.u_core_link.alive", "u_packet_port.u_core_link.up", "u_packet_port.u_fabric_link.alive", "u_packet_port.u_fabric_link.up"]
-reason = "Gray-coded FIFO pointers and the reset handshake flags of the packet port, each into a two-flop ist_sync"
+[[fault]]
+patch = "tests/cases/faults/outcome_lost_clear_clears.patch"
+fails = "bench"
 
-[[crossing]]
-scheme = "qualified"
-from = ["u_packet_port.u_ingress.storage", "u_packet_port.u_egress.storage"]
-reason = "FIFO words, read only at entries that the synchronized write pointer shows as written"
+[[fault]]
+patch = "tests/cases/faults/outcome_not_reset.patch"
+fails = "bench"
 
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_fabric_n"]
-modes = ["func"]
-reason = "outside resets, asserted asynchronously and released through ist_reset_sync; their OR clears isolation only when both domains are reset"
+[[fault]]
+patch = "tests/cases/faults/outcome_pass_fail_swapped.patch"
+fails = "bench"
 
-# Test modes
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_fabric_n"]
-modes = ["capture", "shift"]
-reason = "in test mode each domain's reset comes straight from its port past the synchronizer, so that shifting never resets a domain; the tester holds the resets static while the clocks run"
+[[fault]]
+patch = "tests/cases/faults/outcome_status_shifted.patch"
+fails = "bench"
 
-[decks]
-# The kit's extra rules run on one core each and took over half an hour on this die; a release of over 10,000
-# cells leaves them out too
-extra_rules = false
+[[fault]]
+patch = "tests/cases/faults/outcome_version_1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/outcome_wake_abort_sets.patch"
+fails = "bench"

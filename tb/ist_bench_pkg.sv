@@ -338,7 +338,8 @@ package ist_bench_pkg;
   endclass
 
   // Case files, read once by the testbench top
-  pattern_set sets[string];
-  scenario    scenarios[string];
+  pattern_set  sets[string];
+  scenario     scenarios[string];
+  logic [31:0] outcome_steps[$];
 
 endpackage

@@ -139,7 +139,10 @@ module ist_tb;
   end
 
   // Case files
+  localparam string CASE_FOLDER = "tests/cases";
+
   logic [63:0]  case_image[0:8191];
+  logic [31:0]  step_image[0:1023];
 
   function automatic bit case_present(string path);
     int handle;
@@ -169,7 +172,7 @@ module ist_tb;
     int          faults;
     int          line;
 
-    path = {"tests/cases/set_", name, ".hex"};
+    path = {CASE_FOLDER, "/set_", name, ".hex"};
     if (!case_present(path)) return;
     foreach (case_image[i]) case_image[i] = '0;
     $readmemh(path, case_image);
@@ -214,7 +217,7 @@ module ist_tb;
     int      starts;
     int      line;
 
-    path = {"tests/cases/edf_", name, ".hex"};
+    path = {CASE_FOLDER, "/edf_", name, ".hex"};
     if (!case_present(path)) return;
     foreach (case_image[i]) case_image[i] = '0;
     $readmemh(path, case_image);
@@ -235,6 +238,20 @@ module ist_tb;
     scenarios[name] = item;
   endtask
 
+  // Steps of the outcome case, up to the first word without an operation
+  task automatic read_outcome();
+    string path;
+    path = {CASE_FOLDER, "/outcome.hex"};
+    if (!case_present(path)) return;
+    foreach (step_image[i]) step_image[i] = '0;
+    $readmemh(path, step_image);
+    foreach (step_image[i]) begin
+      if (step_image[i][31:24] == 8'd0) break;
+      outcome_steps.push_back(step_image[i]);
+    end
+    check(outcome_steps.size() > 0, "case outcome has no steps");
+  endtask
+
   task automatic read_cases();
     read_set("full", 0, 'h1C0, 128, 24, 6, 0);
     read_set("short", 3, 'h900, 8, 4, 1, 16);
@@ -243,6 +260,7 @@ module ist_tb;
     read_set("next", 6, 'hD00, 128, 8, 4, 40);
     read_scenario("basic");
     read_scenario("wrap");
+    read_outcome();
   endtask
 
   initial begin

@@ -377,3 +377,137 @@ def test_generator_reproduces_the_files():
     assert sorted(files) == sorted(path.name for path in CASES.glob("*.hex"))
     for name, text in files.items():
         assert (CASES / name).read_text() == text, f"{name} is stale"
+
+
+# Identity and outcome flags
+
+def test_id_word_of_each_version():
+    assert model.id_word(1) == 0x000000001570010C
+    assert model.id_word(2) == 0x000000001570020C
+    assert model.id_word() == model.id_word(2)
+    assert model.RELEASES == {1: "1.1", 2: "1.2"}
+
+
+def test_outcome_bits_of_each_core():
+    for core in range(4):
+        flags = model.OutcomeFlags()
+        flags.cycle(model.TEST_PASS, core)
+        assert flags.status() == 1 << (48 + core)
+        flags.cycle(model.TEST_FAIL, core)
+        assert flags.status() == 1 << (48 + core) | 1 << (52 + core)
+    flags = model.OutcomeFlags()
+    for core in range(4):
+        flags.cycle(model.TEST_PASS, core)
+        flags.cycle(model.TEST_FAIL, core)
+    assert flags.status() == 0xFF << 48
+    assert flags.flags == 0xFF
+
+
+def test_other_events_set_nothing():
+    others = [model.WAKE_ABORT, model.QUIESCE_TIMEOUT, model.DEADLINE_MISS, model.RELEASE_TIMEOUT,
+              model.RESET_CORE, model.RESET_FABRIC]
+    for code in others:
+        for core in range(4):
+            flags = model.OutcomeFlags()
+            flags.cycle(code, core)
+            flags.cycle()
+            assert flags.flags == 0, f"event {code} on core {core}"
+
+
+def test_outcome_flags_are_sticky_until_cleared():
+    flags = model.OutcomeFlags()
+    flags.cycle(model.TEST_FAIL, 2)
+    for _ in range(5):
+        flags.cycle()
+    flags.cycle(model.TEST_PASS, 2)
+    flags.cycle(model.TEST_PASS, 0)
+    assert flags.flags == 0x45
+    flags.cycle(clear=True)
+    assert flags.flags == 0
+    flags.cycle(clear=True)
+    assert flags.flags == 0
+
+
+def test_test_end_in_the_cycle_of_the_clear_keeps_its_bit():
+    flags = model.OutcomeFlags()
+    flags.cycle(model.TEST_PASS, 1)
+    flags.cycle(model.TEST_FAIL, 3)
+    flags.cycle(model.TEST_PASS, 3, clear=True)
+    assert flags.flags == 0x08
+    flags.cycle(model.TEST_FAIL, 0)
+    flags.cycle(model.TEST_FAIL, 0, clear=True)
+    assert flags.flags == 0x10
+    flags.cycle(model.WAKE_ABORT, 0, clear=True)
+    assert flags.flags == 0
+
+
+def test_core_reset_clears_and_fabric_reset_keeps():
+    flags = model.OutcomeFlags()
+    flags.cycle(model.TEST_PASS, 1)
+    flags.cycle(model.TEST_FAIL, 2)
+    flags.fabric_reset()
+    assert flags.flags == 0x42
+    flags.cycle(model.TEST_PASS, 0)
+    assert flags.flags == 0x43
+    flags.core_reset()
+    assert flags.flags == 0
+    flags.cycle(model.TEST_FAIL, 3)
+    assert flags.flags == 0x80
+
+
+def test_version_one_has_no_outcome_flags():
+    flags = model.OutcomeFlags(1)
+    for core in range(4):
+        flags.cycle(model.TEST_PASS, core)
+        flags.cycle(model.TEST_FAIL, core, clear=True)
+    assert flags.flags == 0 and flags.status() == 0
+
+
+def read_words(name):
+    lines = (CASES / name).read_text().splitlines()
+    assert lines[0].startswith("// ") and lines[0].endswith(", written by model/gen_cases.py")
+    assert lines[1] == "// rebuild: python3 model/gen_cases.py"
+    words = []
+    for line in lines[2:]:
+        assert len(line) == 8, f"{name}: {line!r} is not 8 hex digits"
+        words.append(int(line, 16))
+    return words
+
+
+def test_outcome_file():
+    passed, failed = 48, 52
+    status = 0
+    kinds = set()
+    seen = []
+    steps = [(word >> 24, (word >> 8) & 0xFFFF, word & 0xFF) for word in read_words("outcome.hex")]
+    assert len(steps) <= 30
+    for number, (op, arg, expect) in enumerate(steps):
+        assert 1 <= op <= 9 and arg & ~0x103 == 0
+        core, failing = arg & 3, arg >> 8
+        own = 1 << ((failed if failing else passed) + core)
+        before = (status >> 48) & 0xFF
+        if op == 1:
+            status |= own
+            kinds.add((core, failing))
+        elif op in (2, 4):
+            assert before != 0, f"step {number} clears nothing"
+            status = 0
+        elif op == 3:
+            assert before & ~(own >> 48) and not before & own >> 48, f"step {number} shows no meeting"
+            status = own
+        elif op == 5:
+            assert before != 0 and status & own, f"step {number}: the cut test would change the flags"
+        elif op in (8, 9):
+            assert before & (0x11 << core) == 0, f"step {number} would not show a wrong flag"
+        if op in (4, 5):
+            assert steps[number + 1][0] == 6, f"step {number} is not followed by a STATUS read"
+        if op == 7:
+            assert expect == 2
+        else:
+            assert expect == (status >> 48) & 0xFF, f"step {number}"
+        seen.append((op, failing))
+    assert kinds == {(core, failing) for core in range(4) for failing in (0, 1)}
+    assert any(expect & (expect >> 4) & 0xF for _, _, expect in steps), "no core holds both kinds"
+    for op in (2, 4, 5, 7, 8, 9):
+        assert any(entry[0] == op for entry in seen), f"op {op} missing"
+    assert (3, 0) in seen and (3, 1) in seen

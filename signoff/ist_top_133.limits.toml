@@ -1,4 +1,5 @@
-# Pitlochry-IST, flat top level after the functional ECO of release 1.2: the specification's limits, unchanged
+# Pitlochry-IST, flat top level, 133 MHz grade: the specification's limits.
+# The same as the 120 MHz grade's but for the core clock and the crossing bound.
 kind = "block"
 kit = "ihp-sg13g2"
 
@@ -24,14 +25,14 @@ to_ns = "full_load_end_ns"
 
 [timing]
 # Longest bound on a crossing or an asynchronous input: under the shortest
-# destination period (clk_core, 8.333 ns).
-max_delay_ns = 8.0
+# destination period (clk_core, 7.5 ns).
+max_delay_ns = 7.0
 
 # Clocks
 [[timing.clock]]
 name = ["clk_core"]
 modes = ["func", "capture"]
-period_ns = 8.333
+period_ns = 7.5
 uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]

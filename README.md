@@ -4,13 +4,13 @@ Pitlochry-IST is the in-system structural test controller of a four-core automot
 
 ![Routed layout of release 1.2: eight pattern banks in two columns of facing pairs, the header and signature macros at the south end, the log macros at the north, the channel units along the four edges](doc/layout.png)
 
-**Version 2, release 1.2.** Release 1.2 adds per-core test outcome flags to release 1.1: STATUS[51:48] holds a bit per core set by a test that ends with TEST_PASS and STATUS[55:52] one set by TEST_FAIL, CONTROL[3] clears all eight, and ID[15:8] reads 2 (version 1 stays release 1.1's). It is made the way a released block is changed: release 1.1's RTL, testbench, cases, constraints and flow stay as they are and rebuild its database, and the change is a set of patches and a script in `eco/` on that routed database, with a sign-off configuration of its own, `signoff/ist_top_eco.toml` (runs/017). The ECO adds 76 cells, removes, resizes and moves no cell of release 1.1, and routes 420 nets again; outline, pins, pin order and placement are release 1.1's, as sign-off's frozen check shows. `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit 0215394 with an empty build folder is the release run of both configurations: it rebuilt both databases, passed both sign-offs (`SIGNOFF PASS ist_top: 30 passed`, `SIGNOFF PASS ist_top_eco: 32 passed`) and every check of the project on both, in 1 hour 21 minutes on seven threads (runs/017). Release 1.2 is tagged `v1.2`, at the commit that records that run.
+**Version 2, toward release 2.0.** Version 2 holds per-core test outcome flags beside version 1's function: STATUS[51:48] holds a bit per core set by a test that ends with TEST_PASS and STATUS[55:52] one set by TEST_FAIL, CONTROL[3] clears all eight, and ID[15:8] reads 2. Release 1.2 made it as an ECO on release 1.1's routed database; the RTL, reference model, testbench and cases of this repository are now version 2 itself, and the ten faults planted in the outcome flags are faults of the 120 MHz configuration, `signoff/ist_top.toml`. Release 2.0 builds one netlist and one layout at the 133 MHz grade's clk_core period of 7.5 ns and signs that database off twice: as the 120 MHz part (`signoff/ist_top.toml`) and as the 133 MHz part (`signoff/ist_top_133.toml`). The two grades share `constraints/grade.sdc`, which gives the clk_core period and the crossing bound of each. Release 2.0 is not yet signed off: the figures below are those of releases 1.2 and 1.1.
 
-The picture above is `build/eco/routed.png` of the release run, drawn without wires by `flow/image.tcl`; `doc/eco_cells.png`, drawn by `make eco-picture` in the same run, shows the ECO's new cells (red flops, orange clock gate and leaf buffer, blue buffers, green gates) over release 1.1's placement, in the strip of the die that holds them.
+**Earlier releases** rebuild from their tags, each from a fresh clone with an empty build folder: `git checkout v1.2 && make signoff` rebuilds release 1.1's database, the ECO of release 1.2 on it and both sign-offs (runs/017); `git checkout v1.1 && make signoff` rebuilds release 1.1 (runs/016). Release 1.2 is tagged `v1.2` at commit f9bd552 (release run of commit 0215394), release 1.1 `v1.1` at c2433d4 (release run of commit 4eaabb1), and release 1.0 `v1.0` at 2d58b5d.
 
-**Release 1.1** (runs/016) is tagged `v1.1` at commit c2433d4, whose release run was made from commit 4eaabb1; it rebuilds from that commit and, unchanged, from this one, since `make` builds release 1.1's database first. Release 1.0 is commit f0e1b99 with its figures in 2d58b5d, tagged `v1.0`.
+The picture above is `build/eco/routed.png` of release 1.2's release run, drawn without wires by `flow/image.tcl`.
 
-What is closed in release 1.2: the outcome flags as the *Pitlochry-IST Interface*, section Test outcomes, gives them, with the clear against a test end in the same cycle, a core-domain reset clearing them and a fabric-domain reset leaving them; the patched testbench plays that scenario against the reference model and ten faults planted in the changed RTL each fail it; sign-off of the ECO database passes with its goals met (cells added 76 of at most 80, none removed or moved, 420 of at most 600 nets routed again), and every check of the project passes on it.
+What is closed in release 1.2: the outcome flags as the *Pitlochry-IST Interface*, section Test outcomes, gives them, with the clear against a test end in the same cycle, a core-domain reset clearing them and a fabric-domain reset leaving them; the testbench plays that scenario against the reference model and ten faults planted in the changed RTL each fail it; sign-off of the ECO database passed with its goals met (cells added 76 of at most 80, none removed or moved, 420 of at most 600 nets routed again), and every check of the project passed on it.
 
 What stays open (runs/016 and 017 give each with its attempts): clk_core skew at the slow corner is 0.620 ns against an aim of 0.35 ns (0.598 ns in release 1.1; the outcome flags are the latest registers, runs/017); 2,207 hold buffers against an aim of 1,600; full-load standard-cell power is 32.05 mW against an aim of 30.5 mW; global routing of release 1.1 ends 143 tracks over its adjusted capacity and detailed routing leaves no marker. Four mutants survive in release 1.1's RTL, none of which can change a port (tb/README.rst). The block has no metal fill and is below the kit's minimum densities. Of the kit's 39 extra rule decks, all finished on the GDS of both releases (the sg13g2_maximal deck in 6,680 s on release 1.2's and 6,384 s on release 1.1's, with no marker); besides the density and fill markers, only the offgrid deck found markers, 9,728 Metal1 pin boxes inside the kit's SRAM macro views (runs/017, section The kit's extra DRC decks).
 
@@ -53,19 +53,6 @@ Release 1.2 figures come from the release run of runs/017 (commit 0215394): the 
 Power figures include SRAM power only where stated, and that part is an estimate from the SRAM models. The split of each window by kind of cell and by unit is in doc/integration.rst and runs/016.
 
 RTL freeze: the RTL was frozen at commit 52ffa11 (IST_DESCRIPTORS = 12) with the outline of runs/004: die 2132.16 x 1651.86 um, die_area_um2 3,522,030, core 2112.00 x 1629.18 um, aspect ratio 1.291, where the scan-inserted cells take 56.0% of the area that the macros and their 10 um halos leave free. Two RTL changes followed, both to the clock gating, for the quarter-rate power target (runs/008 and the *Pitlochry-IST Design Review*, section Clock gating after RTL freeze). Release 1.1 changes no RTL. Release 1.2 changes the command unit's RTL only through `eco/rtl.patch`, applied to a copy under build/ (the *Pitlochry-IST Design Review*, section Outcome flags of release 1.2).
-
-## Release 1.2 by ECO
-
-`eco/` holds the change: `rtl.patch` (the command unit and the ID version), `model.patch` (the reference model, whose case generator then writes the outcome scenario), `tb.patch` (the outcome steps at the end of the `fail_log` run), `design.py` (the design description of the patched copy), `faults/` (ten faults of the changed RTL for sign-off's faults check) and `outcome.tcl`, the gate-level change as a script of OpenROAD and odb commands on release 1.1's final database. `make` applies the patches to a copy of the sources under `build/eco/src`, synthesizes the patched RTL, which sign-off's equivalence check compares the ECO netlist with, and runs the script. The script finds release 1.1's registers and nets by query, places each new cell in free sites beside the logic it joins with every cell of release 1.1 locked, puts the nine new scan flops each into a different clk_core chain and writes the chain description again, hangs the flags' clock gate on a free load of a clk_core leaf, repairs timing and hold on the new paths alone on sign-off's extraction, and routes only the nets whose pins changed. The ECO layout stage took 3 minutes 14 seconds on eight threads, against 5 minutes 36 seconds for release 1.1's flow from synthesis to GDS on the same machine (runs/017).
-
-| Make target | Result |
-|---|---|
-| `make eco-src`, `eco-synth`, `eco-layout` | the patched sources, their synthesis, and the ECO database with its GDS, netlist and chain list under `build/eco/results/` |
-| `make eco-handoff`, `eco-check-views` | the hand-off views of release 1.2 under `build/eco/handoff/`, with the same names as release 1.1's, and their checks |
-| `make eco-scan-shift`, `eco-xprop-reset`, `eco-enable-counts`, `eco-power-ratio`, `eco-gating-share`, `eco-check-floorplan`, `eco-clock-check`, `eco-hold-report` | the project's checks on the ECO database and the patched bench |
-| `make test-eco-clock-slew` | the ECO script on a patched copy with the flags clocked straight from their gate, which must stop on the script's clock slew check |
-| `make eco-drc-extra` | the kit's DRC decks with the extra rules on the ECO's GDS, in the background, under a five-hour limit |
-| `make eco-picture` | `build/eco/eco_cells.png`, the new cells over release 1.1's placement (`doc/eco_cells.png` is a copy of it) |
 
 ## Working with the repository
 
