@@ -20,10 +20,12 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFI
 # Clock tree options of laypnr's own. They replace the flow's CTS_* settings, so the fanout limit of 8 is given again.
 # Without -max_slew the leaves aim at the library's pace (83.6 ps at the slow corner), well inside the specification's
 # 150 ps at typical, and the tree put an inverter pair and two or three leaves behind every inferred gate.
+# -sink_clustering_max_diameter keeps each leaf's loads within 200 um, because a leaf spread over a wider box left
+# register clock pins over 400 um from their driver.
 # -no_inverters keeps the tree to buffers. On release 1.0's placement the tree builder took inverters (its log lacks
 # CTS-0934, which it writes when it keeps to the buffer family) and built 4,038 cells with a pair behind most inferred
 # gates; with buffers alone the same placement got 2,142 cells, and the same RTL or floorplan alone got about 2,100.
-LAYOUT_CTS_ARGS = -sink_clustering_size 8 -max_slew 0.15 -no_inverters
+LAYOUT_CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 200 -max_slew 0.15 -no_inverters
 
 # A laypnr session on its own: $(call layout_script,script,log)
 define layout_script
