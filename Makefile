@@ -90,7 +90,8 @@ $(RESULTS)/2_floorplan.def: $(STAMPS)/floorplan.hash $(RESULTS)/synth.v
 .PHONY: place
 place: $(RESULTS)/3_place.def
 
-PLACE_SCRIPTS = flow/regions.tcl flow/scan_stitch.tcl flow/drop_regions.tcl flow/scan_enable_tree.tcl
+PLACE_SCRIPTS = flow/regions.tcl flow/scan_stitch.tcl flow/drop_regions.tcl flow/scan_enable_tree.tcl flow/gate_copies.tcl \
+	flow/spares.tcl flow/spare_list.tcl
 
 $(STAMPS)/place.hash: $(STAMPS)/floorplan.hash FORCE
 	$(call stamp,$< $(PLACE_SCRIPTS),,Placement)
@@ -203,7 +204,8 @@ FILL_MASTERS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 .PHONY: handoff
 handoff: $(HANDOFF)/ist_top.gds $(HANDOFF)/ist_top.lef $(HANDOFF)/ist_top.v $(HANDOFF)/ist_top_chains.txt \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ist_top_$(corner).lib $(HANDOFF)/ist_top_$(corner).spef) \
-	$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/ist_top_$(grade)_$(mode).sdc))
+	$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/ist_top_$(grade)_$(mode).sdc)) \
+	$(HANDOFF)/ist_top_spares.txt
 
 # The GDS that DRC and LVS judged, with the SRAM cells merged
 $(HANDOFF)/ist_top.gds: $(RESULTS)/final.def
@@ -225,6 +227,12 @@ $(HANDOFF)/ist_top.v: $(RESULTS)/final.def
 $(HANDOFF)/ist_top_chains.txt: $(HANDOFF)/ist_top.v scripts/chain_description.py constraints/shift.sdc constraints/capture.sdc
 	python3 scripts/chain_description.py --netlist $< --liberty $(firstword $(KIT_SLOW_LIBS)) \
 	  --shift constraints/shift.sdc --capture constraints/capture.sdc --output $@
+
+# Spare cells of the final layout: group, instance, master and lower left corner in microns
+$(HANDOFF)/ist_top_spares.txt: $(RESULTS)/final.def flow/spare_list.tcl
+	@mkdir -p $(HANDOFF)
+	echo 'read_db $(RESULTS)/final.odb; source flow/spare_list.tcl; write_spare_list $@' > $(HANDOFF)/spare_list.tcl
+	$(call layout_script,$(HANDOFF)/spare_list.tcl,$(HANDOFF)/spare_list.log)
 
 # Parasitics as sign-off extracts them: the kit's nominal rules for the typical corner, and every capacitance
 # times 1.12 for the slow corner (max RC) and 0.88 for the fast one (min RC), with resistance unscaled.
@@ -274,7 +282,7 @@ SIGNOFF_CHECKS = check-floorplan test-check-floorplan gating-share test-gating-s
 # Scan shift, reset, SRAM enables and power ratio, each with the test that shows it failing on a planted fault
 ifneq ($(wildcard scripts/checks.mk),)
 SIGNOFF_CHECKS += scan-shift test-scan-shift xprop-reset test-xprop-reset enable-counts test-enable-counts \
-	power-ratio test-power-ratio
+	power-ratio test-power-ratio enable-counts-133 power-ratio-133
 endif
 
 # SIGNOFF_FLAGS passes --record, which renews runs/signoff.csv, or --release, which applies the release bars.
@@ -330,13 +338,16 @@ $(RESULTS)/final.v: $(RESULTS)/final.def
 clock-check: $(RESULTS)/final.def
 	set -o pipefail; python3 scripts/clock_check.py $(FLOW_BUILD)/eco_clock.txt | tee $(FLOW_BUILD)/clock_check.txt
 
-# Passes only if the check fails on a report that lacks a corner and has clock nets over the fanout limit
+# Passes only if the check fails on a report that lacks a corner, has clock nets over the fanout limit and a macro
+# clocked too little ahead of its capture registers
 test-clock-check:
 	@mkdir -p $(FLOW_BUILD)
 	@if python3 scripts/clock_check.py tests/cases/clock_report_faults.txt > $(FLOW_BUILD)/clock_faults.log; then \
 	  cat $(FLOW_BUILD)/clock_faults.log; echo "the clock check passed a report with planted faults"; exit 1; fi
 	@for fault in "no latency line for clk_fabric at the fast corner" "clock fanout 11 on 3 nets" \
-	  "root branches hold 4320 flops at the slow corner, the clocks 9866" "no tree cell count for clk_core"; do \
+	  "root branches hold 4320 flops at the slow corner, the clocks 9866" "no tree cell count for clk_core" \
+	  "u_fetch.u_bank3.u_macro is clocked 0.120 ns before its capture registers at the slow corner" \
+	  "no fast-corner line for u_fetch.u_bank5.u_macro"; do \
 	  grep -qF "$$fault" $(FLOW_BUILD)/clock_faults.log || { cat $(FLOW_BUILD)/clock_faults.log; echo "missed: $$fault"; exit 1; }; \
 	done
 	@echo "the clock check found every planted fault"
@@ -374,7 +385,8 @@ test-check-floorplan:
 	@if python3 scripts/check_floorplan.py --summary tests/cases/floorplan_faults.json > $(FLOW_BUILD)/floorplan_faults.log; then \
 	  cat $(FLOW_BUILD)/floorplan_faults.log; echo "the floorplan check passed a bad floorplan"; exit 1; fi
 	@for fault in "banks 2 and 3 do not face each other" "pin ch0_chain_in[5] is on the north edge" \
-	  "chain 9 ends on a synchronizer's first stage" "15 scan chains, not 16"; do \
+	  "chain 9 ends on a synchronizer's first stage" "15 scan chains, not 16" "utilization 56.1% is over 56.0%" \
+	  "2 spare flops are on a scan chain"; do \
 	  grep -qF "$$fault" $(FLOW_BUILD)/floorplan_faults.log || { cat $(FLOW_BUILD)/floorplan_faults.log; echo "missed: $$fault"; exit 1; }; \
 	done
 	@echo "the floorplan check found every planted fault"
@@ -384,13 +396,18 @@ test-check-floorplan:
 gating-share: $(RESULTS)/$(CHECK_STAGE).v
 	set -o pipefail; python3 scripts/gating_share.py $< | tee $(FLOW_BUILD)/gating_share.txt
 
-# Passes only if the check fails on a netlist with a free-running register group and names that group
+# Passes only if the check fails on a netlist with a free-running register group and names that group, and fails on
+# one whose spare flops would hide a shortfall if they were counted
 test-gating-share:
 	@mkdir -p $(FLOW_BUILD)
 	@if python3 scripts/gating_share.py tests/cases/gating_ungated.v > $(FLOW_BUILD)/gating_ungated.log; then \
 	  cat $(FLOW_BUILD)/gating_ungated.log; echo "the gating check passed a netlist with a free-running group"; exit 1; fi
 	@grep -qE '^ +4  u_timer$$' $(FLOW_BUILD)/gating_ungated.log || { cat $(FLOW_BUILD)/gating_ungated.log; echo "missed: u_timer"; exit 1; }
-	@echo "the gating check found the free-running group"
+	@if python3 scripts/gating_share.py tests/cases/spare_gating.v > $(FLOW_BUILD)/spare_gating.log; then \
+	  cat $(FLOW_BUILD)/spare_gating.log; echo "the gating check counted the spare flops"; exit 1; fi
+	@grep -qF 'spare flops 2 and spare clock gates 1, not counted' $(FLOW_BUILD)/spare_gating.log \
+	  || { cat $(FLOW_BUILD)/spare_gating.log; echo "missed: the spare flops"; exit 1; }
+	@echo "the gating check found the free-running group and left the spares out"
 
 # Picture of the placed layout
 .PHONY: image

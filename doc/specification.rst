@@ -358,6 +358,64 @@ At least 90% of the flops must be behind a gate. Run 012 has 97.3% at 12
 descriptors, but the power targets are the binding ones (see the idle power
 budget, and run 008 for quarter rate).
 
+Spare cells
+===========
+
+The layout carries spare cells, so that a later change can be made in metal
+alone. They stand in groups on a regular grid over the standard-cell area, and
+each group holds what a small fix usually needs: a register, a gated clock for
+it, a multiplexer and the common two-level gates.
+
+.. list-table:: One spare group
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Cells
+     - Kit cell
+     - Inputs
+   * - 2 scan flops
+     - ``sg13g2_sdfrbpq_1``
+     - D, SCD and SCE low, RESET_B high, CLK from the group's gate
+   * - 1 clock gate
+     - ``sg13g2_slgcp_1``
+     - CLK on clk_core, GATE high, SCE low
+   * - 2:1 mux, NAND2, NOR2, AOI21, OAI21
+     - ``mux2_1``, ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``o21ai_1``
+     - low
+   * - 2 inverters, 1 buffer
+     - ``inv_1``, ``buf_1``
+     - low
+   * - 3 low ties, 1 high tie
+     - ``tielo``, ``tiehi``
+     - none
+
+A group takes 255.8 um2 in two rows, with its outputs open. The number of
+groups is 1% of the standard-cell area after global placement divided by the
+group's area, 40 for this netlist. The grid is the one near the core's aspect
+ratio whose usable tiles come nearest that number, 9 by 7 here, and a tile
+whose centre lies under a macro or within 20 um of a halo takes its group at
+the nearest free point or has none. The clearance keeps the groups out of the
+38 um between the halos of facing banks, where the placement is full and the
+legalizer had moved groups up to 360 um away. The layout has 42 groups, 630
+cells and 10,745 um2, 1.04% of the cell area (record 019). The spares are placed
+after global placement and before the clock tree (``flow/spares.tcl``), and
+the flow writes their list, one line a cell with its group, name, kit cell and
+place, which is a hand-off view.
+
+Each tie cell drives at most eight pins, the kit's fanout limit, so a group has
+four. The logic spares and the ties are marked against repair, because the
+design repair took out 22 of the 42 high ties on the placed design. The flops
+and the gate stay free, since the clock tree must connect them. The spare flops
+are not on a chain.
+
+The group's clock gate has its functional enable tied high. With the enable
+tied low, as first planned, timing analysis carries the constant through the
+gate, so the 84 spare flops count as unclocked registers in the constraints
+check of every mode. Tied high, the gate passes clk_core from the leaf that the
+tree gives it, and the flops are clocked and timed. Their D inputs are low, so
+only their clock pins toggle, which costs about 0.2 mW at full load. The
+gating-share, utilization, cell-breakdown and chain checks count spares apart.
+
 Floorplan and clocking
 ======================
 
@@ -540,14 +598,27 @@ gates, to the flops. The tree is built of buffers only, each driving at most 8
 pins, the kit's fanout limit, and its leaves aim at 150 ps of slew at the slow
 corner. Behind an inferred gate one buffer drives the gate's four to five flops,
 so the tree has about one cell for each inferred gate plus the levels above
-them. A register clock pin more than 400 um from the driver of its leaf gets a
-buffer of its own beside it, because sign-off's extraction gave such a wire up
-to 190 ps of slew at typical. Run 016 has 2,035 cells on ``clk_core``, 67 of
-them such buffers, against 4,038 in release 1.0, whose tree used inverter
-pairs. Each root gate stands beside the flops that compute its enable. Every
+them. Each root gate stands beside the flops that compute its enable. Every
 macro clock hangs on its wrapper's gate ahead of the buffers that lead to the
-capture registers, so the macro is clocked 0.36 to 0.59 ns before its capture
-registers, which the SRAM read path gains.
+capture registers, so the macro is clocked early, which the SRAM read path
+gains (section SRAM read).
+
+Synthesis gives each register enable one gate, and some enables reach flops
+far apart, such as one field of every descriptor. In release 1.1 the tree then
+drove such flops from one leaf across up to a millimetre, and 67 register
+clock pins more than 400 um from their driver needed a buffer of their own
+after the tree, because sign-off's extraction gave those wires up to 190 ps of
+slew at typical. Release 2.0 removes the cause before the tree. After global
+placement, every inferred gate whose flops span more than 300 um (width plus
+height of their box) is copied, and its flops are split by location into
+groups of at most that span, each behind its own copy on the same clock,
+enable and test enable (``flow/gate_copies.tcl``). The copies are made before
+the scan_enable tree, which then takes their test enables like any other. The
+tree builder's leaf clusters are also held to 200 um. Only gates that synthesis
+inferred are copied, never a root or SRAM gate, so a macro and its capture
+registers stay behind one gate. Record 019 has 86 gates with 166 copies and one
+far pin left, where release 1.1 had 67. The check for far pins stays after the
+tree and still buffers any that are left.
 
 The tree and the timing repairs after it estimate wires from the same
 extraction rules as the final extraction, and hold is repaired to 0.05 ns above
@@ -718,27 +789,58 @@ The late derate adds 5% to the macro's delay.
      - 0.325
      - 0.344
      - 0.919
+   * - 512x64
+     - 7.5
+     - 0.25
+     - 6.496
+     - 0.325
+     - 0.344
+     - 0.086
    * - 256x64
-     - 8.333
+     - 7.5
      - 0.25
      - 5.240
      - 0.262
      - 0.344
-     - 2.237
+     - 1.404
    * - 256x32
-     - 8.333
+     - 7.5
      - 0.25
      - 5.216
      - 0.261
      - 0.344
-     - 2.263
+     - 1.429
 
-All values are in ns. The banks leave 0.92 ns. At the corner of the Liberty
+All values are in ns. The banks leave 0.92 ns at 8.333 ns and 0.09 ns at
+7.5 ns. At the corner of the Liberty
 table (0.595 ns of clock slew and 64 fF) the bank's clock-to-DOUT is 6.725 ns
 and only 0.68 ns is left, so the macro clock must have a sharp edge and DOUT
 must drive only the capture register placed under the pins. The clock-to-DOUT
 figures come from the SRAM models (estimate). At the first placement the worst
 bank read reached its capture register with 0.700 ns of slack (run 001).
+
+At 7.5 ns the 0.09 ns that the bank read leaves with ideal clocks does not
+cover the wire and the skew, so the read relies on a planned clock offset. Each
+macro's clock pin hangs on the output of its wrapper's gate, and its 64 capture
+registers and the gate's enable flop sit two tree levels further down, behind a
+buffer and the leaves that the tree builds for 65 loads at a fanout of 8. Each
+level costs about 0.25 ns at the slow corner, so the macro is clocked about
+0.5 ns before its capture registers, and the read gets that time. The clock tree
+script builds the offset (``flow/post_cts.tcl`` moves the macro pin onto the
+gate output once the tree stands), the clock report gives it for every macro at
+both corners, and the bank read is judged after the tree, never on ideal
+clocks. The paths into the macro (address, enable and write data) lose the same
+time, because they are launched by registers of the fetch unit and captured at
+the macro's early edge, and timing repair treats them like any other path. A
+macro and its capture registers always stay on one gate, so the offset does not
+depend on the rest of the tree. A two-cycle read cannot stand in: with
+``bank = address[11:9]`` a pattern's 66 words come from one bank, and a read
+every other cycle gives 64.5 words in a pattern's 129 cycles.
+
+At the fast corner the same offset is about 0.2 ns, which the hold checks of
+the paths into the macro see as extra hold time. The hold repair covers them
+like other paths. Record 019 gives the offsets and the bank read slack of the
+release 2.0 layout at both corners.
 
 Ports
 -----

@@ -138,24 +138,28 @@ foreach key [lsort [dict keys $port_latency]] {
         [lindex $sorted 0 0] [lindex $sorted end 0] [lindex $far 1] [lindex $far 0]]
 }
 
-# SRAMs: the macro clock pin against the capture register that shares its gated net
-puts $report "\nSRAM clock pins against their capture registers (slow corner)\n"
-puts $report [format "%-36s %8s %8s %8s" macro macro "reg min" "reg max"]
+# SRAMs: the macro clock pin against the capture registers that share its gated net
+# The offset is the planned early clock of each macro: the earliest capture register's latency less the macro's.
+puts $report "\nSRAM clock pins against their capture registers\n"
+puts $report [format "%-36s %-5s %8s %8s %8s %8s" macro corner macro "reg min" "reg max" offset]
 foreach macro [lsort [dict keys $macro_pins]] {
     set wrapper [string range $macro 0 end-[string length u_macro]]
-    set times {}
-    dict for {key pins} $pin_latency {
-        if {![string match *,slow $key]} continue
-        dict for {name time} $pins {
-            if {[string match ${wrapper}read_data* $name]} { lappend times $time }
+    foreach corner {slow fast} {
+        set times {}
+        dict for {key pins} $pin_latency {
+            if {![string match *,$corner $key]} continue
+            dict for {name time} $pins {
+                if {[string match ${wrapper}read_data* $name]} { lappend times $time }
+            }
         }
-    }
-    set macro_time [dict get $macro_pins $macro slow]
-    if {[llength $times]} {
-        lassign [stats $times] count low mean high
-        puts $report [format "%-36s %8.3f %8.3f %8.3f" $macro $macro_time $low $high]
-    } else {
-        puts $report [format "%-36s %8.3f %8s %8s" $macro $macro_time - -]
+        set macro_time [dict get $macro_pins $macro $corner]
+        if {[llength $times]} {
+            lassign [stats $times] count low mean high
+            puts $report [format "%-36s %-5s %8.3f %8.3f %8.3f %8.3f" $macro $corner $macro_time $low $high \
+                [expr {$low - $macro_time}]]
+        } else {
+            puts $report [format "%-36s %-5s %8.3f %8s %8s %8s" $macro $corner $macro_time - - -]
+        }
     }
 }
 

@@ -52,6 +52,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PLACE_DENSITY = 0.58
 # The hook before repair_design also builds scan_enable anew as a buffer tree of fanout 8 (flow/scan_enable_tree.tcl).
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/drop_regions.tcl
+# The same hook places the spare groups and writes their list (flow/spares.tcl).
+export SPARE_LIST = $(PROJECT_DIR)/build/flow/results/spares_placed.txt
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 

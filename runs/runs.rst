@@ -29,6 +29,7 @@ Record  Commit    Stage reached            WNS (ns)    TNS    Hold (ns)       Ov
 017     e8401ce   ECO sign-off, FAIL       +0.258      0      +0.083          -               0            1.038 mm2
 017     601c475   ECO sign-off, PASS       +0.258      0      +0.083          -               0            1.038 mm2
 017     0215394   release 1.2, PASS        +0.258      0      +0.083          -               0            1.038 mm2
+018     28be556   timing sign-off, 7.5 ns  +0.252      0      +0.100          562 (GR)        0 (router)   1.053 mm2
 ======  ========  =======================  ==========  =====  ==============  ==============  ===========  ===========
 
 Record 003's area is the synthesized cell area at twelve descriptors, before scan; the others are after

@@ -33,8 +33,19 @@ def source(name):
     return os.path.relpath(SOURCES / name, ROOT)
 
 
+DESIGN = None
+
+
+def use_design(path):
+    """Takes the design description from another file, such as a speed grade's, with the sources unchanged."""
+    global DESIGN
+    DESIGN = ROOT / path if path else None
+    if DESIGN and not DESIGN.is_file():
+        raise SystemExit(f"FAIL no design description {path}")
+
+
 def design():
-    return json.loads((SOURCES / "design.json").read_text())
+    return json.loads((DESIGN or SOURCES / "design.json").read_text())
 
 
 def bench_files(override=None):

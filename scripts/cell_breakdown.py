@@ -13,6 +13,7 @@ HOLD_NAME = re.compile(r"^hold\d")
 SLEW_NAMES = re.compile(r"^(load_slew|max_cap|wire|max_length)\d")
 PORT_NAMES = re.compile(r"^(input|output)\d")
 DRIVE_SUFFIX = re.compile(r"_\d+$")
+SPARE_NAME = re.compile(r"^spare_\d+_")
 
 
 class InputError(Exception):
@@ -398,6 +399,10 @@ def classify(design, fanout_limit, reference, stages):
         cell = design.cells[master]
         kind = cell.kind
         synthesized = reference is not None and inst in reference
+        # Spares stay out of the total, so that it still compares with runs made before they were added.
+        if SPARE_NAME.match(inst):
+            classes[inst] = ("spare cells (left out)", "")
+            continue
         if kind == "fill":
             classes[inst] = ("fill (left out)", master)
             continue
@@ -491,6 +496,15 @@ def row_order(name):
     if name in TAIL:
         return (3, TAIL.index(name), name)
     return (4, 0, name)
+
+
+def open_spare_inputs(design):
+    """Inputs of spare cells that no net reaches, as instance/pin names."""
+    found = []
+    for inst in sorted(design.components):
+        if SPARE_NAME.match(inst):
+            found += [f"{inst}/{pin}" for pin in design.cell(inst).inputs if (inst, pin) not in design.pin_net]
+    return found
 
 
 def summarize(design, classes, origin):
@@ -592,6 +606,12 @@ def main():
     if args.json:
         Path(args.json).write_text(json.dumps({"layout": args.def_file, "classes": table, "detail": detail,
                                                "prefixes": by_prefix}, indent=1) + "\n")
+
+    # A floating spare input draws current, so every one must be tied.
+    floating = open_spare_inputs(design)
+    if floating:
+        print(f"\nFAIL {len(floating)} spare inputs are open, such as {', '.join(floating[:3])}")
+        sys.exit(1)
 
 
 if __name__ == "__main__":

@@ -7,6 +7,7 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+SPARE = re.compile(r"^spare_\d+_")
 STATEMENT_END = re.compile(r";\s*$")
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*;\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
@@ -269,10 +270,15 @@ def trace(netlist, count):
             faults.append(f"chain {chain['index']} mixes the clocks {', '.join(sorted(clocks))}")
         chain["clock"] = ", ".join(sorted(clocks)) or "none"
 
+    # Spare flops of the metal-only changes stay out of the chains.
     scan_flops = [name for name, (cell, _) in netlist.instances.items() if netlist.cells.is_scan_flop(cell)]
-    off_chain = [name for name in scan_flops if name not in on_chain]
+    spares = [name for name in scan_flops if SPARE.match(plain(name))]
+    off_chain = [name for name in scan_flops if name not in on_chain and name not in spares]
     if off_chain:
         faults.append(f"{len(off_chain)} scan flops are on no chain, {off_chain[0]} among them")
+    spares_on_chain = [name for name in spares if name in on_chain]
+    if spares_on_chain:
+        faults.append(f"{len(spares_on_chain)} spare flops are on a chain, {spares_on_chain[0]} among them")
     complete = [chain for chain in chains if chain["end"] is not None]
     if len(complete) != count:
         faults.append(f"{len(complete)} complete chains, not {count}")

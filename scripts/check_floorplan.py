@@ -8,8 +8,7 @@ import re
 import sys
 from pathlib import Path
 
-TARGET_UTILIZATION = 0.56
-UTILIZATION_TOLERANCE = 0.03
+UTILIZATION_LIMIT = 56.0
 CORE_CHAINS = 15
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 PIN_EDGES = {
@@ -24,6 +23,7 @@ PLAIN_FLOP = re.compile(r"^sg13g2_dfrbp")
 CLOCK_GATE = re.compile(r"^sg13g2_slgcp")
 REPEATER = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 PHYSICAL = re.compile(r"^sg13g2_(fill|decap|antenna)")
+SPARE = re.compile(r"^spare_\d+_")
 
 
 # ---------------------------------------------------------------- reading LEF, DEF and settings
@@ -246,7 +246,8 @@ class Netlist:
 
 
 def trace_chains(netlist, ports):
-    flops = [name for name, comp in netlist.components.items() if SCAN_FLOP.match(comp["master"])]
+    flops = [name for name, comp in netlist.components.items()
+             if SCAN_FLOP.match(comp["master"]) and not SPARE.match(name)]
     plain = [name for name, comp in netlist.components.items() if PLAIN_FLOP.match(comp["master"])]
     inputs = sorted(int(m.group(1)) for m in (re.fullmatch(r"scan_in\[(\d+)\]", p) for p in ports) if m)
     chains, seen = [], set()
@@ -268,7 +269,8 @@ def trace_chains(netlist, ports):
             "ends_at_scan_out": bool(members) and netlist.reaches_port(net, f"scan_out[{index}]"),
             "ends_on_first_stage": bool(members) and netlist.first_stage(members[-1], clocks[0]),
         })
-    return chains, len(flops), len(flops) - len(seen), len(plain)
+    spares_on_chains = sum(1 for name in seen if SPARE.match(name))
+    return chains, len(flops), len(flops) - (len(seen) - spares_on_chains), len(plain), spares_on_chains
 
 
 # ---------------------------------------------------------------- summary of the layout
@@ -289,14 +291,18 @@ def summarize(args):
     die = layout["die"]
     halo = float(settings.get("MACRO_HALO", "0"))
 
-    macros, cell_boxes, placed_area = [], [], 0.0
+    macros, cell_boxes, placed_area, spare_area, spare_cells = [], [], 0.0, 0.0, 0
     for name, comp in layout["components"].items():
         cell = cells[comp["master"]]
         if cell["block"]:
             macros.append({"name": name, "master": comp["master"], "orient": comp["orient"],
                            "status": comp["status"], "box": box_of(comp, cells) if comp["origin"] else None})
         elif not PHYSICAL.match(comp["master"]):
-            placed_area += cell["size"][0] * cell["size"][1]
+            if SPARE.match(name):
+                spare_area += cell["size"][0] * cell["size"][1]
+                spare_cells += 1
+            else:
+                placed_area += cell["size"][0] * cell["size"][1]
             if comp["origin"]:
                 cell_boxes.append((name, box_of(comp, cells)))
     keepouts = [grow(m["box"], halo) for m in macros if m["box"]]
@@ -306,8 +312,9 @@ def summarize(args):
     if args.floorplan:
         swapped = read_def(args.floorplan)
         scan_area = sum(cells[c["master"]]["size"][0] * cells[c["master"]]["size"][1]
-                        for c in swapped["components"].values()
-                        if not cells[c["master"]]["block"] and not PHYSICAL.match(c["master"]))
+                        for name, c in swapped["components"].items()
+                        if not cells[c["master"]]["block"] and not PHYSICAL.match(c["master"])
+                        and not SPARE.match(name))
 
     pins = {}
     for name, pin in layout["pins"].items():
@@ -318,7 +325,7 @@ def summarize(args):
                       "layer": pin["layer"]}
 
     netlist = Netlist(layout, cells)
-    chains, scan_flops, off_chain, plain_flops = trace_chains(netlist, layout["pins"])
+    chains, scan_flops, off_chain, plain_flops, spares_on_chains = trace_chains(netlist, layout["pins"])
 
     return {
         "die": die,
@@ -327,6 +334,8 @@ def summarize(args):
         "free_area": (core[2] - core[0]) * (core[3] - core[1]) - union_area([clip(k, core) for k in keepouts]),
         "scan_cell_area": scan_area,
         "placed_cell_area": placed_area,
+        "spare_cells": spare_cells,
+        "spare_cell_area": spare_area,
         "macros": macros,
         "cells_in_keepouts": intruders[:20],
         "cells_in_keepouts_count": len(intruders),
@@ -335,6 +344,7 @@ def summarize(args):
         "scan_flops": scan_flops,
         "scan_flops_off_chain": off_chain,
         "plain_flops": plain_flops,
+        "spare_flops_on_chains": spares_on_chains,
         "routing": {
             "min_layer": settings.get("MIN_ROUTING_LAYER"),
             "max_layer": settings.get("MAX_ROUTING_LAYER"),
@@ -364,15 +374,17 @@ def check(summary):
     free = summary["free_area"]
     print(f"core area free of macros and halos {free:.0f} um2")
     if summary["scan_cell_area"] is not None:
-        utilization = summary["scan_cell_area"] / free
-        print(f"utilization {100 * utilization:.1f}% (scan-inserted cell area {summary['scan_cell_area']:.0f} um2)")
-        if abs(utilization - TARGET_UTILIZATION) > UTILIZATION_TOLERANCE:
-            fail(f"utilization {100 * utilization:.1f}% is not within {100 * UTILIZATION_TOLERANCE:.0f} points "
-                 f"of {100 * TARGET_UTILIZATION:.0f}%")
+        # The limit is given to a tenth of a point, so the figure is rounded alike before the comparison.
+        utilization = round(100 * summary["scan_cell_area"] / free, 1)
+        print(f"utilization {utilization:.1f}% (scan-inserted cell area {summary['scan_cell_area']:.0f} um2)")
+        if utilization > UTILIZATION_LIMIT:
+            fail(f"utilization {utilization:.1f}% is over {UTILIZATION_LIMIT:.1f}%")
     else:
         fail("no scan-inserted netlist given, so the utilization is unknown")
     print(f"placed cell area {summary['placed_cell_area']:.0f} um2, "
           f"{100 * summary['placed_cell_area'] / free:.1f}% of the free area")
+    print(f"spare cells {summary.get('spare_cells', 0)}, {summary.get('spare_cell_area', 0.0):.0f} um2, "
+          f"{100 * summary.get('spare_cell_area', 0.0) / free:.1f}% of the free area, not in the figures above")
 
     # Macros: placed and fixed in the core, apart by their halos, pins facing the logic
     macros = summary["macros"]
@@ -449,6 +461,8 @@ def check(summary):
         fail(f"{summary['plain_flops']} flops have no scan twin")
     if summary["scan_flops_off_chain"]:
         fail(f"{summary['scan_flops_off_chain']} scan flops are on no chain")
+    if summary.get("spare_flops_on_chains"):
+        fail(f"{summary['spare_flops_on_chains']} spare flops are on a scan chain")
     core_lengths = []
     for chain in chains:
         clock = "clk_fabric" if chain["index"] == CORE_CHAINS else "clk_core"

@@ -71,3 +71,16 @@ test-power-ratio: $(CHECK_LAYOUT)
 	@grep -q '^FAIL idle: standard-cell power 100.0% of full load' $(CHECKS_BUILD)/power_ratio_fault.log \
 	  || { cat $(CHECKS_BUILD)/power_ratio_fault.log; echo "missed: the busy idle window"; exit 1; }
 	@echo "the power check found the busy idle window"
+
+# The 133 MHz grade: SRAM enables and the power ratios with the bench at its clk_core period of 7.5 ns
+.PHONY: enable-counts-133 power-ratio-133
+
+enable-counts-133: $(GRADE_DESIGN)
+	@mkdir -p $(CHECKS_BUILD)
+	set -o pipefail; python3 scripts/enable_counts.py --threads $(CHECK_THREADS) --design $(GRADE_DESIGN) \
+	  --build $(CHECKS_BUILD)/enable_counts_133 | tee $(CHECKS_BUILD)/enable_counts_133.txt
+
+power-ratio-133: $(CHECK_LAYOUT) $(GRADE_DESIGN)
+	@mkdir -p $(CHECKS_BUILD)
+	set -o pipefail; python3 scripts/power_ratio.py --simulator '$(SIM_NETLIST)' --threads $(CHECK_THREADS) \
+	  --design $(GRADE_DESIGN) --build $(CHECKS_BUILD)/power_ratio_133 | tee $(CHECKS_BUILD)/power_ratio_133.txt

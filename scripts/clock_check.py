@@ -13,6 +13,12 @@ LATENCY_LINE = re.compile(r"^(clk_\w+)\s+(slow|fast)\s+(\d+)\s+([-\d.]+)\s+([-\d
 FANOUT_LINE = re.compile(r"^Clock nets: (\d+), largest fanout (\d+), (\d+) over (\d+)\s*$")
 BRANCH_LINE = re.compile(r"^(\S+(?: \(ungated\))?)\s+(slow|fast)\s+(\d+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*$")
 TREE_LINE = re.compile(r"^Clock tree cells: (clk_\w+) (\d+)\s*$")
+SRAM_LINE = re.compile(r"^(\S+u_macro)\s+(slow|fast)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*$")
+SRAM_COUNT = 12
+
+# Planned early clock of every SRAM against its earliest capture register, at the slow corner: the bank read at
+# 7.5 ns leaves 0.09 ns with ideal clocks (Pitlochry-IST Specification, section SRAM read)
+SRAM_OFFSET_NS = 0.30
 
 # Aims of the clock tree at the slow corner, reported beside the checks
 SKEW_AIM_NS = 0.35
@@ -32,6 +38,7 @@ def main():
         sys.exit(1)
 
     latency = {}
+    sram = {}
     branches = []
     tree = {}
     fanout = None
@@ -43,8 +50,15 @@ def main():
         if line.startswith("Root branches"):
             section = "branches"
             continue
-        if line.startswith("Port registers") or line.startswith("SRAM clock pins"):
+        if line.startswith("Port registers"):
             section = None
+            continue
+        if line.startswith("SRAM clock pins"):
+            section = "sram"
+            continue
+        match = SRAM_LINE.match(line)
+        if section == "sram" and match:
+            sram[(match.group(1), match.group(2))] = tuple(float(match.group(index)) for index in range(3, 7))
             continue
         match = BRANCH_LINE.match(line)
         if section == "branches" and match:
@@ -99,6 +113,22 @@ def main():
         print(f"aim: clk_core skew at the slow corner {skew:.3f} ns, at most {SKEW_AIM_NS} ns: {'met' if skew <= SKEW_AIM_NS else 'missed'}")
         cells = tree["clk_core"]
         print(f"aim: clk_core tree {cells} cells, at most {TREE_AIM_CELLS}: {'met' if cells <= TREE_AIM_CELLS else 'missed'}")
+
+    macros = sorted({macro for macro, _ in sram})
+    if len(macros) != SRAM_COUNT:
+        failures.append(f"{len(macros)} SRAM macros in the report, not {SRAM_COUNT}")
+    if macros:
+        print(f"\n{'SRAM':<38}{'corner':<8}{'macro':>8}{'reg min':>9}{'offset':>8}")
+    for macro in macros:
+        for corner in CORNERS:
+            if (macro, corner) not in sram:
+                failures.append(f"no {corner}-corner line for {macro}")
+                continue
+            clock, earliest, latest, offset = sram[(macro, corner)]
+            print(f"{macro:<38}{corner:<8}{clock:>8.3f}{earliest:>9.3f}{offset:>8.3f}")
+            if corner == "slow" and offset < SRAM_OFFSET_NS:
+                failures.append(f"{macro} is clocked {offset:.3f} ns before its capture registers at the slow corner, "
+                                f"under the planned {SRAM_OFFSET_NS:.2f} ns")
 
     if fanout is None:
         failures.append("no clock-net fanout line")

@@ -12,6 +12,7 @@ FLOP = re.compile(r"^sg13g2_s?df")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp")
 REPEATER = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 REPEATER_OUTPUTS = ("X", "Y")
+SPARE = re.compile(r"^spare_\d+_")
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "supply0", "supply1", "tri"}
 
 
@@ -117,8 +118,10 @@ def main():
 
     instances, aliases = read_netlist(args.netlist)
     trace = ClockTrace(instances, aliases)
-    flops = [(name, pins) for name, master, pins in instances if FLOP.match(master)]
-    gates = [name for name, master, _ in instances if CLOCK_GATE.match(master)]
+    flops = [(name, pins) for name, master, pins in instances if FLOP.match(master) and not SPARE.match(name)]
+    gates = [name for name, master, _ in instances if CLOCK_GATE.match(master) and not SPARE.match(name)]
+    spare_flops = [name for name, master, _ in instances if FLOP.match(master) and SPARE.match(name)]
+    spare_gates = [name for name, master, _ in instances if CLOCK_GATE.match(master) and SPARE.match(name)]
     if not flops:
         print(f"no flops found in {args.netlist}")
         sys.exit(1)
@@ -136,6 +139,7 @@ def main():
     print(f"clock gates {len(gates)}")
     print(f"flops behind a clock gate {behind}")
     print(f"share {100 * share:.1f}% (target {100 * args.target:.0f}%)")
+    print(f"spare flops {len(spare_flops)} and spare clock gates {len(spare_gates)}, not counted")
     if free:
         print("free-running flops by module:")
         for module, count in sorted(free.items(), key=lambda item: (-item[1], item[0])):

@@ -326,10 +326,12 @@ def main():
     parser.add_argument("--reuse", action="store_true", help="take windowed activity of an earlier call where present")
     parser.add_argument("--bench-files", nargs="+", help="bench sources in place of design.json's")
     parser.add_argument("--sources", help="source tree with its own design.json and tb/checks; default the repository")
+    parser.add_argument("--design", help="design description whose clk_core period the bench runs at; default the sources'")
     parser.add_argument("--build", default="build/checks/power_ratio", help="build folder")
     parser.add_argument("--threads", type=int, default=4, help="parallel power sessions")
     args = parser.parse_args()
     bench_runs.use_sources(args.sources)
+    bench_runs.use_design(args.design)
 
     folder = ROOT / args.build
     folder.mkdir(parents=True, exist_ok=True)
