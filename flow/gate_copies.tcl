@@ -71,9 +71,11 @@ foreach inst [$block getInsts] {
     set number 0
     foreach group [lrange $groups 1 end] {
         incr number
+        # The net is named apart from its gate, since a netlist reader that keeps cells and wires in one name space
+        # loses a net named as a cell.
         set name "[$inst getName]_copy$number"
         set copy [odb::dbInst_create $block $gate_master $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_clock]
         $net setSigType CLOCK
         foreach pin {CLK GATE SCE} { [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet] }
         [$copy findITerm GCLK] connect $net
