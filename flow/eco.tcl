@@ -88,8 +88,39 @@ foreach inst [$block getInsts] {
 # ECO had it under its 5% margin of the 2.507 ns limit.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.3
-# Hold aims at the specification's margin of 0.05 ns, on the same extraction as sign-off.
-repair_timing -hold -hold_margin 0.05
+# Hold, endpoint by endpoint
+# Hold aims at a margin of 0.05 ns on the same extraction as sign-off. The repair command pads every end that
+# meets hold narrowly as well, and in record 019 it added 1,225 buffers for 7 ends under the margin, most of them
+# on paths that already met it. Here each end under the margin gets one delay cell in front of its pin, as long as
+# its setup slack can pay for the cell, and the ends are timed again after each pass.
+set hold_margin 0.05
+set hold_cell sg13g2_dlygate4sd1_1
+set hold_setup_floor 0.6
+set hold_added 0
+set hold_skipped {}
+for {set pass 0} {$pass < 4} {incr pass} {
+    set ends {}
+    foreach corner {fast slow} {
+        foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 -endpoint_path_count 1 \
+                          -slack_max $hold_margin] {
+            set pin [get_property $path endpoint]
+            if {[get_property $pin is_port]} continue
+            dict set ends [get_full_name $pin] 1
+        }
+    }
+    if {![dict size $ends]} break
+    foreach name [dict keys $ends] {
+        set pin [get_pins $name]
+        set setup [get_property $pin slack_max]
+        if {$setup ne "" && $setup ne "INF" && $setup < $hold_setup_floor} {
+            lappend hold_skipped $name
+            continue
+        }
+        insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name eco_hold_$hold_added -net_name eco_hold_net_$hold_added
+        incr hold_added
+    }
+}
+utl::info FLW 961 "$hold_added hold delay cells in front of the ends under $hold_margin ns, [llength [lsort -unique $hold_skipped]] ends left for their setup slack"
 detailed_placement
 
 # Nets whose pins were added, removed, moved or resized lose their wires, and only they are routed again.
