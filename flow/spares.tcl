@@ -137,13 +137,47 @@ for {set try_rows 1} {$try_rows <= 20} {incr try_rows} {
     if {$fewest > $wanted} break
 }
 
-# Groups
-# Flops on the lower line and the rest on the line above, centred on the point. The clock gate takes clk_core
-# straight from the port's net, so that the clock tree gives it a leaf like any other register clock pin.
+# Clock of the groups
 # The gate's GATE is tied high, so the spare flops are clocked. Tied low, timing analysis carries the constant
-# through the gate and reports every spare clock pin as unclocked, which the layout checks refuse. The open gates
-# add about 0.2 mW, 0.7% of the total estimated at the default activities.
-set clock_net [[$block findBTerm clk_core] getNet]
+# through the gate and reports every spare clock pin as unclocked, which the layout checks refuse. Each group's gate
+# takes the gated clock of the nearest unit that stands still in idle, the channel units, the fetch unit, the
+# checker and the command unit, judged by the middle of that unit's flops. Hung on clk_core itself, the open gates
+# and the trunk out to them took the idle power from 11.1% to 14.5% of full load (record 019).
+set ::idle_branches {}
+foreach name {u_channel0.u_gate.u_cell u_channel1.u_gate.u_cell u_channel2.u_gate.u_cell u_channel3.u_gate.u_cell
+              u_fetch.u_gate.u_cell u_checker.u_gate.u_cell u_command.u_gate.u_cell} {
+    set root [$block findInst $name]
+    if {$root eq "NULL"} { utl::error FLW 995 "no root gate $name for the spare clocks" }
+    set gated [[$root findITerm GCLK] getNet]
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$gated getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+    }
+    lappend ::idle_branches [list $gated [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+proc idle_clock {x y} {
+    upvar #0 idle_branches branches
+    set best ""
+    foreach branch $branches {
+        lassign $branch net branch_x branch_y
+        set distance [expr {abs($branch_x - $x) + abs($branch_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# Groups
+# Flops on the lower line and the rest on the line above, centred on the point.
 set low_pins {
     {flop0 D} {flop0 SCD} {flop0 SCE} {flop1 D} {flop1 SCD} {flop1 SCE} {gate SCE}
     {mux2 A0} {mux2 A1} {mux2 S} {nand2 A} {nand2 B} {nor2 A} {nor2 B}
@@ -167,7 +201,7 @@ foreach point $points {
     }
 
     set gated [odb::dbNet_create $block ${prefix}_gclk]
-    [[dict get $insts gate] findITerm CLK] connect $clock_net
+    [[dict get $insts gate] findITerm CLK] connect [idle_clock $x $y]
     [[dict get $insts gate] findITerm GCLK] connect $gated
     foreach flop {flop0 flop1} { [[dict get $insts $flop] findITerm CLK] connect $gated }
 
