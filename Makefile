@@ -250,9 +250,9 @@ $(HANDOFF)/ist_top_typ.spef: $(RESULTS)/final.def flow/extract_view.tcl
 $(HANDOFF)/ist_top_slow.spef $(HANDOFF)/ist_top_fast.spef: $(HANDOFF)/ist_top_%.spef: $(HANDOFF)/ist_top_typ.spef flow/spef_scale.py
 	python3 flow/spef_scale.py $< $@ $(SPEF_SCALE_$*)
 
-# Timing model of each corner, on that corner's parasitics
+# Timing model of each corner, on that corner's parasitics; its arcs do not depend on the grade's period
 $(HANDOFF)/ist_top_%.lib: $(HANDOFF)/ist_top_%.spef $(RESULTS)/final.def flow/timing_view.tcl $(SDC_FILES)
-	VIEW_CORNER=$* VIEW_LIBS='$(KIT_LIBS_$*)' VIEW_ODB=$(RESULTS)/final.odb VIEW_SPEF=$< VIEW_SDC=constraints/func.sdc VIEW_LIB=$@ \
+	GRADE=133 VIEW_CORNER=$* VIEW_LIBS='$(KIT_LIBS_$*)' VIEW_ODB=$(RESULTS)/final.odb VIEW_SPEF=$< VIEW_SDC=constraints/func.sdc VIEW_LIB=$@ \
 	  $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/timing_view.tcl > $(HANDOFF)/view_$*.log 2>&1 \
 	  || { tail -n 30 $(HANDOFF)/view_$*.log; exit 1; }
 

@@ -59,13 +59,13 @@ test-xprop-reset:
 # Idle and quarter-rate standard-cell power against full load, from gate-level runs of the testbench
 power-ratio: $(CHECK_LAYOUT)
 	@mkdir -p $(CHECKS_BUILD)
-	set -o pipefail; python3 scripts/power_ratio.py --simulator '$(SIM_NETLIST)' --threads $(CHECK_THREADS) \
+	set -o pipefail; GRADE=120 python3 scripts/power_ratio.py --simulator '$(SIM_NETLIST)' --threads $(CHECK_THREADS) \
 	  | tee $(CHECKS_BUILD)/power_ratio.txt
 
 # Passes only if the check fails when the idle window carries the activity of full load
 test-power-ratio: $(CHECK_LAYOUT)
 	@mkdir -p $(CHECKS_BUILD)
-	@if python3 scripts/power_ratio.py --simulator '$(SIM_NETLIST)' --threads $(CHECK_THREADS) --reuse \
+	@if GRADE=120 python3 scripts/power_ratio.py --simulator '$(SIM_NETLIST)' --threads $(CHECK_THREADS) --reuse \
 	  --vcd idle=$(CHECKS_BUILD)/power_ratio/full_load.vcd > $(CHECKS_BUILD)/power_ratio_fault.log 2>&1; then \
 	  cat $(CHECKS_BUILD)/power_ratio_fault.log; echo "the power check passed a busy idle window"; exit 1; fi
 	@grep -q '^FAIL idle: standard-cell power 100.0% of full load' $(CHECKS_BUILD)/power_ratio_fault.log \
@@ -82,5 +82,5 @@ enable-counts-133: $(GRADE_DESIGN)
 
 power-ratio-133: $(CHECK_LAYOUT) $(GRADE_DESIGN)
 	@mkdir -p $(CHECKS_BUILD)
-	set -o pipefail; python3 scripts/power_ratio.py --simulator '$(SIM_NETLIST)' --threads $(CHECK_THREADS) \
+	set -o pipefail; GRADE=133 python3 scripts/power_ratio.py --simulator '$(SIM_NETLIST)' --threads $(CHECK_THREADS) \
 	  --design $(GRADE_DESIGN) --build $(CHECKS_BUILD)/power_ratio_133 | tee $(CHECKS_BUILD)/power_ratio_133.txt

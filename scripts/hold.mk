@@ -21,7 +21,7 @@ hold-report:
 	  --design $(HOLD_WORK)/design.json --buffers $(HOLD_WORK)/buffers.txt
 	@for mode in $(HOLD_MODES); do \
 	  echo "timing hold in mode $$mode at the $(HOLD_CORNER) corner"; \
-	  HOLD_LIBS='$(KIT_LIBS_$(HOLD_CORNER))' HOLD_ODB=$(HOLD_ODB) HOLD_SPEF=$(HOLD_SPEF) HOLD_SDC=constraints/$$mode.sdc HOLD_MODE=$$mode \
+	  GRADE=133 HOLD_LIBS='$(KIT_LIBS_$(HOLD_CORNER))' HOLD_ODB=$(HOLD_ODB) HOLD_SPEF=$(HOLD_SPEF) HOLD_SDC=constraints/$$mode.sdc HOLD_MODE=$$mode \
 	    HOLD_BUFFERS=$(HOLD_WORK)/buffers.txt HOLD_OUT=$(HOLD_WORK)/timing_$$mode.tsv \
 	    $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/hold_report.tcl > $(HOLD_WORK)/timing_$$mode.log 2>&1 \
 	    || { tail -n 30 $(HOLD_WORK)/timing_$$mode.log; exit 1; }; \
