@@ -45,12 +45,16 @@ PORTS = [
     ("scan_in[15]", "input", "clk_fabric", "test_fabric"), ("scan_out[15]", "output", "clk_fabric", "test_fabric"),
 ]
 
+# The messages of read_sdc are caught apart from the rest of the log, because a warning about an object that
+# matches nothing does not name the file it comes from.
 SESSION = """\
 {reads}
 read_verilog {netlist}
 link_design ist_top
 read_spef {spef}
-if {{[catch {{read_sdc {sdc}}} message]}} {{ puts "SDC_ERROR $message" }}
+with_output_to_variable messages {{ set ::failed [catch {{read_sdc {sdc}}} ::message] }}
+foreach line [split $messages "\n"] {{ if {{$line ne ""}} {{ puts "SDC_MESSAGE $line" }} }}
+if {{$::failed}} {{ puts "SDC_ERROR $::message" }}
 foreach name {{clk_core clk_fabric}} {{
     set clock [get_clocks -quiet $name]
     if {{$clock eq ""}} {{ puts "CLOCK $name none" }} else {{ puts "CLOCK $name [get_property $clock period]" }}
@@ -89,7 +93,7 @@ def read_back(path):
     for text in statements(path):
         command = text.split()[0]
         if command in ("set_input_delay", "set_output_delay"):
-            kind = command[4:-6]
+            kind = "input" if command == "set_input_delay" else "output"
             value = float(text.split()[1])
             clock = re.search(r"-clock \[get_clocks \{?([^}\]\s]+)\}?\]", text)
             if " -min" in text and " -max" not in text:
@@ -164,15 +168,16 @@ def check_file(sdc, args, work):
         faults.append(f"the session failed (exit {result.returncode}), see {log}")
         return f"{name}: {grade} MHz {mode}, not read", [f"{name}: {fault}" for fault in faults]
 
-    # Reading: no error, and no message about the file's own objects
+    # Reading: no error, and no warning at all
     for line in text.splitlines():
-        if line.startswith("SDC_ERROR"):
+        if line.startswith("SDC_ERROR "):
             faults.append(f"read_sdc stops: {line[10:]}")
-        elif str(Path(sdc).resolve()) in line or name in line:
-            if "not found" in line:
-                faults.append(f"names an object that matches nothing: {line.strip()}")
-            elif "WARNING" in line.upper() or "ERROR" in line.upper():
-                faults.append(f"message while reading: {line.strip()}")
+        elif line.startswith("SDC_MESSAGE "):
+            message = line[12:].strip()
+            if "not found" in message:
+                faults.append(f"names an object that matches nothing: {message}")
+            else:
+                faults.append(f"message while reading: {message}")
 
     # Clocks
     periods = {}

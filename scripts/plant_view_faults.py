@@ -85,17 +85,65 @@ def spef(source, target, net, factor):
     Path(target).write_text("".join(lines))
 
 
+def sdc(source, target, clock, period, port, delay):
+    """Gives a clock another period and a port another max delay."""
+    text = Path(source).read_text()
+    if period is not None:
+        text, count = re.subn(rf"^(create_clock -name {re.escape(clock)} -period )\S+", rf"\g<1>{period:.4f}", text,
+                              count=1, flags=re.M)
+        if not count:
+            raise SystemExit(f"no clock {clock} in {source}")
+    if delay is not None:
+        pattern = rf"^(set_(?:in|out)put_delay )\S+( [^\n]*-max [^\n]*\[get_ports \{{{re.escape(port)}\}}\])$"
+        text, count = re.subn(pattern, rf"\g<1>{delay:.4f}\g<2>", text, flags=re.M)
+        if not count:
+            raise SystemExit(f"no max delay of port {port} in {source}")
+    Path(target).write_text(text)
+
+
+def spares(source, target, move, distance, remove):
+    """Moves one spare cell to the right and leaves out another."""
+    lines = Path(source).read_text().splitlines(keepends=True)
+    found = set()
+    kept = []
+    for line in lines:
+        words = line.split()
+        if len(words) == 5 and words[1] == move:
+            words[3] = f"{float(words[3]) + distance:.3f}"
+            line = " ".join(words) + "\n"
+            found.add(move)
+        elif len(words) == 5 and words[1] == remove:
+            found.add(remove)
+            continue
+        kept.append(line)
+    for name in (move, remove):
+        if name not in found:
+            raise SystemExit(f"no spare {name} in {source}")
+    Path(target).write_text("".join(kept))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("view", choices=["lef", "liberty", "spef"])
+    parser.add_argument("view", choices=["lef", "liberty", "spef", "sdc", "spares"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--pin", default="ch1_chain_in[0]", help="Liberty: the pin whose arc changes")
     parser.add_argument("--delta", type=float, default=0.2, help="Liberty: ns added to the arc")
     parser.add_argument("--net", default="scan_out[0]", help="SPEF: the net whose capacitance changes")
     parser.add_argument("--factor", type=float, default=1.5, help="SPEF: factor on that capacitance")
+    parser.add_argument("--clock", default="clk_core", help="SDC: the clock whose period changes")
+    parser.add_argument("--period", type=float, help="SDC: the clock's new period in ns")
+    parser.add_argument("--port", default="core2_wake", help="SDC: the port whose max delay changes")
+    parser.add_argument("--delay", type=float, help="SDC: the port's new max delay in ns")
+    parser.add_argument("--move", default="spare_07_nand2", help="spares: the cell that moves")
+    parser.add_argument("--distance", type=float, default=0.48, help="spares: um the cell moves to the right")
+    parser.add_argument("--remove", default="spare_21_flop1", help="spares: the cell left out of the list")
     args = parser.parse_args()
-    if args.view == "lef":
+    if args.view == "sdc":
+        sdc(args.source, args.target, args.clock, args.period, args.port, args.delay)
+    elif args.view == "spares":
+        spares(args.source, args.target, args.move, args.distance, args.remove)
+    elif args.view == "lef":
         lef(args.source, args.target)
     elif args.view == "liberty":
         liberty(args.source, args.target, args.pin, args.delta)

@@ -5,12 +5,15 @@ VIEW_THREADS ?= 4
 PYTHON_EXE ?= python3
 
 .PHONY: check-views test-check-views check-abstract test-check-abstract check-timing-models test-check-timing-model \
-	check-chains test-check-chains check-spef test-check-spef placement-units drc-extra
+	check-chains test-check-chains check-spef test-check-spef check-mode-sdc test-check-mode-sdc \
+	check-spares test-check-spares placement-units drc-extra
 
-check-views: check-abstract check-timing-models check-chains check-spef
-test-check-views: test-check-abstract test-check-timing-model test-check-chains test-check-spef
+check-views: check-abstract check-timing-models check-chains check-spef check-mode-sdc check-spares
+test-check-views: test-check-abstract test-check-timing-model test-check-chains test-check-spef test-check-mode-sdc \
+	test-check-spares
 SIGNOFF_CHECKS += check-abstract test-check-abstract check-timing-models test-check-timing-model \
-	check-chains test-check-chains check-spef test-check-spef
+	check-chains test-check-chains check-spef test-check-spef check-mode-sdc test-check-mode-sdc \
+	check-spares test-check-spares
 
 # Abstract against the final DEF and the pin map
 check-abstract: $(HANDOFF)/ist_top.lef
@@ -94,6 +97,54 @@ test-check-spef: $(HANDOFF)/ist_top_slow.spef
 	@grep -q '^FAIL 1 net figures differ .*scan_out\[0\] capacitance' $(VIEWS_BUILD)/spef_fault.log \
 	  || { cat $(VIEWS_BUILD)/spef_fault.log; echo "missed: scan_out[0]"; exit 1; }
 	@echo "the comparison found the changed net"
+
+# Each grade's mode constraints read back on the hand-off netlist and parasitics
+MODE_SDC_FILES = $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/ist_top_$(grade)_$(mode).sdc))
+MODE_SDC_CHECK = python3 scripts/check_mode_sdc.py --netlist $(HANDOFF)/ist_top.v --spef $(HANDOFF)/ist_top_slow.spef \
+	--libs $(KIT_SLOW_LIBS) --lefs $(KIT_TECH_LEF) $(KIT_CELL_LEFS) --threads $(VIEW_THREADS)
+
+check-mode-sdc: $(MODE_SDC_FILES) $(HANDOFF)/ist_top.v $(HANDOFF)/ist_top_slow.spef
+	@mkdir -p $(VIEWS_BUILD)
+	set -o pipefail; $(MODE_SDC_CHECK) --sdc $(MODE_SDC_FILES) --work $(VIEWS_BUILD)/mode_sdc | tee $(VIEWS_BUILD)/mode_sdc.txt
+
+# Passes only if the check fails on the 133 MHz func constraints given the 120 MHz period and on the 120 MHz
+# capture constraints with a 4.2 ns budget on core2_wake
+test-check-mode-sdc: $(HANDOFF)/ist_top_133_func.sdc $(HANDOFF)/ist_top_120_capture.sdc $(HANDOFF)/ist_top.v \
+	$(HANDOFF)/ist_top_slow.spef
+	@mkdir -p $(VIEWS_BUILD)/mode_sdc_period $(VIEWS_BUILD)/mode_sdc_budget
+	python3 scripts/plant_view_faults.py sdc $(HANDOFF)/ist_top_133_func.sdc $(VIEWS_BUILD)/mode_sdc_period/ist_top_133_func.sdc \
+	  --clock clk_core --period 8.333
+	python3 scripts/plant_view_faults.py sdc $(HANDOFF)/ist_top_120_capture.sdc \
+	  $(VIEWS_BUILD)/mode_sdc_budget/ist_top_120_capture.sdc --port core2_wake --delay 4.2
+	@if $(MODE_SDC_CHECK) --sdc $(VIEWS_BUILD)/mode_sdc_period/ist_top_133_func.sdc \
+	  $(VIEWS_BUILD)/mode_sdc_budget/ist_top_120_capture.sdc --work $(VIEWS_BUILD)/mode_sdc_faults > $(VIEWS_BUILD)/mode_sdc_faults.log; then \
+	  cat $(VIEWS_BUILD)/mode_sdc_faults.log; echo "the constraints check passed constraints with planted faults"; exit 1; fi
+	@for fault in "FAIL ist_top_133_func.sdc: clk_core period 8.333 ns, not 7.5" \
+	  "FAIL ist_top_120_capture.sdc: core2_wake max input delay 4.2 ns to clk_core, not 3.7"; do \
+	  grep -qF "$$fault" $(VIEWS_BUILD)/mode_sdc_faults.log || { cat $(VIEWS_BUILD)/mode_sdc_faults.log; echo "missed: $$fault"; exit 1; }; \
+	done
+	@echo "the constraints check found every planted fault"
+
+# Spare list against the final DEF and the chain description
+SPARE_GROUPS ?= 42
+SPARE_CHECK = python3 scripts/check_spares.py --def $(RESULTS)/final.def --chains $(HANDOFF)/ist_top_chains.txt \
+	--lef $(KIT_CELL_LEFS) --groups $(SPARE_GROUPS)
+
+check-spares: $(HANDOFF)/ist_top_spares.txt $(HANDOFF)/ist_top_chains.txt
+	@mkdir -p $(VIEWS_BUILD)
+	set -o pipefail; $(SPARE_CHECK) --list $< | tee $(VIEWS_BUILD)/spares.txt
+
+# Passes only if the check fails on a list with spare_07_nand2 one site to the right and spare_21_flop1 left out
+test-check-spares: $(HANDOFF)/ist_top_spares.txt $(HANDOFF)/ist_top_chains.txt
+	@mkdir -p $(VIEWS_BUILD)
+	python3 scripts/plant_view_faults.py spares $< $(VIEWS_BUILD)/spares_faults.txt --move spare_07_nand2 --distance 0.48 \
+	  --remove spare_21_flop1
+	@if $(SPARE_CHECK) --list $(VIEWS_BUILD)/spares_faults.txt > $(VIEWS_BUILD)/spares_faults.log; then \
+	  cat $(VIEWS_BUILD)/spares_faults.log; echo "the spare check passed a list with planted faults"; exit 1; fi
+	@for fault in "FAIL spare_07_nand2 is at (" "FAIL spare_21_flop1 is in the DEF but not in the list"; do \
+	  grep -qF "$$fault" $(VIEWS_BUILD)/spares_faults.log || { cat $(VIEWS_BUILD)/spares_faults.log; echo "missed: $$fault"; exit 1; }; \
+	done
+	@echo "the spare check found every planted fault"
 
 # Picture of the final placement coloured by unit, for the specification
 placement-units: doc/placement_units.png
