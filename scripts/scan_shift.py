@@ -14,6 +14,7 @@ import flow_views
 from bench_runs import ROOT, CheckError
 
 FLOP = re.compile(r"^sg13g2_s?df")
+SPARE = re.compile(r"^\\?spare_\d+_")
 INSTANCE = re.compile(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
 PORT_BIT = re.compile(r"^\w+\[(\d+)\]$")
 PLAIN_NAME = re.compile(r"^[A-Za-z_][\w$]*$")
@@ -84,9 +85,14 @@ def check_description(chains, instances):
         bits = [getattr(chain, port) for chain in chains]
         if len(set(bits)) != len(bits):
             faults.append(f"two chains share a {port} bit")
-    missing = [name for name, master in instances.items() if FLOP.match(master) and name not in seen]
+    # Spare flops of the metal-only changes stay off the chains.
+    missing = [name for name, master in instances.items()
+               if FLOP.match(master) and name not in seen and not SPARE.match(name)]
     if missing:
         faults.append(f"{len(missing)} flops on no chain, first {missing[0]}")
+    spares = [name for name in seen if SPARE.match(name)]
+    if spares:
+        faults.append(f"{len(spares)} spare flops on a chain, first {spares[0]}")
     return faults
 
 

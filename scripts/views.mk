@@ -153,9 +153,10 @@ doc/placement_units.png: $(RESULTS)/final.def scripts/placement_units.py
 	$(PYTHON_EXE) scripts/placement_units.py --def $< --lef $(KIT_CELL_LEFS) --output $@
 
 # The kit's DRC decks with the extra rules, in the background; the record lands in $(DRC_EXTRA)/summary.txt.
-# A run of the extra rules had not finished after 36 minutes, so the limit is generous.
+# A run of the extra rules had not finished after 36 minutes, and the maximal deck alone took 6,680 s on release
+# 1.2's GDS, so the limit is five hours.
 DRC_EXTRA = build/drc_extra
-DRC_EXTRA_TIMEOUT ?= 21600
+DRC_EXTRA_TIMEOUT ?= 18000
 DRC_EXTRA_GDS ?= $(HANDOFF)/ist_top.gds
 DRC_EXTRA_JOBS ?= 2
 DRC_EXTRA_THREADS ?= 2
