@@ -427,3 +427,124 @@ name the ECO netlist.
      - Bits 8 and 9 of the output word change only for a read of index 0.
      - every run's reset check reads ID; the fault that keeps version 1
        fails all twelve runs
+
+Release 2.0
+===========
+
+Release 2.0 builds version 2 from its RTL as one layout at 7.5 ns and signs it
+off as the 120 MHz and the 133 MHz part, with spare cells. The plan of that
+release was read against the requirements before the work, which gave R14 to
+R18. The specification's text of the release, with the planned early macro
+clock, the gate copies, the spare groups and the grade constraints, was then
+read again by a reviewer with no part in it, who had only the requirements,
+the plan and the specification, and whose findings are R19 to R25. No RTL was
+changed for timing, since the first 7.5 ns layout met setup with +0.252 ns
+(record 018), so there was no RTL change to review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - A two-cycle bank read gives 64.5 words in a pattern's 129 cycles,
+       where a pattern takes 66 words from one bank, so the stream would stall
+       about 3 cycles a pattern.
+     - serious
+     - No two-cycle read. The bank read closes at 7.5 ns in one cycle with
+       the planned early macro clock.
+     - ``full_load`` at 7.5 ns (``make function-133``): 3,200 shifts, 0
+       stall cycles
+   * - R15
+     - With ideal clocks the bank read stands at about -0.13 ns at 7.5 ns,
+       and cloning gates by location could split a macro from its capture
+       registers and lose the early clock.
+     - serious
+     - The early macro clock is planned and derived (specification, section
+       SRAM read), built by the clock tree script, and judged after the tree.
+       Only inferred gates are copied, never an SRAM gate. The clock check
+       requires 0.30 ns of offset.
+     - bank read slack at both corners in records 018 and 019, and the clock
+       check's offset lines
+   * - R16
+     - Spare flops with tied clock pins are unclocked registers in the
+       constraints check.
+     - serious
+     - The group's gate takes clk_core and clocks the flops. Its enable is
+       tied high, not low as planned, because a tied-low enable is a constant
+       that timing analysis carries through the gate, which left the 84 spare
+       flops unclocked again.
+     - ``make layout-checks`` at both grades with the spares placed, and
+       sign-off's constrained check
+   * - R17
+     - Version 2 alone was expected at 56.06% in the fixed outline, over
+       56%.
+     - minor
+     - The floorplan check holds the utilization to at most 56.0% and is
+       seen failing at 56.1%. Synthesis at 7.5 ns gave 0.9710 mm² of
+       scan-inserted cells, 55.9%, so no area had to be recovered. Spares are
+       counted apart.
+     - ``check-floorplan`` in CI, ``test-check-floorplan``
+   * - R18
+     - A share of each grade's period would give the test ports 3.0 ns at
+       7.5 ns, a third difference between the grades, and 3.0 ns in both
+       fails the 120 MHz limit.
+     - minor
+     - The test ports keep 3.333 ns in both grades (``constraints/grade.sdc``).
+     - sign-off port budgets in both configurations, ``check-mode-sdc``
+   * - R19
+     - With the spare gates open on the free-running clk_core, the 84 spare
+       flops and the trunk out to them are clocked in idle too. Measured on
+       the layout, idle rose to 14.5% of full load, against the limit of 15%.
+     - moderate
+     - Each spare gate takes the gated clock of the nearest unit that stands
+       still in idle (a channel unit, the fetch unit, the checker or the
+       command unit). Idle fell to 11.6%, and the spares take 0.03 mW there.
+     - ``power-ratio`` on the final layout at both grades (record 019)
+   * - R20
+     - A mode read without a grade was timed at 120 MHz, so a 133 MHz
+       configuration that lost its ``GRADE`` would pass paths down to
+       -0.83 ns.
+     - moderate
+     - ``constraints/grade.sdc`` has no default grade and stops where the
+       grade set by a file and ``GRADE`` differ. Both configurations set
+       ``GRADE`` for each mode.
+     - ``make layout-checks`` checks the clk_core period of every mode of
+       both grades and stops on an unknown grade
+   * - R21
+     - The offset's derivation left out the early derate and the removal of
+       the common clock path, and gave no minimum.
+     - minor
+     - The specification gives 0.14 ns to meet and 0.25 ns for +0.10 ns, and
+       the clock check requires 0.30 ns.
+     - ``test-clock-check`` (a macro planted at 0.120 ns), record 019
+   * - R22
+     - Read as written, the bank gate's enable flop was a load of its own
+       gate, and a closed gate could never open again.
+     - minor
+     - Text only. The enable flop sits beside the gate on the parent branch,
+       and only the flop that holds the gate open for the second edge is a
+       load of the gate.
+     - ``full_load`` across bank boundaries
+   * - R23
+     - The text had the hold effect of the early macro clock reversed.
+     - minor
+     - Text only. Paths into the macro gain the offset in hold, and the read
+       path loses it against about 2.3 ns of clock-to-DOUT.
+     - read hold at the fast corner in record 019 (+1.56 ns at least)
+   * - R24
+     - The scan_enable tree's counts were those of release 1.1.
+     - minor
+     - The specification gives 1,664 buffers on five levels for the 11,634
+       pins with the gate copies.
+     - the scan_enable tree's report in record 019
+   * - R25
+     - The port table gave only the 8.333 ns internal shares, so the binding
+       2.75 ns of the channel ports at 7.5 ns appeared nowhere.
+     - minor
+     - The table gives both grades' shares.
+     - sign-off port budgets of the 133 MHz configuration

@@ -11,13 +11,15 @@ The ports and their behaviour are specified in the *Pitlochry-IST Interface*,
 and the derivation of the port budgets in the *Pitlochry-IST Specification*,
 section Budgets.
 
-These notes describe release 1.2, version 2 of the block. It is release 1.1's
-routed layout with the per-core test outcome flags added by a functional ECO:
-STATUS[55:48], the outcome clear in CONTROL[3] and version 2 in ID[15:8]
-(*Pitlochry-IST Interface*, section Test outcomes). Its outline, pins, pin
-order, supply taps and abstract are release 1.1's, and no cell of release 1.1
-moved. Section Changes in release 1.2 lists what changes for the SoC. Where a
-figure below differs between the releases, both are given.
+These notes describe release 2.0, version 2 of the block, with the per-core
+test outcome flags (STATUS[55:48]), the outcome clear in CONTROL[3] and
+version 2 in ID[15:8] (*Pitlochry-IST Interface*, section Test outcomes). One
+netlist and one layout are sold at two speed grades, a 120 MHz part and a
+133 MHz part, which differ only in the clk_core period and the constraints
+that follow from it. Outline, pins, pin order, supply taps and macro placement
+are release 1.1's, so the block is a drop-in for the same SoC floorplan.
+Section Changes in release 2.0 lists what changes for the SoC. Releases 1.1 and
+1.2 rebuild from their tags.
 
 Outline and pins
 ================
@@ -103,19 +105,19 @@ inside it.
 Clocks
 ======
 
-``clk_core`` (120 MHz) must be the clock of the four cores as well. The core
+``clk_core`` (120 MHz, or 133 MHz in the faster grade) must be the clock of
+the four cores as well. The core
 under test shifts and captures on its own clock in the cycles in which
 ``chN_clock_enable`` is high, and the channel and wrapper ports are timed
 against ``clk_core`` at the block boundary. The SoC's clock tree must therefore
 deliver the cores' clock balanced to the block's registers, not to its clock
-pin. Inside the block of release 1.2, ``clk_core`` reaches its registers 1.98
-to 2.60 ns after the pin at the slow corner (mean 2.23 ns) and 0.85 to 1.21 ns
-after it at the fast corner. ``clk_fabric`` reaches its registers 0.89 to
+pin. Inside the block of release 2.0, ``clk_core`` reaches its registers 2.15
+to 2.65 ns after the pin at the slow corner (mean 2.37 ns) and 0.92 to 1.23 ns
+after it at the fast corner. ``clk_fabric`` reaches its registers 0.88 to
 0.93 ns after the pin at the slow corner. These are the mean of early and late
-arrival from the clock check of the release 1.2 database; release 1.1's are
-the same but for the latest clk_core register at the slow corner, 2.58 ns. The
-timing models hold these latencies, so the SoC's timer sees them without
-further settings.
+arrival from the clock check of the final database (record 019). The timing
+models hold these latencies, so the SoC's timer sees them without further
+settings. They are the same in both grades, which share the layout.
 
 ``clk_fabric`` (100 MHz) is the clock of the packet port. It is asynchronous to
 ``clk_core``, and the block synchronizes everything that crosses between them.
@@ -351,12 +353,20 @@ counted into every arc.
      - chain description, traced through ``ist_top.v``
    * - ``ist_top_slow.spef``, ``ist_top_typ.spef``, ``ist_top_fast.spef``
      - parasitics of each corner
-   * - ``ist_top_func.sdc``, ``ist_top_shift.sdc``, ``ist_top_capture.sdc``
-     - each mode's constraints as read on the final layout, with the port
-       budgets resolved against its clock tree
+   * - ``ist_top_120_func.sdc``, ``ist_top_120_shift.sdc``,
+       ``ist_top_120_capture.sdc``
+     - each mode's constraints of the 120 MHz part as read on the final
+       layout, with the port budgets resolved against its clock tree
+   * - ``ist_top_133_func.sdc``, ``ist_top_133_shift.sdc``,
+       ``ist_top_133_capture.sdc``
+     - the same for the 133 MHz part, with clk_core at 7.5 ns in func and
+       capture and the crossings bounded at 7.0 ns
+   * - ``ist_top_spares.txt``
+     - the spare cells, one line a cell with its group, instance, kit cell
+       and lower left corner in microns
 
-The abstract, the timing models, the chains of the netlist and the parasitics
-each have a check, and each check has a test that shows it failing on a
+The abstract, the timing models, the chains of the netlist, the parasitics, the
+mode constraints and the spare list each have a check, and each check has a test that shows it failing on a
 planted fault. ``make check-views`` runs the
 checks and ``make test-check-views`` the tests.
 
@@ -385,6 +395,16 @@ checks and ``make test-check-views`` the tests.
    * - ``check-spef``
      - each corner's SPEF with sign-off's SPEF of that corner
      - the capacitance of ``scan_out[0]`` half as large again
+   * - ``check-mode-sdc``
+     - each mode's constraints of each grade, read on the hand-off netlist
+       and slow SPEF: clock periods, crossing bound, uncertainties, derates,
+       case values, 26 port budgets and an empty ``check_setup``
+     - the 133 MHz func file given 8.333 ns, and 4.2 ns on ``core2_wake`` in
+       the 120 MHz capture file
+   * - ``check-spares``
+     - the spare list with the final DEF (cell, kit cell and place), every
+       group complete, no spare flop on a chain, each flop on its group's gate
+     - ``spare_07_nand2`` moved one site, ``spare_21_flop1`` left out
 
 Timing models
 -------------
@@ -596,40 +616,29 @@ Release 1.2 draws the same within 0.04 mW: the power check of the ECO database
 3.55 mW in idle (11.1%) and 11.16 mW at quarter rate (34.8%), with the same
 SRAM enables and bank reads.
 
-Changes in release 1.2
+Changes in release 2.0
 ======================
 
-Release 1.2 is release 1.1's routed database with 76 cells added by a
-functional ECO. No cell of release 1.1 was removed, resized or moved, and 420
-nets were routed again, the touched nets with the neighbours that the router
-moved (run 017). For the SoC:
+Release 2.0 is a new layout of version 2 from its RTL, built at the 133 MHz
+grade's 7.5 ns and signed off as both parts. For the SoC:
 
-* Ports, pins, pin order, outline and supply taps are unchanged, and the
-  abstract ``ist_top.lef`` is byte for byte release 1.1's. The port budgets and
-  the constraints of each mode are unchanged too; the mode SDCs written from
-  the release 1.2 layout name ``u_scheduler.run_set[0]`` as the register at the
-  mean clk_core arrival where release 1.1's name ``u_scheduler.timer[1]``.
-* The timing models, the netlist, the chain description, the parasitics and
-  the GDS are new. ``make eco-handoff`` builds them from the ECO database into
-  ``build/eco/handoff/`` under release 1.1's file names, and ``make
-  eco-check-views`` reads them back as ``make check-views`` does release 1.1's.
-  The ECO touched no port's logic; the models were written again from the
-  release 1.2 layout and checked against its flat timing, and the SoC should
-  read them in place of release 1.1's.
-* Scan: nine flops joined nine different clk_core chains, so chains 0, 2 to 6,
-  11 and 12 now hold 612 flops (section Chain description). Patterns made for
-  release 1.1's chains do not fit release 1.2, and the block's own scan
-  patterns must be generated again from the release 1.2 chain description.
-  Chain 15 (703 flops) is still the longest, so a shift still takes 703
-  cycles.
-* Software: ID[15:8] reads 2. STATUS[51:48] and STATUS[55:52] hold the
-  per-core pass and fail flags, and writing CONTROL with bit 3 set clears them
-  (*Pitlochry-IST Interface*, section Test outcomes). Software written for
-  version 1 runs unchanged, as long as it writes CONTROL bit 3 as 0, because
-  version 1 ignores that bit and reads STATUS[63:48] as 0.
-* A core-domain reset clears the flags, and a fabric-domain reset alone leaves
-  them, so software that reads them after a RESET_FABRIC event still sees every
-  outcome since its last clear.
+* Ports, pins, pin order, outline, supply taps and macro placement are release
+  1.1's, and the abstract ``ist_top.lef`` differs from release 1.1's only in
+  the pins' antenna areas, which follow the new wires. The
+  external port delays are the same in both grades, so the cores and the
+  fabric see the same budgets. The 133 MHz part leaves the block 0.833 ns less
+  of each clk_core cycle inside.
+* The SoC reads the mode constraints of its grade, ``ist_top_120_*.sdc`` or
+  ``ist_top_133_*.sdc``. The timing models, netlist, parasitics and GDS serve
+  both grades.
+* Scan: the chains are stitched anew, chains 0 to 14 on clk_core with 611 or
+  612 flops and chain 15 with 703 on clk_fabric, so a shift still takes 703
+  cycles. Patterns made for release 1.1 or 1.2 do not fit, and the block's own
+  patterns must be generated again from the release 2.0 chain description.
+* The layout carries 42 groups of spare cells for metal-only changes
+  (*Pitlochry-IST Specification*, section Spare cells), listed in
+  ``ist_top_spares.txt``. They draw no power while their units stand still.
+* Software sees no change from release 1.2.
 
 Open items
 ==========
@@ -646,7 +655,7 @@ Open items
   which the port budgets already count from the mean arrival.
 * The kit's extra DRC rule decks are left out of sign-off, as at a release of
   over 10,000 cells. ``make drc-extra`` runs the kit's decks, the extra rules
-  included, in the background under a time limit of 6 hours
+  included, in the background under a time limit of five hours
   (``DRC_EXTRA_TIMEOUT``), and records in ``build/drc_extra/summary.txt``
   which decks finished and what each found. A deck that the time limit stops
   counts as not finished. Runs 016 and 017 record what the runs on the

@@ -349,10 +349,11 @@ of its own pulse, so that a stage's clock tree runs at the shift rate. Synthesis
 infers gates for the other register enables (1,550 at 12 descriptors, run 012),
 and the scan swap moves their test enables onto ``scan_enable`` too.
 
-``scan_enable`` reaches the 9,867 flops and 1,590 gates through a buffer tree
-that a script builds after global placement. The tree groups the pins in eights
-by place, level by level, so it has five levels and 1,640 buffers, and later
-repairs may size its cells but not add to it (run 014).
+``scan_enable`` reaches the 9,876 flops and 1,758 gates (the 166 copies of
+section Clocking included) through a buffer tree that a script builds after
+global placement. The tree groups the pins in eights by place, level by level,
+so it has five levels and 1,664 buffers in release 2.0 (1,640 in release 1.1,
+run 014), and later repairs may size its cells but not add to it.
 
 At least 90% of the flops must be behind a gate. Run 012 has 97.3% at 12
 descriptors, but the power targets are the binding ones (see the idle power
@@ -378,7 +379,8 @@ it, a multiplexer and the common two-level gates.
      - D, SCD and SCE low, RESET_B high, CLK from the group's gate
    * - 1 clock gate
      - ``sg13g2_slgcp_1``
-     - CLK on clk_core, GATE high, SCE low
+     - CLK from the gate of the nearest unit that stands still in idle,
+       GATE high, SCE low
    * - 2:1 mux, NAND2, NOR2, AOI21, OAI21
      - ``mux2_1``, ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``o21ai_1``
      - low
@@ -411,10 +413,15 @@ are not on a chain.
 The group's clock gate has its functional enable tied high. With the enable
 tied low, as first planned, timing analysis carries the constant through the
 gate, so the 84 spare flops count as unclocked registers in the constraints
-check of every mode. Tied high, the gate passes clk_core from the leaf that the
-tree gives it, and the flops are clocked and timed. Their D inputs are low, so
-only their clock pins toggle, which costs about 0.2 mW at full load. The
-gating-share, utilization, cell-breakdown and chain checks count spares apart.
+check of every mode. Tied high, the gate passes the clock, and the flops are
+clocked and timed. The gate takes its clock from the gated clock of the nearest
+unit that stands still in idle (a channel unit, the fetch unit, the checker or
+the command unit, by the middle of that unit's flops), and the tree builder
+gives it a leaf of that branch. Hung on the free-running clk_core instead, the
+open gates and the trunk out to them took the idle power from 11.1% to 14.5% of
+full load (record 019). The flops' D inputs are low, so only their clock pins
+toggle, and only while their unit runs. The gating-share, utilization,
+cell-breakdown, chain and scan-shift checks count spares apart.
 
 Floorplan and clocking
 ======================
@@ -489,7 +496,11 @@ their halos leave free. After the scan swap at 12 descriptors the cells take
 A = 0.972 mm², and the macros with their halos take 1.7046 mm², so the core
 needs 1.7046 + 0.972 / 0.56 = 3.4404 mm². We took 4,400 sites by 431 rows,
 2,112.00 x 1,629.18 um or 3.4408 mm², which puts the cells at 55.99% of the
-free area. The die adds 10.08 um at the west and east and 11.34 um at the north
+free area. The outline is fixed since, so that every release is a drop-in for
+the SoC floorplan, and the scan-inserted cells may take at most 56.0% of the
+free area of 1.7362 mm², or 0.9723 mm². Release 2.0's netlist, synthesized at
+7.5 ns with version 2, takes 0.9710 mm² (55.9%, record 018), and the spare
+cells are counted apart. The die adds 10.08 um at the west and east and 11.34 um at the north
 and south for the pins and the supply taps, and is 2,132.16 x 1,651.86 um.
 
 The shape comes from the traffic that must pass the macro columns. About 700
@@ -821,26 +832,34 @@ bank read reached its capture register with 0.700 ns of slack (run 001).
 
 At 7.5 ns the 0.09 ns that the bank read leaves with ideal clocks does not
 cover the wire and the skew, so the read relies on a planned clock offset. Each
-macro's clock pin hangs on the output of its wrapper's gate, and its 64 capture
-registers and the gate's enable flop sit two tree levels further down, behind a
-buffer and the leaves that the tree builds for 65 loads at a fanout of 8. Each
-level costs about 0.25 ns at the slow corner, so the macro is clocked about
-0.5 ns before its capture registers, and the read gets that time. The clock tree
-script builds the offset (``flow/post_cts.tcl`` moves the macro pin onto the
-gate output once the tree stands), the clock report gives it for every macro at
-both corners, and the bank read is judged after the tree, never on ideal
-clocks. The paths into the macro (address, enable and write data) lose the same
-time, because they are launched by registers of the fetch unit and captured at
-the macro's early edge, and timing repair treats them like any other path. A
-macro and its capture registers always stay on one gate, so the offset does not
-depend on the rest of the tree. A two-cycle read cannot stand in: with
-``bank = address[11:9]`` a pattern's 66 words come from one bank, and a read
-every other cycle gives 64.5 words in a pattern's 129 cycles.
+macro's clock pin hangs on the output of its wrapper's gate, while its 64
+capture registers sit behind the tree that the builder makes under that gate
+for them, at a fanout of at most 8, two levels or more. So the macro is clocked
+about 0.5 ns before its capture registers at the slow corner, and the read
+gets that time. Only the early part of the offset counts, 0.95 of it, and the
+common part of the two clock paths, down to the gate, is taken out of the
+check by clock reconvergence pessimism removal, as sign-off does. The read at
+7.5 ns then needs an offset of 0.14 ns to meet and 0.25 ns to keep +0.10 ns.
+The clock check requires at least 0.30 ns at the slow corner for every macro.
+The bank gate's enable is computed one cycle ahead by a flop beside the gate on
+the parent branch. Only the flop that holds the gate open for the second edge
+of a read sits behind the gate, as the 65th load.
 
-At the fast corner the same offset is about 0.2 ns, which the hold checks of
-the paths into the macro see as extra hold time. The hold repair covers them
-like other paths. Record 019 gives the offsets and the bank read slack of the
-release 2.0 layout at both corners.
+The clock tree script builds the offset (``flow/post_cts.tcl`` moves the macro
+pin onto the gate output once the tree stands), the clock report gives it for
+every macro at both corners, and the bank read is judged after the tree, never
+on ideal clocks. The paths into the macro (address, enable and write data) lose
+the offset in setup, because they are launched by registers of the fetch unit
+and captured at the macro's early edge, but they have several nanoseconds in
+hand, and they gain it in hold, which eases the SRAM input hold times (0.3 to
+0.4 ns at the fast corner and about 1 ns at the slow one). The read path out of
+the macro loses the offset in hold, against a clock-to-DOUT of about 2.3 ns at
+the fast corner. A macro and its capture registers always stay on one gate, so
+the offset does not depend on the rest of the tree. A two-cycle read cannot
+stand in: with ``bank = address[11:9]`` a pattern's 66 words come from one
+bank, and a read every other cycle gives 64.5 words in a pattern's 129 cycles.
+Record 019 gives the offsets and the bank read slack of the release 2.0 layout
+at both corners.
 
 Ports
 -----
@@ -858,41 +877,43 @@ less the clock latency.
 
    * - Group
      - Clock
-     - Period (ns)
      - External delay (ns)
-     - Internal share (ns)
+     - Internal share at 8.333 ns
+     - Internal share at 7.5 ns
    * - ``chN_*``
      - clk_core
-     - 8.333
      - 4.5
      - 3.583
+     - 2.75
    * - ``coreN_*``
      - clk_core
-     - 8.333
      - 3.7
      - 4.383
+     - 3.55
    * - ``pkt_*``
      - clk_fabric
-     - 10.0
      - 4.5
-     - 5.25
+     - 5.25 (10 ns)
+     - 5.25 (10 ns)
    * - ``timebase_tick``
      - clk_core
-     - 8.333
      - 3.0
      - 5.083
+     - 4.25
    * - test ports, func and capture
      - clk_core
-     - 8.333
      - 40% (3.333)
      - 4.75
+     - 3.917
    * - every port, shift
      - both
-     - 40
      - 40% (16)
-     - 23.75
+     - 23.75 (40 ns)
+     - 23.75 (40 ns)
 
-The channel outputs are the tightest group. Clock latency helps the inputs and
+The external delays are the same in both grades (section Speed grades), so the
+133 MHz part takes the 0.833 ns from the internal shares. The channel outputs
+are the tightest group, with 2.75 ns at 7.5 ns. Clock latency helps the inputs and
 costs the outputs by the same amount, so the port registers of a channel unit
 sit at the edge with a short and matched latency. ``pkt_out_ready`` drives the
 load enable of 65 flops and needs a small buffer tree within its 5.25 ns.

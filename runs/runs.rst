@@ -30,6 +30,8 @@ Record  Commit    Stage reached            WNS (ns)    TNS    Hold (ns)       Ov
 017     601c475   ECO sign-off, PASS       +0.258      0      +0.083          -               0            1.038 mm2
 017     0215394   release 1.2, PASS        +0.258      0      +0.083          -               0            1.038 mm2
 018     28be556   timing sign-off, 7.5 ns  +0.252      0      +0.100          562 (GR)        0 (router)   1.053 mm2
+019     07c031f   timing sign-off, run 2   +0.295      0      +0.094          344 (GR)        0 (router)   -
+019     4907529   whole sign-off, PASS     +0.274      0      +0.053          410 (GR)        0            1.053 mm2
 ======  ========  =======================  ==========  =====  ==============  ==============  ===========  ===========
 
 Record 003's area is the synthesized cell area at twelve descriptors, before scan; the others are after
@@ -41,3 +43,7 @@ placement with the tree and hold settings of commits 6517f70 and b701b11, record
 015's the flow of commit 538c6a7 at global route. Record 017's rows are the ECO configuration's sign-off on
 release 1.1's database with the outcome flags added (its trials 6 and 8, and its release run); the ECO routes incrementally, so the
 overflow column stays empty.
+From record 018 on, slack is the 133 MHz grade's, at a clk_core period of 7.5 ns. Record 019's first row is its run 2
+(sign-off timing failed its parasitics check on that layout, see the record), and its second row is run 4, whose
+sign-off passed in both configurations (ist_top at 8.333 ns: setup +1.107 ns).
+

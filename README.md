@@ -56,15 +56,15 @@ RTL freeze: the RTL was frozen at commit 52ffa11 (IST_DESCRIPTORS = 12) with the
 
 ## Working with the repository
 
-The test command is `make ci`, which `.ci/run` calls after installing `patch`, pytest and docutils. It runs the reference model's tests, the document check (every reStructuredText document of the project parses without a warning; `test-check-docs` shows it failing on planted faults), the sign-off command's function checks of release 1.1 (lock, design, bench, coverage and mutants), the ECO configuration's lock, design and bench checks on the patched sources, and release 1.1's flow through placement with its checks: constraints in every mode, macro legality and supplies, equivalence of the placed netlist with the RTL, the early sign-off of the placed DEF, the floorplan and scan targets, and the share of gated flops. The ECO's layout and its whole sign-off are not in CI; the release run of runs/017 covers them. `make signoff` rebuilds every result from a clean checkout: release 1.1's layout to GDS and its hand-off views, then the ECO, its views and pictures. It then runs release 1.1's whole sign-off and every check of the project on its final database, then the ECO configuration's sign-off and every check of the project on the ECO database, gathers their output in `build/signoff_checks.txt` and `build/eco/signoff_checks.txt`, and fails if any of them fails. `make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars to both configurations.
+The test command is `make ci`, which `.ci/run` calls after installing pytest and docutils. It runs the reference model's tests, the document check (every reStructuredText document of the project parses without a warning; `test-check-docs` shows it failing on planted faults), the sign-off command's function checks of the 120 MHz configuration (lock, design, bench, coverage and mutants), the lock, design and bench checks of the 133 MHz configuration with its bench at 7.5 ns, and the flow through placement against the 7.5 ns constraints with its checks: the constraints of every mode of both grades, macro legality and supplies, equivalence of the placed netlist with the RTL, the early sign-off of the placed DEF in both configurations, the floorplan and scan targets, and the share of gated flops. `make signoff` rebuilds every result from a clean checkout: the layout to GDS and its hand-off views, then both sign-off configurations on the one final database and every check of the project, gathers the checks' output in `build/signoff_checks.txt`, and fails if any of them fails. `make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars to both configurations.
 
-The project needs the installed sign-off command `signoff`, which is the project's sign-off, OpenROAD-flow-scripts with the IHP SG13G2 platform, Verilator, `patch`, and Python 3 with pytest and docutils; the pictures use KLayout's Python module. The synthesis, layout, simulation and equivalence tools, their versions and the step each one runs are described in `tools/README.rst`. Every generated file goes under `build/`, which may be a link to a cache folder.
+The project needs the installed sign-off command `signoff`, which is the project's sign-off, OpenROAD-flow-scripts with the IHP SG13G2 platform, Verilator, `patch` (for sign-off's planted faults), and Python 3 with pytest and docutils; the pictures use KLayout's Python module. The synthesis, layout, simulation and equivalence tools, their versions and the step each one runs are described in `tools/README.rst`. Every generated file goes under `build/`, which may be a link to a cache folder.
 
 | Make target | Result |
 |---|---|
 | `make ci` | the checks of every landing (8 minutes 34 seconds on three threads from a fresh clone of commit e5da708 with an empty HOME, through `.ci/run`) |
-| `make signoff` | every result from a clean checkout, both sign-off configurations and the project's checks on each final database |
-| `make handoff` | GDS, LEF, Liberty per corner, the scan-inserted netlist with its chain description, SPEF per corner and the SDC of each mode, under `build/handoff/` |
+| `make signoff` | every result from a clean checkout, the sign-off of both grades and the project's checks on the final database |
+| `make handoff` | GDS, LEF, Liberty per corner, the scan-inserted netlist with its chain description, SPEF per corner, the SDC of each mode of each grade and the spare list, under `build/handoff/` |
 | `make cases` | the bench's case files in `tests/cases/`, from the reference model |
 | `make check-docs`, `test-check-docs` | the project's reStructuredText documents parsed with docutils, failing on any warning, and the check shown failing on `tests/cases/doc_faults.rst` |
 | `make scan-shift`, `xprop-reset`, `enable-counts`, `power-ratio`, `gating-share`, `check-floorplan`, `clock-check` | the project's own checks; each has a `test-` target that shows it failing on a planted fault; the clock check also gives each root branch's latency and skew and the tree's size |
@@ -79,10 +79,9 @@ The project needs the installed sign-off command `signoff`, which is the project
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the self-checking top-level testbench; `tb/checks/` holds the monitors and harnesses of the project's own checks |
 | `model/` | the Python reference model and the generator of `tests/cases/` |
-| `constraints/` | SDC by mode (`func`, `shift`, `capture`), and the synthesis and layout constraints |
+| `constraints/` | SDC by mode (`func`, `shift`, `capture`), the two speed grades (`grade.sdc`), and the synthesis and layout constraints |
 | `flow/` | floorplan, pins, power grid, scan, clock tree, routing and ECO scripts with the flow settings |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configurations of release 1.1 (`ist_top.toml`) and of the ECO (`ist_top_eco.toml`), the specification's locked limits and the pending list |
-| `eco/` | release 1.2's change: patches of the RTL, model and bench, faults of the changed RTL, and the ECO script |
+| `signoff/` | the sign-off configurations of the 120 MHz part (`ist_top.toml`) and the 133 MHz part (`ist_top_133.toml`), their shared part (`ist_top_common.toml`), the specification's locked limits and the pending list |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
