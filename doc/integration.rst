@@ -515,10 +515,10 @@ between ``scan_in`` and the flop, so that the flop holds the complement of the
 bit shifted in, and ``scan_out_inverted`` says the same of the scan output.
 Flop names are instance names of ``ist_top.v`` without Verilog escapes.
 
-In release 1.2 the trace finds 16 complete chains: chains 0, 2 to 6, 11 and
-12 hold 612 flops, chains 1, 7 to 10, 13 and 14 hold 611, all on
-``clk_core``, and chain 15 holds 703 flops on ``clk_fabric``. No chain inverts.
-In release 1.1 chain 0 holds 610 flops and chains 1 to 14 hold 611.
+In release 2.0 the trace finds 16 complete chains: chains 1, 3, 5, 7, 9, 11,
+13 and 14 hold 612 flops and the other seven clk_core chains 611, and chain 15
+holds 703 flops on ``clk_fabric``. No chain inverts, and the 84 spare flops are on
+no chain.
 
 Test mode
 =========
@@ -543,25 +543,26 @@ power. Drops in a hierarchy add, so this 2% is the block's share only. The
 drop of the SoC's grid up to the taps comes on top of it and must fit in the
 SoC's own share of its supply limit.
 
-Sign-off of release 1.2 (run 017) measured 0.50% (6.0 mV) on both VDD and VSS
-at full load, as did that of release 1.1 (run 016), where the block draws 38.6 mW at the typical corner (the SRAM
-part rests on the macros' Liberty power and is an estimate). That is about
-32 mA per rail at 1.2 V, or 40 mA at 1.25 times full load, about 7 mA for each
-of the six taps of a rail.
+Sign-off of release 2.0 (run 020) measured 0.55% (6.6 mV) at full load for
+the 120 MHz part, where the block draws 38.9 mW at the typical corner, and
+0.59% (7.1 mV) for the 133 MHz part at 41.1 mW (the SRAM part rests on the
+macros' Liberty power and is an estimate). That is about 34 mA per rail at
+1.2 V for the faster part, or 43 mA at 1.25 times full load, about 7 mA for
+each of the six taps of a rail.
 
 Power and enables
 =================
 
-The figures come from the project's power check of release 1.1 in its release
-run (run 016, commit 4eaabb1, ``make signoff``): the testbench's ``idle``, ``quarter_rate``
-and ``full_load`` windows simulated on the final netlist, with the activity of
-every pin, the typical corner (1.20 V, 25 C) and the hand-off's typical SPEF,
-which equals sign-off's. The clock tree column holds the tree's buffers and the
-clock gates. Macro power comes from the SRAM models and is an estimate. The
-ratio is that of the standard cells alone, which the specification limits to
-15% in idle and 40% at quarter rate. The enables are the SRAM macros' enabled
-clock edges in the window, and the bank reads the most pattern banks read at
-one clock edge.
+The figures come from the project's power check of the final layout of release
+2.0 (record 019, whose final DEF the release run rebuilt byte for byte): the
+testbench's ``idle``, ``quarter_rate`` and ``full_load`` windows simulated on
+the final netlist at each grade's clk_core period, with the activity of every
+pin, the typical corner (1.20 V, 25 C) and the hand-off's typical SPEF, which
+equals sign-off's. The clock tree column holds the tree's buffers and the clock
+gates. Macro power comes from the SRAM models and is an estimate. The ratio is
+that of the standard cells alone, which the specification limits to 15% in idle
+and 40% at quarter rate. The enables are the SRAM macros' enabled clock edges in
+the window, and the bank reads the most pattern banks read at one clock edge.
 
 .. list-table::
    :header-rows: 1
@@ -575,46 +576,74 @@ one clock edge.
      - Ratio to full load
      - SRAM enables
      - Bank reads per cycle
-   * - ``idle``
-     - 3.55
-     - 2.26
+   * - ``idle``, 120 MHz
+     - 3.74
+     - 2.46
      - 1.27
      - 0.01
      - 0.00
-     - 11.1%
+     - 11.6%
      - 0
      - 0
-   * - ``quarter_rate``
-     - 11.16
-     - 5.71
-     - 4.23
-     - 1.20
+   * - ``quarter_rate``, 120 MHz
+     - 11.86
+     - 6.33
+     - 4.35
+     - 1.17
      - 0.01
-     - 34.8%
+     - 36.7%
      - 1,578
      - 1
-   * - ``full_load``
-     - 38.69
-     - 9.16
-     - 13.75
-     - 9.11
+   * - ``full_load``, 120 MHz
+     - 39.00
+     - 9.85
+     - 13.71
+     - 8.77
      - 6.67
      - 100%
      - 4,207
      - 1
+   * - ``idle``, 133 MHz
+     - 4.03
+     - 2.69
+     - 1.32
+     - 0.01
+     - 0.00
+     - 11.6%
+     - 0
+     - 0
+   * - ``quarter_rate``, 133 MHz
+     - 13.05
+     - 7.00
+     - 4.74
+     - 1.30
+     - 0.01
+     - 37.5%
+     - 1,578
+     - 1
+   * - ``full_load``, 133 MHz
+     - 41.30
+     - 10.81
+     - 14.65
+     - 9.29
+     - 6.55
+     - 100%
+     - 3,946
+     - 1
 
-Sign-off's own power check gives 38.55 mW for the full-load window. It takes
-its activity from a run of the RTL bench, which explains the 0.1 mW between
-the two. Counting the macros' reads and writes times their Liberty energies
-instead gives 11.9 mW of SRAM power at full load, against the 6.7 mW of the
-power report, so the SRAM share is uncertain by about that much. In idle most
-of the power is the free-running root of the clk_core and clk_fabric trees
-(1.88 mW) and the packet port's fabric-side registers (1.04 mW).
+Sign-off's own power check gives 38.85 mW and 41.14 mW for the full-load
+windows. It takes its activity from a run of the RTL bench, which explains the
+0.15 mW between the two. Counting the macros' reads and writes times their
+Liberty energies instead gives 11.9 mW of SRAM power at full load at 120 MHz,
+against the 6.7 mW of the power report, so the SRAM share is uncertain by about
+that much. In idle most of the power is the free-running root of the clk_core
+and clk_fabric trees (2.02 mW at 120 MHz) and the packet port's fabric-side
+registers (1.04 mW). The spare groups stand still in idle (0.03 mW).
 
-Release 1.2 draws the same within 0.04 mW: the power check of the ECO database
-(run 017) gives 32.05 mW of standard-cell power at full load against 32.01 mW,
-3.55 mW in idle (11.1%) and 11.16 mW at quarter rate (34.8%), with the same
-SRAM enables and bank reads.
+Release 1.2 drew 32.05 mW of standard-cell power at full load, 3.55 mW in idle
+(11.1%) and 11.16 mW at quarter rate (34.8%), run 017, against 32.33 mW,
+3.74 mW and 11.86 mW of release 2.0 at 120 MHz. The split of the difference by
+cause was not measured.
 
 Changes in release 2.0
 ======================
@@ -643,28 +672,22 @@ grade's 7.5 ns and signed off as both parts. For the SoC:
 Open items
 ==========
 
-* Global routing ends 143 tracks over its adjusted capacity, on 135 gcell
-  edges that all still have free tracks, in the north strip above the spine
-  and at single gcells by the macros. Detailed routing clears it with no
+* Global routing ends 410 tracks over its adjusted capacity, on gcell edges
+  that all still have free tracks. Detailed routing clears it with no
   violation.
-* Setup slack at the slow corner is +0.258 ns and hold slack at the fast
-  corner +0.083 ns, from sign-off of release 1.2 (+0.259 ns and +0.083 ns in
-  release 1.1). clk_core's registers spread over 0.620 ns at the slow corner
-  and 0.365 ns at the fast corner in release 1.2 (0.598 ns and 0.367 ns in
-  release 1.1; the outcome flags are the latest registers at the slow corner),
-  which the port budgets already count from the mean arrival.
+* Setup slack at the slow corner is +0.274 ns for the 133 MHz part and
+  +1.107 ns for the 120 MHz part, and hold slack at the fast corner +0.053 ns,
+  from sign-off of release 2.0. clk_core's registers spread over 0.498 ns at
+  the slow corner and 0.305 ns at the fast corner, which the port budgets
+  already count from the mean arrival. Three root branches spread over more
+  than the aim of 0.35 ns at the slow corner (record 019).
 * The kit's extra DRC rule decks are left out of sign-off, as at a release of
   over 10,000 cells. ``make drc-extra`` runs the kit's decks, the extra rules
   included, in the background under a time limit of five hours
   (``DRC_EXTRA_TIMEOUT``), and records in ``build/drc_extra/summary.txt``
   which decks finished and what each found. A deck that the time limit stops
-  counts as not finished. Runs 016 and 017 record what the runs on the
-  release 1.1 and release 1.2 GDS gave, the same on both: besides the missing
-  metal fill (38 density and fill markers), 9,728 Metal1 pin boxes off the
-  5 nm grid, all inside the kit's SRAM macros, whose own views hold them so.
-  All 39 decks finished on both GDS in the runs of record 017, sg13g2_maximal
-  in 6,680 s on release 1.2's and in 6,384 s on release 1.1's, with no marker
-  on either; the run of record 016 had stopped watching it after two hours.
-  ``make eco-drc-extra`` runs the decks on the ECO's GDS.
-* At the slow corner the model's hold check of ``pkt_in_valid`` is 43 ps more
-  pessimistic than flat timing, within the stated bound.
+  counts as not finished. Record 020 gives what the run on the release 2.0 GDS
+  found. Records 016 and 017 give the runs on the release 1.1 and release 1.2
+  GDS, the same on both: besides the missing metal fill (38 density and fill
+  markers), 9,728 Metal1 pin boxes off the 5 nm grid, all inside the kit's SRAM
+  macros, whose own views hold them so.

@@ -627,9 +627,9 @@ enable and test enable (``flow/gate_copies.tcl``). The copies are made before
 the scan_enable tree, which then takes their test enables like any other. The
 tree builder's leaf clusters are also held to 200 um. Only gates that synthesis
 inferred are copied, never a root or SRAM gate, so a macro and its capture
-registers stay behind one gate. Record 019 has 86 gates with 166 copies and one
+registers stay behind one gate. Record 019 has 86 gates with 166 copies and no
 far pin left, where release 1.1 had 67. The check for far pins stays after the
-tree and still buffers any that are left.
+tree and would still buffer any that were left.
 
 The tree and the timing repairs after it estimate wires from the same
 extraction rules as the final extraction, and hold is repaired to 0.05 ns above

@@ -1,58 +1,60 @@
 # Pitlochry-IST
 
-Pitlochry-IST is the in-system structural test controller of a four-core automotive zonal SoC. Once software has moved a core's tasks away, the block quiesces and isolates that core, streams compressed scan patterns from eight pattern banks into its 128 scan channels, compacts the responses into a 64-bit MISR and compares each checkpoint with a golden signature. Twelve test descriptors, ordered earliest deadline first against a 48-bit timebase, decide which core is tested when, so that every core is covered within its fault-tolerant time interval. The block is built in IHP SG13G2 at 120 MHz, placed flat with twelve SRAM macros, and talks to the SoC over a 64-bit packet port on the 100 MHz fabric clock.
+Pitlochry-IST is the in-system structural test controller of a four-core automotive zonal SoC. Once software has moved a core's tasks away, the block quiesces and isolates that core, streams compressed scan patterns from eight pattern banks into its 128 scan channels, compacts the responses into a 64-bit MISR and compares each checkpoint with a golden signature. Twelve test descriptors, ordered earliest deadline first against a 48-bit timebase, decide which core is tested when, so that every core is covered within its fault-tolerant time interval. The block is built in IHP SG13G2 and sold at two speed grades, 120 MHz and 133 MHz, from one layout, placed flat with twelve SRAM macros, and talks to the SoC over a 64-bit packet port on the 100 MHz fabric clock.
 
-![Routed layout of release 1.2: eight pattern banks in two columns of facing pairs, the header and signature macros at the south end, the log macros at the north, the channel units along the four edges](doc/layout.png)
+![Routed layout of release 2.0: eight pattern banks in two columns of facing pairs, the header and signature macros at the south end, the log macros at the north, the channel units along the four edges](doc/layout.png)
 
-**Version 2, toward release 2.0.** Version 2 holds per-core test outcome flags beside version 1's function: STATUS[51:48] holds a bit per core set by a test that ends with TEST_PASS and STATUS[55:52] one set by TEST_FAIL, CONTROL[3] clears all eight, and ID[15:8] reads 2. Release 1.2 made it as an ECO on release 1.1's routed database; the RTL, reference model, testbench and cases of this repository are now version 2 itself, and the ten faults planted in the outcome flags are faults of the 120 MHz configuration, `signoff/ist_top.toml`. Release 2.0 builds one netlist and one layout at the 133 MHz grade's clk_core period of 7.5 ns and signs that database off twice: as the 120 MHz part (`signoff/ist_top.toml`) and as the 133 MHz part (`signoff/ist_top_133.toml`). The two grades share `constraints/grade.sdc`, which gives the clk_core period and the crossing bound of each. Release 2.0 is not yet signed off: the figures below are those of releases 1.2 and 1.1.
+**Release 2.0, version 2 at two speed grades.** Version 2 holds per-core test outcome flags beside version 1's function: STATUS[51:48] holds a bit per core set by a test that ends with TEST_PASS and STATUS[55:52] one set by TEST_FAIL, CONTROL[3] clears all eight, and ID[15:8] reads 2. Release 2.0 builds it from its RTL as one netlist and one layout at the 133 MHz grade's clk_core period of 7.5 ns and signs that database off twice: as the 120 MHz part (`signoff/ist_top.toml`) and as the 133 MHz part (`signoff/ist_top_133.toml`), whose bench and power run at 7.5 ns. The grades differ only in the clk_core period and the crossing bound, both given by `constraints/grade.sdc`. The outline, pins, pin order, macro placement and grid are release 1.1's, so the block is a drop-in, and 42 groups of spare cells stand ready for metal-only changes. `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit fbf07a4 with an empty build folder is the release run (runs/020): it rebuilt the layout and its hand-off views, passed both sign-offs and every check of the project. Release 2.0 is tagged `v2.0`.
 
-**Earlier releases** rebuild from their tags, each from a fresh clone with an empty build folder: `git checkout v1.2 && make signoff` rebuilds release 1.1's database, the ECO of release 1.2 on it and both sign-offs (runs/017); `git checkout v1.1 && make signoff` rebuilds release 1.1 (runs/016). Release 1.2 is tagged `v1.2` at commit f9bd552 (release run of commit 0215394), release 1.1 `v1.1` at c2433d4 (release run of commit 4eaabb1), and release 1.0 `v1.0` at 2d58b5d.
+**Earlier releases** rebuild from their tags, each from a fresh clone with an empty build folder: `git checkout v1.2 && make signoff` rebuilds release 1.1's database, the ECO of release 1.2 on it and both of its sign-offs (runs/017); `git checkout v1.1 && make signoff` rebuilds release 1.1 (runs/016). Release 1.2 is tagged `v1.2` at commit f9bd552, release 1.1 `v1.1` at c2433d4 and release 1.0 `v1.0` at 2d58b5d.
 
-The picture above is `build/eco/routed.png` of release 1.2's release run, drawn without wires by `flow/image.tcl`.
+The picture above is `build/flow/routed.png` of the release run, drawn without wires by `flow/image.tcl`.
 
-What is closed in release 1.2: the outcome flags as the *Pitlochry-IST Interface*, section Test outcomes, gives them, with the clear against a test end in the same cycle, a core-domain reset clearing them and a fabric-domain reset leaving them; the testbench plays that scenario against the reference model and ten faults planted in the changed RTL each fail it; sign-off of the ECO database passed with its goals met (cells added 76 of at most 80, none removed or moved, 420 of at most 600 nets routed again), and every check of the project passed on it.
+What is closed in release 2.0: the fold-back of version 2 into the RTL, model, bench and cases (runs/018); setup at 7.5 ns in every mode at the slow corner with OCV, +0.274 ns against the aim of +0.10 ns, with no RTL change for timing; hold at both corners; the planned early macro clock that the bank read relies on at 7.5 ns; copies of inferred clock gates by location in place of release 1.1's buffers at far register clock pins (0 left, against 67); the hold repair on the routed database end by end, which took the hold buffers from 2,207 to 1,090 against the aim of 1,600; the spare groups, with their clock gates on units that stand still in idle; every target of the specification at both grades.
 
-What stays open (runs/016 and 017 give each with its attempts): clk_core skew at the slow corner is 0.620 ns against an aim of 0.35 ns (0.598 ns in release 1.1; the outcome flags are the latest registers, runs/017); 2,207 hold buffers against an aim of 1,600; full-load standard-cell power is 32.05 mW against an aim of 30.5 mW; global routing of release 1.1 ends 143 tracks over its adjusted capacity and detailed routing leaves no marker. Four mutants survive in release 1.1's RTL, none of which can change a port (tb/README.rst). The block has no metal fill and is below the kit's minimum densities. Of the kit's 39 extra rule decks, all finished on the GDS of both releases (the sg13g2_maximal deck in 6,680 s on release 1.2's and 6,384 s on release 1.1's, with no marker); besides the density and fill markers, only the offgrid deck found markers, 9,728 Metal1 pin boxes inside the kit's SRAM macro views (runs/017, section The kit's extra DRC decks).
+What stays open (runs/019 gives each with its attempts): skew inside three root branches of clk_core exceeds the aim of 0.35 ns at the slow corner (the scheduler's descriptor table 0.402 ns, the checker 0.446 ns with its spare flops, the fetch unit 0.354 ns; clk_core as a whole 0.498 ns, against 0.620 ns in release 1.2); full-load standard-cell power is 32.33 mW against the aim of 30.5 mW (34.75 mW at 133 MHz); global routing ends 410 tracks over its adjusted capacity, and detailed routing leaves no marker. Four mutants survive in the RTL, none of which can change a port (tb/README.rst). The block has no metal fill and is below the kit's minimum densities.
 
 ## Targets and results
 
-Release 1.2 figures come from the release run of runs/017 (commit 0215394): the ECO configuration's sign-off and the project's checks on the ECO database. Release 1.1 figures come from its release run (runs/016, commit 4eaabb1), unless the last column names another.
+Figures come from the release run (runs/020, commit fbf07a4) unless the last column names another run.
 
-| Target | Limit or aim | Release 1.2 | Release 1.1 | Check |
+| Target | Limit or aim | 120 MHz part | 133 MHz part | Check |
 |---|---|---|---|---|
-| Setup, every mode, slow corner with 5% OCV | >= 0 (aim +0.15 ns) | +0.258 ns | +0.259 ns | sign-off |
-| Hold, every mode, fast corner | >= 0 (aim +0.05 ns) | +0.083 ns | +0.083 ns | sign-off |
-| Slew, capacitance, fanout; clock slew at typical | Liberty and SDC; 150 ps | met; 132.0 ps | met; 132.5 ps (in the release run of runs/017) | sign-off |
-| Static IR drop at full-load power | 1.6% (2% at 1.25 times) | 0.50% VDD, 0.50% VSS | 0.50%, 0.50% | sign-off |
+| Setup, every mode, slow corner with 5% OCV | >= 0 (aim +0.10 ns) | +1.107 ns | +0.274 ns | sign-off |
+| Hold, every mode, fast corner | >= 0 (aim +0.05 ns) | +0.053 ns | +0.053 ns | sign-off |
+| Slew, capacitance, fanout; clock slew at typical | Liberty and SDC; 150 ps | met; 105.4 ps | met; 105.4 ps | sign-off |
+| Static IR drop at full-load power | 1.6% (2% at 1.25 times) | 0.55% | 0.59% | sign-off |
 | DRC (main rules), LVS, routing, antennas | 0 | 0, pass, 0 violations, 0 | same | sign-off |
-| The kit's extra DRC decks (not part of sign-off) | - | 39 of 39 decks finished: density 38 (no metal fill), offgrid 9,728 (inside the SRAM macro views), the other 37 0 | 39 of 39 finished (runs/017); the same markers | eco-drc-extra, drc-extra (runs/016, 017) |
-| Bench, coverage, mutants, gate simulation | pass, 90%, 85% and 70% | 12 of 12 (patched bench), pass, 29 of 30 and 17 of 20, pass | 12 of 12, pass, 29 of 30 and 17 of 20, pass | sign-off |
-| Faults planted in the changed RTL | each fails the bench | 10 of 10 | - | sign-off faults |
-| Cells added, removed, moved; nets routed again | <= 80, 0, 0; <= 600 | 76, 0, 0; 420 (0 resized) | - | sign-off frozen and goals |
+| Bench, coverage, mutants, gate simulation | pass, 90%, 85% and 70% | 12 of 12, pass, 29 of 30 and 17 of 20, pass | same, bench at 7.5 ns | sign-off |
+| Faults planted in the outcome flags | each fails the bench | 10 of 10 | - | sign-off faults |
 | Shift stalls at full rate; shifts in the full-load window | 0; >= 3072 | 0; 3200 | 0; 3200 | bench full_load |
-| Idle standard-cell power | <= 15% of full load | 11.1% (3.55 of 32.05 mW) | 11.1% (3.54 of 32.01 mW) | power-ratio |
-| Quarter-rate standard-cell power | <= 40% of full load | 34.8% (11.16 of 32.05 mW) | 34.8% (11.15 of 32.01 mW) | power-ratio |
-| Full-load standard-cell power | aim <= 30.5 mW | 32.05 mW (open) | 32.01 mW | power-ratio |
-| Full-load power, all cells, SRAM estimated | - | 38.59 mW | 38.55 mW | sign-off |
-| Flops behind clock gates | >= 90% | 97.3% (262 of 9,876 free) | 97.3% (262 of 9,867 free) | gating-share |
-| SRAM enables in idle; bank reads per cycle | 0; <= 1 | 0; 1 | 0; 1 | enable-counts, power-ratio |
-| Utilization of the free area (scan-inserted cells) | 56% | 56.0% (59.8% with the final cells, no fill) | 56.0% (59.7%) | check-floorplan |
+| Idle standard-cell power | <= 15% of full load | 11.6% (3.74 of 32.33 mW) | 11.6% (4.03 of 34.75 mW) | power-ratio, power-ratio-133 |
+| Quarter-rate standard-cell power | <= 40% of full load | 36.7% (11.85 mW) | 37.5% (13.04 mW) | power-ratio, power-ratio-133 |
+| Full-load standard-cell power | aim <= 30.5 mW | 32.33 mW (open) | 34.75 mW | power-ratio, power-ratio-133 |
+| Full-load power, all cells, SRAM estimated | - | 38.85 mW | 41.14 mW | sign-off |
+| SRAM enables in idle; bank reads per cycle | 0; <= 1 | 0; 1 | 0; 1 | enable-counts, enable-counts-133 |
+| Flops behind clock gates | >= 90% | 97.3% (spares apart) | same | gating-share |
+| Bank read slack, slow corner; read hold, fast corner | >= 0 | - | +0.634 ns; +1.96 ns (planned early clock 0.54 to 0.73 ns) | bank read report, runs/019 |
+| Utilization of the free area (scan-inserted cells) | <= 56.0% | 55.9% (spares apart) | same | check-floorplan |
 | Aspect ratio; die area | <= 1.3; <= 3,522,030 um2 | 1.291; 3,522,030 um2 (2132.16 x 1651.86 um) | same | check-floorplan, sign-off goals |
-| Cell area | aim <= 1.045 mm2 | 1.0384 mm2 | 1.0371 mm2 | sign-off |
-| Instances | about 31,000 (ceiling 62,000) | 34,850 synthesized (patched RTL), 52,191 placed without fill | 34,788, 52,115 | sign-off, cell-breakdown |
-| clk_core tree | aim <= 2,500 cells, fanout <= 8 | 2,036 cells, fanout 8 | 2,035 cells | clock-check |
-| clk_core latency and skew, slow corner | aim skew <= 0.35 ns | 1.98 to 2.60 ns, skew 0.620 ns (open) | 1.98 to 2.58 ns, 0.598 ns | clock-check |
-| Hold buffers | aim <= 1,600 | 2,207 (open) | 2,203 | hold-report |
-| scan_enable buffers | about 1,400 | 1,642 | 1,640 | cell-breakdown |
-| Global-route overflow | aim 0 | release 1.1's (the ECO routes incrementally) | 143 tracks on 135 gcell edges (open) | flow, runs/015 |
+| Cell area | - | 1.0532 mm2 (spares 0.0107 mm2 of it) | same | sign-off, cell-breakdown |
+| Instances | about 31,000 (ceiling 62,000) | 34,715 synthesized, 52,994 placed without fill | same | sign-off |
+| Spare cells | about 41 groups, about 1% of the cell area | 42 groups, 630 cells, 10,745 um2 (1.04%) | same | check-spares |
+| clk_core tree | aim <= 2,500 cells, fanout <= 8 | 2,209 cells, fanout 8 | same | clock-check, cell-breakdown |
+| clk_core skew, slow corner | aim <= 0.35 ns in each root branch | 0.498 ns overall; three branches over (open) | same | clock-check |
+| Register clock pins with a buffer of their own | 0 | 0 (release 1.1: 67) | same | flow log, runs/019 |
+| Hold buffers | aim <= 1,600 | 1,090 | same | hold-report |
+| scan_enable buffers | about 1,400 | 1,663 | same | cell-breakdown |
+| Global-route overflow | aim 0 | 410 tracks (open) | same | flow, runs/019 |
 | Isolation after the acknowledge | <= 3 cycles | 2 cycles | 2 cycles | bench core model |
-| Scan chains | 16, none ending on a synchronizer | 16 (7 x 611 and 8 x 612 on clk_core, 703 on clk_fabric), all shift | 16 (610 and 14 x 611, 703) | scan-shift, check-chains |
-| Control outputs after reset, four states | none unknown | none unknown (patched RTL and ECO netlist) | same | xprop-reset |
-| Hand-off views | each read back | abstract (equal to release 1.1's), three timing models, 16 chains and three SPEFs match the layout | same | eco-check-views, check-views |
+| Scan chains | 16, none ending on a synchronizer | 16 (611 and 612 on clk_core, 703 on clk_fabric), all shift | same | scan-shift, check-chains |
+| Control outputs after reset, four states | none unknown | none unknown (RTL and netlist) | same | xprop-reset |
+| Hand-off views | each read back | abstract, three timing models, 16 chains, three SPEFs, six mode SDCs and the spare list match the layout | same | check-views |
+| The kit's extra DRC decks (not part of sign-off) | - | see runs/020 | same GDS | drc-extra |
 
-Power figures include SRAM power only where stated, and that part is an estimate from the SRAM models. The split of each window by kind of cell and by unit is in doc/integration.rst and runs/016.
+Power figures include SRAM power only where stated, and that part is an estimate from the SRAM models. The split of each window by kind of cell and by unit is in runs/019 and doc/integration.rst.
 
-RTL freeze: the RTL was frozen at commit 52ffa11 (IST_DESCRIPTORS = 12) with the outline of runs/004: die 2132.16 x 1651.86 um, die_area_um2 3,522,030, core 2112.00 x 1629.18 um, aspect ratio 1.291, where the scan-inserted cells take 56.0% of the area that the macros and their 10 um halos leave free. Two RTL changes followed, both to the clock gating, for the quarter-rate power target (runs/008 and the *Pitlochry-IST Design Review*, section Clock gating after RTL freeze). Release 1.1 changes no RTL. Release 1.2 changes the command unit's RTL only through `eco/rtl.patch`, applied to a copy under build/ (the *Pitlochry-IST Design Review*, section Outcome flags of release 1.2).
+RTL freeze: the RTL was frozen at commit 52ffa11 (IST_DESCRIPTORS = 12) with the outline of runs/004: die 2132.16 x 1651.86 um, die_area_um2 3,522,030, core 2112.00 x 1629.18 um, aspect ratio 1.291. The freeze was reopened once, for the fold-back of version 2 in release 2.0 (runs/018); no timing report called for a further RTL change.
 
 ## Working with the repository
 
