@@ -64,7 +64,7 @@ The project needs the installed sign-off command `signoff`, which is the project
 
 | Make target | Result |
 |---|---|
-| `make ci` | the checks of every landing (8 minutes 34 seconds on three threads from a fresh clone of commit e5da708 with an empty HOME, through `.ci/run`) |
+| `make ci` | the checks of every landing (5 minutes 51 seconds on three threads from a fresh clone of commit 1364bfa with an empty HOME, through `.ci/run`) |
 | `make signoff` | every result from a clean checkout, the sign-off of both grades and the project's checks on the final database |
 | `make handoff` | GDS, LEF, Liberty per corner, the scan-inserted netlist with its chain description, SPEF per corner, the SDC of each mode of each grade and the spare list, under `build/handoff/` |
 | `make cases` | the bench's case files in `tests/cases/`, from the reference model |
