@@ -32,6 +32,7 @@ Record  Commit    Stage reached            WNS (ns)    TNS    Hold (ns)       Ov
 018     28be556   timing sign-off, 7.5 ns  +0.252      0      +0.100          562 (GR)        0 (router)   1.053 mm2
 019     07c031f   timing sign-off, run 2   +0.295      0      +0.094          344 (GR)        0 (router)   -
 019     4907529   whole sign-off, PASS     +0.274      0      +0.053          410 (GR)        0            1.053 mm2
+020     fbf07a4   release 2.0, PASS        +0.274      0      +0.053          410 (GR)        0            1.053 mm2
 ======  ========  =======================  ==========  =====  ==============  ==============  ===========  ===========
 
 Record 003's area is the synthesized cell area at twelve descriptors, before scan; the others are after

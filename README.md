@@ -50,7 +50,7 @@ Figures come from the release run (runs/020, commit fbf07a4) unless the last col
 | Scan chains | 16, none ending on a synchronizer | 16 (611 and 612 on clk_core, 703 on clk_fabric), all shift | same | scan-shift, check-chains |
 | Control outputs after reset, four states | none unknown | none unknown (RTL and netlist) | same | xprop-reset |
 | Hand-off views | each read back | abstract, three timing models, 16 chains, three SPEFs, six mode SDCs and the spare list match the layout | same | check-views |
-| The kit's extra DRC decks (not part of sign-off) | - | see runs/020 | same GDS | drc-extra |
+| The kit's extra DRC decks (not part of sign-off) | - | 39 of 39 decks finished in 5,378 s: density 37 (no metal fill), offgrid 9,728 (inside the SRAM macro views), the other 37 decks 0, sg13g2_maximal among them | same GDS | drc-extra, runs/020 |
 
 Power figures include SRAM power only where stated, and that part is an estimate from the SRAM models. The split of each window by kind of cell and by unit is in runs/019 and doc/integration.rst.
 
