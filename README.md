@@ -4,7 +4,7 @@ Pitlochry-IST is the in-system structural test controller of a four-core automot
 
 ![Routed layout of release 2.0: eight pattern banks in two columns of facing pairs, the header and signature macros at the south end, the log macros at the north, the channel units along the four edges](doc/layout.png)
 
-**Release 2.0, version 2 at two speed grades.** Version 2 holds per-core test outcome flags beside version 1's function: STATUS[51:48] holds a bit per core set by a test that ends with TEST_PASS and STATUS[55:52] one set by TEST_FAIL, CONTROL[3] clears all eight, and ID[15:8] reads 2. Release 2.0 builds it from its RTL as one netlist and one layout at the 133 MHz grade's clk_core period of 7.5 ns and signs that database off twice: as the 120 MHz part (`signoff/ist_top.toml`) and as the 133 MHz part (`signoff/ist_top_133.toml`), whose bench and power run at 7.5 ns. The grades differ only in the clk_core period and the crossing bound, both given by `constraints/grade.sdc`. The outline, pins, pin order, macro placement and grid are release 1.1's, so the block is a drop-in, and 42 groups of spare cells stand ready for metal-only changes. `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit fbf07a4 with an empty build folder is the release run (runs/020): it rebuilt the layout and its hand-off views, passed both sign-offs and every check of the project. Release 2.0 is tagged `v2.0`.
+**Release 2.0, version 2 at two speed grades.** Version 2 holds per-core test outcome flags beside version 1's function: STATUS[51:48] holds a bit per core set by a test that ends with TEST_PASS and STATUS[55:52] one set by TEST_FAIL, CONTROL[3] clears all eight, and ID[15:8] reads 2. Release 2.0 builds it from its RTL as one netlist and one layout at the 133 MHz grade's clk_core period of 7.5 ns and signs that database off twice: as the 120 MHz part (`signoff/ist_top.toml`) and as the 133 MHz part (`signoff/ist_top_133.toml`), whose bench and power run at 7.5 ns. The grades differ only in the clk_core period and the crossing bound, both given by `constraints/grade.sdc`. The outline, pins, pin order, macro placement and grid are release 1.1's, so the block is a drop-in, and 42 groups of spare cells stand ready for metal-only changes. `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit fbf07a4 with an empty build folder is the release run (runs/020): it rebuilt the layout and its hand-off views, passed both sign-offs and every check of the project in 55 minutes on seven threads. Release 2.0 is tagged `v2.0` at the commit that records that run, whose sources and scripts equal those of fbf07a4.
 
 **Earlier releases** rebuild from their tags, each from a fresh clone with an empty build folder: `git checkout v1.2 && make signoff` rebuilds release 1.1's database, the ECO of release 1.2 on it and both of its sign-offs (runs/017); `git checkout v1.1 && make signoff` rebuilds release 1.1 (runs/016). Release 1.2 is tagged `v1.2` at commit f9bd552, release 1.1 `v1.1` at c2433d4 and release 1.0 `v1.0` at 2d58b5d.
 
