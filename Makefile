@@ -279,6 +279,9 @@ $(GRADE_DESIGN): design.json scripts/grade_design.py
 SIGNOFF_CHECKS = check-floorplan test-check-floorplan gating-share test-gating-share clock-check test-clock-check
 -include $(wildcard scripts/*.mk)
 
+# The metal-only change of release 2.1 on the final database
+include eco/change.mk
+
 # Scan shift, reset, SRAM enables and power ratio, each with the test that shows it failing on a planted fault
 ifneq ($(wildcard scripts/checks.mk),)
 SIGNOFF_CHECKS += scan-shift test-scan-shift xprop-reset test-xprop-reset enable-counts test-enable-counts \

@@ -11,12 +11,13 @@ safe-state handshake. This document gives what is seen at those ports, fully
 enough to verify the block from. How the block is built is in the
 *Pitlochry-IST Specification*.
 
-This document describes version 2 of the block, which releases 1.2 and 2.0
-implement. Version 2 adds the test outcome flags (section Test outcomes) to
-version 1, which is release 1.1, and changes nothing else. ID[15:8] reads 1 in
-version 1 and 2 in version 2. In version 1, STATUS[63:48] reads 0 and
-CONTROL[3] is ignored. Both speed grades of release 2.0 behave alike at the
-ports, cycle for cycle on ``clk_core``.
+This document describes version 3 of the block, which release 2.1
+implements. Version 2 (releases 1.2 and 2.0) added the test outcome flags to
+version 1 (release 1.1), and version 3 adds the abandoned-test flags
+(section Test outcomes) to version 2 and changes nothing else. ID[15:8] reads
+1, 2 or 3 in versions 1, 2 and 3. STATUS[59:56] reads 0 in versions 1 and 2,
+and in version 1 STATUS[63:48] reads 0 and CONTROL[3] is ignored. Both speed
+grades behave alike at the ports, cycle for cycle on ``clk_core``.
 
 Ports
 =====
@@ -394,8 +395,8 @@ A PATTERN_LOAD of two words at 0x1C0 with tag 0x05 and its reply.
 
 A REG_READ of the ID register with tag 0x07 is the single word
 ``2070010000000000``. In this build it is answered by ``B070010000000000`` and
-the payload word ``000000001570020C``, where version 1 gives
-``000000001570010C``. A REG_READ of two registers from index
+the payload word ``000000001570030C``, where version 2 gives
+``000000001570020C`` and version 1 ``000000001570010C``. A REG_READ of two registers from index
 15 (``206002000000000F``) runs past the register space and is answered by
 ``B06000010000000F``, a DATA reply with status 1 and no payload. A request of
 type 9 with tag 0x15 and length 0 (``9150000000000001``) gets the ACK
@@ -478,8 +479,8 @@ define read 0.
      - 0x1570
    * - ID
      - 15:8
-     - version, 1 in version 1 (release 1.1) and 2 in version 2 (releases 1.2
-       and 2.0)
+     - version, 1 in version 1 (release 1.1), 2 in version 2 (releases 1.2
+       and 2.0) and 3 in version 3 (release 2.1)
    * - ID
      - 7:0
      - ``IST_DESCRIPTORS``
@@ -522,6 +523,9 @@ define read 0.
    * - STATUS
      - 55:52
      - failed, one bit per core
+   * - STATUS
+     - 59:56
+     - abandoned, one bit per core (version 3)
    * - LAST_RESULT
      - 4:0
      - descriptor
@@ -720,6 +724,26 @@ A testbench can check the flags from the ports with these timing rules:
 * Requests are handled in order, so a STATUS read that follows the CONTROL
   write sees the clear. A STATUS read returns the flags as they stand when its
   data word is built.
+
+Abandoned tests
+---------------
+
+In version 3, STATUS[59:56] tells a test that was abandoned from one that never
+ran. Bit 56 + N is set when a test of core N ends with WAKE_ABORT or
+QUIESCE_TIMEOUT. The four bits follow the rules of STATUS[55:48] exactly:
+
+* A bit is set on the clk_core edge at which its WAKE_ABORT or QUIESCE_TIMEOUT
+  event enters the event queue, or is dropped because the queue is full.
+* CONTROL[3] clears all twelve bits of STATUS[59:48] on the same edge, the one
+  after the command unit takes the CONTROL word. An abandoned test on that
+  edge keeps its own bit.
+* A core-domain reset clears them, and a fabric-domain reset alone leaves
+  them as they are.
+
+No other event sets them. For example, after a wake has aborted a test of
+core 1 and the quiesce of core 3 has timed out, STATUS[59:56] reads 0xA, and a
+test of core 1 that passes afterwards sets bit 49 and leaves bit 57 set.
+STATUS[63:60] reads 0.
 
 Pattern sets
 ============
@@ -965,10 +989,11 @@ Core-domain reset alone
 -----------------------
 
 * The core domain is cleared. Descriptors are disabled, the timebase is 0, the
-  registers take their reset values, the outcome flags are clear and the log is
-  empty. Memory contents stay.
+  registers take their reset values, the outcome and abandoned-test flags are
+  clear and the log is empty. Memory contents stay.
 * ``coreN_quiesce_req`` and every ``chN_*`` output clear at once. A running
-  test ends at once without an end event, so it sets no outcome flag. The SoC
+  test ends at once without an end event, so it sets no outcome or
+  abandoned-test flag. The SoC
   must then reset the core that was under test.
 * ``coreN_isolate`` and ``coreN_safe_state`` keep their value. Where they are
   high, they fall only after the reset has ended and ``coreN_quiesce_ack`` is
@@ -992,8 +1017,9 @@ Fabric-domain reset alone
   abandons the request in progress, which gets no reply, and drops a partial
   reply. Words already written stay written, and a write already passed to
   another unit completes. Both FIFOs restart empty.
-* Tests go on, and their events wait in the queue. The outcome flags keep
-  their value, and a test that ends during the reset sets its bit as usual.
+* Tests go on, and their events wait in the queue. The outcome and
+  abandoned-test flags keep their value, and a test that ends during the reset
+  sets its bit as usual.
 * After the reset ends, a RESET_FABRIC event is sent.
 
 Both domains together

@@ -1,5 +1,5 @@
 # The 120 MHz part
-include = ["signoff/ist_top.limits.toml", "signoff/ist_top_common.toml"]
+include = ["signoff/ist_top.limits.toml", "signoff/ist_top_common.toml", "signoff/ist_top_layout.toml"]
 design = "design.json"
 
 [[mode]]

@@ -1,10 +1,5 @@
-# The layout, macros, scan and crossings of ist_top, shared by the sign-off of both speed grades
-
-[files]
-synth = "build/flow/results/synth.v"
-def = "build/flow/results/final.def"
-gds = "build/flow/results/final.gds"
-
+# Macros, scan and crossings of ist_top, shared by the sign-off of both speed grades of release 2.0 and of the
+# version 3 change
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

@@ -1,0 +1,18 @@
+# Version 3 as a metal-only change of release 2.0, the 120 MHz part
+include = ["signoff/ist_top_eco.limits.toml", "signoff/ist_top_common.toml", "signoff/ist_top_eco_common.toml"]
+design = "build/change/src/design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { GRADE = "120" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { GRADE = "120" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+vars = { GRADE = "120" }

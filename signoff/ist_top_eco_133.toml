@@ -1,0 +1,18 @@
+# Version 3 as a metal-only change of release 2.0, the 133 MHz part: the change's database with clk_core at 7.5 ns
+include = ["signoff/ist_top_eco_133.limits.toml", "signoff/ist_top_common.toml", "signoff/ist_top_eco_common.toml"]
+design = "build/change/grade133/design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { GRADE = "133" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { GRADE = "133" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+vars = { GRADE = "133" }
