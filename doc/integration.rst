@@ -18,8 +18,36 @@ netlist and one layout are sold at two speed grades, a 120 MHz part and a
 133 MHz part, which differ only in the clk_core period and the constraints
 that follow from it. Outline, pins, pin order, supply taps and macro placement
 are release 1.1's, so the block is a drop-in for the same SoC floorplan.
-Section Changes in release 2.0 lists what changes for the SoC. Releases 1.1 and
-1.2 rebuild from their tags.
+Section Changes in release 2.0 lists what changes for the SoC.
+
+Each release is named by its commit. The views of an earlier release are
+rebuilt from its commit, as the *Pitlochry-IST Development Notes*, section
+Releases, describe. The release run of each was made from an earlier commit
+with the same RTL, constraints and flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Release run made from
+     - Tag, where present
+   * - 2.0
+     - a484f2e
+     - fbf07a4
+     - ``v2.0``
+   * - 1.2
+     - f9bd552
+     - 0215394
+     - ``v1.2``
+   * - 1.1
+     - c2433d4
+     - 4eaabb1
+     - ``v1.1``
+   * - 1.0
+     - 2d58b5d
+     - f0e1b99
+     - ``v1.0``
 
 Outline and pins
 ================

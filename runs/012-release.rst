@@ -34,7 +34,8 @@ The project's checks, from ``build/signoff_checks.txt``::
 Each check's ``test-`` target also found its planted faults in the same run.
 
 ``signoff run signoff/ist_top.toml --release --out build/signoff/release -j 6`` on the same build, at commit
-2d58b5d (tag ``v1.0``), with an empty pending list, started 02:04::
+2d58b5d, which is release 1.0 (tagged ``v1.0`` where tags are present), with an empty pending list, started
+02:04::
 
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS ist_top: 30 passed; not applicable: frozen, rebuilt, levels, faults

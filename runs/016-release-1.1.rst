@@ -37,7 +37,8 @@ The project's checks, from ``build/signoff_checks.txt``::
 Each check's ``test-`` target also found its planted faults in the same run. The whole run took 53 minutes.
 
 ``signoff run signoff/ist_top.toml --release --out build/signoff/release -j 8`` on the same build, at commit
-c2433d4 (tag ``v1.1``), with an empty pending list, started 07:26 and took 29 minutes::
+c2433d4, which is release 1.1 (tagged ``v1.1`` where tags are present), with an empty pending list, started
+07:26 and took 29 minutes::
 
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS ist_top: 30 passed; not applicable: frozen, rebuilt, levels, faults

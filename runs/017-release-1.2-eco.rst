@@ -2,9 +2,10 @@ Release 1.2: outcome flags by ECO
 =================================
 
 Release 1.2 is version 2 of the block: release 1.1 with the per-core test outcome flags (STATUS[55:48]), the
-outcome clear (CONTROL[3]) and version 2 in ID. Release 1.1's sources and flow stay as they were at tag ``v1.1``
-and rebuild its database. The change is ``eco/rtl.patch`` with the patches of the reference model and the
-testbench, and ``eco/outcome.tcl``, a script on release 1.1's final database.
+outcome clear (CONTROL[3]) and version 2 in ID. Release 1.1's sources and flow stay as they were at commit
+c2433d4 (tagged ``v1.1`` where tags are present) and rebuild its database. The change is ``eco/rtl.patch`` with
+the patches of the reference model and the testbench, and ``eco/outcome.tcl``, a script on release 1.1's final
+database.
 
 Plan
 ----
@@ -176,7 +177,8 @@ hand-off views, ran both sign-off configurations with the release bars and every
 final databases, and ended with ``sign-off and every check of the project passed on the final databases of
 release 1.1 and of the ECO``. Its routed DEFs of release 1.1 and of the ECO are byte for byte those of a build of
 the same commit on eight threads (the ECO's SHA-256 starts 80ea7434), and its pictures equal those of that
-build, which ``doc/layout.png`` and ``doc/eco_cells.png`` are copies of.
+build, which ``doc/layout.png`` and ``doc/eco_cells.png`` are copies of. Release 1.2 is commit f9bd552 (tagged
+``v1.2`` where tags are present), whose RTL, constraints and flow equal those of 0215394.
 
 Release 1.1's sign-off in the release run ended ``SIGNOFF PASS ist_top: 30 passed; not applicable: frozen,
 rebuilt, levels, faults``, its record compared within bounds (setup +0.2588 ns, hold +0.0828 ns, 38.555 mW). The

@@ -37,7 +37,8 @@ Its synthesized netlist and final DEF are byte for byte those of record 019's ru
 threads, so every figure of that run holds for the release database. Its hand-off GDS differs from run 4's only in
 the header's time stamp, and KLayout's layout comparison finds them identical (it finds release 1.2's different).
 The sign-off figures of both configurations equal those of run 4's ``--record`` run, which the record check
-confirmed.
+confirmed. Release 2.0 is commit a484f2e (tagged ``v2.0`` where tags are present), whose sources and scripts equal
+those of fbf07a4.
 
 Against release 1.2
 -------------------

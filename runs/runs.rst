@@ -48,3 +48,7 @@ From record 018 on, slack is the 133 MHz grade's, at a clk_core period of 7.5 ns
 (sign-off timing failed its parasitics check on that layout, see the record), and its second row is run 4, whose
 sign-off passed in both configurations (ist_top at 8.333 ns: setup +1.107 ns).
 
+
+The release rows give the commit that each release run was made from. The releases themselves are commits
+2d58b5d (release 1.0), c2433d4 (release 1.1), f9bd552 (release 1.2) and a484f2e (release 2.0), tagged
+``v1.0``, ``v1.1``, ``v1.2`` and ``v2.0`` where tags are present.

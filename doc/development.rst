@@ -1,0 +1,253 @@
+===============================
+Pitlochry-IST Development Notes
+===============================
+
+Pitlochry-IST is built, checked and signed off by make from a clean checkout.
+Every generated file goes under ``build/``, which may be a link to a cache
+folder. These notes give the
+make targets and folders of the project and the history of its releases.
+
+Building and checking
+=====================
+
+The test command is ``make ci``, which ``.ci/run`` calls after installing
+pytest and docutils. It runs these checks:
+
+* the reference model's tests
+* the document check, in which every reStructuredText document of the project
+  parses without a warning (``test-check-docs`` shows it failing on planted
+  faults)
+* the sign-off command's function checks of the 120 MHz configuration (lock,
+  design, bench, coverage and mutants)
+* the lock, design and bench checks of the 133 MHz configuration, with its
+  bench at 7.5 ns
+* the flow through placement against the 7.5 ns constraints, with its checks:
+  the constraints of every mode of both grades, macro legality and supplies,
+  equivalence of the placed netlist with the RTL, the early sign-off of the
+  placed DEF in both configurations, the floorplan and scan targets, and the
+  share of gated flops
+
+``make signoff`` rebuilds every result from a clean checkout. It builds the
+layout to GDS and its hand-off views, then runs both sign-off configurations on
+the one final database and every check of the project. The checks' output is
+gathered in ``build/signoff_checks.txt``, and the target fails if any of them
+fails. ``make signoff SIGNOFF_FLAGS=--record`` also renews
+``runs/signoff.csv``, and ``SIGNOFF_FLAGS=--release`` applies the release bars
+to both configurations.
+
+The installed ``signoff`` command is the project's sign-off. ``patch`` is
+needed for sign-off's planted faults. The notes in ``tools/`` give the
+versions of the synthesis, layout, simulation and equivalence tools and the
+step that each one runs.
+
+Make targets
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Target
+     - Result
+   * - ``make ci``
+     - the checks of every landing, through ``.ci/run`` (5 minutes 51 seconds
+       on three threads from a fresh clone of commit 1364bfa with an empty
+       HOME)
+   * - ``make signoff``
+     - every result from a clean checkout, the sign-off of both grades and the
+       project's checks on the final database
+   * - ``make handoff``
+     - GDS, LEF, Liberty per corner, the scan-inserted netlist with its chain
+       description, SPEF per corner, the SDC of each mode of each grade and the
+       spare list, under ``build/handoff/``
+   * - ``make cases``
+     - the bench's case files in ``tests/cases/``, from the reference model
+   * - ``make check-docs``, ``test-check-docs``
+     - the project's reStructuredText documents parsed with docutils, failing
+       on any warning, and the check shown failing on
+       ``tests/cases/doc_faults.rst``
+   * - ``make scan-shift``, ``xprop-reset``, ``enable-counts``,
+       ``power-ratio``, ``gating-share``, ``check-floorplan``, ``clock-check``
+     - the project's own checks. Each has a ``test-`` target that shows it
+       failing on a planted fault. The clock check also gives each root
+       branch's latency and skew and the tree's size.
+   * - ``make check-views``
+     - the hand-off views read back: abstract, timing models against flat
+       timing, chains, parasitics against sign-off's (``test-check-views``
+       plants a fault in each)
+   * - ``make cell-breakdown``, ``spine-report``, ``congestion-image``
+     - the cells of the final layout by kind, the traffic and overflow in the
+       spine, and a picture of the global-route congestion
+   * - ``make hold-report``
+     - the hold buffers of the final layout by unit, clock branch, mode and
+       step, with the share of each path's hold that is clock skew
+   * - ``make placement-units``
+     - ``doc/placement_units.png``, the final placement coloured by unit
+   * - ``make drc-extra``
+     - the kit's DRC decks with the extra rules on the hand-off GDS, in the
+       background, with a record of the decks that finished
+
+Folders
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Folder
+     - Contents
+   * - ``rtl/``
+     - SystemVerilog, one module per file
+   * - ``tb/``
+     - the self-checking top-level testbench, with the monitors and harnesses
+       of the project's own checks in ``tb/checks/``
+   * - ``model/``
+     - the Python reference model and the generator of ``tests/cases/``
+   * - ``constraints/``
+     - SDC by mode (``func``, ``shift``, ``capture``), the two speed grades
+       (``grade.sdc``), and the synthesis and layout constraints
+   * - ``flow/``
+     - floorplan, pins, power grid, scan, clock tree, routing and ECO scripts
+       with the flow settings
+   * - ``scripts/``
+     - the project's own checks
+   * - ``signoff/``
+     - the sign-off configurations of the 120 MHz part (``ist_top.toml``) and
+       the 133 MHz part (``ist_top_133.toml``), their shared part
+       (``ist_top_common.toml``), the specification's locked limits and the
+       pending list
+   * - ``doc/``
+     - specification, interface, design review, integration notes and these
+       notes
+   * - ``runs/``
+     - the table of runs and a record of each run that decided something
+   * - ``tools/``
+     - the make include, scripts and notes of the synthesis, layout,
+       simulation and equivalence tools
+
+Releases
+========
+
+Every release is named by its commit. In each case the release run was made
+from an earlier commit, and the commits between the two change only documents,
+run records and the tools' notes, and for release 1.2 the document check, so
+the layout and its sign-off build from the same sources. Where tags are
+present, the release commits are tagged as the table shows. A fresh clone
+carries no tags, so the commands below name commits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 12 18 12 18
+
+   * - Release
+     - Content
+     - Commit
+     - Release run made from
+     - Record
+     - Tag, where present
+   * - 1.0
+     - version 1 at 120 MHz
+     - 2d58b5d
+     - f0e1b99
+     - 012
+     - ``v1.0``
+   * - 1.1
+     - version 1 at 120 MHz, new clock tree, hold repair and scan_enable tree
+     - c2433d4
+     - 4eaabb1
+     - 016
+     - ``v1.1``
+   * - 1.2
+     - version 2 by ECO on release 1.1's routed database
+     - f9bd552
+     - 0215394
+     - 017
+     - ``v1.2``
+   * - 2.0
+     - version 2 from its RTL, sold at 120 MHz and 133 MHz
+     - a484f2e
+     - fbf07a4
+     - 020
+     - ``v2.0``
+
+Each release rebuilds from a fresh clone with an empty build folder. For
+example, release 1.1 is rebuilt by::
+
+    git checkout c2433d4
+    make signoff
+
+Release 2.0
+-----------
+
+Version 2 holds per-core test outcome flags beside version 1's function.
+STATUS[51:48] holds a bit per core that is set by a test ending with TEST_PASS,
+and STATUS[55:52] one that is set by TEST_FAIL. CONTROL[3] clears all eight,
+and ID[15:8] reads 2. Release 2.0 builds version 2 from its RTL as one netlist
+and one layout at the 133 MHz grade's clk_core period of 7.5 ns. That database
+is signed off twice, as the 120 MHz part (``signoff/ist_top.toml``) and as the
+133 MHz part (``signoff/ist_top_133.toml``), whose bench and power run at
+7.5 ns. The grades differ only in the clk_core period and the crossing bound,
+both of which are given by ``constraints/grade.sdc``. The outline, pins, pin
+order, macro placement and grid are release 1.1's.
+
+The release run was ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone
+of commit fbf07a4 with an empty build folder (record 020). It rebuilt the
+layout and its hand-off views and passed both sign-offs and every check of the
+project in 55 minutes on seven threads. Commit 2916520 records the run, and
+release 2.0 is commit a484f2e, whose sources and scripts equal those of
+fbf07a4. The run is repeated by::
+
+    git checkout fbf07a4
+    make signoff SIGNOFF_FLAGS=--release
+
+Release 1.2
+-----------
+
+Release 1.2 added version 2 to release 1.1 the way a released block is changed.
+Release 1.1's RTL, testbench, cases, constraints and flow stayed as they were
+and rebuilt its database, and the change was a set of patches and a script in
+``eco/`` on that routed database, with a sign-off configuration of its own
+(``signoff/ist_top_eco.toml``). The release run was
+``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit 0215394
+with an empty build folder, which took 1 hour 21 minutes on seven threads, and
+it is recorded at commit e5da708 (record 017). Release 1.2 is commit f9bd552,
+whose Makefile and CI also hold the document check, added after the release
+run. The command::
+
+    git checkout f9bd552
+    make signoff
+
+rebuilds release 1.1's database, the ECO of release 1.2 on it and both of its
+sign-offs.
+
+Release 1.1
+-----------
+
+Release 1.1 kept release 1.0's RTL, testbench and outline, and rebuilt the
+clock tree, the hold repair and the scan_enable tree (records 013 to 015). Its
+release run was ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of
+commit 4eaabb1 with an empty build folder (record 016). The sign-off with the
+release bars then ran on that build at commit c2433d4, which is release 1.1.
+``git checkout c2433d4 && make signoff`` rebuilds it, and so does the same
+command at f9bd552, because release 1.2 builds release 1.1's database first.
+
+Release 1.0
+-----------
+
+Release 1.0's release run was ``make signoff SIGNOFF_FLAGS=--record`` in a
+fresh clone of commit f0e1b99 with an empty build folder (record 012). The
+sign-off with the release bars ran on the same build at commit 2d58b5d, which
+is release 1.0 and differs from f0e1b99 only in the figures it adds to
+``runs/signoff.csv``.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 52ffa11 (IST_DESCRIPTORS = 12) with the outline of
+record 004: die 2132.16 x 1651.86 um, die_area_um2 3,522,030, core 2112.00 x
+1629.18 um and aspect ratio 1.291. The freeze was reopened for the clock gates
+of release 1.0 (commits 31001e8 and e6ebf8d, record 008, read against the
+requirements in the *Pitlochry-IST Design Review*, section Clock gating after
+RTL freeze), and for the fold-back of version 2 in release 2.0 (record 018).
+Release 1.2 left the RTL as it was and patched a copy. No timing report called
+for a further RTL change.
