@@ -22,6 +22,13 @@ test-enable-counts:
 	@grep -q '^FAIL full_load: 2 pattern banks read in one cycle' $(CHECKS_BUILD)/enable_counts_fault.log \
 	  || { cat $(CHECKS_BUILD)/enable_counts_fault.log; echo "missed: two bank reads in one cycle"; exit 1; }
 	@echo "the enable check found the second bank read"
+	@if python3 scripts/enable_counts.py --threads $(CHECK_THREADS) --runs idle --patch tests/cases/sram_gate_open.patch \
+	  --build $(CHECKS_BUILD)/enable_counts_gate > $(CHECKS_BUILD)/enable_counts_gate.log 2>&1; then \
+	  cat $(CHECKS_BUILD)/enable_counts_gate.log; echo "the enable check passed a bank clock gate that stays open"; exit 1; fi
+	@grep -q '^FAIL idle: the bench run ended with FAIL' $(CHECKS_BUILD)/enable_counts_gate.log \
+	  && grep -q 'SRAM gate of ist_tb.dut.u_fetch.u_bank0.u_census: .*neither an access edge' $(CHECKS_BUILD)/enable_counts_gate/idle.log \
+	  || { cat $(CHECKS_BUILD)/enable_counts_gate.log; echo "missed: a bank clock edge that is no access edge nor the edge after one"; exit 1; }
+	@echo "the enable check found the bank clock edge outside an access"
 
 # Every chain of the latest layout's netlist in shift mode
 scan-shift: $(CHECK_LAYOUT)
