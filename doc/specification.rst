@@ -28,8 +28,11 @@ pass flag and a sticky fail flag for each core in STATUS[55:48], which software
 clears with CONTROL[3], and ID[15:8] reads 2. Release 1.1 was version 1, and
 release 1.2 added version 2 to release 1.1's routed layout by a functional ECO.
 Release 2.0 builds version 2 from its RTL as one netlist and one layout, which
-is sold as a 120 MHz part and as a 133 MHz part (section Speed grades). Both
-earlier releases rebuild from their tags. Where a size or layout figure below
+is sold as a 120 MHz part and as a 133 MHz part (section Speed grades).
+Release 2.1 makes version 3, which adds the abandoned-test flags in
+STATUS[59:56], as a metal-only change of release 2.0's routed database
+(section Release 2.1). Every release rebuilds from its commit, which the
+*Pitlochry-IST Development Notes* list. Where a size or layout figure below
 comes from release 1.1, the text says so and names its run.
 
 Units

@@ -40,3 +40,36 @@ $(CHANGE_BUILD)/synth/synth.v: $(CHANGE_STAMPS)/synth.hash $(CHANGE_SRC)/design.
 	rm -rf $(CHANGE_BUILD)/synth
 	mkdir -p $(CHANGE_BUILD)/synth
 	$(call synthesize,$(CHANGE_BUILD)/synth,$(SYNTH_SDC),$(CHANGE_RTL_FILES))
+
+# Layout: the change as a script on release 2.0's final database, whose final report and GDS then follow in a flow
+# variant of its own
+CHANGE_LAYOUT = $(LAYOUT_WORK)/results/ihp-sg13g2/ist_top/v3
+CHANGE_RESULTS = $(CHANGE_BUILD)/results
+CHANGE_SCRIPTS = eco/abandoned.tcl eco/read_select.py flow/route_setup.tcl flow/extract_view.tcl flow/spef_scale.py flow/report_timing.tcl \
+	flow/clock_report.tcl scripts/gds_pins.py tools/estimate_rules.tcl
+
+.PHONY: change-layout
+change-layout: $(CHANGE_RESULTS)/final.def
+
+$(CHANGE_STAMPS)/layout.hash: $(RESULTS)/final.def FORCE
+	$(call stamp,$(CHANGE_SCRIPTS) $(RESULTS)/final.def $(RESULTS)/scan_chains.txt,$(LAYOUT_EXE))
+
+$(CHANGE_RESULTS)/final.def: $(CHANGE_STAMPS)/layout.hash $(RESULTS)/final.def
+	rm -rf $(CHANGE_LAYOUT) $(CHANGE_RESULTS)
+	mkdir -p $(CHANGE_LAYOUT) $(CHANGE_RESULTS)
+	CHANGE_ODB=$(RESULTS)/final.odb CHANGE_SDC=$(ECO_RESULTS)/6_1_fill.sdc CHANGE_CHAINS=$(RESULTS)/scan_chains.txt \
+	  CHANGE_OUT=$(CHANGE_LAYOUT) CHANGE_BUILD=$(CHANGE_BUILD) CHANGE_LIBS_SLOW='$(KIT_SLOW_LIBS)' \
+	  CHANGE_LIBS_FAST='$(KIT_FAST_LIBS)' CHANGE_RULES=$(RC_RULES) CHANGE_LEFS='$(KIT_TECH_LEF) $(KIT_CELL_LEFS)' \
+	  CHANGE_THREADS=$(THREADS) CHANGE_WIRE_RC=$(KIT_WIRE_RC) ESTIMATE_HOOK=$(CURDIR)/tools/estimate_rules.tcl \
+	  ESTIMATE_RULES=$(RC_RULES) PROJECT_DIR=$(CURDIR) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) eco/abandoned.tcl > $(CHANGE_BUILD)/change.log 2>&1 \
+	  || { tail -n 30 $(CHANGE_BUILD)/change.log; exit 1; }
+	$(LAYOUT_MAKE) FLOW_VARIANT=v3 do-6_report
+	$(LAYOUT_MAKE) FLOW_VARIANT=v3 do-gds
+	cp $(CHANGE_LAYOUT)/6_final.odb $(CHANGE_RESULTS)/final.odb
+	cp $(CHANGE_LAYOUT)/scan_chains.txt $(CHANGE_RESULTS)/scan_chains.txt
+	python3 scripts/gds_pins.py $(CHANGE_LAYOUT)/6_final.gds $(CHANGE_RESULTS)/final.gds
+	echo 'read_db $(CHANGE_RESULTS)/final.odb; write_verilog $(CHANGE_RESULTS)/final.v' > $(CHANGE_BUILD)/write_netlist.tcl
+	$(call layout_script,$(CHANGE_BUILD)/write_netlist.tcl,$(CHANGE_BUILD)/write_netlist.log)
+	cp $(CHANGE_LAYOUT)/6_final.def $@
+	cat $(CHANGE_BUILD)/change.txt
