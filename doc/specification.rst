@@ -426,6 +426,197 @@ full load (record 019). The flops' D inputs are low, so only their clock pins
 toggle, and only while their unit runs. The gating-share, utilization,
 cell-breakdown, chain and scan-shift checks count spares apart.
 
+Release 2.1
+===========
+
+Release 2.1 makes version 3 in metal alone. Version 3 adds STATUS[59:56], one
+sticky bit per core that a WAKE_ABORT or QUIESCE_TIMEOUT event of that core
+sets, with the set, clear and reset rules of the outcome flags (*Pitlochry-IST
+Interface*, section Abandoned tests), and ID[15:8] reads 3. In the RTL this is
+four flops in the command unit beside ``outcome``, and the patches in ``eco/``
+give the RTL, model, bench and case files of version 3 on a copy of release
+2.0's sources. The layout is release 2.0's routed database with spare cells
+wired in by ``eco/abandoned.tcl``. Every cell of release 2.0 keeps its master,
+name and place, fill included, and the pins, outline and ports stay. Only
+connections and the wiring of Metal1 to Metal5 and their vias change, so
+TopMetal1, TopMetal2 and their vias, which carry the grid, come out as they
+were. The script finds every register, net and spare group by query, and stops
+rather than add a cell.
+
+Where the new bits enter
+------------------------
+
+Synthesis removed the constant zeros of STATUS[63:56], but the output word
+flops ``u_command.out_data[59:56]`` and ``out_data[8]`` are in the netlist,
+because other reply words drive those bits. STATUS[55:48] enter at the same
+flops: each outcome flag meets a STATUS select in an AND-OR cell ahead of
+``out_data[48 + k]``. So the new bits enter at the stage of bits 55:48, one
+mux2 each, and no stage flop is missing. The STATUS select is the net that
+pairs with an outcome flag's Q in those AND-OR cells, with its buffered copies.
+A mux2 on that select gives D | (select & flag) only where the select and the
+bit's old next value are never high together. ``eco/read_select.py`` shows
+this for bits 59:56 on the start netlist with a satisfiability check of the two
+cones, and shows the opposite for bit 48 as a control, and the change stops if
+either result differs. ID bit 8 takes the select with which bit 9 reads its
+constant 1 (the lone OR term of bit 9's next value), through a NOR and an
+inverter.
+
+Function in spare cells
+-----------------------
+
+Each flag N takes ``D = set_N | (flag_N & ~clear)``, with ``set_N`` the valid
+event of code 3 or 4 on core N and ``clear`` the outcome clear flop of version
+2. The event decode is
+
+``abandon = valid & ~c3 & (~c2 & c1 & c0 | c2 & ~c1 & ~c0)``
+
+on the scheduler's event registers, which a nand2 and a nor2 (first term), an
+a21oi with A2 high and a mux2 with A0 low (second term), a nor2 of the inverted
+valid and c3, and an o21ai build inverted. A spare input that the function
+leaves out stays on its low tie. The decode's output feeds three far groups, so
+the group's buffer and inverter pair drive it. Each flop group makes its own
+core half (a nor2 with core bit 1) and its two next values: the first flop an
+o21ai of the clear, the inverted flag and the inverted set (a nand2), the
+second an a21oi of the flag, the inverted clear and the set (a mux2 with A0
+low) with an inverter, because a group has one o21ai and one a21oi. The
+active-high clear for the o21ai comes from the first flop group's buffer, which
+takes over the outcome clear's scan load, since the clear's own net has eight
+loads, the kit's fanout limit. Every net that the change loads stays within
+that limit.
+
+.. list-table:: Spare groups that the change uses (record 021)
+   :header-rows: 1
+   :widths: 10 16 18 56
+
+   * - Group
+     - Centre (um)
+     - Distance
+     - Cells used
+   * - 30
+     - (1070, 1290)
+     - 99 um from the flags
+     - 2 flops, gate, flags 0 and 1, core half 0 and 1, clear buffer
+   * - 37
+     - (1065, 1523)
+     - 215 um from the flags
+     - 2 flops, gate, flags 2 and 3, core half 2 and 3
+   * - 25
+     - (1064, 1061)
+     - 287 um from the flags, beside the event registers
+     - event decode and its drivers (8 cells)
+   * - 22
+     - (1067, 826)
+     - 370 um from the inverted valid it serves
+     - nor2 of the inverted valid and c3
+   * - 38
+     - (1303, 1526)
+     - 241 um from the flags
+     - nand2 of the gates' enable
+   * - 31
+     - (1772, 1357)
+     - 107 um from bits 59:56
+     - mux2 of bit 56, NOR and inverter of ID bit 8
+   * - 40, 41, 32
+     - (1772, 1527), (2000, 1527), (2062, 1294)
+     - 179, 191 and 206 um from bits 59:56
+     - mux2 of bits 57, 58 and 59
+
+The version 2 flags lie at (1171, 1332) in the north half of the spine, and
+the output word bits 59:56 at (1863, 1384), 700 um east, at the command unit's
+reply end in the north strip. So the change has two clusters. Within 400 um of
+the flags stand groups 30, 37, 38, 25 and 36 (380 um), and within 470 um also
+39 (421 um). Within 400 um of bits 59:56 stand 31, 40, 41, 32, 39 (370 um) and
+26 (372 um). The count below is made by cell type, because four groups hold
+only four of each two-input gate and one mux2 each, and the change needs seven
+mux2.
+
+.. list-table:: Cells by type, against the groups within reach
+   :header-rows: 1
+   :widths: 22 12 12 54
+
+   * - Kit cell
+     - Used
+     - Within 400 um
+     - Use
+   * - ``sdfrbpq_1``
+     - 4
+     - 18
+     - the flags
+   * - ``slgcp_1``
+     - 2
+     - 9
+     - their gates
+   * - ``mux2_1``
+     - 7
+     - 11
+     - 4 read bits, second term, 2 sets
+   * - ``nand2_1``
+     - 4
+     - 11
+     - first term, 2 inverted sets, enable
+   * - ``nor2_1``
+     - 5
+     - 11
+     - first term, valid with c3, 2 core halves, ID bit 8
+   * - ``a21oi_1``
+     - 3
+     - 11
+     - second term, 2 next values
+   * - ``o21ai_1``
+     - 3
+     - 11
+     - decode, 2 next values
+   * - ``inv_1``
+     - 7
+     - 22
+     - decode driver pair, 2 inverted flags, 2 next values, ID bit 8
+   * - ``buf_1``
+     - 2
+     - 11
+     - decode driver, clear copy
+
+The change uses 37 spare cells in nine groups. Group 39 and group 36, within
+reach of both clusters, and the unused cells of groups 31, 32, 38, 40 and 41
+stay free, so the delay cells of more than two groups remain for hold.
+
+Clocking, reset and scan
+------------------------
+
+The new flops must be clocked on every edge at which a set or the clear can
+happen. The version 2 flags hang on two inferred gates on the clk_core leaf
+``clknet_leaf_62_clk_core``, whose shared enable has +3.23 ns of setup at
+7.5 ns, enough to widen it. But the new flops stand in two groups 230 um apart
+and up to 215 um from those gates, and hung on them the placement estimate
+gives the eight flags 0.20 to 0.30 ns of clock slew at the typical corner,
+against 0.08 ns today and the 150 ps limit. One spare gate for all four flops
+gives 0.26 ns. So each flop group's own spare gate clocks its two flops, with
+the event or the clear (a nand2 of the inverted decode and the inverted clear)
+as enable. The first group's gate takes leaf 62, the leaf of the version 2
+gates, and the second group's gate the clk_core leaf within 250 um whose clock
+arrives nearest leaf 62's at the slow corner (leaf 36, 2.12 ns against
+2.27 ns), which keeps the scan hops between the two groups and the flags free
+of skew. Each gate's test enable and each flop's reset come from the nearest
+net of the version 2 flags' scan_enable and core reset trees that can take
+them.
+
+The four flops join the version 2 flags' chain as one piece between two
+neighbouring flops where that adds the least wire, so chain 8 goes from 611 to
+615 flops, still below the 703 of the clk_fabric chain that sets the shift
+length, and the chain description is written again.
+
+Routing and timing
+------------------
+
+Only the nets whose pins changed lose their wires. The global router runs
+incrementally and the detailed router routes them on Metal2 to Metal5. Timing
+is not repaired: on a scratch copy of the database the third mapping met setup
+at 7.5 ns with +0.397 ns on its worst new path (into ``out_data[59]``) and
+hold at the fast corner with +0.139 ns (a scan hop into the first new flop),
+and left the worst slacks of release 2.0 (+0.275 ns setup, +0.053 ns hold) as
+they were. Spare buffers and inverters of the free groups are the only repair,
+and an antenna fault would be fixed by a layer jump, since no diode can be
+added.
+
 Floorplan and clocking
 ======================
 

@@ -1,5 +1,6 @@
 # Version 3 as a metal-only change of release 2.0, the 120 MHz part
-include = ["signoff/ist_top_eco.limits.toml", "signoff/ist_top_common.toml", "signoff/ist_top_eco_common.toml"]
+include = ["signoff/ist_top_eco.limits.toml", "signoff/ist_top_common.toml", "signoff/ist_top_eco_common.toml",
+           "signoff/ist_top_eco_faults.toml"]
 design = "build/change/src/design.json"
 
 [[mode]]

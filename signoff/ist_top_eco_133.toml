@@ -1,5 +1,6 @@
 # Version 3 as a metal-only change of release 2.0, the 133 MHz part: the change's database with clk_core at 7.5 ns
-include = ["signoff/ist_top_eco_133.limits.toml", "signoff/ist_top_common.toml", "signoff/ist_top_eco_common.toml"]
+include = ["signoff/ist_top_eco_133.limits.toml", "signoff/ist_top_common.toml", "signoff/ist_top_eco_common.toml",
+           "signoff/ist_top_eco_faults.toml"]
 design = "build/change/grade133/design.json"
 
 [[mode]]
