@@ -483,6 +483,7 @@ ci:
 	$(MAKE) check-docs test-check-docs
 	$(MAKE) function
 	$(MAKE) function-133
+	$(MAKE) change-function
 	$(MAKE) ci-flow
-	@echo "ci: model tests, the document check, sign-off function checks of both configurations and the flow through placement passed"
-	@echo "5 passed, 0 failed"
+	@echo "ci: model tests, the document check, sign-off function checks of both grades of release 2.0 and of the version 3 change, and the flow through placement passed"
+	@echo "6 passed, 0 failed"

@@ -632,6 +632,15 @@ if {[file exists $out/change_drc.rpt]} {
 }
 with_output_to_variable antenna {check_antennas}
 
+# Used spares, one line a cell: group, instance, kit cell and function, for the checks that count them as logic
+set file [open $out/used_spares.txt w]
+puts $file "# group instance master function"
+foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} [dict keys $used]] {
+    lassign [dict get $used $inst] group purpose
+    puts $file "$group [$inst getName] [[$inst getMaster] getName] [string map {{ } _} $purpose]"
+}
+close $file
+
 set report [open $report_dir/change.txt w]
 puts $report "Version 3 in spare cells: [dict size $used] spare cells used, [llength $touched] nets with changed pins"
 puts $report "clock: [$first_gate getName] on [$flag_leaf getName], [$second_gate getName] on [$second_leaf getName]"

@@ -67,9 +67,26 @@ $(CHANGE_RESULTS)/final.def: $(CHANGE_STAMPS)/layout.hash $(RESULTS)/final.def
 	$(LAYOUT_MAKE) FLOW_VARIANT=v3 do-6_report
 	$(LAYOUT_MAKE) FLOW_VARIANT=v3 do-gds
 	cp $(CHANGE_LAYOUT)/6_final.odb $(CHANGE_RESULTS)/final.odb
-	cp $(CHANGE_LAYOUT)/scan_chains.txt $(CHANGE_RESULTS)/scan_chains.txt
+	cp $(CHANGE_LAYOUT)/scan_chains.txt $(CHANGE_LAYOUT)/used_spares.txt $(CHANGE_RESULTS)/
 	python3 scripts/gds_pins.py $(CHANGE_LAYOUT)/6_final.gds $(CHANGE_RESULTS)/final.gds
 	echo 'read_db $(CHANGE_RESULTS)/final.odb; write_verilog $(CHANGE_RESULTS)/final.v' > $(CHANGE_BUILD)/write_netlist.tcl
 	$(call layout_script,$(CHANGE_BUILD)/write_netlist.tcl,$(CHANGE_BUILD)/write_netlist.log)
 	cp $(CHANGE_LAYOUT)/6_final.def $@
 	cat $(CHANGE_BUILD)/change.txt
+
+# Layer comparison with release 2.0's GDS
+-include eco/layers.mk
+
+# The used spares over release 2.0's placement
+.PHONY: change-picture
+change-picture: $(CHANGE_BUILD)/change_spares.png
+$(CHANGE_BUILD)/change_spares.png: $(CHANGE_RESULTS)/final.def $(RESULTS)/final.def eco/picture.py scripts/placement_units.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) eco/picture.py --def $(RESULTS)/final.def --used $(CHANGE_RESULTS)/used_spares.txt \
+	  --lef $(KIT_CELL_LEFS) --output $@
+
+# Lock, design description and bench of both configurations of the change, with the patched sources
+.PHONY: change-function
+change-function: $(CHANGE_SRC)/design.json $(CHANGE_BUILD)/grade133/design.json
+	python3 -m pytest -q -p no:cacheprovider $(CHANGE_SRC)/tests/model
+	signoff run signoff/ist_top_eco.toml --only lock,design,bench --out build/signoff/change-function -j $(THREADS)
+	signoff run signoff/ist_top_eco_133.toml --only lock,design,bench --out build/signoff/change-function-133 -j $(THREADS)
