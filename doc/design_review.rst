@@ -548,3 +548,81 @@ changed for timing, since the first 7.5 ns layout met setup with +0.252 ns
      - minor
      - The table gives both grades' shares.
      - sign-off port budgets of the 133 MHz configuration
+
+Release 2.1
+===========
+
+Release 2.1 makes version 3 as a metal-only change of release 2.0's routed
+database. Its plan was read against the requirements before the work, which
+gave R26 to R30. The specification's section Release 2.1, with the mapping
+onto the spare cells, was then read by a reviewer with no part in the change,
+who had only the requirements and the plan. That reading came after three
+trial mappings on a scratch copy of the database (record 021), which were
+needed to find a mapping that fits, and before the change was wired into the
+release database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R26
+     - Chains balanced within one flop would put the four new flops in four
+       chains, so at least two would take scan data from flops on other gated
+       branches. With about 0.5 ns of clk_core skew, such a hop can need
+       0.4 ns of hold at the fast corner, more than a group's buffer and
+       inverters give.
+     - serious
+     - The four flops join chain 8 as one piece beside the version 2 flags,
+       which then holds 615 flops, fewer than the 703 of the clk_fabric
+       chain. The second flop group's gate takes the clk_core leaf whose clock
+       arrives nearest the flags' leaf. Groups 36 and 39 and the unused cells
+       of five more groups stay free for hold.
+     - hold in shift mode at the fast corner in both sign-offs of the change,
+       ``change-scan-shift`` through every chain
+   * - R27
+     - Hanging the new flops on the version 2 flags' inferred gate adds far
+       clock pins to that gate and a stage and long wires to its enable.
+     - moderate
+     - The enable has +3.23 ns of setup at 7.5 ns, but with the four flops
+       on the two inferred gates the placement estimate puts 0.20 to 0.30 ns
+       of clock slew on the eight flags at the typical corner, against
+       0.08 ns in release 2.0 and the limit of 150 ps. So two spare gates
+       clock the new flops, one per flop group, with the event or the clear
+       as enable.
+     - sign-off's clocks and slack checks at both grades, and the slacks of
+       the flags' enable and next values before and after in record 021
+   * - R28
+     - If synthesis had left only a tie after the read stage, the new bits
+       would enter one cycle later than bits 55:48.
+     - moderate
+     - The output word flops ``out_data[59:56]`` and ``out_data[8]`` are in
+       the netlist, so the new bits enter at the stage of bits 55:48 and no
+       stage flop is missing. ``eco/read_select.py`` shows on the start
+       netlist that a mux2 on the STATUS select adds each flag without
+       changing the bit otherwise.
+     - the patched bench's STATUS reads on the edge of an abort and of a pass
+       in RTL and gate simulation of the change's netlist, and sign-off's
+       equivalence of that netlist with the synthesized version 3 RTL
+   * - R29
+     - Four groups hold 28 logic cells besides their buffers, which is the
+       best case, and one more decode term needs a fifth group.
+     - minor
+     - The count is made by cell type. The change takes 37 cells in nine
+       groups, and the mux2 (seven used) is the type that sets the number of
+       groups on the read side.
+     - the mapping tables of the specification (section Release 2.1) and
+       record 021
+   * - R30
+     - The plan put the command unit both in the north strip and in the north
+       half of the spine.
+     - minor
+     - The places come from release 2.0's database: the version 2 flags at
+       (1171, 1332) in the north half of the spine and the output word bits
+       59:56 at (1863, 1384) in the north strip, so the change has two
+       clusters, each with its own list of groups within reach.
+     - the group table of the specification, section Release 2.1

@@ -408,6 +408,14 @@ foreach net $leaves {
     }
 }
 if {$second_leaf eq ""} { error "no clk_core leaf within 250 um of [$second_gate getName] can take its clock" }
+
+# Both leaves must hang on clk_core through buffers alone, with no gate between, or a set could fall on a shut edge
+foreach net [list $flag_leaf $second_leaf] {
+    set root [tree_root $net]
+    if {![llength [$root getBTerms]] || [[lindex [$root getBTerms] 0] getName] ne "clk_core"} {
+        error "[$net getName] does not hang on clk_core through buffers alone (its root is [$root getName])"
+    }
+}
 wire $first_gate CLK $flag_leaf
 wire $second_gate CLK $second_leaf
 
@@ -483,29 +491,74 @@ set gates_at [middle [list $first_gate $second_gate]]
 set enable [nand $gates_at $not_abandon $not_clear abandon_enable]
 foreach inst [list $first_gate $second_gate] { wire $inst GATE $enable }
 
-# Reset and scan enable from the nearest net of the version 2 flags' reset tree and of the scan_enable tree that
-# can take the loads
+# Reset from the nearest net of the version 2 flags' reset tree that can take the two flops
 set reset_tree [buffer_tree [tree_root [pin_net $flag(0) RESET_B]]]
-set scan_tree [buffer_tree [tree_root [pin_net $flag(0) SCE]]]
 foreach group $flop_groups {
-    set cells [dict get $groups $group]
-    set point [group_centre $group]
-    set reset_net [nearest_free $reset_tree $point 2 "the core reset"]
-    set scan_net [nearest_free $scan_tree $point 3 "scan_enable"]
-    foreach role {flop0 flop1} {
-        wire [dict get $cells $role] RESET_B $reset_net
-        wire [dict get $cells $role] SCE $scan_net
+    set reset_net [nearest_free $reset_tree [group_centre $group] 2 "the core reset"]
+    foreach role {flop0 flop1} { wire [dict get $groups $group $role] RESET_B $reset_net }
+}
+
+# Scan enable: the scan_enable tree's leaves are packed in eights, so a spare buffer takes over the scan enable pin
+# of the version 2 flag nearest it and drives that pin and the six new ones as a leaf of its own. Hung straight
+# on the tree, the new pins found free loads only on its top nets, up to the port.
+set scan_buffer [spare sg13g2_buf_1 [middle [list $first_gate $second_gate]] abandon_scan_enable]
+set scan_pin ""
+foreach bit {0 1 2 3 4 5 6 7} {
+    set iterm [$flag($bit) findITerm SCE]
+    set length [distance [centre $flag($bit)] [centre $scan_buffer]]
+    if {$scan_pin eq "" || $length < $scan_length} {
+        set scan_pin $iterm
+        set scan_length $length
     }
-    wire [dict get $cells gate] SCE $scan_net
+}
+set scan_source [$scan_pin getNet]
+wire $scan_buffer A $scan_source
+set scan_leaf [output $scan_buffer X abandon_scan_enable]
+$scan_pin disconnect
+$scan_pin connect $scan_leaf
+foreach group $flop_groups {
+    foreach role {flop0 flop1 gate} { wire [dict get $groups $group $role] SCE $scan_leaf }
 }
 
 # Read data: each of STATUS[59:56] enters its output word flop through a mux2, whose select is the STATUS select
 # of the outcome flags. The select and the bit's old next value are never high together (shown above), so the mux2
-# gives D | (select & flag).
-foreach bit {0 1 2 3} {
+# gives D | (select & flag). The flags lie 700 um west of the output word, so the four groups with a free mux2
+# nearest the output word are given to the bits in the order that makes the flags' nets shortest.
+proc manhattan {a b} {
+    expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / $::dbu}
+}
+set read_groups {}
+dict for {group cells} $groups {
+    if {[lsearch -exact $reserved $group] >= 0 || [dict exists $used [dict get $cells mux2]]} continue
+    lappend read_groups [list $group [distance [group_centre $group] $read_at]]
+}
+set read_groups [lmap item [lrange [lsort -real -index 1 $read_groups] 0 3] { lindex $item 0 }]
+proc permutations {items} {
+    if {[llength $items] <= 1} { return [list $items] }
+    set result {}
+    foreach item $items {
+        foreach rest [permutations [lsearch -all -inline -not -exact $items $item]] {
+            lappend result [concat [list $item] $rest]
+        }
+    }
+    return $result
+}
+set best_order ""
+foreach order [permutations $read_groups] {
+    set length 0
+    foreach bit {0 1 2 3} group $order {
+        set mux [centre [dict get $groups $group mux2]]
+        set length [expr {$length + [manhattan [centre [lindex $new_flops $bit]] $mux] \
+            + [manhattan $mux [centre [out_data [expr {56 + $bit}]]]]}]
+    }
+    if {$best_order eq "" || $length < $best_length} {
+        set best_order $order
+        set best_length $length
+    }
+}
+foreach bit {0 1 2 3} group $best_order {
     set flop [out_data [expr {56 + $bit}]]
     set old [pin_net $flop D]
-    set group [nearest_group [centre $flop] mux2]
     set select [nearest_free $status_select [centre $flop] 1 "the STATUS select"]
     [$flop findITerm D] disconnect
     [$flop findITerm D] connect [use $group mux2 [list S $select A0 $old A1 [pin_net [lindex $new_flops $bit] Q]] \
@@ -612,6 +665,9 @@ global_connect
 extract after
 set after [list [worst_slack -max -scene slow] [worst_slack -min -scene fast] [worst_slack -min -scene slow] \
     [limit_misses]]
+if {[lindex $after 3] > [lindex $before 3]} {
+    error "the change adds [expr {[lindex $after 3] - [lindex $before 3]}] slew, load or fanout misses"
+}
 foreach inst $new_flops { lappend watched "[$inst getName]/D" "[$inst getName]/SCD" }
 foreach inst [list $first_gate $second_gate] { lappend watched "[$inst getName]/GATE" }
 lappend watched "[$following_flop getName]/SCD"
