@@ -626,3 +626,59 @@ release database.
        59:56 at (1863, 1384) in the north strip, so the change has two
        clusters, each with its own list of groups within reach.
      - the group table of the specification, section Release 2.1
+   * - R31
+     - Built as the plan's text read, both flop groups took ``abandon_n``
+       with core bit 1 in the same polarity and both flops of a group the
+       same polarity of core bit 0, so a wake abort on core 1 read 0xF in
+       STATUS[59:56] and aborts on cores 0, 2 and 3 set nothing (288 of the
+       field's cases wrong).
+     - serious
+     - The text now gives every polarity: the second group's half takes
+       core bit 1 inverted and each group's even flop core bit 0 inverted,
+       both from inverters that release 2.0 already has on those bits, which
+       the script takes by query.
+     - sign-off's equivalence of the change's netlist with the synthesized
+       version 3 RTL, and the patched bench in gate simulation (a wake abort
+       and a quiesce timeout on every core, each followed by a STATUS read)
+   * - R32
+     - The plan left the new flops' scan enables out, and the scan_enable
+       tree, packed in eights, has about six free leaf loads on the whole
+       die. In the third trial mapping the new pins took free loads only at
+       the top of the tree, one gate on the port's own net.
+     - moderate
+     - A spare buffer takes over the scan enable pin of the version 2 flag
+       nearest it and drives that pin and the six new ones as a leaf of its
+       own.
+     - ``change-scan-shift`` through chain 8, and sign-off's electrical
+       check of fanout
+   * - R33
+     - The flags' nets to the read muxes cross 770 to 1,226 um from drive-1
+       flops, about 0.28 pF on the longest (an estimate at 0.2 fF/um),
+       against the flop's limit of 0.3 pF.
+     - moderate
+     - The read muxes go to the bits in the order that makes those nets
+       shortest, and the change stops on any new slew, load or fanout miss.
+       In the third trial mapping the longest flag net had 0.22 pF after
+       extraction.
+     - sign-off's electrical check and setup at 7.5 ns on the change's
+       database
+   * - R34
+     - Left on the spare list, the used cells would count as spares, so the
+       four flags would be spare flops on a chain and out of the gating and
+       scan-shift figures.
+     - minor
+     - The change writes the list of used spares, the hand-off spare list
+       marks them, and the gating, floorplan, cell-breakdown, scan-shift and
+       spare-list checks of the change count them as logic.
+     - the change's project checks (``change-gating-share``,
+       ``change-check-floorplan``, ``change-check-spares``)
+   * - R35
+     - The table of cells within reach did not match the groups the text
+       listed (18 flops and 9 gates for 11 groups), called group 36 within
+       reach of both clusters, and used group 22, which lies 513 um from
+       the flags.
+     - minor
+     - The text now has three clusters, the flags, the output word and the
+       scheduler's event registers, whose decode group 22 serves from 174 um,
+       and the counts are those of the twelve groups within reach.
+     - none needed, a fault of the text

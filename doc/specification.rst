@@ -472,17 +472,25 @@ event of code 3 or 4 on core N and ``clear`` the outcome clear flop of version
 
 on the scheduler's event registers, which a nand2 and a nor2 (first term), an
 a21oi with A2 high and a mux2 with A0 low (second term), a nor2 of the inverted
-valid and c3, and an o21ai build inverted. A spare input that the function
-leaves out stays on its low tie. The decode's output feeds three far groups, so
-the group's buffer and inverter pair drive it. Each flop group makes its own
-core half (a nor2 with core bit 1) and its two next values: the first flop an
-o21ai of the clear, the inverted flag and the inverted set (a nand2), the
-second an a21oi of the flag, the inverted clear and the set (a mux2 with A0
-low) with an inverter, because a group has one o21ai and one a21oi. The
-active-high clear for the o21ai comes from the first flop group's buffer, which
-takes over the outcome clear's scan load, since the clear's own net has eight
-loads, the kit's fanout limit. Every net that the change loads stays within
-that limit.
+valid and c3, and an o21ai build inverted, as ``abandon_n``. A spare input that
+the function leaves out stays on its low tie. The decode's output feeds three
+far groups, so the group's buffer drives the first flop group and the gates'
+enable, and its inverter pair the second flop group.
+
+Each flop group makes its own core half and its two next values. The half is a
+nor2 of ``abandon_n`` with core bit 1 in the first group (cores 0 and 1) and
+with core bit 1 inverted in the second (cores 2 and 3), taken from the inverter
+that release 2.0 already has on that bit. The group's first flop holds the even
+core and its second flop the odd one. The first flop's next value is an o21ai
+of the clear, the inverted flag and the inverted set, a nand2 of the half and
+core bit 0 inverted. The second flop's is an a21oi of the flag, the inverted
+clear and the set, a mux2 with A0 low of the half and core bit 0, followed by
+an inverter, because a group has one o21ai and one a21oi. Both core bit 0
+polarities also come from release 2.0's own copies. The active-high clear for
+the o21ai comes from the first flop group's buffer, which takes over the
+outcome clear's scan load, since the clear's own net has eight loads, the kit's
+fanout limit. Every net that the change loads stays within that limit, and the
+change stops on any new slew, load or fanout miss.
 
 .. list-table:: Spare groups that the change uses (record 021)
    :header-rows: 1
@@ -499,14 +507,14 @@ that limit.
    * - 37
      - (1065, 1523)
      - 215 um from the flags
-     - 2 flops, gate, flags 2 and 3, core half 2 and 3
+     - 2 flops, gate, flags 2 and 3, core half 2 and 3, scan enable buffer
    * - 25
      - (1064, 1061)
      - 287 um from the flags, beside the event registers
      - event decode and its drivers (8 cells)
    * - 22
      - (1067, 826)
-     - 370 um from the inverted valid it serves
+     - 174 um from the event registers, 513 um from the flags
      - nor2 of the inverted valid and c3
    * - 38
      - (1303, 1526)
@@ -516,19 +524,23 @@ that limit.
      - (1772, 1357)
      - 107 um from bits 59:56
      - mux2 of bit 56, NOR and inverter of ID bit 8
-   * - 40, 41, 32
-     - (1772, 1527), (2000, 1527), (2062, 1294)
-     - 179, 191 and 206 um from bits 59:56
+   * - 32, 40, 41
+     - (2062, 1294), (1772, 1527), (2000, 1527)
+     - 206, 179 and 191 um from bits 59:56
      - mux2 of bits 57, 58 and 59
 
 The version 2 flags lie at (1171, 1332) in the north half of the spine, and
 the output word bits 59:56 at (1863, 1384), 700 um east, at the command unit's
-reply end in the north strip. So the change has two clusters. Within 400 um of
-the flags stand groups 30, 37, 38, 25 and 36 (380 um), and within 470 um also
-39 (421 um). Within 400 um of bits 59:56 stand 31, 40, 41, 32, 39 (370 um) and
-26 (372 um). The count below is made by cell type, because four groups hold
-only four of each two-input gate and one mux2 each, and the change needs seven
-mux2.
+reply end in the north strip. The event decode belongs beside the scheduler's
+event registers, which span (1029 to 1114, 677 to 1198) further south in the
+spine. So the change has three clusters. Within 400 um of the flags stand
+groups 30, 37, 38, 25 and 36 (380 um), and within 470 um also 39 (421 um).
+Within 400 um of bits 59:56 stand 31, 40, 41, 32, 39 (370 um) and 26
+(372 um). Within 400 um of the event registers' middle (1060, 1000) stand 25
+and 22. Distances are straight lines between group centres and the middle of
+what a group serves. The count below is made by cell type, because four groups
+hold only four of each two-input gate and one mux2 each, and the change needs
+seven mux2.
 
 .. list-table:: Cells by type, against the groups within reach
    :header-rows: 1
@@ -540,44 +552,45 @@ mux2.
      - Use
    * - ``sdfrbpq_1``
      - 4
-     - 18
+     - 24
      - the flags
    * - ``slgcp_1``
      - 2
-     - 9
+     - 12
      - their gates
    * - ``mux2_1``
      - 7
-     - 11
+     - 12
      - 4 read bits, second term, 2 sets
    * - ``nand2_1``
      - 4
-     - 11
+     - 12
      - first term, 2 inverted sets, enable
    * - ``nor2_1``
      - 5
-     - 11
+     - 12
      - first term, valid with c3, 2 core halves, ID bit 8
    * - ``a21oi_1``
      - 3
-     - 11
+     - 12
      - second term, 2 next values
    * - ``o21ai_1``
      - 3
-     - 11
+     - 12
      - decode, 2 next values
    * - ``inv_1``
      - 7
-     - 22
+     - 24
      - decode driver pair, 2 inverted flags, 2 next values, ID bit 8
    * - ``buf_1``
-     - 2
-     - 11
-     - decode driver, clear copy
+     - 3
+     - 12
+     - decode driver, clear copy, scan enable leaf
 
-The change uses 37 spare cells in nine groups. Group 39 and group 36, within
-reach of both clusters, and the unused cells of groups 31, 32, 38, 40 and 41
-stay free, so the delay cells of more than two groups remain for hold.
+The twelve groups within reach of the three clusters hold the counts in the
+table. The change uses 38 spare cells in nine groups. Groups 36, 39 and 26 and
+the unused cells of groups 31, 32, 38, 40 and 41 stay free, so the delay cells
+of more than two groups remain for hold.
 
 Clocking, reset and scan
 ------------------------
@@ -595,9 +608,12 @@ as enable. The first group's gate takes leaf 62, the leaf of the version 2
 gates, and the second group's gate the clk_core leaf within 250 um whose clock
 arrives nearest leaf 62's at the slow corner (leaf 36, 2.12 ns against
 2.27 ns), which keeps the scan hops between the two groups and the flags free
-of skew. Each gate's test enable and each flop's reset come from the nearest
-net of the version 2 flags' scan_enable and core reset trees that can take
-them.
+of skew. Both leaves must hang on clk_core through buffers alone, with no gate
+between, or the change stops. Each flop's reset comes from the nearest net of
+the version 2 flags' core reset tree that can take it. The scan_enable tree's
+leaves are packed in eights, so the new flops' and gates' scan enables have a
+leaf of their own: a spare buffer takes over the scan enable pin of the
+version 2 flag nearest it and drives that pin and the six new ones.
 
 The four flops join the version 2 flags' chain as one piece between two
 neighbouring flops where that adds the least wire, so chain 8 goes from 611 to
@@ -609,11 +625,16 @@ Routing and timing
 
 Only the nets whose pins changed lose their wires. The global router runs
 incrementally and the detailed router routes them on Metal2 to Metal5. Timing
-is not repaired: on a scratch copy of the database the third mapping met setup
-at 7.5 ns with +0.397 ns on its worst new path (into ``out_data[59]``) and
-hold at the fast corner with +0.139 ns (a scan hop into the first new flop),
-and left the worst slacks of release 2.0 (+0.275 ns setup, +0.053 ns hold) as
-they were. Spare buffers and inverters of the free groups are the only repair,
+is not repaired. The script times the result on an extraction made as
+sign-off's is (the flow's nominal rules, 12% more capacitance at the slow
+corner and 12% less at the fast one). The four read muxes go to the bits in
+the order that makes the flags' nets shortest, since those nets cross 700 um
+from drive-1 flops (0.22 pF on the longest in the third trial mapping, against
+the flop's limit of 0.3 pF). On a scratch copy of the database, the fourth
+mapping met setup at 7.5 ns with +0.288 ns on its worst new path (into
+``out_data[59]``) and hold at the fast corner with +0.140 ns (a scan hop into
+the first new flop), with the worst slacks of the whole block at +0.245 ns
+setup and +0.052 ns hold (release 2.0: +0.275 ns and +0.053 ns). Spare buffers and inverters of the free groups are the only repair,
 and an antenna fault would be fixed by a layer jump, since no diode can be
 added.
 
