@@ -14,6 +14,10 @@ foreach corner {slow fast} {
 read_db $::env(CHANGE_ODB)
 read_sdc $::env(CHANGE_SDC)
 source $::env(CHANGE_WIRE_RC)
+
+# No cell may be added: the global router's antenna repair put a diode and new fill into the first routed trial,
+# so every kit cell is barred, which leaves it layer jumps alone
+set_dont_use [get_lib_cells *]
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -237,6 +241,14 @@ proc pin_slack {kind corner name} {
     format %.3f [get_property [lindex $paths 0] slack]
 }
 set pins_before [net_pins]
+proc cell_places {} {
+    set places {}
+    foreach inst [$::block getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $places
+}
+set places_before [cell_places]
 extract before
 
 # ---------------------------------------------------------------- registers and nets of release 2.0
@@ -559,7 +571,7 @@ foreach order [permutations $read_groups] {
 foreach bit {0 1 2 3} group $best_order {
     set flop [out_data [expr {56 + $bit}]]
     set old [pin_net $flop D]
-    set select [nearest_free $status_select [centre $flop] 1 "the STATUS select"]
+    set select [nearest_free $status_select [centre [dict get $groups $group mux2]] 1 "the STATUS select"]
     [$flop findITerm D] disconnect
     [$flop findITerm D] connect [use $group mux2 [list S $select A0 $old A1 [pin_net [lindex $new_flops $bit] Q]] \
         abandon_read_$bit X]
@@ -662,6 +674,16 @@ detailed_route -output_drc $out/change_drc.rpt -verbose 1
 global_connect
 
 # ---------------------------------------------------------------- result
+# Every cell of release 2.0 keeps its master, name and place, and no cell is added
+set places_after [cell_places]
+set moved {}
+dict for {name place} $places_before {
+    if {![dict exists $places_after $name] || [dict get $places_after $name] ne $place} { lappend moved $name }
+}
+dict for {name place} $places_after {
+    if {![dict exists $places_before $name]} { lappend moved $name }
+}
+if {[llength $moved]} { error "[llength $moved] cells added, removed, moved or resized: [lrange $moved 0 9]" }
 extract after
 set after [list [worst_slack -max -scene slow] [worst_slack -min -scene fast] [worst_slack -min -scene slow] \
     [limit_misses]]
