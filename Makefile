@@ -291,19 +291,23 @@ endif
 # SIGNOFF_FLAGS passes --record, which renews runs/signoff.csv, or --release, which applies the release bars.
 # The sign-off command stays on a line of its own, so that make -n prints it and does not run it.
 .PHONY: signoff
-signoff: $(RESULTS)/final.def handoff $(FLOW_BUILD)/routed.png $(GRADE_DESIGN)
+signoff: $(RESULTS)/final.def handoff $(FLOW_BUILD)/routed.png $(GRADE_DESIGN) change-inputs
 	@rm -f $(FLOW_BUILD)/signoff.failed build/signoff_checks.txt
 	git rev-parse --short HEAD > build/signoff_commit.txt; git status --porcelain --untracked-files=no >> build/signoff_commit.txt
 	signoff run signoff/ist_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(FLOW_BUILD)/signoff.log; \
 	  [ $${PIPESTATUS[0]} -eq 0 ] || touch $(FLOW_BUILD)/signoff.failed
 	signoff run signoff/ist_top_133.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(FLOW_BUILD)/signoff_133.log; \
 	  [ $${PIPESTATUS[0]} -eq 0 ] || touch $(FLOW_BUILD)/signoff.failed
-	@for check in $(SIGNOFF_CHECKS); do \
+	signoff run signoff/ist_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(CHANGE_BUILD)/signoff.log; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || touch $(FLOW_BUILD)/signoff.failed
+	signoff run signoff/ist_top_eco_133.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(CHANGE_BUILD)/signoff_133.log; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || touch $(FLOW_BUILD)/signoff.failed
+	@for check in $(SIGNOFF_CHECKS) $(filter-out $(SIGNOFF_CHECKS),$(CHANGE_SIGNOFF_CHECKS)); do \
 	  { echo "==== $$check"; $(MAKE) --no-print-directory CHECK_STAGE=final $$check 2>&1 \
 	    || { echo "$$check failed"; touch $(FLOW_BUILD)/signoff.failed; }; } | tee -a build/signoff_checks.txt; \
 	done
 	@if [ -e $(FLOW_BUILD)/signoff.failed ]; then echo "sign-off or a check of the project failed"; exit 1; fi
-	@echo "sign-off of both grades and every check of the project passed on the final database"
+	@echo "sign-off of release 2.0 and of the version 3 change at both grades and every check of the project passed"
 
 # ---------------------------------------------------------------- checks of the placed design
 PLACED_ODB = $(LAYOUT_RESULTS)/3_6_place_repair_timing.odb

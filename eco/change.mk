@@ -90,3 +90,32 @@ change-function: $(CHANGE_SRC)/design.json $(CHANGE_BUILD)/grade133/design.json
 	python3 -m pytest -q -p no:cacheprovider $(CHANGE_SRC)/tests/model
 	signoff run signoff/ist_top_eco.toml --only lock,design,bench --out build/signoff/change-function -j $(THREADS)
 	signoff run signoff/ist_top_eco_133.toml --only lock,design,bench --out build/signoff/change-function-133 -j $(THREADS)
+
+# Everything that the change's sign-off and checks read
+.PHONY: change-inputs
+change-inputs: $(CHANGE_RESULTS)/final.def $(CHANGE_BUILD)/synth/synth.v change-handoff $(CHANGE_BUILD)/change_spares.png \
+	$(CHANGE_BUILD)/grade133/design.json
+CHANGE_SIGNOFF_CHECKS += layer-compare test-layer-compare
+
+# Project checks and hand-off views of the change
+-include eco/checks.mk eco/handoff.mk
+
+# The chain tracer counts the used spare flops on their chain only when told of them: passes only if it fails on the
+# change's netlist without the used list, and on a used list without the flops
+.PHONY: test-check-chains-used
+test-check-chains-used: $(CHANGE_HANDOFF)/ist_top.v
+	@mkdir -p $(CHANGE_BUILD)/checks
+	@if python3 scripts/chain_description.py --netlist $< --liberty $(firstword $(KIT_SLOW_LIBS)) --shift constraints/shift.sdc \
+	  --capture constraints/capture.sdc > $(CHANGE_BUILD)/checks/chains_unused.log; then \
+	  cat $(CHANGE_BUILD)/checks/chains_unused.log; echo "the chain tracer passed used spare flops as spares on a chain"; exit 1; fi
+	@grep -q '^FAIL 4 spare flops are on a chain' $(CHANGE_BUILD)/checks/chains_unused.log \
+	  || { cat $(CHANGE_BUILD)/checks/chains_unused.log; echo "missed: the four used flops on chain 8"; exit 1; }
+	@grep -v '_flop[01] ' $(CHANGE_RESULTS)/used_spares.txt > $(CHANGE_BUILD)/checks/used_without_flops.txt
+	@if python3 scripts/chain_description.py --netlist $< --liberty $(firstword $(KIT_SLOW_LIBS)) --shift constraints/shift.sdc \
+	  --capture constraints/capture.sdc --used $(CHANGE_BUILD)/checks/used_without_flops.txt \
+	  > $(CHANGE_BUILD)/checks/chains_no_flops.log; then \
+	  cat $(CHANGE_BUILD)/checks/chains_no_flops.log; echo "the chain tracer passed a used list without its flops"; exit 1; fi
+	@grep -q 'the used list names no spare flop of the netlist' $(CHANGE_BUILD)/checks/chains_no_flops.log \
+	  || { cat $(CHANGE_BUILD)/checks/chains_no_flops.log; echo "missed: the used list without flops"; exit 1; }
+	@echo "the chain tracer refused the used flops without their list and a list without them"
+CHANGE_SIGNOFF_CHECKS += test-check-chains-used

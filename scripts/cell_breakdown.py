@@ -375,7 +375,31 @@ def net_kind(design, source, loads, fanout_limit):
     return "data"
 
 
-def classify(design, fanout_limit, reference, stages):
+def read_used(path, components):
+    """Spare cells that a change wired into the logic, checked against the layout's components."""
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise InputError(f"cannot read the used list {path}: {error.strerror}")
+    used = set()
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 4:
+            raise InputError(f"{path}:{number}: {len(words)} fields, not group, instance, master and function")
+        _, name, master, _ = words
+        if not SPARE_NAME.match(name):
+            raise InputError(f"{name} of the used list is not a spare cell")
+        if name not in components:
+            raise InputError(f"{name} of the used list is not in the layout")
+        if components[name] != master:
+            raise InputError(f"{name} is {components[name]} in the layout and {master} in the used list")
+        used.add(name)
+    return used
+
+
+def classify(design, fanout_limit, reference, stages, used=()):
     """Class of every instance: (class, detail) pairs, where detail names the step or the net."""
     memo = {}
     source_memo = {}
@@ -400,8 +424,16 @@ def classify(design, fanout_limit, reference, stages):
         kind = cell.kind
         synthesized = reference is not None and inst in reference
         # Spares stay out of the total, so that it still compares with runs made before they were added.
-        if SPARE_NAME.match(inst):
+        if SPARE_NAME.match(inst) and inst not in used:
             classes[inst] = ("spare cells (left out)", "")
+            continue
+        if inst in used:
+            if kind == "flop":
+                classes[inst] = ("flops", "used spare")
+            elif kind == "clock gate":
+                classes[inst] = ("clock gates, used spares", "used spare")
+            else:
+                classes[inst] = ("logic in used spares", "used spare")
             continue
         if kind == "fill":
             classes[inst] = ("fill (left out)", master)
@@ -477,8 +509,8 @@ def classify(design, fanout_limit, reference, stages):
 
 
 ORDER = [
-    "synthesized logic", "synthesized logic, resized", "logic added by repair", "flops",
-    "clock gates, RTL", "clock gates, inferred", "clock gates, copies",
+    "synthesized logic", "synthesized logic, resized", "logic added by repair", "logic in used spares", "flops",
+    "clock gates, RTL", "clock gates, inferred", "clock gates, copies", "clock gates, used spares",
 ]
 TAIL = [
     "slew and capacitance buffers", "setup repair buffers", "slew, capacitance or setup buffers",
@@ -571,6 +603,7 @@ def main():
                         help="an earlier layout; a repeater counts as added by the first stage whose DEF holds it")
     parser.add_argument("--json", help="write the table to this file")
     parser.add_argument("--before", help="a table written by --json, printed beside this one")
+    parser.add_argument("--used", help="spare cells that a change wired into the logic, counted in their rows")
     args = parser.parse_args()
 
     try:
@@ -579,6 +612,7 @@ def main():
         if not components:
             raise InputError(f"{args.def_file}: no cells")
         design = Design(components, ports, nets, cells)
+        used = read_used(args.used, components) if args.used else set()
         reference = read_verilog_instances(args.synthesized) if args.synthesized else None
         stages = []
         if reference is not None:
@@ -599,10 +633,15 @@ def main():
         print(f"ERROR {error}")
         sys.exit(1)
 
-    classes, origin = classify(design, fanout_limit, reference, stages)
+    classes, origin = classify(design, fanout_limit, reference, stages, used)
     table, detail, by_prefix = summarize(design, classes, origin)
     print(f"layout {args.def_file}: {len(components)} instances, fanout limit {fanout_limit}")
     print_table(table, detail, by_prefix, before)
+    if args.used:
+        rows = Counter(classes[inst][0] for inst in used)
+        area = sum(design.cell(inst).area for inst in used)
+        print(f"\nUsed spares: {len(used)} cells, {area:.0f} um2, in the rows "
+              + ", ".join(f"'{name}' {count}" for name, count in sorted(rows.items(), key=lambda item: row_order(item[0]))))
     if args.json:
         Path(args.json).write_text(json.dumps({"layout": args.def_file, "classes": table, "detail": detail,
                                                "prefixes": by_prefix}, indent=1) + "\n")

@@ -198,7 +198,7 @@ def case_values(sdc):
     return values
 
 
-def trace(netlist, count):
+def trace(netlist, count, used=frozenset()):
     scan_ins = sorted((port for port in netlist.ports if re.fullmatch(r"scan_in\[\d+\]", port)),
                       key=lambda port: int(port[8:-1]))
     faults = []
@@ -270,9 +270,11 @@ def trace(netlist, count):
             faults.append(f"chain {chain['index']} mixes the clocks {', '.join(sorted(clocks))}")
         chain["clock"] = ", ".join(sorted(clocks)) or "none"
 
-    # Spare flops of the metal-only changes stay out of the chains.
+    # Spare flops of the metal-only changes stay out of the chains, unless a change has put them to use.
     scan_flops = [name for name, (cell, _) in netlist.instances.items() if netlist.cells.is_scan_flop(cell)]
-    spares = [name for name in scan_flops if SPARE.match(plain(name))]
+    spares = [name for name in scan_flops if SPARE.match(plain(name)) and plain(name) not in used]
+    if used and not any(plain(name) in used for name in scan_flops):
+        faults.append("the used list names no spare flop of the netlist")
     off_chain = [name for name in scan_flops if name not in on_chain and name not in spares]
     if off_chain:
         faults.append(f"{len(off_chain)} scan flops are on no chain, {off_chain[0]} among them")
@@ -315,12 +317,18 @@ def main():
     parser.add_argument("--capture", required=True, help="SDC of the capture mode")
     parser.add_argument("--chains", type=int, default=16, help="expected count of chains")
     parser.add_argument("--output", help="chain description to write; nothing is written if a chain fails")
+    parser.add_argument("--used", help="used spare list of a metal-only change, whose flops belong on the chains")
     args = parser.parse_args()
 
     try:
         netlist = Netlist(args.netlist, Cells(args.liberty))
         netlist.resolve_aliases()
-        chains, faults = trace(netlist, args.chains)
+        used = set()
+        if args.used:
+            for line in Path(args.used).read_text().splitlines():
+                if line.strip() and not line.startswith("#"):
+                    used.add(line.split()[1])
+        chains, faults = trace(netlist, args.chains, used)
         shift, capture = case_values(args.shift), case_values(args.capture)
         for mode, values in (("shift", shift), ("capture", capture)):
             if set(values) != {"test_mode", "scan_enable"}:

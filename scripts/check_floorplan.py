@@ -110,6 +110,23 @@ def read_settings(config):
     return settings
 
 
+def read_used(path):
+    """Spare cells that a metal-only change took into the logic: {instance: (group, master, function)}."""
+    used, faults = {}, []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 4:
+            faults.append(f"line {number} of the used list has {len(words)} fields, not 4")
+            continue
+        group, name, master, function = words
+        if name in used:
+            faults.append(f"{name} is listed twice in the used list")
+        used[name] = (group, master, function)
+    return used, faults
+
+
 def read_limits(path):
     text = Path(path).read_text()
     match = re.search(r'^\[routing\](.*?)^\[', text, re.S | re.M)
@@ -245,9 +262,11 @@ class Netlist:
         return False
 
 
-def trace_chains(netlist, ports):
+def trace_chains(netlist, ports, used=None):
+    """Chains from scan_in to scan_out and the flop counts. Given the used spares, they count as scan flops, and the
+    used flops that are on no chain are returned as well."""
     flops = [name for name, comp in netlist.components.items()
-             if SCAN_FLOP.match(comp["master"]) and not SPARE.match(name)]
+             if SCAN_FLOP.match(comp["master"]) and (not SPARE.match(name) or name in (used or ()))]
     plain = [name for name, comp in netlist.components.items() if PLAIN_FLOP.match(comp["master"])]
     inputs = sorted(int(m.group(1)) for m in (re.fullmatch(r"scan_in\[(\d+)\]", p) for p in ports) if m)
     chains, seen = [], set()
@@ -269,8 +288,13 @@ def trace_chains(netlist, ports):
             "ends_at_scan_out": bool(members) and netlist.reaches_port(net, f"scan_out[{index}]"),
             "ends_on_first_stage": bool(members) and netlist.first_stage(members[-1], clocks[0]),
         })
-    spares_on_chains = sum(1 for name in seen if SPARE.match(name))
-    return chains, len(flops), len(flops) - (len(seen) - spares_on_chains), len(plain), spares_on_chains
+        if used is not None:
+            chains[-1]["used"] = sum(1 for name in members if name in used)
+    spares_on_chains = sum(1 for name in seen if SPARE.match(name) and name not in (used or ()))
+    off_chain = len(flops) - (len(seen) - spares_on_chains)
+    if used is not None:
+        return chains, len(flops), off_chain, len(plain), spares_on_chains, sorted(set(flops) & set(used) - seen)
+    return chains, len(flops), off_chain, len(plain), spares_on_chains
 
 
 # ---------------------------------------------------------------- summary of the layout
@@ -291,18 +315,33 @@ def summarize(args):
     die = layout["die"]
     halo = float(settings.get("MACRO_HALO", "0"))
 
-    macros, cell_boxes, placed_area, spare_area, spare_cells = [], [], 0.0, 0.0, 0
+    used, used_faults = read_used(args.used) if args.used else ({}, [])
+    for name, (group, master, _) in sorted(used.items()):
+        component = layout["components"].get(name)
+        if not SPARE.match(name):
+            used_faults.append(f"{name} of the used list is not a spare cell")
+        elif component is None:
+            used_faults.append(f"{name} of the used list is not in the layout")
+        elif component["master"] != master:
+            used_faults.append(f"{name} is {component['master']} in the layout and {master} in the used list")
+        elif not name.startswith(f"spare_{group}_"):
+            used_faults.append(f"{name} is listed in group {group}")
+    used = {name: entry for name, entry in used.items() if name in layout["components"] and SPARE.match(name)}
+
+    macros, cell_boxes, placed_area, spare_area, spare_cells, used_area = [], [], 0.0, 0.0, 0, 0.0
     for name, comp in layout["components"].items():
         cell = cells[comp["master"]]
         if cell["block"]:
             macros.append({"name": name, "master": comp["master"], "orient": comp["orient"],
                            "status": comp["status"], "box": box_of(comp, cells) if comp["origin"] else None})
         elif not PHYSICAL.match(comp["master"]):
-            if SPARE.match(name):
+            if SPARE.match(name) and name not in used:
                 spare_area += cell["size"][0] * cell["size"][1]
                 spare_cells += 1
             else:
                 placed_area += cell["size"][0] * cell["size"][1]
+                if name in used:
+                    used_area += cell["size"][0] * cell["size"][1]
             if comp["origin"]:
                 cell_boxes.append((name, box_of(comp, cells)))
     keepouts = [grow(m["box"], halo) for m in macros if m["box"]]
@@ -315,6 +354,8 @@ def summarize(args):
                         for name, c in swapped["components"].items()
                         if not cells[c["master"]]["block"] and not PHYSICAL.match(c["master"])
                         and not SPARE.match(name))
+        # The floorplan holds no spares, so the cells a change took into the logic are added from the layout.
+        scan_area += used_area
 
     pins = {}
     for name, pin in layout["pins"].items():
@@ -325,9 +366,13 @@ def summarize(args):
                       "layer": pin["layer"]}
 
     netlist = Netlist(layout, cells)
-    chains, scan_flops, off_chain, plain_flops, spares_on_chains = trace_chains(netlist, layout["pins"])
+    if args.used:
+        chains, scan_flops, off_chain, plain_flops, spares_on_chains, used_off_chain = \
+            trace_chains(netlist, layout["pins"], used)
+    else:
+        chains, scan_flops, off_chain, plain_flops, spares_on_chains = trace_chains(netlist, layout["pins"])
 
-    return {
+    summary = {
         "die": die,
         "core": core,
         "halo": halo,
@@ -351,6 +396,15 @@ def summarize(args):
             "top_layer_limit": limits.get("top_layer"),
         },
     }
+    if args.used:
+        summary.update({
+            "used_spare_cells": len(used),
+            "used_spare_area": used_area,
+            "used_spare_flops": sum(1 for name in used if SCAN_FLOP.match(layout["components"][name]["master"])),
+            "used_spare_flops_off_chain": used_off_chain,
+            "used_list_faults": used_faults,
+        })
+    return summary
 
 
 # ---------------------------------------------------------------- checks
@@ -376,7 +430,11 @@ def check(summary):
     if summary["scan_cell_area"] is not None:
         # The limit is given to a tenth of a point, so the figure is rounded alike before the comparison.
         utilization = round(100 * summary["scan_cell_area"] / free, 1)
-        print(f"utilization {utilization:.1f}% (scan-inserted cell area {summary['scan_cell_area']:.0f} um2)")
+        if "used_spare_cells" in summary:
+            print(f"utilization {utilization:.1f}% (scan-inserted cell area {summary['scan_cell_area']:.0f} um2, "
+                  f"of which used spares {summary['used_spare_area']:.0f} um2)")
+        else:
+            print(f"utilization {utilization:.1f}% (scan-inserted cell area {summary['scan_cell_area']:.0f} um2)")
         if utilization > UTILIZATION_LIMIT:
             fail(f"utilization {utilization:.1f}% is over {UTILIZATION_LIMIT:.1f}%")
     else:
@@ -385,6 +443,11 @@ def check(summary):
           f"{100 * summary['placed_cell_area'] / free:.1f}% of the free area")
     print(f"spare cells {summary.get('spare_cells', 0)}, {summary.get('spare_cell_area', 0.0):.0f} um2, "
           f"{100 * summary.get('spare_cell_area', 0.0) / free:.1f}% of the free area, not in the figures above")
+    if "used_spare_cells" in summary:
+        print(f"used spares {summary['used_spare_cells']} ({summary['used_spare_flops']} flops), "
+              f"{summary['used_spare_area']:.0f} um2, counted as logic in the figures above")
+        for fault in summary["used_list_faults"]:
+            fail(fault)
 
     # Macros: placed and fixed in the core, apart by their halos, pins facing the logic
     macros = summary["macros"]
@@ -463,7 +526,9 @@ def check(summary):
         fail(f"{summary['scan_flops_off_chain']} scan flops are on no chain")
     if summary.get("spare_flops_on_chains"):
         fail(f"{summary['spare_flops_on_chains']} spare flops are on a scan chain")
-    core_lengths = []
+    for name in summary.get("used_spare_flops_off_chain", []):
+        fail(f"used spare flop {name} is on no scan chain")
+    core_lengths, shift_length = [], None
     for chain in chains:
         clock = "clk_fabric" if chain["index"] == CORE_CHAINS else "clk_core"
         if chain["clocks"] != [clock]:
@@ -473,9 +538,22 @@ def check(summary):
         if chain["ends_on_first_stage"]:
             fail(f"chain {chain['index']} ends on a synchronizer's first stage")
         if clock == "clk_core":
-            core_lengths.append(chain["length"])
+            core_lengths.append(chain["length"] - chain.get("used", 0))
+        else:
+            shift_length = chain["length"]
     if core_lengths and max(core_lengths) - min(core_lengths) > 1:
         fail(f"clk_core chains are {min(core_lengths)} to {max(core_lengths)} flops long, not balanced")
+
+    # A change may add its used spare flops to a chain, which must then stay within the shift length of the
+    # clk_fabric chain. Balance is judged without them.
+    grown = [chain for chain in chains if chain.get("used")]
+    if grown:
+        print(f"used spare flops on chain {', '.join(str(c['index']) for c in grown)}, balance judged without them: "
+              f"clk_core chains {min(core_lengths)} to {max(core_lengths)} flops")
+    for chain in grown:
+        if shift_length is not None and chain["length"] > shift_length and chain["index"] != CORE_CHAINS:
+            fail(f"chain {chain['index']} is {chain['length']} flops long with the used spare flops, "
+                 f"longer than the {shift_length} of the clk_fabric chain")
 
     # Signals on Metal1 to Metal5
     routing = summary["routing"]
@@ -502,6 +580,7 @@ def main():
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--limits", default="signoff/ist_top.limits.toml")
     parser.add_argument("--summary", help="JSON summary to write, or to check alone without --placed")
+    parser.add_argument("--used", help="spare cells that a change wired into the logic (group instance master function)")
     args = parser.parse_args()
     if args.placed:
         summary = summarize(args)

@@ -15,15 +15,27 @@ ROLES = {
 FLOPS = ("flop0", "flop1")
 SPARE_NAME = re.compile(r"spare_(\d+)_(\w+)$")
 TOLERANCE = 0.001
+TIES = ("sg13g2_tielo", "sg13g2_tiehi")
+CLOCK_PINS = ("CLK",)
 
 
-def read_list(path):
-    """{instance: (group, master, x, y)} in microns, with the faults of the file itself."""
+def read_list(path, marks=None):
+    """{instance: (group, master, x, y)} in microns, with the faults of the file itself. Given a dict for the marks,
+    each line must also say "spare" or "used FUNCTION", which is kept there."""
     cells, faults = {}, []
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         if not line.strip() or line.startswith("#"):
             continue
         words = line.split()
+        if marks is not None:
+            if words[5:] == ["spare"]:
+                marks[words[1]] = None
+            elif len(words) == 7 and words[5] == "used":
+                marks[words[1]] = words[6]
+            else:
+                faults.append(f"line {number} of the list ends in '{' '.join(words[5:])}', not 'spare' or 'used FUNCTION'")
+                continue
+            words = words[:5]
         if len(words) != 5:
             faults.append(f"line {number} of the list has {len(words)} fields, not 5")
             continue
@@ -32,6 +44,23 @@ def read_list(path):
             faults.append(f"{name} is listed twice")
         cells[name] = (group, master, float(x), float(y))
     return cells, faults
+
+
+def read_used(path):
+    """{instance: (group, master, function)} of the spare cells that a change wired into the logic."""
+    used, faults = {}, []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 4:
+            faults.append(f"line {number} of the used list has {len(words)} fields, not 4")
+            continue
+        group, name, master, function = words
+        if name in used:
+            faults.append(f"{name} is twice in the used list")
+        used[name] = (group, master, function)
+    return used, faults
 
 
 def read_def(path):
@@ -105,20 +134,93 @@ def read_areas(paths):
     return areas
 
 
+def read_pins(paths):
+    """{master: (inputs, outputs)} of the cell LEFs."""
+    pins = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.M | re.S):
+            inputs, outputs = [], []
+            for pin, body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\b", match.group(2), re.M | re.S):
+                direction = re.search(r"DIRECTION\s+(\w+)", body)
+                use = re.search(r"USE\s+(\w+)", body)
+                if use and use.group(1) in ("POWER", "GROUND"):
+                    continue
+                if direction and direction.group(1) == "INPUT":
+                    inputs.append(pin)
+                elif direction and direction.group(1) in ("OUTPUT", "INOUT"):
+                    outputs.append(pin)
+            pins[match.group(1)] = (inputs, outputs)
+    return pins
+
+
+def check_used(used, marks, listed, components, nets, members, pins):
+    """Faults of a change's used spares: the list marks them, they left their ties and drive logic, the rest stay tied."""
+    faults = []
+    for name, (group, master, function) in sorted(used.items()):
+        if name not in components:
+            faults.append(f"{name} of the used list is not a spare cell of the DEF")
+        elif components[name][0] != master:
+            faults.append(f"{name} is {components[name][0]} in the DEF and {master} in the used list")
+        elif not name.startswith(f"spare_{group}_"):
+            faults.append(f"{name} is in group {group} in the used list")
+    for name in sorted(listed):
+        mark = marks.get(name)
+        if name in used and mark != used[name][2]:
+            faults.append(f"{name} is used as {used[name][2]}, but the list marks it {'spare' if mark is None else 'used ' + mark}")
+        elif name not in used and mark is not None:
+            faults.append(f"{name} is marked used as {mark} in the list, but the used list leaves it spare")
+
+    # Ties and loads, by the pins of each net
+    net_of = {}
+    for net, connections in nets.items():
+        for connection in connections:
+            net_of[connection] = net
+    tie_nets = {net for net, connections in nets.items()
+                if any(components.get(instance, ("",))[0] in TIES for instance, _ in connections)}
+    loose = []
+    for name, (master, *_) in sorted(components.items()):
+        if master not in pins:
+            faults.append(f"{name} is {master}, which the LEFs lack")
+            continue
+        inputs, outputs = pins[master]
+        inputs = [pin for pin in inputs if pin not in CLOCK_PINS]
+        if not inputs:
+            continue
+        tied = [pin for pin in inputs if net_of.get((name, pin)) in tie_nets]
+        if name in used:
+            if len(tied) == len(inputs):
+                faults.append(f"{name} is used, but every input of it is still tied")
+            if not any(len(nets.get(net_of.get((name, pin)), ())) > 1 for pin in outputs):
+                faults.append(f"{name} is used, but its output drives nothing")
+            role = SPARE_NAME.match(name)
+            if role and role.group(2) in FLOPS and name not in members:
+                faults.append(f"{name} is a used flop on no scan chain")
+        else:
+            loose += [f"{name}/{pin}" for pin in inputs if pin not in tied]
+    if loose:
+        faults.append(f"{len(loose)} inputs of unused spares are not tied, such as {', '.join(loose[:3])}")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--list", required=True, help="spare list of the hand-off")
     parser.add_argument("--def", dest="layout", required=True, help="final DEF")
     parser.add_argument("--chains", required=True, help="chain description of the hand-off")
-    parser.add_argument("--lef", nargs="*", default=[], help="cell LEFs, for the area")
+    parser.add_argument("--lef", nargs="*", default=[], help="cell LEFs, for the area and the pins of the used spares")
     parser.add_argument("--groups", type=int, help="number of groups the layout must hold")
+    parser.add_argument("--used", help="spare cells that a change wired into the logic, which the list must mark")
     args = parser.parse_args()
 
     try:
-        listed, faults = read_list(args.list)
+        marks = {} if args.used else None
+        listed, faults = read_list(args.list, marks)
         components, nets = read_def(args.layout)
         members = read_chains(args.chains)
         areas = read_areas(args.lef)
+        used, used_faults = read_used(args.used) if args.used else ({}, [])
+        lef_pins = read_pins(args.lef) if args.used else {}
     except (OSError, ValueError, IndexError) as error:
         print(f"FAIL cannot read the views: {error}")
         return 1
@@ -174,7 +276,7 @@ def main():
             name = f"spare_{group}_{flop}"
             if name not in components:
                 continue
-            if name in members:
+            if name in members and name not in used:
                 faults.append(f"{name} is on a scan chain")
             clock = driver.get((name, "CLK"))
             if clock is None:
@@ -184,6 +286,9 @@ def main():
             elif clock != f"spare_{group}_gclk":
                 faults.append(f"{name} CLK is on {clock}, not spare_{group}_gclk")
 
+    if args.used:
+        faults += used_faults + check_used(used, marks, listed, components, nets, members, lef_pins)
+
     # Summary
     area = sum(areas.get(master, 0.0) for master, *_ in components.values())
     unknown = sorted({master for master, *_ in components.values() if master not in areas})
@@ -191,6 +296,11 @@ def main():
     if areas and not unknown:
         line += f", {area:.0f} um2"
     print(line)
+    if args.used:
+        used_area = sum(areas.get(components[name][0], 0.0) for name in used if name in components)
+        marked = sum(1 for mark in marks.values() if mark is not None)
+        print(f"used: {len(used)} cells in the used list, {used_area:.0f} um2, {marked} marked used in the list, "
+              f"{len(components) - len(used)} left as spares")
     for fault in faults:
         print(f"FAIL {fault}")
     print(f"spares: {len(faults)} faults")

@@ -103,6 +103,29 @@ class ClockTrace:
         return result
 
 
+def read_used(path, instances):
+    """Names of the spare cells that a change wired into the logic, with the faults of the list against the netlist."""
+    masters = {name: master for name, master, _ in instances}
+    used, faults = set(), []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 4:
+            faults.append(f"line {number} of the used list has {len(words)} fields, not 4")
+            continue
+        _, name, master, _ = words
+        if not SPARE.match(name):
+            faults.append(f"{name} of the used list is not a spare cell")
+        elif name not in masters:
+            faults.append(f"{name} of the used list is not in the netlist")
+        elif masters[name] != master:
+            faults.append(f"{name} is {masters[name]} in the netlist and {master} in the used list")
+        else:
+            used.add(name)
+    return used, faults
+
+
 def module_of(instance):
     """The hierarchical scope of a flat instance name, without bit and cell suffixes."""
     base = instance.split("$", 1)[0]
@@ -114,14 +137,24 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="flat Verilog netlist, such as the placed one")
     parser.add_argument("--target", type=float, default=TARGET_SHARE, help="least share of gated flops")
+    parser.add_argument("--used", help="spare cells that a change wired into the logic, counted as such")
     args = parser.parse_args()
 
     instances, aliases = read_netlist(args.netlist)
+    used, faults = read_used(args.used, instances) if args.used else (set(), [])
+    if faults:
+        for fault in faults:
+            print(f"FAIL {fault}")
+        sys.exit(1)
+
+    def spare(name):
+        return SPARE.match(name) and name not in used
+
     trace = ClockTrace(instances, aliases)
-    flops = [(name, pins) for name, master, pins in instances if FLOP.match(master) and not SPARE.match(name)]
-    gates = [name for name, master, _ in instances if CLOCK_GATE.match(master) and not SPARE.match(name)]
-    spare_flops = [name for name, master, _ in instances if FLOP.match(master) and SPARE.match(name)]
-    spare_gates = [name for name, master, _ in instances if CLOCK_GATE.match(master) and SPARE.match(name)]
+    flops = [(name, pins) for name, master, pins in instances if FLOP.match(master) and not spare(name)]
+    gates = [name for name, master, _ in instances if CLOCK_GATE.match(master) and not spare(name)]
+    spare_flops = [name for name, master, _ in instances if FLOP.match(master) and spare(name)]
+    spare_gates = [name for name, master, _ in instances if CLOCK_GATE.match(master) and spare(name)]
     if not flops:
         print(f"no flops found in {args.netlist}")
         sys.exit(1)
@@ -140,6 +173,12 @@ def main():
     print(f"flops behind a clock gate {behind}")
     print(f"share {100 * share:.1f}% (target {100 * args.target:.0f}%)")
     print(f"spare flops {len(spare_flops)} and spare clock gates {len(spare_gates)}, not counted")
+    if args.used:
+        used_flops = [name for name, pins in flops if name in used]
+        used_behind = sum(1 for name, pins in flops if name in used and trace.gated(pins.get("CLK")))
+        used_gates = [name for name in gates if name in used]
+        print(f"used spares: {len(used_flops)} flops, {used_behind} of them behind a clock gate, "
+              f"and {len(used_gates)} clock gates, counted above")
     if free:
         print("free-running flops by module:")
         for module, count in sorted(free.items(), key=lambda item: (-item[1], item[0])):

@@ -66,7 +66,31 @@ def read_chains(path):
     return chains
 
 
-def check_description(chains, instances):
+def read_used(path, instances):
+    """Spare cells that a change wired into the logic, with the faults of the list against the netlist."""
+    if not Path(path).is_file():
+        raise CheckError(f"no used spare list {path}")
+    used, faults = set(), []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 4:
+            faults.append(f"{path}:{number}: {len(words)} fields, not group, instance, master and function")
+            continue
+        _, name, master, _ = words
+        if not SPARE.match(name):
+            faults.append(f"{name} of the used list is not a spare cell")
+        elif name not in instances:
+            faults.append(f"{name} of the used list is not an instance of the netlist")
+        elif instances[name] != master:
+            faults.append(f"{name} is a {instances[name]} in the netlist and a {master} in the used list")
+        else:
+            used.add(name)
+    return used, faults
+
+
+def check_description(chains, instances, used=()):
     """Faults of the description against the netlist, each as a line."""
     faults = []
     seen = {}
@@ -85,12 +109,12 @@ def check_description(chains, instances):
         bits = [getattr(chain, port) for chain in chains]
         if len(set(bits)) != len(bits):
             faults.append(f"two chains share a {port} bit")
-    # Spare flops of the metal-only changes stay off the chains.
+    # Spare flops stay off the chains until a metal-only change takes them into the logic.
     missing = [name for name, master in instances.items()
-               if FLOP.match(master) and name not in seen and not SPARE.match(name)]
+               if FLOP.match(master) and name not in seen and (not SPARE.match(name) or name in used)]
     if missing:
         faults.append(f"{len(missing)} flops on no chain, first {missing[0]}")
-    spares = [name for name in seen if SPARE.match(name)]
+    spares = [name for name in seen if SPARE.match(name) and name not in used]
     if spares:
         faults.append(f"{len(spares)} spare flops on a chain, first {spares[0]}")
     return faults
@@ -149,6 +173,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1, help="seed of the random shift data")
     parser.add_argument("--sources", help="source tree with its own design.json and tb/checks; default the repository")
     parser.add_argument("--build", default="build/checks/scan_shift", help="build folder")
+    parser.add_argument("--used", help="spare cells that a change wired into the logic, whose flops must be on the chains")
     args = parser.parse_args()
     bench_runs.use_sources(args.sources)
 
@@ -166,7 +191,8 @@ def main():
             source = f"{flow_views.shown(layout)} (netlist written from it)"
         chains = read_chains(args.chains or flow_views.RESULTS / "scan_chains.txt")
         instances = {name.lstrip("\\"): master for master, name in INSTANCE.findall(netlist.read_text())}
-        faults = check_description(chains, instances)
+        used, faults = read_used(args.used, instances) if args.used else (set(), [])
+        faults += check_description(chains, instances, used)
         masters = {master for master in instances.values() if FLOP.match(master)}
         write_layout(folder / "ist_scan_layout.sv", chains, masters)
         files = [str(folder / "ist_scan_layout.sv")] + bench_runs.kit_models() + [str(netlist.absolute())]
@@ -179,6 +205,10 @@ def main():
 
     flops = sum(len(chain.cells) for chain in chains)
     print(f"{source}: {len(chains)} chains, {flops} flops, seed {args.seed}")
+    if args.used:
+        on_chains = {cell: chain.index for chain in chains for cell in chain.cells if cell in used}
+        print(f"used spares: {len(used)}, of which {len(on_chains)} flops on the chains"
+              + (f" ({', '.join(f'{cell} on {index}' for cell, index in sorted(on_chains.items()))})" if on_chains else ""))
     if faults:
         for fault in faults[:20]:
             print(f"FAIL {fault}")
