@@ -21,19 +21,24 @@ pytest and docutils. It runs these checks:
   design, bench, coverage and mutants)
 * the lock, design and bench checks of the 133 MHz configuration, with its
   bench at 7.5 ns
+* the version 3 sources patched from ``eco/``, the patched model's tests, and
+  the lock, design and bench checks of both configurations of the change with
+  the patched bench
 * the flow through placement against the 7.5 ns constraints, with its checks:
   the constraints of every mode of both grades, macro legality and supplies,
   equivalence of the placed netlist with the RTL, the early sign-off of the
   placed DEF in both configurations, the floorplan and scan targets, and the
   share of gated flops
 
-``make signoff`` rebuilds every result from a clean checkout. It builds the
-layout to GDS and its hand-off views, then runs both sign-off configurations on
-the one final database and every check of the project. The checks' output is
-gathered in ``build/signoff_checks.txt``, and the target fails if any of them
-fails. ``make signoff SIGNOFF_FLAGS=--record`` also renews
+``make signoff`` rebuilds every result from a clean checkout. It builds
+release 2.0's layout to GDS and its hand-off views, then the version 3 change
+on that database with its own views, runs the four sign-off configurations
+(release 2.0 and the change, each at both grades) and every check of the
+project on both databases. The change needs the routed database, so it runs
+in ``make signoff`` and not in CI. The checks' output is gathered in
+``build/signoff_checks.txt``, and the target fails if any of them fails. ``make signoff SIGNOFF_FLAGS=--record`` also renews
 ``runs/signoff.csv``, and ``SIGNOFF_FLAGS=--release`` applies the release bars
-to both configurations.
+to all four configurations.
 
 The installed ``signoff`` command is the project's sign-off. ``patch`` is
 needed for sign-off's planted faults. The notes in ``tools/`` give the
@@ -86,6 +91,28 @@ Make targets
    * - ``make drc-extra``
      - the kit's DRC decks with the extra rules on the hand-off GDS, in the
        background, with a record of the decks that finished
+   * - ``make change-src``, ``change-synth``
+     - the version 3 sources, release 2.0's with the patches of ``eco/``
+       applied in ``build/change/src``, and their synthesis, which the
+       change's equivalence check compares with
+   * - ``make change-layout``
+     - the change as ``eco/abandoned.tcl`` on release 2.0's final database,
+       with its GDS, netlist, chain description and used spare list under
+       ``build/change/results/``
+   * - ``make change-handoff``, ``change-inputs``
+     - the change's hand-off views under ``build/change/handoff/``, and all
+       that the change's sign-off and checks read
+   * - ``make change-function``
+     - the patched model's tests and the lock, design and bench checks of both
+       configurations of the change
+   * - ``make layer-compare``, ``test-layer-compare``
+     - the change's GDS against release 2.0's, layer by layer, and the
+       comparison shown failing on a moved cell and a TopMetal1 shape
+   * - ``make change-scan-shift`` and the other ``change-`` checks
+     - every project check on the change's database with the version 3
+       sources, named as release 2.0's with ``change-`` in front
+   * - ``make change-picture``
+     - the used spares over release 2.0's placement
 
 Folders
 =======
@@ -112,10 +139,18 @@ Folders
    * - ``scripts/``
      - the project's own checks
    * - ``signoff/``
-     - the sign-off configurations of the 120 MHz part (``ist_top.toml``) and
-       the 133 MHz part (``ist_top_133.toml``), their shared part
+     - the sign-off configurations of release 2.0 at 120 MHz
+       (``ist_top.toml``) and 133 MHz (``ist_top_133.toml``) with their layout
+       (``ist_top_layout.toml``), of the version 3 change at both grades
+       (``ist_top_eco.toml``, ``ist_top_eco_133.toml``) with its layout,
+       frozen table and goals (``ist_top_eco_common.toml``) and its planted
+       faults (``ist_top_eco_faults.toml``), the part all four share
        (``ist_top_common.toml``), the specification's locked limits and the
        pending list
+   * - ``eco/``
+     - the version 3 change: the patches of the RTL, model, bench and case
+       files, the faults planted in the patched RTL, the change script on the
+       routed database and its make fragments
    * - ``doc/``
      - specification, interface, design review, integration notes and these
        notes

@@ -11,14 +11,17 @@ The ports and their behaviour are specified in the *Pitlochry-IST Interface*,
 and the derivation of the port budgets in the *Pitlochry-IST Specification*,
 section Budgets.
 
-These notes describe release 2.0, version 2 of the block, with the per-core
-test outcome flags (STATUS[55:48]), the outcome clear in CONTROL[3] and
-version 2 in ID[15:8] (*Pitlochry-IST Interface*, section Test outcomes). One
-netlist and one layout are sold at two speed grades, a 120 MHz part and a
-133 MHz part, which differ only in the clk_core period and the constraints
-that follow from it. Outline, pins, pin order, supply taps and macro placement
-are release 1.1's, so the block is a drop-in for the same SoC floorplan.
-Section Changes in release 2.0 lists what changes for the SoC.
+These notes describe release 2.1, version 3 of the block, with the per-core
+test outcome flags (STATUS[55:48]), the abandoned-test flags (STATUS[59:56]),
+their clear in CONTROL[3] and version 3 in ID[15:8] (*Pitlochry-IST
+Interface*, section Test outcomes). Release 2.1 is release 2.0's layout with
+spare cells wired in by a metal-only change, so its cells, outline, pins, pin
+order, supply taps, macro placement and grid are release 2.0's, which were
+release 1.1's, and the block is a drop-in for the same SoC floorplan. One
+layout is sold at two speed grades, a 120 MHz part and a 133 MHz part, which
+differ only in the clk_core period and the constraints that follow from it.
+Sections Changes in release 2.1 and Changes in release 2.0 list what changes
+for the SoC.
 
 Each release is named by its commit. The views of an earlier release are
 rebuilt from its commit, as the *Pitlochry-IST Development Notes*, section
@@ -672,6 +675,30 @@ Release 1.2 drew 32.05 mW of standard-cell power at full load, 3.55 mW in idle
 (11.1%) and 11.16 mW at quarter rate (34.8%), run 017, against 32.33 mW,
 3.74 mW and 11.86 mW of release 2.0 at 120 MHz. The split of the difference by
 cause was not measured.
+
+Changes in release 2.1
+======================
+
+Release 2.1 changes the masks of Metal1 to Metal5 and Via1 to Via4 of release
+2.0 and no other. For the SoC:
+
+* ID[15:8] reads 3, and STATUS[59:56] holds a sticky bit per core that a wake
+  abort or a quiesce timeout of that core sets. CONTROL[3] clears it with the
+  outcome flags. Software that reads only version 2's fields sees no change.
+* Ports, pins, pin order, outline, supply taps, macro placement and the grid
+  layers TopMetal1, TopMetal2, TopVia1 and TopVia2 are release 2.0's, which
+  the layer comparison of the two GDS files shows (record 021). The abstract
+  ``ist_top.lef`` has release 2.0's pins, and its antenna areas follow the
+  wires again.
+* New views replace release 2.0's: the GDS, the timing models of each corner,
+  the parasitics of each corner, the scan-inserted netlist and the mode
+  constraints of each grade. The timing models differ from release 2.0's only
+  where the change's wires run near a port path.
+* Scan: the four new flops join chain 8, which grows from 611 to 615 flops, so
+  the chain description changes and patterns must be generated again from it.
+  A shift still takes 703 cycles.
+* The spare list marks the 38 spare cells that the change uses. The other 592
+  stay free for later metal-only changes.
 
 Changes in release 2.0
 ======================
