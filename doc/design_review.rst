@@ -658,8 +658,8 @@ release database.
      - moderate
      - The read muxes go to the bits in the order that makes those nets
        shortest, and the change stops on any new slew, load or fanout miss.
-       In the third trial mapping the longest flag net had 0.22 pF after
-       extraction.
+       On the change's database the longest flag net has 0.241 pF at the slow
+       corner after extraction (record 021).
      - sign-off's electrical check and setup at 7.5 ns on the change's
        database
    * - R34

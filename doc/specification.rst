@@ -629,8 +629,8 @@ is not repaired. The script times the result on an extraction made as
 sign-off's is (the flow's nominal rules, 12% more capacitance at the slow
 corner and 12% less at the fast one). The four read muxes go to the bits in
 the order that makes the flags' nets shortest, since those nets cross 700 um
-from drive-1 flops (0.22 pF on the longest in the third trial mapping, against
-the flop's limit of 0.3 pF). On a scratch copy of the database, the fourth
+from drive-1 flops (0.241 pF on the longest at the slow corner, against the
+flop's limit of 0.3 pF). On a scratch copy of the database, the fourth
 mapping met setup at 7.5 ns with +0.288 ns on its worst new path (into
 ``out_data[59]``) and hold at the fast corner with +0.140 ns (a scan hop into
 the first new flop), with the worst slacks of the whole block at +0.245 ns

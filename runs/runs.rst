@@ -33,6 +33,11 @@ Record  Commit    Stage reached            WNS (ns)    TNS    Hold (ns)       Ov
 019     07c031f   timing sign-off, run 2   +0.295      0      +0.094          344 (GR)        0 (router)   -
 019     4907529   whole sign-off, PASS     +0.274      0      +0.053          410 (GR)        0            1.053 mm2
 020     fbf07a4   release 2.0, PASS        +0.274      0      +0.053          410 (GR)        0            1.053 mm2
+021     54aade3   change, trial 1          -1.072 (e)  -      +0.053 (e)      -               0 (router)   1.053 mm2
+021     54aade3   change, trial 2          -0.182 (e)  -      -0.087 (e)      -               0 (router)   1.053 mm2
+021     54aade3   change, trial 3          +0.275 (e)  0      +0.053 (e)      -               0 (router)   1.053 mm2
+021     9d7d884   change sign-off, FAIL    >= 0        0      >= 0            -               0            1.053 mm2
+021     f16ec64   change sign-off, PASS    +0.246      0      +0.052          -               0            1.053 mm2
 ======  ========  =======================  ==========  =====  ==============  ==============  ===========  ===========
 
 Record 003's area is the synthesized cell area at twelve descriptors, before scan; the others are after
@@ -48,6 +53,12 @@ From record 018 on, slack is the 133 MHz grade's, at a clk_core period of 7.5 ns
 (sign-off timing failed its parasitics check on that layout, see the record), and its second row is run 4, whose
 sign-off passed in both configurations (ist_top at 8.333 ns: setup +1.107 ns).
 
+
+Record 021's rows are the version 3 change on release 2.0's database. Its trials ran on a scratch copy of the
+database with the scripts of the commits named and the changes that the record gives, and slack marked (e) is the
+change script's own on its extraction; the cell area is release 2.0's, since the change adds no cell. Its fourth row
+is the first sign-off of the change at 120 MHz, which failed the frozen base layers on an antenna diode, and its last
+row the sign-off of both configurations of the change (ist_top_eco at 8.333 ns: setup +1.079 ns).
 
 The release rows give the commit that each release run was made from. The releases themselves are commits
 2d58b5d (release 1.0), c2433d4 (release 1.1), f9bd552 (release 1.2) and a484f2e (release 2.0), tagged

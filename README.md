@@ -4,65 +4,62 @@ Pitlochry-IST is the in-system structural test controller of a four-core automot
 
 ![Routed layout of release 2.0: eight pattern banks in two columns of facing pairs, the header and signature macros at the south end, the log macros at the north, the channel units along the four edges](doc/layout.png)
 
-The picture above is `build/flow/routed.png` of the release run, drawn without wires by `flow/image.tcl`.
+The picture above is `build/flow/routed.png` of release 2.0's release run, drawn without wires by `flow/image.tcl`. Release 2.1 has the same cells in the same places.
 
-**Release 2.0** is version 2, which adds per-core test outcome flags in STATUS[55:48], cleared by CONTROL[3], and reads 2 in ID[15:8]. One netlist and one layout are built at the 133 MHz grade's clk_core period of 7.5 ns and signed off twice, as the 120 MHz part (`signoff/ist_top.toml`) and the 133 MHz part (`signoff/ist_top_133.toml`). Outline, pins and macro placement are release 1.1's, so the block is a drop-in, and 42 groups of spare cells stand ready for metal-only changes.
+**Release 2.1** is version 3, which adds the abandoned-test flags in STATUS[59:56]: bit 56 + N is set when a test of core N ends with WAKE_ABORT or QUIESCE_TIMEOUT, by the rules of the outcome flags in STATUS[55:48], and ID[15:8] reads 3. It is made as a metal-only change of release 2.0's routed database (`eco/abandoned.tcl`): 38 of release 2.0's spare cells are wired into the command unit, only Metal1 to Metal5 and their vias change, and every cell of release 2.0 keeps its master, name and place. The change is signed off at both grades (`signoff/ist_top_eco.toml`, `signoff/ist_top_eco_133.toml`), beside release 2.0's own two sign-offs, which `make signoff` runs too. The sources of version 3 are patches in `eco/` to release 2.0's frozen RTL, model, bench and cases.
 
-Closed in release 2.0:
+**Release 2.0** is version 2, built from its RTL as one layout at the 133 MHz grade's 7.5 ns and signed off as the 120 MHz and the 133 MHz part. Outline, pins and macro placement are release 1.1's, so the block is a drop-in, and it carries 42 groups of spare cells.
 
-- the fold-back of version 2 into the RTL, model, bench and cases (runs/018)
-- setup at 7.5 ns in every mode, +0.274 ns against the aim of +0.10 ns, with no RTL change for timing
-- hold at both corners, and the planned early macro clock that the bank read relies on
-- copies of inferred clock gates by location in place of release 1.1's buffers at far register clock pins
-- hold repair end by end on the routed database, from 2,207 hold buffers to 1,090
-- the spare groups, whose clock gates sit on units that stand still in idle
-- every target of the specification at both grades
+Closed in release 2.1:
 
-Still open (runs/019 gives each with its attempts):
+- version 3 in 38 spare cells of nine groups, with no cell added, removed, moved or resized; equivalence with the synthesized version 3 RTL, LVS, DRC, antennas, the constraints and the clocks pass on the change's database
+- setup in every mode at both periods and hold at both corners, with no repair: +0.246 ns at 7.5 ns against release 2.0's +0.274 ns
+- only the masks of Metal2 to Metal5 and Via1 to Via4 differ from release 2.0's, by the layer comparison of the two GDS files
+- the four new flops on chain 8 beside the version 2 flags (615 flops, below the 703 of the clk_fabric chain), each behind a spare clock gate
+- the patched bench's checks of every case of the field, and 14 faults planted in the patched RTL, each failing it
+- the second surviving mutant of release 2.0's review (bank 0's gate held open) now fails the project's SRAM enable check, which sign-off's bench cannot hold
+- every target of the specification at both grades, as in release 2.0
 
-- clk_core skew exceeds the aim of 0.35 ns in three root branches at the slow corner (the scheduler's descriptor table 0.402 ns, checker 0.446 ns with its spare flops, fetch unit 0.354 ns), 0.498 ns overall against 0.620 ns in release 1.2.
-- Full-load standard-cell power is 32.33 mW against the aim of 30.5 mW (34.75 mW at 133 MHz).
-- Global routing ends 410 tracks over its adjusted capacity. Detailed routing leaves no marker.
-- Four mutants survive in the RTL, none of which can change a port (*Pitlochry-IST Top-Level Bench*).
+Still open (runs/019 and runs/021):
+
+- clk_core skew exceeds the aim of 0.35 ns in three root branches at the slow corner (0.499 ns overall), as in release 2.0.
+- Full-load standard-cell power is 32.35 mW against the aim of 30.5 mW (34.78 mW at 133 MHz).
+- Global routing of release 2.0 ended 410 tracks over its adjusted capacity; detailed routing leaves no marker.
+- Four mutants survive in sign-off's mutant check, none of which can change a port (*Pitlochry-IST Top-Level Bench*).
 - There is no metal fill, so the block is below the kit's minimum densities.
 
 ## Targets and results
 
-Figures come from the release run (runs/020, commit fbf07a4) unless the last column names another run.
+Figures are release 2.1's, from the sign-off and checks of the change's database (runs/021, commit f16ec64), unless the last column names another run. Release 2.0's own figures are in runs/020.
 
 | Target | Limit or aim | 120 MHz part | 133 MHz part | Check |
 |---|---|---|---|---|
-| Setup, every mode, slow corner with 5% OCV | >= 0 (aim +0.10 ns) | +1.107 ns | +0.274 ns | sign-off |
-| Hold, every mode, fast corner | >= 0 (aim +0.05 ns) | +0.053 ns | +0.053 ns | sign-off |
+| Setup, every mode, slow corner with 5% OCV | >= 0 (aim +0.10 ns) | +1.079 ns | +0.246 ns | sign-off |
+| Hold, every mode, fast corner | >= 0 (aim +0.05 ns) | +0.052 ns | +0.052 ns | sign-off |
 | Slew, capacitance, fanout; clock slew at typical | Liberty and SDC; 150 ps | met; 105.4 ps | met; 105.4 ps | sign-off |
 | Static IR drop at full-load power | 1.6% (2% at 1.25 times) | 0.55% | 0.59% | sign-off |
 | DRC (main rules), LVS, routing, antennas | 0 | 0, pass, 0 violations, 0 | same | sign-off |
+| Equivalence with the synthesized version 3 RTL; RTL check | pass | pass, pass | same | sign-off |
+| Base layers, pins, pin order, outline, ports, grid layers | as release 2.0 | unchanged | same | sign-off frozen |
+| Cells added, removed, moved, resized; nets routed again | 0; - | 0, 0, 0, 0; 386 | same | sign-off goals |
+| Layers that differ from release 2.0's GDS | Metal1 to Metal5, Via1 to Via4 only | Metal2 to Metal5, Via1 to Via4 | same GDS | layer-compare |
 | Bench, coverage, mutants, gate simulation | pass, 90%, 85% and 70% | 12 of 12, pass, 29 of 30 and 17 of 20, pass | same, bench at 7.5 ns | sign-off |
-| Faults planted in the outcome flags | each fails the bench | 10 of 10 | - | sign-off faults |
+| Faults planted in the abandoned-test flags | each fails the bench | 14 of 14 | 14 of 14 | sign-off faults |
 | Shift stalls at full rate; shifts in the full-load window | 0; >= 3072 | 0; 3200 | 0; 3200 | bench full_load |
-| Idle standard-cell power | <= 15% of full load | 11.6% (3.74 of 32.33 mW) | 11.6% (4.03 of 34.75 mW) | power-ratio, power-ratio-133 |
-| Quarter-rate standard-cell power | <= 40% of full load | 36.7% (11.85 mW) | 37.5% (13.04 mW) | power-ratio, power-ratio-133 |
-| Full-load standard-cell power | aim <= 30.5 mW | 32.33 mW (open) | 34.75 mW | power-ratio, power-ratio-133 |
-| Full-load power, all cells, SRAM estimated | - | 38.85 mW | 41.14 mW | sign-off |
-| SRAM enables in idle; bank reads per cycle | 0; <= 1 | 0; 1 | 0; 1 | enable-counts, enable-counts-133 |
-| Flops behind clock gates | >= 90% | 97.3% (spares apart) | same | gating-share |
-| Bank read slack, slow corner; read hold, fast corner | >= 0 | - | +0.634 ns; +1.96 ns (planned early clock 0.54 to 0.73 ns) | bank read report, runs/019 |
-| Utilization of the free area (scan-inserted cells) | <= 56.0% | 55.9% (spares apart) | same | check-floorplan |
+| Idle standard-cell power | <= 15% of full load | 11.6% (3.75 of 32.35 mW) | 11.6% (4.04 of 34.78 mW) | change-power-ratio, -133 |
+| Quarter-rate standard-cell power | <= 40% of full load | 36.7% (11.86 mW) | 37.5% (13.05 mW) | change-power-ratio, -133 |
+| Full-load standard-cell power | aim <= 30.5 mW | 32.35 mW (open) | 34.78 mW | change-power-ratio, -133 |
+| Full-load power, all cells, SRAM estimated | - | 38.88 mW | 41.17 mW | sign-off |
+| SRAM enables in idle; bank reads per cycle | 0; <= 1 | 0; 1 | 0; 1 | change-enable-counts, -133 |
+| Flops behind clock gates | >= 90% | 97.3%, the four used spare flops among them | same | change-gating-share |
+| Utilization of the free area (scan-inserted cells) | <= 56.0% | 56.0% (971,664 um2, of which 622 um2 used spares) | same | change-check-floorplan |
 | Aspect ratio; die area | <= 1.3; <= 3,522,030 um2 | 1.291; 3,522,030 um2 (2132.16 x 1651.86 um) | same | check-floorplan, sign-off goals |
-| Cell area | - | 1.0532 mm2 (spares 0.0107 mm2 of it) | same | sign-off, cell-breakdown |
-| Instances | about 31,000 (ceiling 62,000) | 34,715 synthesized, 52,994 placed without fill | same | sign-off |
-| Spare cells | about 41 groups, about 1% of the cell area | 42 groups, 630 cells, 10,745 um2 (1.04%) | same | check-spares |
-| clk_core tree | aim <= 2,500 cells, fanout <= 8 | 2,209 cells, fanout 8 | same | clock-check, cell-breakdown |
-| clk_core skew, slow corner | aim <= 0.35 ns in each root branch | 0.498 ns overall; three branches over (open) | same | clock-check |
-| Register clock pins with a buffer of their own | 0 | 0 (release 1.1: 67) | same | flow log, runs/019 |
-| Hold buffers | aim <= 1,600 | 1,090 | same | hold-report |
-| scan_enable buffers | about 1,400 | 1,663 | same | cell-breakdown |
-| Global-route overflow | aim 0 | 410 tracks (open) | same | flow, runs/019 |
-| Isolation after the acknowledge | <= 3 cycles | 2 cycles | 2 cycles | bench core model |
-| Scan chains | 16, none ending on a synchronizer | 16 (611 and 612 on clk_core, 703 on clk_fabric), all shift | same | scan-shift, check-chains |
-| Control outputs after reset, four states | none unknown | none unknown (RTL and netlist) | same | xprop-reset |
-| Hand-off views | each read back | abstract, three timing models, 16 chains, three SPEFs, six mode SDCs and the spare list match the layout | same | check-views |
-| The kit's extra DRC decks (not part of sign-off) | - | 39 of 39 decks finished in 5,378 s: density 37 (no metal fill), offgrid 9,728 (inside the SRAM macro views), the other 37 decks 0, sg13g2_maximal among them | same GDS | drc-extra, runs/020 |
+| Spare cells | - | 38 used in 9 groups, 592 free | same | change-check-spares |
+| clk_core skew, slow corner | aim <= 0.35 ns in each root branch | 0.499 ns overall; three branches over (open) | same | change-clock-check |
+| Scan chains | 16, none ending on a synchronizer | 16 (611 to 615 on clk_core, 703 on clk_fabric), all shift | same | change-scan-shift, change-check-chains |
+| Control outputs after reset, four states | none unknown | none unknown (RTL and netlist) | same | change-xprop-reset |
+| Hand-off views | each read back | abstract, three timing models, 16 chains, three SPEFs, six mode SDCs and the spare list with its used cells match the layout | same | change-check-* |
+| The kit's extra DRC decks (not part of sign-off) | - | see runs/021 | same GDS | change-drc-extra |
 
 Power figures include SRAM power only where stated, and that part is an estimate from the SRAM models. The split of each window by kind of cell and by unit is in runs/019 and in the *Pitlochry-IST Integration Notes*, section Power and enables.
 
@@ -70,15 +67,16 @@ Power figures include SRAM power only where stated, and that part is an estimate
 
 | Release | Commit | Release run made from | Record |
 |---|---|---|---|
+| 2.1 | f16ec64 | f16ec64 | runs/021 |
 | 2.0 | a484f2e | fbf07a4 | runs/020 |
 | 1.2 | f9bd552 | 0215394 | runs/017 |
 | 1.1 | c2433d4 | 4eaabb1 | runs/016 |
 | 1.0 | 2d58b5d | f0e1b99 | runs/012 |
 
-Where tags are present, these commits carry v2.0, v1.2, v1.1 and v1.0. A release rebuilds from a fresh clone with an empty build folder, for example `git checkout f9bd552 && make signoff` for release 1.2. The make targets, the folders and the history of each release are in the *Pitlochry-IST Development Notes*.
+Where tags are present, these commits carry v2.1, v2.0, v1.2, v1.1 and v1.0. A release rebuilds from a fresh clone with an empty build folder, for example `git checkout f9bd552 && make signoff` for release 1.2. Release 2.0's RTL, scripts and flow are frozen, so `make signoff` of release 2.1 rebuilds release 2.0's database unchanged and signs it off as before, and `git checkout fbf07a4 && make signoff` rebuilds it alone. The make targets, the folders and the history of each release are in the *Pitlochry-IST Development Notes*.
 
 ## Working with the repository
 
-The test command is `make ci`, which runs the model's tests, the document check, the function checks of both grades and the flow through placement. `make signoff` rebuilds everything from a clean checkout and signs off both grades with every check of the project.
+The test command is `make ci`, which runs the model's tests, the document check, the function checks of release 2.0 at both grades and of the version 3 change with its patched bench and model, and the flow through placement. `make signoff` rebuilds everything from a clean checkout: release 2.0's layout, the change on it, the four sign-offs and every check of the project on both databases. The change needs the routed database, so it runs in `make signoff` and not in CI.
 
-The project needs the installed sign-off command `signoff`, OpenROAD-flow-scripts with the IHP SG13G2 platform, Verilator, `patch`, and Python 3 with pytest and docutils. The pictures use KLayout's Python module. The synthesis, layout, simulation and equivalence tools and the step each one runs are described in `tools/`. Generated files go under `build/`, which may be a link to a cache folder.
+The project needs the installed sign-off command `signoff`, OpenROAD-flow-scripts with the IHP SG13G2 platform, Verilator, `patch`, z3 (for the change's read-select proof), and Python 3 with pytest and docutils. The pictures and the layer comparison use KLayout's Python module. The synthesis, layout, simulation and equivalence tools and the step each one runs are described in `tools/`. Generated files go under `build/`, which may be a link to a cache folder.
