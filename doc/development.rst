@@ -204,12 +204,40 @@ carries no tags, so the commands below name commits.
      - fbf07a4
      - 020
      - ``v2.0``
+   * - 2.1
+     - version 3 as a metal-only change of release 2.0, at both grades
+     - f16ec64
+     - f16ec64
+     - 021
+     - ``v2.1``
 
 Each release rebuilds from a fresh clone with an empty build folder. For
 example, release 1.1 is rebuilt by::
 
     git checkout c2433d4
     make signoff
+
+Release 2.1
+-----------
+
+Version 3 adds the abandoned-test flags in STATUS[59:56] and reads 3 in
+ID[15:8]. Release 2.1 makes it as a metal-only change of release 2.0's routed
+database. Release 2.0's RTL, model, bench, cases, constraints and flow stay
+as they are, and ``make signoff`` rebuilds release 2.0's database from them and
+signs it off as before. The sources of version 3 are the patches in ``eco/``,
+which ``make change-src`` applies to a copy of the tree. ``eco/abandoned.tcl``
+wires 38 spare cells into release 2.0's final database and routes the touched
+nets again, and the change is signed off at both grades
+(``signoff/ist_top_eco.toml``, ``signoff/ist_top_eco_133.toml``) with a
+``[frozen]`` table that holds release 2.0's base layers, pins, pin order,
+outline, ports and grid layers. Record 021 gives the mapping and its trials.
+
+The release run is ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of
+commit f16ec64 with an empty build folder. Release 2.1 is that commit. The
+commits after it add the run's record and documents. The run is repeated by::
+
+    git checkout f16ec64
+    make signoff SIGNOFF_FLAGS=--release
 
 Release 2.0
 -----------

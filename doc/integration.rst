@@ -730,9 +730,10 @@ Open items
 * Global routing ends 410 tracks over its adjusted capacity, on gcell edges
   that all still have free tracks. Detailed routing clears it with no
   violation.
-* Setup slack at the slow corner is +0.274 ns for the 133 MHz part and
-  +1.107 ns for the 120 MHz part, and hold slack at the fast corner +0.053 ns,
-  from sign-off of release 2.0. clk_core's registers spread over 0.498 ns at
+* Setup slack at the slow corner is +0.246 ns for the 133 MHz part and
+  +1.079 ns for the 120 MHz part, and hold slack at the fast corner +0.052 ns,
+  from sign-off of release 2.1 (release 2.0: +0.274 ns, +1.107 ns and
+  +0.053 ns). clk_core's registers spread over 0.498 ns at
   the slow corner and 0.305 ns at the fast corner, which the port budgets
   already count from the mean arrival. Three root branches spread over more
   than the aim of 0.35 ns at the slow corner (record 019).
