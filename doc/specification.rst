@@ -1254,6 +1254,17 @@ in the first cycle after it, a wake abort and a quiesce timeout setting
 nothing, and the version in ID. The bench has twelve runs at most, so the
 scenario joins an existing run.
 
+Version 3's bench is release 2.0's with ``eco/tb.patch``, and its model and
+case files come from ``eco/model.patch``. Its outcome scenario compares
+STATUS[63:48] at every step, so a wake abort and a quiesce timeout on each core
+now set a bit. The edge-by-edge trial of the clear runs with a wake abort as
+well as with a test end, a quiesce timeout is dropped with the event queue
+full, and each reset alone is followed by a STATUS read in the first cycle
+after it. The ``sched``, ``hung`` and ``wake`` runs check the flags their
+events leave. Fourteen faults planted in the patched RTL each fail this bench
+(``signoff/ist_top_eco_faults.toml``), and sign-off runs it on the change's
+netlist too.
+
 RTL assertions hold that the fetch reads at most one bank per cycle, never
 reads and writes a bank in the same cycle, and enables no bank while it is
 idle with no load pending. Others hold that the scheduler raises one event per
