@@ -55,9 +55,9 @@ Make targets
    * - Target
      - Result
    * - ``make ci``
-     - the checks of every landing, through ``.ci/run`` (5 minutes 51 seconds
-       on three threads from a fresh clone of commit 1364bfa with an empty
-       HOME)
+     - the checks of every landing, through ``.ci/run`` (7 minutes 7 seconds
+       on three threads from a fresh clone of commit 41bc08a with an empty
+       HOME, beside a sign-off run on seven threads; 6 passed, 0 failed)
    * - ``make signoff``
      - every result from a clean checkout, the sign-off of both grades and the
        project's checks on the final database
