@@ -209,6 +209,22 @@ and checks on commit f16ec64's tree.
      - 0.554% and 0.592%
      - 0.554% and 0.592%
 
+The kit's extra DRC decks
+-------------------------
+
+``make drc-extra`` (its script, five-hour limit, two decks at once on two threads each) ran on the change's hand-off
+GDS, ``build/change/handoff/ist_top.gds``. Every deck finished in 5,230 s, with the same markers as on release 2.0's
+GDS (record 020)::
+
+    deck density: finished, 37 markers (AFil.g 1, M1.j 1, M2.j 1, M2Fil.h 9, M3.j 1, M4.j 1, M5.j 1, M5Fil.h 20,
+    TM1.c 1, TM2.c 1)
+    deck offgrid: finished, 9728 markers (metal1_pin_Offgrid 9728)
+    deck sg13g2_maximal: finished, 0 markers
+    result: every deck finished, 9765 markers in 5230 s
+
+The density markers are the missing metal fill and the off-grid ones the pin boxes inside the kit's SRAM views, as
+before. The other 37 decks found nothing.
+
 Not checked
 -----------
 

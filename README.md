@@ -59,7 +59,7 @@ Figures are release 2.1's, from the sign-off and checks of the change's database
 | Scan chains | 16, none ending on a synchronizer | 16 (611 to 615 on clk_core, 703 on clk_fabric), all shift | same | change-scan-shift, change-check-chains |
 | Control outputs after reset, four states | none unknown | none unknown (RTL and netlist) | same | change-xprop-reset |
 | Hand-off views | each read back | abstract, three timing models, 16 chains, three SPEFs, six mode SDCs and the spare list with its used cells match the layout | same | change-check-* |
-| The kit's extra DRC decks (not part of sign-off) | - | see runs/021 | same GDS | change-drc-extra |
+| The kit's extra DRC decks (not part of sign-off) | - | 39 of 39 decks finished in 5,230 s: density 37 (no metal fill), offgrid 9,728 (inside the SRAM macro views), the other 37 decks 0, sg13g2_maximal among them | same GDS | drc-extra, runs/021 |
 
 Power figures include SRAM power only where stated, and that part is an estimate from the SRAM models. The split of each window by kind of cell and by unit is in runs/019 and in the *Pitlochry-IST Integration Notes*, section Power and enables.
 
