@@ -154,6 +154,38 @@ The layer comparison lists ``Metal2.drawing 10/0, Via1.drawing 19/0, Via2.drawin
 Via3.drawing 49/0, Metal4.drawing 50/0, Via4.drawing 66/0, Metal5.drawing 67/0`` as the layers that differ, with
 no instance moved, added or removed, and every base and grid layer the same.
 
+The release run
+---------------
+
+A fresh clone of commit f16ec64, beside the lock and with an empty build folder, ran
+``make signoff SIGNOFF_FLAGS=--release THREADS=7`` from 00:04 to 02:00 on 2026-12-22. It rebuilt release 2.0's
+layout and hand-off views, the version 3 sources, their synthesis, the change on release 2.0's database and the
+change's views, ran the four sign-off configurations with the release bars and then every check of the project on
+both databases::
+
+    SIGNOFF PASS ist_top: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS ist_top_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ist_top_eco: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS ist_top_eco_133: 32 passed; not applicable: rebuilt, levels
+    sign-off of release 2.0 and of the version 3 change at both grades and every check of the project passed
+
+Some lines of the change's checks::
+
+    layers that differ: Metal2.drawing 10/0, Via1.drawing 19/0, Via2.drawing 29/0, Metal3.drawing 30/0, ...
+    utilization 56.0% (scan-inserted cell area 971664 um2, of which used spares 622 um2)
+    used spares: 38, of which 4 flops on the chains (spare_30_flop0 on 8, spare_30_flop1 on 8, ...)
+    share 97.3% (target 90%)
+    hold report: 1090 hold buffers (12567 um2) on 1060 paths, ... worst hold slack +0.052 ns at fast
+    scan shift passed: every chain delivers its data after exactly its length, no domain reset
+    no control output unknown after reset
+    power ratios met
+
+The run's final DEFs of release 2.0 and of the change are byte for byte those of the build on which the figures
+above and the ``--record`` runs were made, and the layer comparison finds no layer that differs between the two
+builds' GDS files of the change, so the extra DRC decks' record holds for the release GDS. Each sign-off's record
+check confirmed the figures of ``runs/signoff.csv``. Release 2.1 is commit f16ec64. The commits after it add only
+this record, the README and other documents.
+
 Against release 2.0
 -------------------
 

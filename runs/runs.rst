@@ -38,6 +38,7 @@ Record  Commit    Stage reached            WNS (ns)    TNS    Hold (ns)       Ov
 021     54aade3   change, trial 3          +0.275 (e)  0      +0.053 (e)      -               0 (router)   1.053 mm2
 021     9d7d884   change sign-off, FAIL    >= 0        0      >= 0            -               0            1.053 mm2
 021     f16ec64   change sign-off, PASS    +0.246      0      +0.052          -               0            1.053 mm2
+021     f16ec64   release 2.1, PASS        +0.246      0      +0.052          -               0            1.053 mm2
 ======  ========  =======================  ==========  =====  ==============  ==============  ===========  ===========
 
 Record 003's area is the synthesized cell area at twelve descriptors, before scan; the others are after
@@ -58,8 +59,9 @@ Record 021's rows are the version 3 change on release 2.0's database. Its trials
 database with the scripts of the commits named and the changes that the record gives, and slack marked (e) is the
 change script's own on its extraction; the cell area is release 2.0's, since the change adds no cell. Its fourth row
 is the first sign-off of the change at 120 MHz, which failed the frozen base layers on an antenna diode, and its last
-row the sign-off of both configurations of the change (ist_top_eco at 8.333 ns: setup +1.079 ns).
+two rows are the sign-off of both configurations of the change (ist_top_eco at 8.333 ns: setup +1.079 ns) and the release
+run of all four configurations.
 
 The release rows give the commit that each release run was made from. The releases themselves are commits
-2d58b5d (release 1.0), c2433d4 (release 1.1), f9bd552 (release 1.2) and a484f2e (release 2.0), tagged
-``v1.0``, ``v1.1``, ``v1.2`` and ``v2.0`` where tags are present.
+2d58b5d (release 1.0), c2433d4 (release 1.1), f9bd552 (release 1.2), a484f2e (release 2.0) and f16ec64
+(release 2.1), tagged ``v1.0``, ``v1.1``, ``v1.2``, ``v2.0`` and ``v2.1`` where tags are present.

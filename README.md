@@ -30,7 +30,7 @@ Still open (runs/019 and runs/021):
 
 ## Targets and results
 
-Figures are release 2.1's, from the sign-off and checks of the change's database (runs/021, commit f16ec64), unless the last column names another run. Release 2.0's own figures are in runs/020.
+Figures are release 2.1's, from the release run of commit f16ec64 (runs/021), which passed all four sign-offs with the release bars and every check of the project in 1 hour 56 minutes on seven threads, unless the last column names another run. Release 2.0's own figures are in runs/020.
 
 | Target | Limit or aim | 120 MHz part | 133 MHz part | Check |
 |---|---|---|---|---|
