@@ -17,7 +17,7 @@ Closed in release 2.1:
 - only the masks of Metal2 to Metal5 and Via1 to Via4 differ from release 2.0's, by the layer comparison of the two GDS files
 - the four new flops on chain 8 beside the version 2 flags (615 flops, below the 703 of the clk_fabric chain), each behind a spare clock gate
 - the patched bench's checks of every case of the field, and 14 faults planted in the patched RTL, each failing it
-- the second surviving mutant of release 2.0's review (bank 0's gate held open) now fails the project's SRAM enable check, which sign-off's bench cannot hold
+- the surviving mutant that holds bank 0's clock gate open now fails the project's SRAM enable check, which sign-off's bench cannot hold
 - every target of the specification at both grades, as in release 2.0
 
 Still open (runs/019 and runs/021):
