@@ -282,6 +282,9 @@ SIGNOFF_CHECKS = check-floorplan test-check-floorplan gating-share test-gating-s
 # The metal-only change of release 2.1 on the final database
 include eco/change.mk
 
+# The block's own fill on release 2.1's database, release 2.2
+include eco/fill.mk
+
 # Scan shift, reset, SRAM enables and power ratio, each with the test that shows it failing on a planted fault
 ifneq ($(wildcard scripts/checks.mk),)
 SIGNOFF_CHECKS += scan-shift test-scan-shift xprop-reset test-xprop-reset enable-counts test-enable-counts \
@@ -289,25 +292,34 @@ SIGNOFF_CHECKS += scan-shift test-scan-shift xprop-reset test-xprop-reset enable
 endif
 
 # SIGNOFF_FLAGS passes --record, which renews runs/signoff.csv, or --release, which applies the release bars.
-# The sign-off command stays on a line of its own, so that make -n prints it and does not run it.
-.PHONY: signoff
-signoff: $(RESULTS)/final.def handoff $(FLOW_BUILD)/routed.png $(GRADE_DESIGN) change-inputs
-	@rm -f $(FLOW_BUILD)/signoff.failed build/signoff_checks.txt
+# SIGNOFF_JOBS sign-offs run side by side, each on THREADS threads and with its own log; --record runs them one at
+# a time, because every run of it rewrites runs/signoff.csv. The sign-off command stays on a line of its own, so
+# that make -n prints it and does not run it.
+SIGNOFF_LEVELS = ist_top ist_top_133 ist_top_eco ist_top_eco_133 ist_top_fill ist_top_fill_133
+SIGNOFF_JOBS ?= 1
+SIGNOFF_LOGS = build/signoff_logs
+
+.PHONY: signoff signoff-levels $(addprefix signoff-level-,$(SIGNOFF_LEVELS))
+signoff: $(RESULTS)/final.def handoff $(FLOW_BUILD)/routed.png $(GRADE_DESIGN) change-inputs fill-inputs
+	@rm -rf $(FLOW_BUILD)/signoff.failed build/signoff_checks.txt $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS)
 	git rev-parse --short HEAD > build/signoff_commit.txt; git status --porcelain --untracked-files=no >> build/signoff_commit.txt
-	signoff run signoff/ist_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(FLOW_BUILD)/signoff.log; \
-	  [ $${PIPESTATUS[0]} -eq 0 ] || touch $(FLOW_BUILD)/signoff.failed
-	signoff run signoff/ist_top_133.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(FLOW_BUILD)/signoff_133.log; \
-	  [ $${PIPESTATUS[0]} -eq 0 ] || touch $(FLOW_BUILD)/signoff.failed
-	signoff run signoff/ist_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(CHANGE_BUILD)/signoff.log; \
-	  [ $${PIPESTATUS[0]} -eq 0 ] || touch $(FLOW_BUILD)/signoff.failed
-	signoff run signoff/ist_top_eco_133.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(CHANGE_BUILD)/signoff_133.log; \
-	  [ $${PIPESTATUS[0]} -eq 0 ] || touch $(FLOW_BUILD)/signoff.failed
-	@for check in $(SIGNOFF_CHECKS) $(filter-out $(SIGNOFF_CHECKS),$(CHANGE_SIGNOFF_CHECKS)); do \
+	$(MAKE) --no-print-directory -j $(if $(findstring --record,$(SIGNOFF_FLAGS)),1,$(SIGNOFF_JOBS)) signoff-levels
+	@for level in $(SIGNOFF_LEVELS); do tail -n 1 $(SIGNOFF_LOGS)/$$level.log; done
+	@for check in $(SIGNOFF_CHECKS) $(filter-out $(SIGNOFF_CHECKS),$(CHANGE_SIGNOFF_CHECKS) $(FILL_SIGNOFF_CHECKS)); do \
 	  { echo "==== $$check"; $(MAKE) --no-print-directory CHECK_STAGE=final $$check 2>&1 \
 	    || { echo "$$check failed"; touch $(FLOW_BUILD)/signoff.failed; }; } | tee -a build/signoff_checks.txt; \
 	done
 	@if [ -e $(FLOW_BUILD)/signoff.failed ]; then echo "sign-off or a check of the project failed"; exit 1; fi
-	@echo "sign-off of release 2.0 and of the version 3 change at both grades and every check of the project passed"
+	@echo "sign-off of releases 2.0, 2.1 and 2.2 at both grades and every check of the project passed"
+
+signoff-levels: $(addprefix signoff-level-,$(SIGNOFF_LEVELS))
+
+$(addprefix signoff-level-,$(SIGNOFF_LEVELS)): signoff-level-%:
+	@echo "sign-off of $* started at $$(date -u +%H:%M:%S)"
+	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$*.log 2>&1 \
+	  || touch $(FLOW_BUILD)/signoff.failed
+	@echo "sign-off of $* ended at $$(date -u +%H:%M:%S): $$(tail -n 1 $(SIGNOFF_LOGS)/$*.log)"
 
 # ---------------------------------------------------------------- checks of the placed design
 PLACED_ODB = $(LAYOUT_RESULTS)/3_6_place_repair_timing.odb
@@ -488,6 +500,8 @@ ci:
 	$(MAKE) function
 	$(MAKE) function-133
 	$(MAKE) change-function
+	$(MAKE) fill-function
+	$(MAKE) test-fill-cases fill-extraction-case
 	$(MAKE) ci-flow
-	@echo "ci: model tests, the document check, sign-off function checks of both grades of release 2.0 and of the version 3 change, and the flow through placement passed"
-	@echo "6 passed, 0 failed"
+	@echo "ci: model tests, the document check, sign-off function checks of both grades of releases 2.0, 2.1 and 2.2, the fill stage's small cases and the flow through placement passed"
+	@echo "8 passed, 0 failed"

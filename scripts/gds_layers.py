@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Compares the GDS of a metal-only change with its base layer by layer, and fails unless only signal metal and vias differ."""
+"""Compares a GDS with its base layer by layer: for a metal-only change only signal metal and vias may differ, and for
+a filled view only fill and the fill keep-out markers may be added."""
 
 import argparse
 import collections
@@ -12,6 +13,8 @@ from pathlib import Path
 import klayout.db as db
 
 SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4")
+FILL_PURPOSES = ("filler",)
+FILL_MARKERS = ("Activ.nofill", "GatPoly.nofill", "NoMetFiller.drawing")
 SHOWN = 20
 
 
@@ -115,7 +118,9 @@ def main():
     kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp"
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("base", help="GDS of the released layout")
-    parser.add_argument("change", help="GDS of the metal-only change")
+    parser.add_argument("change", help="GDS of the metal-only change or of the filled view")
+    parser.add_argument("--fill", action="store_true",
+                        help="a filled view: only fill shapes and keep-out markers may be added, and nothing removed")
     parser.add_argument("--report", required=True, help="file for the table")
     parser.add_argument("--layers", default=str(kit), help="the kit's KLayout layer properties")
     parser.add_argument("--threads", type=int, default=2)
@@ -187,7 +192,10 @@ def main():
     for number, datatype in pairs:
         name = names.get((number, datatype), "unknown")
         gds = f"{number}/{datatype}"
-        allowed = number in signal_numbers
+        if args.fill:
+            allowed = name.split(".")[-1] in FILL_PURPOSES or name in FILL_MARKERS
+        else:
+            allowed = number in signal_numbers
         try:
             base_region = db.Region(base_top.begin_shapes_rec(base.layer(number, datatype)), store)
             change_region = db.Region(change_top.begin_shapes_rec(change.layer(number, datatype)), store)
@@ -208,8 +216,15 @@ def main():
         label_change = sum((change_labels - base_labels).values())
 
         same = difference.is_empty() and label_base == 0 and label_change == 0
+        # Fill only adds, so a polygon or label that the filled view lost is a fault on any layer
+        removed = args.fill and (not only_base.is_empty() or label_base)
         if same:
             result = "same"
+        elif allowed and removed:
+            result = "LOST SHAPES"
+            differ.append(f"{name} {gds}")
+            faults.append(f"FAIL {name} {gds} lost {only_base.count()} polygons ({micron_area(only_base, dbu):.3f} um2) "
+                          f"and {label_base} labels of the base")
         elif allowed:
             result = "differs, allowed"
             differ.append(f"{name} {gds}")

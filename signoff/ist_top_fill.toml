@@ -1,0 +1,19 @@
+# Release 2.2, release 2.1 with the block's own fill: the 120 MHz part
+include = ["signoff/ist_top_fill.limits.toml", "signoff/ist_top_common.toml", "signoff/ist_top_fill_common.toml",
+           "signoff/ist_top_eco_faults.toml"]
+design = "build/change/src/design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { GRADE = "120" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { GRADE = "120" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+vars = { GRADE = "120" }
