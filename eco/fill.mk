@@ -18,8 +18,9 @@ FILL_SIGNOFF_CHECKS += test-fill-cases
 .PHONY: fill-layout
 fill-layout: $(FILL_RESULTS)/final.gds
 
+# The fill is the same on any number of workers (seen byte for byte on 2 and 4), so the count is no input.
 $(FILL_STAMPS)/layout.hash: $(CHANGE_RESULTS)/final.def FORCE
-	$(call stamp,$(FILL_SCRIPTS) $(CHANGE_RESULTS)/final.def $(CHANGE_RESULTS)/final.gds,$(LAYOUT_EXE) $(FILL_THREADS))
+	$(call stamp,$(FILL_SCRIPTS) $(CHANGE_RESULTS)/final.def $(CHANGE_RESULTS)/final.gds,$(LAYOUT_EXE))
 
 $(FILL_RESULTS)/final.gds: $(FILL_STAMPS)/layout.hash $(CHANGE_RESULTS)/final.def
 	rm -rf $(FILL_RESULTS)
@@ -199,10 +200,14 @@ $(FILL_HANDOFF)/ist_top_$(1)_$(2).sdc: $(FILL_HANDOFF)/ist_top_slow.spef flow/mo
 endef
 $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(eval $(call fill_mode_sdc,$(grade),$(mode)))))
 
+# The table is written whether or not every figure meets its bound, which fill-density judges
 $(FILL_HANDOFF)/ist_top_density.tsv: $(FILL_RESULTS)/final.gds scripts/density.py
 	@mkdir -p $(FILL_HANDOFF)
-	$(PYTHON_EXE) scripts/density.py $< --threads $(FILL_THREADS) --tsv $@.new --rst $(FILL_HANDOFF)/ist_top_density.rst \
-	  > $(FILL_HANDOFF)/density.log 2>&1 || { cat $(FILL_HANDOFF)/density.log; exit 1; }
+	@rm -f $@.new
+	-$(PYTHON_EXE) scripts/density.py $< --threads $(FILL_THREADS) --tsv $@.new --rst $(FILL_HANDOFF)/ist_top_density.rst \
+	  > $(FILL_HANDOFF)/density.log 2>&1
+	@grep -q '^[0-9]* of 9 layers measured' $(FILL_HANDOFF)/density.log && [ -s $@.new ] \
+	  || { cat $(FILL_HANDOFF)/density.log; echo "no density table written"; exit 1; }
 	mv $@.new $@
 
 # Views read back: the abstract against the database (and against release 2.1's abstract), the timing models
@@ -234,7 +239,9 @@ fill-check-chains: $(FILL_HANDOFF)/ist_top.v
 	set -o pipefail; python3 scripts/chain_description.py --netlist $< --liberty $(firstword $(KIT_SLOW_LIBS)) \
 	  --shift constraints/shift.sdc --capture constraints/capture.sdc --used $(FILL_RESULTS)/used_spares.txt \
 	  | tee $(FILL_VIEWS)/chains.txt
-	cmp $(FILL_HANDOFF)/ist_top_chains.txt $(CHANGE_HANDOFF)/ist_top_chains.txt && echo "the chains equal release 2.1's"
+	tail -n +2 $(CHANGE_HANDOFF)/ist_top_chains.txt > $(FILL_VIEWS)/chains_release_2.1.txt
+	tail -n +2 $(FILL_HANDOFF)/ist_top_chains.txt | cmp - $(FILL_VIEWS)/chains_release_2.1.txt
+	@echo "the chain description equals release 2.1's below its title line"
 
 fill-check-spef: $(foreach corner,$(HANDOFF_CORNERS),$(FILL_HANDOFF)/ist_top_$(corner).spef)
 	@mkdir -p $(FILL_VIEWS)

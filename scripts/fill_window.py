@@ -9,12 +9,10 @@ import klayout.lay as lay
 
 # (layer, datatype, colour, label)
 SHOWN = [
-    (50, 0, 0xc8c8c8, "Metal4 drawn"),
-    (67, 0, 0x9a9a9a, "Metal5 drawn"),
+    (30, 0, 0xb4b4b4, "Metal3 drawn"),
+    (67, 22, 0xffbb78, "Metal5 fill"),
+    (30, 22, 0x1f77b4, "Metal3 fill"),
     (1, 22, 0x2ca02c, "Activ fill"),
-    (50, 22, 0x1f77b4, "Metal4 fill"),
-    (67, 22, 0xff7f0e, "Metal5 fill"),
-    (126, 22, 0xd62728, "TopMetal1 fill"),
 ]
 
 
