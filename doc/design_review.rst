@@ -682,3 +682,75 @@ release database.
        scheduler's event registers, whose decode group 22 serves from 174 um,
        and the counts are those of the twelve groups within reach.
      - none needed, a fault of the text
+
+Release 2.2
+===========
+
+Release 2.2 adds the block's own fill to release 2.1's GDS. Its plan was read
+by a reviewer with no part in it, with the requirements, the plan and the
+kit's rule decks, fill generators and views at hand, who worked cases through
+it and gave R36 to R40. Each was fixed in the plan before the fill stage was
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R36
+     - A GatPoly no-fill marker over the whole 2132.16 x 1651.86 um outline
+       breaks the kit's rule GFil.i, which allows no GatPoly no-fill shape
+       over 400 x 400 um, so every filled level would fail DRC.
+     - serious
+     - The Activ and GatPoly no-fill markers are drawn in 30 tiles of at
+       most 400 x 400 um with 1 um between them. NoMetFiller, which has no
+       size rule, covers the outline.
+     - sign-off's DRC on the filled GDS of both grades (record 023)
+   * - R37
+     - Swapping filler cells for decaps gains only 0.3 to 0.5 points of
+       Activ, changes release 2.0's cells and base layers, and can break
+       M1.b. The filler cells' tap Activ had been left out of the estimate
+       (32.6% of the die against 35%).
+     - serious
+     - No cell is swapped. The unfilled figure is measured first (32.89%),
+       and the halos get two columns of squares at the rule's minimum
+       spacing, which give 0.1161 mm2 and close the gap. base_layers is
+       frozen.
+     - the density table before and after fill (records 022 and 023),
+       sign-off's density deck, frozen base_layers
+   * - R38
+     - Fill at the kit's minimum spacing adds about a fifth to a wire's
+       capacitance, so 2.8 to 5.5 mm of such wire on one path would spend
+       the 133 MHz grade's +0.246 ns.
+     - moderate
+     - Metal fill keeps 1.5 um from drawn metal, and 0.45 um only in a
+       closer pass where a layer's global figure needs it. Clock and bank
+       read nets always keep 1.5 um.
+     - ``fill-timing`` at both grades with the fill as grounded metal, with
+       the capacitance added per net and the bank reads before and after
+       (record 023)
+   * - R39
+     - Grounded fill gives every net its largest delay, which raises the
+       hold slack of data paths, so it is no bound for hold against a margin
+       of +0.052 ns.
+     - moderate
+     - Setup is judged with grounded fill. Hold is judged on the slack with
+       no fill less the rise of the capture clock's arrival that the grounded
+       fill gives at each endpoint, and also with no fill.
+     - ``fill-timing`` (hold bound and no-fill hold at both grades) and
+       ``test-fill-timing``
+   * - R40
+     - The deck steps its 800 um windows from the block's origin, so a 20%
+       band between two 40% regions reads 25.0% there and passes, while a
+       chip window lying on the band reads 20%.
+     - moderate
+     - ``scripts/density.py`` also steps every layer's windows by 100 um
+       and holds each to at least 27%. The integration notes give the worst
+       window per layer.
+     - ``fill-density``, and ``test-fill-density`` with a sparse band
+       planted in TopMetal2
+

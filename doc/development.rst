@@ -24,6 +24,10 @@ pytest and docutils. It runs these checks:
 * the version 3 sources patched from ``eco/``, the patched model's tests, and
   the lock, design and bench checks of both configurations of the change with
   the patched bench
+* the lock, design and bench checks of both filled configurations of release
+  2.2, the fill stage and its checks on a small generated layout
+  (``test-fill-cases``), and the small extraction case that decides where the
+  fill goes (``fill-extraction-case``)
 * the flow through placement against the 7.5 ns constraints, with its checks:
   the constraints of every mode of both grades, macro legality and supplies,
   equivalence of the placed netlist with the RTL, the early sign-off of the
@@ -32,13 +36,17 @@ pytest and docutils. It runs these checks:
 
 ``make signoff`` rebuilds every result from a clean checkout. It builds
 release 2.0's layout to GDS and its hand-off views, then the version 3 change
-on that database with its own views, runs the four sign-off configurations
-(release 2.0 and the change, each at both grades) and every check of the
-project on both databases. The change needs the routed database, so it runs
-in ``make signoff`` and not in CI. The checks' output is gathered in
+on that database with its own views, then the fill of release 2.2 on the
+change's database with its views, runs the six sign-off configurations
+(release 2.0, the change and the filled view, each at both grades) and every
+check of the project on the three databases. ``SIGNOFF_JOBS`` runs that many
+sign-offs side by side, each on ``THREADS`` threads with its log in
+``build/signoff_logs/``. The change and the fill need the routed database, so
+they run in ``make signoff`` and not in CI. The checks' output is gathered in
 ``build/signoff_checks.txt``, and the target fails if any of them fails. ``make signoff SIGNOFF_FLAGS=--record`` also renews
-``runs/signoff.csv``, and ``SIGNOFF_FLAGS=--release`` applies the release bars
-to all four configurations.
+``runs/signoff.csv`` (one sign-off at a time, whatever ``SIGNOFF_JOBS`` says),
+and ``SIGNOFF_FLAGS=--release`` applies the release bars to all six
+configurations.
 
 The installed ``signoff`` command is the project's sign-off. ``patch`` is
 needed for sign-off's planted faults. The notes in ``tools/`` give the
@@ -113,6 +121,34 @@ Make targets
        sources, named as release 2.0's with ``change-`` in front
    * - ``make change-picture``
      - the used spares over release 2.0's placement
+   * - ``make fill-layout``
+     - release 2.2's fill stage on the change's database: the database saved
+       as the stage's own and the filled GDS under ``build/fill/results/``
+   * - ``make fill-density``, ``test-fill-density``
+     - each layer's global density and 800 um windows at the deck's step and
+       at 100 um, and the check shown failing on a sparse TopMetal2 band
+   * - ``make fill-layer-compare``, ``test-fill-layer-compare``
+     - the filled GDS against release 2.1's (only fill and keep-out markers
+       added), and the comparison shown failing on a moved cell and on drawn
+       Metal3 and TopMetal1 rectangles
+   * - ``make fill-timing``, ``test-fill-timing``
+     - both grades in every mode and corner with the fill as grounded metal
+       and without it, the hold bound, the capacitance added per net, the
+       bank reads and the clock slew, and the report shown failing on planted
+       records
+   * - ``make fill-power-ratio``, ``fill-power-ratio-133``
+     - the power ratios and full-load power on the filled parasitics
+   * - ``make fill-handoff``, ``fill-inputs``
+     - release 2.2's views under ``build/fill/handoff/``, with the density
+       table, and all that its sign-off and checks read
+   * - ``make fill-check-abstract`` and the other ``fill-check-`` targets
+     - release 2.2's views read back
+   * - ``make fill-picture``, ``fill-drc-extra``
+     - one 800 um window of the filled layout, and the kit's DRC decks with
+       the extra rules on the filled GDS in the background
+   * - ``make fill-function``, ``test-fill-cases``, ``fill-extraction-case``
+     - the filled configurations' lock, design and bench checks, the fill
+       stage on a small generated layout, and the small extraction case
 
 Folders
 =======
@@ -144,13 +180,16 @@ Folders
        (``ist_top_layout.toml``), of the version 3 change at both grades
        (``ist_top_eco.toml``, ``ist_top_eco_133.toml``) with its layout,
        frozen table and goals (``ist_top_eco_common.toml``) and its planted
-       faults (``ist_top_eco_faults.toml``), the part all four share
-       (``ist_top_common.toml``), the specification's locked limits and the
-       pending list
+       faults (``ist_top_eco_faults.toml``), of the filled view at both grades
+       (``ist_top_fill.toml``, ``ist_top_fill_133.toml``) with its files,
+       frozen table and goals (``ist_top_fill_common.toml``), the part all six
+       share (``ist_top_common.toml``), the specification's locked limits and
+       the pending list
    * - ``eco/``
      - the version 3 change: the patches of the RTL, model, bench and case
        files, the faults planted in the patched RTL, the change script on the
-       routed database and its make fragments
+       routed database and its make fragments, and the make fragments of
+       release 2.2's fill
    * - ``doc/``
      - specification, interface, design review, integration notes and these
        notes

@@ -11,17 +11,19 @@ The ports and their behaviour are specified in the *Pitlochry-IST Interface*,
 and the derivation of the port budgets in the *Pitlochry-IST Specification*,
 section Budgets.
 
-These notes describe release 2.1, version 3 of the block, with the per-core
-test outcome flags (STATUS[55:48]), the abandoned-test flags (STATUS[59:56]),
-their clear in CONTROL[3] and version 3 in ID[15:8] (*Pitlochry-IST
-Interface*, section Test outcomes). Release 2.1 is release 2.0's layout with
-spare cells wired in by a metal-only change, so its cells, outline, pins, pin
-order, supply taps, macro placement and grid are release 2.0's, which were
-release 1.1's, and the block is a drop-in for the same SoC floorplan. One
-layout is sold at two speed grades, a 120 MHz part and a 133 MHz part, which
-differ only in the clk_core period and the constraints that follow from it.
-Sections Changes in release 2.1 and Changes in release 2.0 list what changes
-for the SoC.
+These notes describe release 2.2, the tapeout view of version 3 of the block,
+with the per-core test outcome flags (STATUS[55:48]), the abandoned-test flags
+(STATUS[59:56]), their clear in CONTROL[3] and version 3 in ID[15:8]
+(*Pitlochry-IST Interface*, section Test outcomes). Release 2.2 is release
+2.1's routed database with the block's own fill and fill keep-out markers in
+its GDS. Release 2.1 is release 2.0's layout with spare cells wired in by a
+metal-only change, so the cells, outline, pins, pin order, supply taps, macro
+placement and grid are release 2.0's, which were release 1.1's, and the block
+is a drop-in for the same SoC floorplan. One layout is sold at two speed
+grades, a 120 MHz part and a 133 MHz part, which differ only in the clk_core
+period and the constraints that follow from it. Sections Changes in release
+2.2, Changes in release 2.1 and Changes in release 2.0 list what changes for
+the SoC.
 
 Each release is named by its commit. The views of an earlier release are
 rebuilt from its commit, as the *Pitlochry-IST Development Notes*, section
@@ -35,6 +37,10 @@ with the same RTL, constraints and flow.
      - Commit
      - Release run made from
      - Tag, where present
+   * - 2.1
+     - f16ec64
+     - f16ec64
+     - ``v2.1``
    * - 2.0
      - a484f2e
      - fbf07a4
@@ -396,6 +402,15 @@ counted into every arc.
      - the spare cells, one line a cell with its group, instance, kit cell
        and lower left corner in microns
 
+Release 2.2's views come from ``make fill-handoff`` in ``build/fill/handoff/``
+with the same names. The GDS is the filled one, the parasitics and timing
+models count the fill as grounded metal, and ``ist_top_density.tsv`` (with
+``ist_top_density.rst``) adds each layer's global density and lowest and
+highest 800 um window at the deck's step and at 100 um. The checks below run
+on them too (``fill-check-abstract``, ``fill-check-timing-models``,
+``fill-check-chains``, ``fill-check-spef`` and ``fill-check-mode-sdc``), with
+the parasitics held to those that the project's timing with fill read.
+
 The abstract, the timing models, the chains of the netlist, the parasitics, the
 mode constraints and the spare list each have a check, and each check has a test that shows it failing on a
 planted fault. ``make check-views`` runs the
@@ -676,6 +691,78 @@ Release 1.2 drew 32.05 mW of standard-cell power at full load, 3.55 mW in idle
 3.74 mW and 11.86 mW of release 2.0 at 120 MHz. The split of the difference by
 cause was not measured.
 
+Changes in release 2.2
+======================
+
+Release 2.2 adds fill to release 2.1's GDS and changes nothing else: the
+database, netlist, cells, wiring, pins, pin order, outline, supply taps and
+grid are release 2.1's, which sign-off's frozen table and the layer comparison
+of the two GDS files show (record 023). For the SoC:
+
+* The block is filled. Floating fill lies on the kit's filler datatypes of
+  Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2, in the top cell
+  ``ist_top``. Activ and GatPoly fill lie only in the macro halos and outside
+  the rows. Metal1 to Metal4 carry no fill over the SRAMs. A strip of 2 um
+  along the outline holds no fill on any layer, so the SoC's own shapes can
+  abut the block.
+* The block carries the kit's fill keep-out markers: NoMetFiller (160/0) over
+  the whole outline, and Activ and GatPoly no-fill (1/23 and 5/23) in 30
+  tiles of at most 400 x 400 um with 1 um between them. The SoC's fill
+  generator must honour them and leave the block as signed off. Outside the
+  outline the SoC fills as it likes.
+* The densities that the block presents are in ``ist_top_density.tsv``. Every
+  800 um window of every layer meets the kit's bounds at the deck's own step,
+  and at a 100 um step every window but GatPoly's, which has no window rule,
+  holds at least 27%, so that a window of the SoC that falls between two steps
+  keeps the kit's 25%. The global Metal2 and Metal3 densities are below the
+  kit's 35%, and the SoC must make up the difference elsewhere on the die.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Layer
+       - Global
+       - Lowest and highest 800 um window (100 um step)
+     * - Activ
+       - 37.15%
+       - 36.19 to 38.41%
+     * - GatPoly
+       - 19.78%
+       - 18.59 to 20.40%
+     * - Metal1
+       - 39.18%
+       - 38.68 to 41.09%
+     * - Metal2
+       - 29.75%, 0.185 mm2 under 35%
+       - 27.84 to 37.69%
+     * - Metal3
+       - 32.51%, 0.088 mm2 under 35%
+       - 31.58 to 39.67%
+     * - Metal4
+       - 38.95%
+       - 37.04 to 47.70%
+     * - Metal5
+       - 37.47%
+       - 34.60 to 44.98%
+     * - TopMetal1
+       - 36.51%
+       - 35.72 to 36.92%
+     * - TopMetal2
+       - 33.13%
+       - 32.57 to 33.91%
+
+* Sign-off's extraction does not count fill, so the views count it
+  themselves. The parasitics ``ist_top_*.spef`` and the timing models
+  ``ist_top_*.lib`` of release 2.2 treat every metal fill shape as grounded
+  metal, which gives each net the largest capacitance that the floating fill
+  can add (3.61% more wire capacitance in all). Setup timed on them is a bound
+  from above. For hold, record 023 gives a bound that the fill cannot make
+  worse, +0.010 ns at the fast corner at both grades, beside +0.052 ns
+  without fill.
+* The abstract ``ist_top.lef``, the netlist ``ist_top.v`` and the chain
+  description equal release 2.1's. The mode constraints are read again on the
+  filled parasitics and keep release 2.1's clocks, budgets and case values.
+
 Changes in release 2.1
 ======================
 
@@ -727,6 +814,16 @@ grade's 7.5 ns and signed off as both parts. For the SoC:
 Open items
 ==========
 
+* The global Metal2 and Metal3 densities of release 2.2 are 29.75% and 32.51%
+  against the kit's 35%, so sign-off's density deck flags M2.j and M3.j and
+  release 2.2 is not signed off. The SRAMs take 42.3% of the die, and between
+  them release 2.1's wiring leaves room only for slivers of fill. Every window
+  passes (record 023).
+* The hold bound with fill is +0.010 ns at the fast corner at both grades. It
+  takes the fill's largest capacitance on the capture clock and none on the
+  data and launch clock, so the hold slack with the floating fill is at least
+  this. With grounded fill on every net the figure is +0.043 ns, and with no
+  fill +0.052 ns.
 * Global routing ends 410 tracks over its adjusted capacity, on gcell edges
   that all still have free tracks. Detailed routing clears it with no
   violation.

@@ -31,7 +31,9 @@ Release 2.0 builds version 2 from its RTL as one netlist and one layout, which
 is sold as a 120 MHz part and as a 133 MHz part (section Speed grades).
 Release 2.1 makes version 3, which adds the abandoned-test flags in
 STATUS[59:56], as a metal-only change of release 2.0's routed database
-(section Release 2.1). Every release rebuilds from its commit, which the
+(section Release 2.1). Release 2.2 is release 2.1 with the block's own fill,
+the tapeout view at both grades (section Release 2.2). Every release rebuilds
+from its commit, which the
 *Pitlochry-IST Development Notes* list. Where a size or layout figure below
 comes from release 1.1, the text says so and names its run.
 
@@ -637,6 +639,121 @@ the first new flop), with the worst slacks of the whole block at +0.245 ns
 setup and +0.052 ns hold (release 2.0: +0.275 ns and +0.053 ns). Spare buffers and inverters of the free groups are the only repair,
 and an antenna fault would be fixed by a layer jump, since no diode can be
 added.
+
+Release 2.2
+===========
+
+Release 2.1 has no fill, so its GDS falls below the kit's minimum densities and
+is no tapeout view. Release 2.2 is release 2.1's routed database with fill
+drawn by the block itself and signed off with the kit's density rules at both
+grades (``ist_top_fill`` at 120 MHz and ``ist_top_fill_133`` at 133 MHz).
+Function, netlist, cells, placement, wiring, pins and the grid stay as they
+are, and releases 2.0 and 2.1 stay the base that ``make signoff`` rebuilds and
+signs off as before.
+
+Where the fill goes
+-------------------
+
+Sign-off times the database after extracting it afresh. On a small case (a
+180 um Metal3 net with 5 x 2 um fill squares above and below it, record 022)
+that extraction gave the net 14.07 fF with no fill and the same 14.07 fF with
+the squares as fill of the database, but 26.19 fF with them as grounded metal
+0.42 um away and 15.80 fF at 1.5 um. It ignores fill that the database holds,
+so the fill is drawn into the GDS alone and the database is saved unchanged.
+The project then times the fill itself (section Timing with fill).
+
+The fill stage (``flow/fill_query.tcl`` and ``flow/fill.py``) works on any
+routed database of the block. The query finds the die, rows, macros and their
+halos, the clock nets, the bank read nets (macro DOUT to capture register) and
+the supply taps and edge straps, and the fill script draws floating shapes on
+the kit's filler datatypes in the design's top cell. No cell is added, removed
+or swapped.
+
+* Activ and GatPoly fill go only where there is no cell and no macro, which is
+  the macro halos and the area outside the rows. The halos get a denser legal
+  pattern, two columns of squares at the rule's minimum spacing.
+* Metal1 to Metal5 fill keeps 1.5 um from every drawn shape, and comes closer
+  only where a density figure needs it and the timing with fill allows it. The
+  clock nets and the bank read nets always keep 1.5 um.
+* Over the SRAMs, which carry their own Metal1 to Metal4, only Metal5,
+  TopMetal1 and TopMetal2 are filled, between the grid's stripes. TopMetal
+  fill stays off the supply taps and the edge straps.
+* A strip of about 2 um along the outline stays free of all fill, so that the
+  chip's own shapes can abut the block.
+
+The kit's keep-out markers go over the block, so that the chip's fill leaves
+the signed-off block as it is: NoMetFiller over the outline, and the Activ and
+GatPoly no-fill datatypes in tiles of at most 400 x 400 um with about 1 um
+between them, because the kit's rule GFil.i allows no larger GatPoly no-fill
+shape.
+
+Densities
+---------
+
+The targets are the kit's density rules inside the block: Activ 35 to 55%,
+GatPoly at least 15%, Metal1 to Metal5 35 to 60% and TopMetal1 and TopMetal2
+25 to 70% globally, and every 800 x 800 um window of the deck within its
+bounds (Activ 25 to 65%, Metal1 to Metal5 25 to 75%). The deck steps its
+windows by 400 um from the block's own origin, but the chip's windows fall at
+any offset, and a sparse band between two of the deck's windows can pass in
+the block and fail in the chip. So ``scripts/density.py`` also steps every
+layer's windows by 100 um and holds each to at least 27%, which keeps a window
+between two steps above 25%, and to at most the deck's maximum.
+
+Global Activ is the hard figure. The SRAMs, the logic cells and the filler
+cells' taps give about a third of the die, just under the 35% that the rule
+needs, and a 10 um halo holds only one column of the kit generator's 3.4 um
+squares. Two columns at the rule's minimum spacing fill about 60% of a halo
+ring. Records 022 and 023 give each layer's figure before and after fill.
+
+Metal2 and Metal3 cannot reach the global 35% under these rules. The SRAMs
+cover 42.3% of the die with their own Metal2 and Metal3 at 37.8% and 41.2%,
+and between them release 2.1's routing leaves mostly slivers too narrow for a
+1 um fill square with its gaps, so the area outside the macros reaches only
+23.8% and 26.2% with fill. Globally that is 29.75% and 32.51%, short by
+0.185 mm2 and 0.088 mm2 (record 023). Fill inside the macro views or looser
+routing would close it, and the plan allows neither. The global rules count
+the whole chip and every window meets its bound, so the SoC can make up the
+difference elsewhere, and the two rules stand in the pending list.
+
+Timing with fill
+----------------
+
+Floating fill adds capacitance that lies between none and that of grounded
+metal in the same place, so the project's check (``scripts/fill_timing.py``)
+extracts the layout twice with sign-off's rules and corner scaling, once
+without fill and once with every metal fill shape as a shape of the ground
+net, and times both grades in every mode.
+
+* Setup is judged at the slow corner with the grounded fill, which bounds it
+  from above.
+* Grounded fill slows the data too, so it is no bound for hold. Hold is judged
+  on the slack with no fill less the rise in the capture clock's arrival that
+  the grounded fill gives at each endpoint, with the data and the launch clock
+  taken with no fill. A capture clock that arrives earlier with fill counts as
+  unchanged. Hold with no fill is given beside it.
+* The bank reads, which rely on the macro clock's early offset, and the clock
+  slew at the typical corner are given before and after, with the capacitance
+  that the fill adds per net.
+
+Power is measured again on the grounded-fill parasitics. The grid does not
+change and the fill floats, so the IR drop scales with the power, and the
+figure at the filled power is release 2.1's sign-off drop scaled by the power
+ratio (an estimate).
+
+If the timing with fill failed, the fix would be in the fill (wider gaps beside
+the failing nets), never in release 2.1's cells or wiring.
+
+Sign-off of the filled view
+---------------------------
+
+Each filled configuration keeps netlist, placement, base layers, pins, pin
+order, outline, ports and the wiring of every layer frozen against release
+2.1's database, since the fill is in the GDS alone. The layer comparison
+(``scripts/gds_layers.py --fill``) finds only the filler datatypes and the
+keep-out markers added to release 2.1's GDS. DRC with the main and density
+decks, LVS with the fill, antennas and every other check run on the filled
+GDS of both grades, and ``make fill-drc-extra`` runs the kit's 39 decks on it.
 
 Floorplan and clocking
 ======================
