@@ -63,9 +63,10 @@ Make targets
    * - Target
      - Result
    * - ``make ci``
-     - the checks of every landing, through ``.ci/run`` (7 minutes 7 seconds
-       on three threads from a fresh clone of commit 41bc08a with an empty
-       HOME, beside a sign-off run on seven threads; 6 passed, 0 failed)
+     - the checks of every landing, through ``.ci/run`` (10 minutes 26
+       seconds on three threads from a fresh clone of commit b2ef00d with an
+       empty HOME, beside release 2.2's release run on twelve threads and the
+       kit's extra decks on four; 8 passed, 0 failed)
    * - ``make signoff``
      - every result from a clean checkout, the sign-off of both grades and the
        project's checks on the final database
@@ -249,12 +250,38 @@ carries no tags, so the commands below name commits.
      - f16ec64
      - 021
      - ``v2.1``
+   * - 2.2
+     - release 2.1 with the block's own fill, at both grades, not signed off
+       (global Metal2 and Metal3 density)
+     - b2ef00d
+     - b2ef00d
+     - 022 to 024
+     - ``v2.2``
 
 Each release rebuilds from a fresh clone with an empty build folder. For
 example, release 1.1 is rebuilt by::
 
     git checkout c2433d4
     make signoff
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1's routed database with the block's own fill in its
+GDS. ``make fill-layout`` saves release 2.1's database as the fill stage's own
+and draws the fill into a copy of release 2.1's GDS, and the filled view is
+signed off at both grades (``signoff/ist_top_fill.toml``,
+``signoff/ist_top_fill_133.toml``) with the kit's density rules and a
+``[frozen]`` table that holds the whole database to release 2.1's. Release
+2.1's and release 2.0's sources, scripts and flow are unchanged, so ``make
+signoff`` rebuilds both and signs them off as before. The global Metal2 and
+Metal3 densities stay below the kit's 35%, so the two density rules and the
+project's density check stand in ``signoff/pending`` and release 2.2 is not
+signed off. Records 022 and 023 give the measurement, the fill trials and the
+timing with fill, and record 024 the release run, which is repeated by::
+
+    git checkout b2ef00d
+    make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=2
 
 Release 2.1
 -----------

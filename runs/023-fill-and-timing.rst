@@ -141,7 +141,17 @@ Densities with the fill
      - 17,892
      - 0.9676
 
-The GDS grows from 81,572,144 to 100,393,328 bytes. One NoMetFiller box covers the outline, and 30 tiles of
+The GDS grows from 81,572,144 to 100,393,328 bytes.
+
+.. figure:: ../doc/fill_window.png
+   :alt: One 800 x 800 um window of the filled layout over the south ends of the bank columns
+   :width: 600
+
+   One 800 x 800 um window (x 666 to 1466 um, y 0 to 800 um) drawn by ``make fill-picture``: Metal3 drawn in
+   grey and its fill in blue, the Metal5 fill over the macros and the spine in orange, and the Activ fill of the
+   halos in green. The dense south strip leaves Metal3 almost no room, as the Metal2 and Metal3 figures show.
+
+One NoMetFiller box covers the outline, and 30 tiles of
 Activ and GatPoly no-fill each cover it in squares of at most 400 um with 1 um between them. GatPoly has no window
 rule in the deck and its fill goes only into the halos, so its windows are held to the global bound of 15% alone.
 The kit's density deck on the same fill (``run_drc.py --density_only``, 2 threads, 407 s) flagged only M2.j

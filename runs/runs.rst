@@ -39,6 +39,9 @@ Record  Commit    Stage reached            WNS (ns)    TNS    Hold (ns)       Ov
 021     9d7d884   change sign-off, FAIL    >= 0        0      >= 0            -               0            1.053 mm2
 021     f16ec64   change sign-off, PASS    +0.246      0      +0.052          -               0            1.053 mm2
 021     f16ec64   release 2.1, PASS        +0.246      0      +0.052          -               0            1.053 mm2
+023     7c6d1e6   fill timing, grounded    +0.101 (p)  0      +0.010 (p)      -               -            1.053 mm2
+023     7c6d1e6   fill sign-off, OPEN      +0.246      0      +0.052          -               2 (density)  1.053 mm2
+024     b2ef00d   release 2.2, FAIL        +0.246      0      +0.052          -               2 (density)  1.053 mm2
 ======  ========  =======================  ==========  =====  ==============  ==============  ===========  ===========
 
 Record 003's area is the synthesized cell area at twelve descriptors, before scan; the others are after
@@ -65,3 +68,8 @@ run of all four configurations.
 The release rows give the commit that each release run was made from. The releases themselves are commits
 2d58b5d (release 1.0), c2433d4 (release 1.1), f9bd552 (release 1.2), a484f2e (release 2.0) and f16ec64
 (release 2.1), tagged ``v1.0``, ``v1.1``, ``v1.2``, ``v2.0`` and ``v2.1`` where tags are present.
+
+Records 022 to 024 are release 2.2, the fill on release 2.1's database. Slack marked (p) is the project's timing with
+the fill as grounded metal (setup) and its hold bound; sign-off times the database, which holds no fill, so its slack
+is release 2.1's. The DRC column counts the two global density rules, M2.j and M3.j, which stand in the pending list.
+
