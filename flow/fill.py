@@ -26,6 +26,15 @@ GATPOLY_BLOCKERS = [((1, 0), 1.15), ((1, 20), 1.15), ((5, 0), 1.15), ((6, 0), 1.
 METAL_SHAPES = [(5.0, 5.0), (2.5, 2.5), (1.0, 5.0), (5.0, 1.0), (2.0, 2.0)]
 METAL_SPACE = 0.45
 
+# Fill that follows the free area: pieces at least FREE_WIDTH wide (MxFil.a1) inside a lattice of cuts METAL_SPACE wide
+# whose cells are at most FREE_PIECE across (MxFil.a2)
+FREE_WIDTH = 1.0
+FREE_PIECE = 5.0
+FREE_ROUNDS = 4
+FILL_SPACE_RULE = 0.42  # MxFil.b and MxFil.c
+WINDOW = 800.0
+WINDOW_TILE = 100.0
+
 # name, drawn, filler, over the macros
 METALS = [
     ("Metal1", (8, 0), (8, 22), False),
@@ -112,6 +121,112 @@ def fill_passes(candidate, sizes, space):
     return placed
 
 
+def opened(region, width):
+    """Morphological opening by a square of the given width: what no square of that width fits into goes"""
+    half = um(width / 2)
+    return region.sized(-half).sized(half).merged()
+
+
+def lattice(die, pitch, space):
+    """Cuts space wide on a square lattice of the given pitch over the die, from its lower left corner"""
+    cuts = db.Region()
+    step, width = um(pitch), um(space)
+    for x in range(die.left + step - width, die.right, step):
+        cuts.insert(db.Box(x, die.bottom, x + width, die.top))
+    for y in range(die.bottom + step - width, die.top, step):
+        cuts.insert(db.Box(die.left, y, die.right, y + width))
+    return cuts.merged()
+
+
+def rule_faults(fill, metal):
+    """Filler rule markers the fill would raise: width under 1 um (MxFil.a1), space under 0.42 um among fill (MxFil.b)
+    and to drawn metal (MxFil.c), all in the Euclidean metric as the kit's deck measures, and a piece over 5 um
+    across (MxFil.a2)"""
+    width = fill.width_check(um(FREE_WIDTH), False, db.Metrics.Euclidian, 90)
+    space = fill.space_check(um(FILL_SPACE_RULE), False, db.Metrics.Euclidian, 90)
+    near = metal & fill.sized(um(1.0))
+    separation = fill.separation_check(near, um(FILL_SPACE_RULE), False, db.Metrics.Euclidian, 90)
+    wide = fill.with_bbox_max(um(FREE_PIECE) + 1, None)
+    return width, space, separation, wide
+
+
+def free_pieces(area, die, metal, taken):
+    """Pieces of the free area: opened so that nothing under 1 um wide is left, cut by the lattice, opened again, and
+    split where a diagonal neck is narrower than 1 um; a piece that still raises a filler marker is dropped"""
+    pieces = opened(area, FREE_WIDTH)
+    pieces = opened(pieces - lattice(die, FREE_PIECE + METAL_SPACE, METAL_SPACE), FREE_WIDTH)
+    necks = 0
+    for _ in range(FREE_ROUNDS):
+        width = pieces.width_check(um(FREE_WIDTH), False, db.Metrics.Euclidian, 90)
+        if width.is_empty():
+            break
+        necks += width.count()
+        cut = db.Region()
+        for pair in width.each():
+            cut.insert(pair.bbox().enlarged(um(METAL_SPACE / 2) + GRID, um(METAL_SPACE / 2) + GRID))
+        pieces = opened(pieces - cut, FREE_WIDTH)
+    dropped = 0
+    faults = rule_faults(pieces + taken, metal)
+    for markers in faults:
+        if markers.is_empty():
+            continue
+        shapes = markers.polygons(GRID) if not isinstance(markers, db.Region) else markers
+        bad = pieces.interacting(shapes.sized(GRID))
+        dropped += bad.count()
+        pieces -= bad
+    pieces.merge()
+    return pieces, necks, dropped
+
+
+def tile_areas(region, boxes):
+    """Area of a region inside each tile box, counted once where polygons overlap"""
+    flat = region.merged()
+    flat.merged_semantics = False
+    return {key: flat.area(box) for key, box in boxes.items()}
+
+
+def thin_to_bounds(drawn_metal, fill, removable, die, max_window, max_global):
+    """Takes fill out, densest 100 um tile first, until every 800 um window at a 100 um step holds at most max_window
+    and the die at most max_global of drawn metal and fill; the closer pass's pieces go before the first pass's.
+    Returns the fill, the shapes taken out, the global figure and the highest window."""
+    tile = um(WINDOW_TILE)
+    span = int(round(WINDOW / WINDOW_TILE))
+    columns = max(1, -(-die.width() // tile))
+    rows = max(1, -(-die.height() // tile))
+    boxes = {(i, j): db.Box(die.left + i * tile, die.bottom + j * tile, min(die.left + (i + 1) * tile, die.right),
+                            min(die.bottom + (j + 1) * tile, die.top)) for i in range(columns) for j in range(rows)}
+    base = tile_areas(drawn_metal, boxes)
+    windows = []
+    for i in range(max(1, columns - span + 1)):
+        for j in range(max(1, rows - span + 1)):
+            keys = [(a, b) for a in range(i, min(i + span, columns)) for b in range(j, min(j + span, rows))]
+            windows.append((keys, sum(boxes[key].area() for key in keys)))
+    removed = 0
+    for _ in range(len(boxes) * 2 + 1):
+        added = tile_areas(fill, boxes)
+        tiles = {key: base[key] + added[key] for key in boxes}
+        over = [keys for keys, area in windows if sum(tiles[key] for key in keys) / area > max_window]
+        total = sum(tiles.values()) / die.area()
+        highest = max(sum(tiles[key] for key in keys) / area for keys, area in windows)
+        if not over and total <= max_global:
+            return fill, removed, total, highest
+        keys = sorted({key for window in over for key in window} if over else boxes,
+                      key=lambda key: (-tiles[key] / boxes[key].area(), key))
+        for key in keys:
+            box = db.Region(boxes[key])
+            taken = removable.interacting(box)
+            if taken.is_empty():
+                taken = fill.interacting(box)
+            if not taken.is_empty():
+                break
+        else:
+            raise SystemExit("FAIL the density stays over its bound with no fill left to take out")
+        removed += taken.count()
+        fill = fill - taken
+        removable = removable - taken
+    raise SystemExit("FAIL the density bound was not reached")
+
+
 class Design:
     """The routed layout and its keep-outs, read once and shared with the forked workers"""
 
@@ -171,12 +286,14 @@ def fill_feol(design):
         blocked += (design.drawn(layer, near) & near).sized(um(distance))
     gatpoly_area = feol - blocked - activ_fill.sized(um(0.5))
     gatpoly_fill = fill_passes(gatpoly_area, [(1.4, 1.4)], 0.85)
-    return [("Activ", (1, 22), activ_fill, activ_area.area(), None, 1),
-            ("GatPoly", (5, 22), gatpoly_fill, gatpoly_area.area(), None, 1)]
+    return [("Activ", (1, 22), activ_fill, {"free": activ_area.area(), "close_free": None, "passes": 1, "mode": "-"}),
+            ("GatPoly", (5, 22), gatpoly_fill, {"free": gatpoly_area.area(), "close_free": None, "passes": 1,
+                                                "mode": "-"})]
 
 
 def fill_metal(design, name):
-    """Metal1 to Metal5 at the full gap, and a closer pass if the global density stays short"""
+    """Metal1 to Metal5 at the full gap, and a closer pass if the global density stays short: tiles, or pieces that
+    follow the free area"""
     args = design.args
     _, layer, filler, over_macros = next(entry for entry in METALS if entry[0] == name)
     skip = () if over_macros else design.macro_cells
@@ -191,19 +308,29 @@ def fill_metal(design, name):
     store = db.DeepShapeStore()
     store.threads = 1
     index = design.layout.find_layer(*layer)
-    base = db.Region(design.top.begin_shapes_rec(index), store).merged().area()
+    everything = db.Region(design.top.begin_shapes_rec(index), store).merged()
+    base = everything.area()
     density = (base + fill.area()) / design.die.area()
-    close_free = None
-    passes = 1
+    stats = {"free": free, "close_free": None, "passes": 1, "necks": 0, "dropped": 0, "thinned": 0}
+    closer = db.Region()
     if density < METAL_MINIMUM + args.target_margin:
         area = design.inner - metal.sized(um(args.close_gap) + GRID) - fill.sized(um(METAL_SPACE) + GRID)
         area -= design.critical.get(name, db.Region()).sized(um(args.gap) + GRID)
         if not over_macros:
             area -= design.macro_views.sized(um(args.close_gap) + GRID)
-        close_free = area.area()
-        fill += fill_passes(area, METAL_SHAPES, METAL_SPACE)
-        passes = 2
-    return [(name, filler, fill, free, close_free, passes)]
+        stats["close_free"] = area.area()
+        if args.close_fill == "tiles" or name not in args.free_layers.split(","):
+            closer = fill_passes(area, METAL_SHAPES, METAL_SPACE)
+        else:
+            closer, stats["necks"], stats["dropped"] = free_pieces(area, design.die, metal, fill)
+        fill += closer
+        stats["passes"] = 2
+    fill, stats["thinned"], stats["global"], stats["window"] = thin_to_bounds(
+        everything, fill.merged(), closer, design.die, args.max_window / 100, args.max_global / 100)
+    stats["mode"] = "-"
+    if stats["passes"] == 2:
+        stats["mode"] = "free" if args.close_fill == "free" and name in args.free_layers.split(",") else "tiles"
+    return [(name, filler, fill, stats)]
 
 
 def fill_top_metal(design, name):
@@ -214,7 +341,7 @@ def fill_top_metal(design, name):
     area = design.inner - metal.sized(um(args.top_gap) + GRID)
     area -= design.straps.get(name, db.Region()).sized(um(args.strap_gap))
     fill = fill_passes(area, [(8.0, 8.0), (5.0, 5.0)], 3.1)
-    return [(name, filler, fill, area.area(), None, 1)]
+    return [(name, filler, fill, {"free": area.area(), "close_free": None, "passes": 1, "mode": "-"})]
 
 
 DESIGN = None
@@ -229,9 +356,16 @@ def run_job(job):
     else:
         results = fill_metal(DESIGN, job)
     boxes = []
-    for name, filler, fill, free, close_free, passes in results:
-        shapes = [(box.left, box.bottom, box.right, box.top) for box in (polygon.bbox() for polygon in fill.each())]
-        boxes.append((name, filler, shapes, fill.area(), free, close_free, passes))
+    for name, filler, fill, stats in results:
+        # Each shape as drawn: a rectangle as its corners, any other piece as its outline
+        shapes = []
+        for polygon in fill.each():
+            if polygon.is_box():
+                box = polygon.bbox()
+                shapes.append((box.left, box.bottom, box.right, box.top))
+            else:
+                shapes.append(tuple((point.x, point.y) for point in polygon.each_point_hull()))
+        boxes.append((name, filler, shapes, fill.area(), stats))
     return job, boxes, time.time() - begun
 
 
@@ -246,6 +380,13 @@ def main():
     parser.add_argument("--close-gap", type=float, default=0.45, help="gap of the closer pass (um)")
     parser.add_argument("--target-margin", type=float, default=0.02,
                         help="the closer pass runs where the first leaves the global density below minimum plus this")
+    parser.add_argument("--close-fill", choices=("free", "tiles"), default="free",
+                        help="the closer pass draws pieces that follow the free area, or the first pass's tiles")
+    parser.add_argument("--free-layers", default="Metal2,Metal3",
+                        help="layers whose closer pass follows the free area (those the tiles leave short of 35%%)")
+    parser.add_argument("--max-window", type=float, default=75.0,
+                        help="highest density of drawn metal and fill in any 800 um window at a 100 um step (%%)")
+    parser.add_argument("--max-global", type=float, default=60.0, help="highest global density of a metal (%%)")
     parser.add_argument("--top-gap", type=float, default=3.5, help="top metal fill to drawn top metal (um)")
     parser.add_argument("--strap-gap", type=float, default=5.0, help="top metal fill to supply taps and straps (um)")
     args = parser.parse_args()
@@ -269,17 +410,29 @@ def main():
     order = ["Activ", "GatPoly"] + [entry[0] for entry in METALS] + [entry[0] for entry in TOP_METALS]
     results = {}
     for job, boxes, seconds in finished:
-        for name, filler, shapes, area, free, close_free, passes in boxes:
-            results[name] = (filler, shapes, area, free, close_free, passes, seconds)
+        for name, filler, shapes, area, stats in boxes:
+            results[name] = (filler, shapes, area, stats, seconds)
     for name in order:
-        filler, shapes, area, free, close_free, passes, seconds = results[name]
+        filler, shapes, area, stats, seconds = results[name]
         target = top.shapes(layout.layer(*filler))
-        for left, bottom, right, upper in shapes:
-            target.insert(db.Box(left, bottom, right, upper))
+        polygons = 0
+        for shape in shapes:
+            if isinstance(shape[0], tuple):
+                target.insert(db.Polygon([db.Point(x, y) for x, y in shape]))
+                polygons += 1
+            else:
+                target.insert(db.Box(*shape))
+        close_free = stats["close_free"]
         close = "-" if close_free is None else f"{close_free * 1e-12:.4f} mm2 ({100 * close_free / die_area:.2f}%)"
+        extra = ""
+        if "thinned" in stats:
+            extra = (f"  mode {stats['mode']}  polygons {polygons}  necks {stats['necks']}  dropped {stats['dropped']}"
+                     f"  thinned {stats['thinned']}  global {100 * stats['global']:.2f}%  highest window "
+                     f"{100 * stats['window']:.2f}%")
+        free = stats["free"]
         lines.append(f"{name:10s} {len(shapes):7d} shapes {area * 1e-12:.4f} mm2 ({100 * area / die_area:5.2f}% of the "
                      f"die)  free {free * 1e-12:.4f} mm2 ({100 * free / die_area:5.2f}%)  closer pass free {close}  "
-                     f"passes {passes}  job {seconds:.0f} s")
+                     f"passes {stats['passes']}{extra}  job {seconds:.0f} s")
 
     # Keep-out markers: NoMetFiller over the outline, Activ and GatPoly no-fill in tiles
     top.shapes(layout.layer(*DIE_MARKERS["nometfiller"])).insert(die)
