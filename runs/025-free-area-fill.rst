@@ -17,12 +17,15 @@ release 2.1's GDS), on 2026-12-22:
 - Release 2.2's fill, redrawn by the committed ``flow/fill.py`` of commit b2ef00d on the same GDS and keep-outs (86 s).
 - ``scripts/fill_measure.py`` on release 2.1's GDS and keep-outs, with both filled GDSs (199 s).
 - ``make test-fill-cases``: passed, 10 s.
+- The kit's own density deck alone on the new filled GDS (its ``run_drc.py --density_only --density_thr=8``, 355 s):
+  all 37 density rules ran (AFil.g to AFil.g3, GFil.g, M1.j to M5.k, M1Fil.h to M5Fil.k, TM1.c to TM2.d, LBE.i,
+  Slt.i of every metal) and it reported no violation, so M2.j and M3.j pass on this GDS by the kit's count.
 
 Not run on the new fill: ``make fill-timing``, the power and IR figures, the hand-off views, the kit's decks
 (``make fill-drc-extra``) and both filled sign-offs. The first ``make fill-timing`` was started beside
 ``make fill-density`` with another thread count; both went back into the layout stages, collided there and stopped,
 so neither gave a figure. The density figures below are the stage's own count and the measurement script's; the
-kit's deck has not yet counted them.
+kit's density deck, run alone, passed the same GDS (above).
 
 Measurement (step 1)
 --------------------
@@ -106,8 +109,9 @@ Metal1, Metal4, Metal5, the top metals, Activ and GatPoly are unchanged from rel
 Open
 ----
 
-- The kit's deck has not yet counted the new fill (filled sign-offs, ``make fill-drc-extra``); M2.j and M3.j stay
-  pending until it has.
+- The kit's density deck alone passes the new fill, but neither filled sign-off nor ``make fill-drc-extra`` (the
+  filler width and space rules, MxFil.a1 to .c among them) has run on it; M2.j and M3.j stay pending until a sign-off
+  counts them.
 - Timing with the new fill is not measured. The fill at 0.45 um roughly doubles on Metal2 and Metal3, so the added
   capacitance will exceed release 2.2's +3.61%; the 133 MHz grade had +0.101 ns of setup with grounded fill.
 - The stage takes 11 min against 1.5 min, because the density bound's tile areas are counted by a clip per tile.

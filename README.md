@@ -8,7 +8,7 @@ The picture above is `build/flow/routed.png` of release 2.0's release run, drawn
 
 **Release 2.2** is the tapeout view of version 3 at both grades: release 2.1's routed database with the block's own fill in its GDS (`flow/fill_query.tcl`, `flow/fill.py`). Floating fill lies on the kit's filler datatypes of every layer from Activ to TopMetal2, Activ and GatPoly only in the macro halos and outside the rows, Metal1 to Metal4 never over the SRAMs, and the kit's keep-out markers cover the block so that the SoC's fill leaves it as it is. Sign-off's extraction ignores fill held by a database (runs/022), so the fill is in the GDS alone, the database, netlist, cells, wiring, pins and grid are release 2.1's, and the project times the fill itself with every fill shape as grounded metal. The filled view has a sign-off configuration at each grade (`signoff/ist_top_fill.toml`, `signoff/ist_top_fill_133.toml`) with the kit's density rules on, beside the four of releases 2.0 and 2.1, which `make signoff` rebuilds and runs as before.
 
-**Release 2.2 is not signed off.** The kit's density deck finds the global Metal2 and Metal3 densities at 29.75% and 32.51% against 35%. The SRAMs cover 42.3% of the die, and between them release 2.1's frozen routing leaves room only for slivers of fill, so release 2.2's fill, one method of fixed tiles on a lattice whose trials changed only the gap, stopped short by 0.185 mm2 of Metal2 and 0.088 mm2 of Metal3 (runs/023). A second fill method, with pieces cut from the free area, is in the fill stage since commit 9ab55eb and gives 35.66% (Metal2) and 36.67% (Metal3) by the stage's own count (runs/025); the kit's deck, the project's timing with fill and the filled sign-offs have not yet run on it, so the rules stay pending. Every 800 um window of every layer meets the kit's bounds, and the SoC can make up the global figure elsewhere on its die. The two rules and the project's density check stand in `signoff/pending`. Everything else of both filled configurations passes. `doc/fill_window.png` shows one 800 x 800 um window of the filled layout (x 666 to 1466 um, y 0 to 800 um, `make fill-picture`): Metal3 drawn in grey, its fill in blue, the Metal5 fill in orange and the Activ fill of the halos in green.
+**Release 2.2 is not signed off.** The kit's density deck finds the global Metal2 and Metal3 densities at 29.75% and 32.51% against 35%. The SRAMs cover 42.3% of the die, and between them release 2.1's frozen routing leaves room only for slivers of fill, so release 2.2's fill, one method of fixed tiles on a lattice whose trials changed only the gap, stopped short by 0.185 mm2 of Metal2 and 0.088 mm2 of Metal3 (runs/023). A second fill method, with pieces cut from the free area, is in the fill stage since commit 9ab55eb and gives 35.66% (Metal2) and 36.67% (Metal3) by the stage's own count (runs/025), and the kit's density deck run alone passes it; the project's timing with fill, the filler rules and the filled sign-offs have not yet run on it, so the rules stay pending. Every 800 um window of every layer meets the kit's bounds, and the SoC can make up the global figure elsewhere on its die. The two rules and the project's density check stand in `signoff/pending`. Everything else of both filled configurations passes. `doc/fill_window.png` shows one 800 x 800 um window of the filled layout (x 666 to 1466 um, y 0 to 800 um, `make fill-picture`): Metal3 drawn in grey, its fill in blue, the Metal5 fill in orange and the Activ fill of the halos in green.
 
 **Release 2.1** is version 3, which adds the abandoned-test flags in STATUS[59:56] and reads 3 in ID[15:8], made as a metal-only change of release 2.0's routed database (`eco/abandoned.tcl`) in 38 of its spare cells. **Release 2.0** is version 2, built from its RTL as one layout at the 133 MHz grade's 7.5 ns and signed off as the 120 MHz and the 133 MHz part, with release 1.1's outline, pins and macro placement and 42 groups of spare cells.
 
