@@ -2,6 +2,7 @@
 """Floating fill and the kit's keep-out markers in the routed GDS's top cell."""
 
 import argparse
+import bisect
 import csv
 import multiprocessing
 import sys
@@ -179,10 +180,30 @@ def free_pieces(area, die, metal, taken):
 
 
 def tile_areas(region, boxes):
-    """Area of a region inside each tile box, counted once where polygons overlap"""
-    flat = region.merged()
+    """Area of a region inside each tile box, counted once where polygons overlap. The tiles cover a rectangle without
+    gaps; the region is clipped to it and merged, so each polygon counts once, and only one that crosses a tile edge is
+    clipped again."""
+    xedges = sorted({box.left for box in boxes.values()} | {box.right for box in boxes.values()})
+    yedges = sorted({box.bottom for box in boxes.values()} | {box.top for box in boxes.values()})
+    flat = (region & db.Region(db.Box(xedges[0], yedges[0], xedges[-1], yedges[-1]))).merged()
     flat.merged_semantics = False
-    return {key: flat.area(box) for key, box in boxes.items()}
+    key_of = {(box.left, box.bottom): key for key, box in boxes.items()}
+    areas = {key: 0 for key in boxes}
+    for polygon in flat.each():
+        box = polygon.bbox()
+        first_x = bisect.bisect_right(xedges, box.left) - 1
+        last_x = bisect.bisect_left(xedges, box.right) - 1
+        first_y = bisect.bisect_right(yedges, box.bottom) - 1
+        last_y = bisect.bisect_left(yedges, box.top) - 1
+        if first_x == last_x and first_y == last_y:
+            areas[key_of[(xedges[first_x], yedges[first_y])]] += polygon.area()
+            continue
+        piece = db.Region(polygon)
+        for i in range(first_x, last_x + 1):
+            for j in range(first_y, last_y + 1):
+                key = key_of[(xedges[i], yedges[j])]
+                areas[key] += (piece & db.Region(boxes[key])).area()
+    return areas
 
 
 def thin_to_bounds(drawn_metal, fill, removable, die, max_window, max_global):
