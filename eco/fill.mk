@@ -6,7 +6,15 @@ FILL_STAMPS = $(FILL_BUILD)/stamps
 FILL_CHECKS = $(FILL_BUILD)/checks
 FILL_HANDOFF = $(FILL_BUILD)/handoff
 FILL_THREADS ?= 4
-FILL_SCRIPTS = flow/fill_query.tcl flow/fill.py
+FILL_SCRIPTS = flow/fill_query.tcl flow/fill.py flow/fill_setup_nets.tcl
+
+# Nets of every setup path under this slack at the slow corner of the 133 MHz grade without fill keep the full gap.
+# The free-area fill took at most 0.322 ns off any endpoint under 0.8 ns (record 026), so 0.45 ns leaves the aim of
+# +0.10 ns to every path that keeps the closer fill.
+FILL_SETUP_GRADE = 133
+FILL_SETUP_BOUND = 0.45
+FILL_SETUP_SPEF = $(CHANGE_HANDOFF)/ist_top_slow.spef
+FILL_SETUP_INPUTS = $(FILL_SETUP_SPEF) constraints/grade.sdc $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc)
 
 # Checks of the fill stage on small cases, which need no routed database
 include eco/fill_cases.mk
@@ -19,17 +27,31 @@ FILL_SIGNOFF_CHECKS += test-fill-cases
 fill-layout: $(FILL_RESULTS)/final.gds
 
 # The fill is the same on any number of workers (seen byte for byte on 2 and 4), so the count is no input.
-$(FILL_STAMPS)/layout.hash: $(CHANGE_RESULTS)/final.def FORCE
-	$(call stamp,$(FILL_SCRIPTS) $(CHANGE_RESULTS)/final.def $(CHANGE_RESULTS)/final.gds,$(LAYOUT_EXE))
+$(FILL_STAMPS)/layout.hash: $(CHANGE_RESULTS)/final.def $(FILL_SETUP_SPEF) FORCE
+	$(call stamp,$(FILL_SCRIPTS) $(FILL_SETUP_INPUTS) $(CHANGE_RESULTS)/final.def $(CHANGE_RESULTS)/final.gds,$(LAYOUT_EXE) $(FILL_SETUP_GRADE) $(FILL_SETUP_BOUND))
 
-$(FILL_RESULTS)/final.gds: $(FILL_STAMPS)/layout.hash $(CHANGE_RESULTS)/final.def
+$(FILL_RESULTS)/final.gds: $(FILL_STAMPS)/layout.hash $(CHANGE_RESULTS)/final.def $(FILL_SETUP_SPEF)
 	rm -rf $(FILL_RESULTS)
 	mkdir -p $(FILL_RESULTS)
 	echo 'read_db $(CHANGE_RESULTS)/final.odb; write_db $(FILL_RESULTS)/final.odb; write_def $(FILL_RESULTS)/final.def' \
 	  > $(FILL_BUILD)/save_db.tcl
 	$(call layout_script,$(FILL_BUILD)/save_db.tcl,$(FILL_BUILD)/save_db.log)
+
+# Setup paths of each mode without fill, one session a mode at once
+	@for mode in $(HANDOFF_MODES); do \
+	  GRADE=$(FILL_SETUP_GRADE) FILL_MODE=$$mode FILL_SETUP_BOUND=$(FILL_SETUP_BOUND) FILL_LIBS='$(KIT_SLOW_LIBS)' \
+	    FILL_LEFS='$(KIT_TECH_LEF) $(KIT_CELL_LEFS)' FILL_DEF=$(FILL_RESULTS)/final.def FILL_SPEF=$(FILL_SETUP_SPEF) \
+	    FILL_SDC=constraints/$$mode.sdc FILL_OUT=$(FILL_BUILD)/setup_$$mode.tsv \
+	    openroad -no_splash -no_init -threads 1 -exit flow/fill_setup_nets.tcl > $(FILL_BUILD)/setup_$$mode.log 2>&1 & \
+	done; status=0; for mode in $(HANDOFF_MODES); do wait -n || status=1; done; \
+	for mode in $(HANDOFF_MODES); do grep '^setup nets:' $(FILL_BUILD)/setup_$$mode.log \
+	  && grep -q '^end' $(FILL_BUILD)/setup_$$mode.tsv || { tail -n 20 $(FILL_BUILD)/setup_$$mode.log; status=1; }; done; \
+	test $$status = 0
+	cat $(foreach mode,$(HANDOFF_MODES),$(FILL_BUILD)/setup_$(mode).tsv) | awk -F '\t' '$$1 == "net" { print $$2 }' \
+	  | sort -u > $(FILL_BUILD)/setup_nets.txt
+	@echo "$$(wc -l < $(FILL_BUILD)/setup_nets.txt) nets on setup paths under $(FILL_SETUP_BOUND) ns keep the full gap"
 	FILL_LEFS='$(KIT_TECH_LEF) $(KIT_CELL_LEFS)' FILL_DEF=$(FILL_RESULTS)/final.def FILL_OUT=$(FILL_BUILD)/keepouts.tsv \
-	  $(LAYOUT_EXE) -exit -no_init -threads $(FILL_THREADS) flow/fill_query.tcl > $(FILL_BUILD)/query.log 2>&1 \
+	  FILL_SETUP_NETS=$(FILL_BUILD)/setup_nets.txt $(LAYOUT_EXE) -exit -no_init -threads $(FILL_THREADS) flow/fill_query.tcl > $(FILL_BUILD)/query.log 2>&1 \
 	  || { tail -n 30 $(FILL_BUILD)/query.log; exit 1; }
 	grep '^fill query:' $(FILL_BUILD)/query.log
 	$(PYTHON_EXE) flow/fill.py $(CHANGE_RESULTS)/final.gds $(FILL_BUILD)/keepouts.tsv $(FILL_BUILD)/filled.gds --threads $(FILL_THREADS) \
@@ -47,6 +69,16 @@ fill-density: $(FILL_RESULTS)/final.gds
 	@mkdir -p $(FILL_CHECKS)
 	set -o pipefail; $(PYTHON_EXE) scripts/density.py $< --threads $(FILL_THREADS) --tsv $(FILL_CHECKS)/density.tsv \
 	  --rst $(FILL_CHECKS)/density.rst | tee $(FILL_CHECKS)/density.txt
+
+# Every fill shape as drawn clear of drawn metal, macro views, the edge strip and the wiring that keeps the full gap,
+# with the keep-out markers. The small case's planted faults show the same check failing.
+.PHONY: fill-gaps
+FILL_SIGNOFF_CHECKS += fill-gaps
+
+fill-gaps: $(FILL_RESULTS)/final.gds
+	@mkdir -p $(FILL_CHECKS)
+	set -o pipefail; $(PYTHON_EXE) scripts/fill_check.py $(FILL_BUILD) $< --routed $(CHANGE_RESULTS)/final.gds \
+	  --keepouts $(FILL_BUILD)/keepouts.tsv --log $(FILL_BUILD)/fill.log | tee $(FILL_CHECKS)/gaps.txt
 
 # Passes only if the check fails the 100 um step windows of the filled GDS with TopMetal2 fill taken out of a band
 # 200 um wide, which the deck's own figures for TopMetal2 still pass

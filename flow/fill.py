@@ -267,7 +267,7 @@ class Design:
         self.macros = region_of(box for _, box in keepouts["macro"])
         self.rows = region_of(box for _, box in keepouts["row"])
         self.critical = {}
-        for kind in ("clock", "read"):
+        for kind in ("clock", "read", "setup"):
             for layer, box in keepouts.get(kind, []):
                 self.critical.setdefault(layer, db.Region()).insert(box)
         self.straps = {}
@@ -325,7 +325,7 @@ def fill_metal(design, name):
     free = area.area()
     fill = fill_passes(area, METAL_SHAPES, METAL_SPACE)
 
-    # The closer pass keeps the full gap to clock and bank read wiring.
+    # The closer pass keeps the full gap to clock and bank read wiring and to the tightest setup paths.
     store = db.DeepShapeStore()
     store.threads = 1
     index = design.layout.find_layer(*layer)
@@ -378,14 +378,18 @@ def run_job(job):
         results = fill_metal(DESIGN, job)
     boxes = []
     for name, filler, fill, stats in results:
-        # Each shape as drawn: a rectangle as its corners, any other piece as its outline
+        # Each shape as drawn: a rectangle as its corners, any other piece as its outline and holes. A piece can
+        # surround drawn metal, so its holes must be kept, or the fill covers that metal.
         shapes = []
         for polygon in fill.each():
             if polygon.is_box():
                 box = polygon.bbox()
                 shapes.append((box.left, box.bottom, box.right, box.top))
             else:
-                shapes.append(tuple((point.x, point.y) for point in polygon.each_point_hull()))
+                hull = tuple((point.x, point.y) for point in polygon.each_point_hull())
+                holes = tuple(tuple((point.x, point.y) for point in polygon.each_point_hole(hole))
+                              for hole in range(polygon.holes()))
+                shapes.append((hull, holes))
         boxes.append((name, filler, shapes, fill.area(), stats))
     return job, boxes, time.time() - begun
 
@@ -416,7 +420,7 @@ def main():
     global DESIGN
     design = DESIGN = Design(args)
     print(f"{len(design.keepouts['macro'])} macros, {len(design.keepouts['row'])} rows, "
-          f"{sum(region.count() for region in design.critical.values())} clock and bank read shapes")
+          f"{sum(region.count() for region in design.critical.values())} clock, bank read and setup path shapes")
 
     # Metal1 and Metal5 take longest, so they start first. The workers are forked, so they share the layout read
     # above instead of reading it again.
@@ -439,7 +443,11 @@ def main():
         polygons = 0
         for shape in shapes:
             if isinstance(shape[0], tuple):
-                target.insert(db.Polygon([db.Point(x, y) for x, y in shape]))
+                hull, holes = shape
+                polygon = db.Polygon([db.Point(x, y) for x, y in hull])
+                for hole in holes:
+                    polygon.insert_hole([db.Point(x, y) for x, y in hole])
+                target.insert(polygon)
                 polygons += 1
             else:
                 target.insert(db.Box(*shape))

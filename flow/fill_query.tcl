@@ -1,4 +1,5 @@
-# Keep-out shapes of the fill from the routed database; reads FILL_LEFS and FILL_DEF, writes FILL_OUT as TSV (um)
+# Keep-out shapes of the fill from the routed database; reads FILL_LEFS, FILL_DEF and optionally FILL_SETUP_NETS,
+# writes FILL_OUT as TSV (um)
 foreach lef $::env(FILL_LEFS) { read_lef $lef }
 read_def $::env(FILL_DEF)
 
@@ -144,6 +145,21 @@ while {[llength $pending]} {
 set read_shapes 0
 dict for {name net} $reads { incr read_shapes [put_wire read $net] }
 
+# Nets of the tightest setup paths, listed by the timing query
+set setups [dict create]
+if {[info exists ::env(FILL_SETUP_NETS)]} {
+    set file [open $::env(FILL_SETUP_NETS)]
+    foreach name [split [string trim [read $file]] \n] {
+        if {$name eq "" || [dict exists $clocks $name] || [dict exists $reads $name]} { continue }
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "setup net $name is not in the database" }
+        dict set setups $name $net
+    }
+    close $file
+}
+set setup_shapes 0
+dict for {name net} $setups { incr setup_shapes [put_wire setup $net] }
+
 # Supply taps and edge straps on the top metals
 set die [$block getDieArea]
 set straps 0
@@ -173,4 +189,5 @@ foreach net [$block getNets] {
 close $out
 
 puts "fill query: [llength $macros] macros, [dict size $clocks] clock nets ($clock_shapes shapes),\
-    [dict size $reads] bank read nets ($read_shapes shapes), $straps supply taps and straps"
+    [dict size $reads] bank read nets ($read_shapes shapes), [dict size $setups] setup path nets ($setup_shapes shapes),\
+    $straps supply taps and straps"

@@ -45,6 +45,7 @@ CLOCK = [
 ]
 CLOCK_CUTS = [("clk", "Via2", (299.905, 149.905, 300.095, 150.095))]
 READS = [("u_checker.u_log_high.read_data[0]", "Metal3", (150.0, 219.9, 250.08, 220.1))]
+SETUPS = [("u_command.out_data[53]", "Metal2", (180.0, 30.0, 180.2, 140.0))]
 
 # Supply: TopMetal1 stripes to the die's lower and upper edges, TopMetal2 stripes to the left and right edges
 STRAPS = [
@@ -55,9 +56,45 @@ STRAPS = [
 ]
 TAPS = [("VDD", "TopMetal2", (0.0, 95.0, 5.0, 105.0)), ("VSS", "TopMetal2", (395.0, 195.0, 400.0, 205.0))]
 
+# L-shaped corridors walled in by a wire, between two routing tracks: layer, lower left corner, corner of the L. Each
+# starts on a cell of the closer pass's 5.45 um lattice, so that no cut crosses its fill piece.
+CORRIDORS = [("Metal2", (87.2, 87.2), "lower left"), ("Metal3", (109.0, 87.2), "upper right")]
+CORRIDOR_SIZE = 5.0
+CORRIDOR_WIDTH = 3.0
+CORRIDOR_WALL = 1.0
+
+# A walled lattice cell on Metal2 with a small island of drawn metal in its middle, so that the closer pass's piece
+# there is a ring whose hole must be kept
+ISLANDS = [("Metal2", (87.2, 163.5))]
+ISLAND_SIZE = 0.5
+
 
 def box(coordinates):
     return db.DBox(*coordinates)
+
+
+def corridor(corner, turn, dbu=0.001):
+    """The corridor's L as a region in database units"""
+    x, y = corner
+    size, width = CORRIDOR_SIZE, CORRIDOR_WIDTH
+    if turn == "lower left":
+        arms = [(x, y, x + width, y + size), (x, y, x + size, y + width)]
+    else:
+        arms = [(x + size - width, y, x + size, y + size), (x, y + size - width, x + size, y + size)]
+    region = db.Region()
+    for arm in arms:
+        region.insert(db.DBox(*arm).to_itype(dbu))
+    return region.merged()
+
+
+def island(corner, dbu=0.001):
+    """The walled cell and the island in its middle, as regions in database units"""
+    x, y = corner
+    cell = db.Region(db.DBox(x, y, x + CORRIDOR_SIZE, y + CORRIDOR_SIZE).to_itype(dbu))
+    middle = CORRIDOR_SIZE / 2
+    core = db.Region(db.DBox(x + middle - ISLAND_SIZE / 2, y + middle - ISLAND_SIZE / 2,
+                             x + middle + ISLAND_SIZE / 2, y + middle + ISLAND_SIZE / 2).to_itype(dbu))
+    return cell, core
 
 
 def rows():
@@ -125,8 +162,18 @@ def write_layout(path):
             tracks -= halo
         shapes(top, name).insert(tracks)
 
-    for _, name, coordinates in WIRES + CLOCK + CLOCK_CUTS + READS:
+    for _, name, coordinates in WIRES + CLOCK + CLOCK_CUTS + READS + SETUPS:
         shapes(top, name).insert(box(coordinates))
+
+    # Walls of the L-shaped corridors
+    for name, corner, turn in CORRIDORS:
+        hole = corridor(corner, turn, layout.dbu)
+        shapes(top, name).insert(hole.sized(round(CORRIDOR_WALL / layout.dbu)) - hole)
+
+    # Walled cells with an island
+    for name, corner in ISLANDS:
+        cell, core = island(corner, layout.dbu)
+        shapes(top, name).insert(cell.sized(round(CORRIDOR_WALL / layout.dbu)) - cell + core)
     layout.write(str(path))
 
 
@@ -143,6 +190,7 @@ def write_keepouts(path):
     text += line("halo", MACRO_NAME, "-", (MACRO[0] - HALO, MACRO[1] - HALO, MACRO[2] + HALO, MACRO[3] + HALO))
     text += "".join(line("clock", name, layer, coordinates) for name, layer, coordinates in CLOCK + CLOCK_CUTS)
     text += "".join(line("read", name, layer, coordinates) for name, layer, coordinates in READS)
+    text += "".join(line("setup", name, layer, coordinates) for name, layer, coordinates in SETUPS)
     text += "".join(line("strap", name, layer, coordinates) for name, layer, coordinates in STRAPS)
     text += "".join(line("tap", name, layer, coordinates) for name, layer, coordinates in TAPS)
     path.write_text(text)
@@ -184,7 +232,7 @@ def write_def(path):
     lines.append("END SPECIALNETS")
 
     nets = {}
-    for name, layer, coordinates in WIRES + CLOCK + READS:
+    for name, layer, coordinates in WIRES + CLOCK + READS + SETUPS:
         nets.setdefault(name, []).append(path_of(layer, coordinates))
     lines.append(f"NETS {len(nets)} ;")
     for name, paths in nets.items():
@@ -201,9 +249,9 @@ def write_faults(folder):
     """Copies of the filled GDS with one planted fault each"""
     filled = folder / "filled.gds"
 
-    def load():
+    def load(name="filled.gds"):
         layout = db.Layout()
-        layout.read(str(filled))
+        layout.read(str(folder / name))
         return layout, layout.cell("ist_top")
 
     # Metal2 fill taken out of a band over most of the die
@@ -232,13 +280,16 @@ def write_faults(folder):
     layout.write(str(folder / "outside.gds"))
     print("outside.gds: Metal3 fill box at (-10 50) (-5 55)")
 
-    # Metal2 fill on the macro, Metal3 fill beside the clock wire, Metal5 fill in the edge strip
+    # Metal2 fill on the macro, Metal3 fill beside the clock wire, Metal5 fill in the edge strip, Metal2 fill beside the
+    # setup path
     layout, top = load()
     top.shapes(layout.layer(10, 22)).insert(db.DBox(300.0, 200.0, 305.0, 205.0))
     top.shapes(layout.layer(30, 22)).insert(db.DBox(100.0, 150.65, 105.0, 155.65))
     top.shapes(layout.layer(67, 22)).insert(db.DBox(200.0, 0.5, 205.0, 1.5))
+    top.shapes(layout.layer(10, 22)).insert(db.DBox(181.2, 60.0, 183.2, 62.0))
     layout.write(str(folder / "misplaced.gds"))
-    print("misplaced.gds: Metal2 fill on the macro, Metal3 fill 0.5 um from the clock, Metal5 fill in the edge strip")
+    print("misplaced.gds: Metal2 fill on the macro, Metal3 fill 0.5 um from the clock, Metal5 fill in the edge strip, "
+          "Metal2 fill 1 um from a setup path")
 
     # Drawn Metal3 rectangle added, and one drawn Metal2 wire removed
     layout, top = load()
@@ -262,14 +313,50 @@ def write_faults(folder):
     print(f"lost_fill.gds: Metal4 fill shape {lost.dbox} removed")
     shapes.erase(lost)
     layout.write(str(folder / "lost_fill.gds"))
-    return 0 if doomed else 1
+
+    # L pieces of the corridors drawn as their bounding boxes
+    layout, top = load("filled_close.gds")
+    shaped = []
+    for name, corner, turn in CORRIDORS:
+        shapes = top.shapes(layout.layer(LAYERS[name][0], 22))
+        window = corridor(corner, turn, layout.dbu).bbox()
+        shaped += [(name, shapes, shape) for shape in shapes.each_overlapping(window) if shape.is_polygon()]
+    for name, shapes, shape in shaped:
+        shapes.replace(shape, shape.bbox())
+    layout.write(str(folder / "l_box.gds"))
+    print(f"l_box.gds: {len(shaped)} L pieces of {', '.join(name for name, _, _ in shaped)} drawn as their boxes")
+
+    # The Metal2 piece with an arm narrowed to 0.89 um, and the Metal3 piece grown to 0.255 um from its wall
+    layout, top = load("filled_close.gds")
+    changed = []
+    for (name, corner, turn), (dx, dy) in zip(CORRIDORS, [(-600, 0), (200, 200)]):
+        shapes = top.shapes(layout.layer(LAYERS[name][0], 22))
+        window = corridor(corner, turn, layout.dbu).bbox()
+        for shape in [shape for shape in shapes.each_overlapping(window) if shape.is_polygon()]:
+            shapes.replace(shape, next(iter(db.Region(shape.polygon).sized(dx, dy, 2).each())))
+            changed.append(name)
+    layout.write(str(folder / "l_rules.gds"))
+    print(f"l_rules.gds: L pieces changed on {', '.join(changed)}, Metal2 narrowed by 1.2 um in x, Metal3 grown by 0.2 um")
+
+    # The ring around the island drawn without its hole
+    layout, top = load("filled_close.gds")
+    filled = []
+    for name, corner in ISLANDS:
+        shapes = top.shapes(layout.layer(LAYERS[name][0], 22))
+        cell, _ = island(corner, layout.dbu)
+        for shape in [shape for shape in shapes.each_overlapping(cell.bbox()) if shape.is_polygon()]:
+            shapes.replace(shape, db.Polygon([point for point in db.Region(shape.polygon).merged()[0].each_point_hull()]))
+            filled.append(name)
+    layout.write(str(folder / "l_hole.gds"))
+    print(f"l_hole.gds: ring pieces drawn without their hole on {', '.join(filled)}")
+    return 0 if doomed and len(shaped) == len(changed) == len(CORRIDORS) and len(filled) == len(ISLANDS) else 1
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder")
     parser.add_argument("--faults", action="store_true",
-                        help="write the faulty copies of filled.gds in the folder instead of the case")
+                        help="write the faulty copies of filled.gds and filled_close.gds in the folder instead of the case")
     args = parser.parse_args()
     folder = Path(args.folder)
     folder.mkdir(parents=True, exist_ok=True)

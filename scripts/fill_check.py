@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Checks the fill and keep-out markers of the small filled case, and optionally the fill boxes of its ground net."""
+"""Checks where the fill lies and the keep-out markers of a filled GDS, and optionally the fill boxes of its ground net."""
 
 import argparse
 import csv
@@ -63,22 +63,24 @@ def ground_boxes(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("case", help="folder with routed.gds and keepouts.tsv")
+    parser.add_argument("case", help="folder with routed.gds and keepouts.tsv, unless given below")
     parser.add_argument("filled", help="filled GDS")
     parser.add_argument("--gap", type=float, default=1.5, help="least distance of fill to drawn metal and macro views (um)")
     parser.add_argument("--close-gap", type=float, default=0.45, help="the same for layers that took the closer pass (um)")
     parser.add_argument("--log", help="fill log, whose lines give the layers that took the closer pass")
-    parser.add_argument("--clock-gap", type=float, default=1.5, help="least distance to clock and bank read wiring (um)")
+    parser.add_argument("--clock-gap", type=float, default=1.5, help="least distance to clock, bank read and setup path wiring (um)")
     parser.add_argument("--top-gap", type=float, default=3.5, help="least distance of top metal fill to drawn top metal")
     parser.add_argument("--strap-gap", type=float, default=5.0, help="least distance of top metal fill to supply taps and straps")
     parser.add_argument("--def", dest="layout", help="DEF written from the filled GDS, whose ground net is counted")
+    parser.add_argument("--routed", help="GDS without fill, in place of the case's routed.gds")
+    parser.add_argument("--keepouts", help="keep-out query, in place of the case's keepouts.tsv")
     args = parser.parse_args()
     case = Path(args.case)
     failures = []
 
-    keepouts = read_keepouts(case / "keepouts.tsv")
+    keepouts = read_keepouts(args.keepouts or case / "keepouts.tsv")
     routed = db.Layout()
-    routed.read(str(case / "routed.gds"))
+    routed.read(str(args.routed or case / "routed.gds"))
     filled = db.Layout()
     filled.read(str(args.filled))
     dbu = filled.dbu
@@ -96,7 +98,7 @@ def main():
         failures.append(f"FAIL {views.count()} macro views for {len(keepouts['macro'])} macros")
 
     critical = {}
-    for kind in ("clock", "read"):
+    for kind in ("clock", "read", "setup"):
         for _, layer, box in keepouts.get(kind, []):
             critical.setdefault(layer, db.Region()).insert(box.to_itype(dbu))
 
@@ -142,7 +144,8 @@ def main():
                 failures.append(f"FAIL {close.count()} {name} fill shapes within {args.strap_gap:g} um of supply taps and straps")
         close = near(fill, critical.get(name, db.Region()), args.clock_gap, dbu)
         if not close.is_empty():
-            failures.append(f"FAIL {close.count()} {name} fill shapes within {args.clock_gap:g} um of clock or bank read wiring")
+            failures.append(f"FAIL {close.count()} {name} fill shapes within {args.clock_gap:g} um of clock, bank read or "
+                            f"setup path wiring")
 
     # Keep-out markers
     marker = flat(filled, NOMETFILLER)
@@ -172,8 +175,8 @@ def main():
         return 1
     closer = ", ".join(name for name in METALS if name in closer) or "none"
     print(f"fill on {len(counts)} layers, clear of the edge strip, the macro and drawn metal ({args.gap:g} um, "
-          f"{args.close_gap:g} um after the closer pass on {closer}), and {args.clock_gap:g} um from clock and bank read "
-          f"wiring; top metal fill {args.strap_gap:g} um from supply straps; NoMetFiller and no-fill markers present")
+          f"{args.close_gap:g} um after the closer pass on {closer}), and {args.clock_gap:g} um from clock, bank read "
+          f"and setup path wiring; top metal fill {args.strap_gap:g} um from supply straps; NoMetFiller and no-fill markers present")
     return 0
 
 
