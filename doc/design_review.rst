@@ -720,7 +720,7 @@ written.
        and the halos get two columns of squares at the rule's minimum
        spacing, which give 0.1161 mm2 and close the gap. base_layers is
        frozen.
-     - the density table before and after fill (records 022 and 023),
+     - the density table before and after fill (records 022, 023 and 026),
        sign-off's density deck, frozen base_layers
    * - R38
      - Fill at the kit's minimum spacing adds about a fifth to a wire's
@@ -729,10 +729,11 @@ written.
      - moderate
      - Metal fill keeps 1.5 um from drawn metal, and 0.45 um only in a
        closer pass where a layer's global figure needs it. Clock and bank
-       read nets always keep 1.5 um.
+       read nets always keep 1.5 um, and so do the nets of every setup path
+       under 0.45 ns without fill at 7.5 ns.
      - ``fill-timing`` at both grades with the fill as grounded metal, with
        the capacitance added per net and the bank reads before and after
-       (record 023)
+       (records 023 and 026)
    * - R39
      - Grounded fill gives every net its largest delay, which raises the
        hold slack of data paths, so it is no bound for hold against a margin
@@ -741,8 +742,8 @@ written.
      - Setup is judged with grounded fill. Hold is judged on the slack with
        no fill less the rise of the capture clock's arrival that the grounded
        fill gives at each endpoint, and also with no fill.
-     - ``fill-timing`` (hold bound and no-fill hold at both grades) and
-       ``test-fill-timing``
+     - ``fill-timing`` (hold bound and no-fill hold at both grades, records
+       023 and 026) and ``test-fill-timing``
    * - R40
      - The deck steps its 800 um windows from the block's origin, so a 20%
        band between two 40% regions reads 25.0% there and passes, while a

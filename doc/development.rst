@@ -124,7 +124,11 @@ Make targets
      - the used spares over release 2.0's placement
    * - ``make fill-layout``
      - release 2.2's fill stage on the change's database: the database saved
-       as the stage's own and the filled GDS under ``build/fill/results/``
+       as the stage's own, the setup path query, the keep-out query and the
+       filled GDS under ``build/fill/results/``
+   * - ``make fill-gaps``
+     - every fill shape as drawn clear of drawn metal, the macro views, the
+       edge strip and the wiring that keeps 1.5 um, with the keep-out markers
    * - ``make fill-density``, ``test-fill-density``
      - each layer's global density and 800 um windows at the deck's step and
        at 100 um, and the check shown failing on a sparse TopMetal2 band
@@ -149,7 +153,9 @@ Make targets
        the extra rules on the filled GDS in the background
    * - ``make fill-function``, ``test-fill-cases``, ``fill-extraction-case``
      - the filled configurations' lock, design and bench checks, the fill
-       stage on a small generated layout, and the small extraction case
+       stage on a small generated layout (with L-shaped corridors, a ring
+       round an island, the kit's filler decks and the same bytes on 2, 3 and
+       4 workers), and the small extraction case
 
 Folders
 =======

@@ -718,8 +718,8 @@ of the two GDS files show (record 023). For the SoC:
   800 um window of every layer meets the kit's bounds at the deck's own step,
   and at a 100 um step every window but GatPoly's, which has no window rule,
   holds at least 27%, so that a window of the SoC that falls between two steps
-  keeps the kit's 25%. The global Metal2 and Metal3 densities are below the
-  kit's 35%, and the SoC must make up the difference elsewhere on the die.
+  keeps the kit's 25%. Every global figure meets the kit's rule. The table
+  gives the block as delivered (record 026).
 
   .. list-table::
      :header-rows: 1
@@ -737,17 +737,17 @@ of the two GDS files show (record 023). For the SoC:
        - 39.18%
        - 38.68 to 41.09%
      * - Metal2
-       - 29.75%, 0.185 mm2 under 35%
-       - 27.84 to 37.69%
+       - 35.64%
+       - 34.06 to 39.55%
      * - Metal3
-       - 32.51%, 0.088 mm2 under 35%
-       - 31.58 to 39.67%
+       - 36.64%
+       - 34.88 to 41.31%
      * - Metal4
-       - 38.95%
-       - 37.04 to 47.70%
+       - 38.92%
+       - 37.00 to 47.70%
      * - Metal5
-       - 37.47%
-       - 34.60 to 44.98%
+       - 37.44%
+       - 34.59 to 44.96%
      * - TopMetal1
        - 36.51%
        - 35.72 to 36.92%
@@ -759,9 +759,9 @@ of the two GDS files show (record 023). For the SoC:
   themselves. The parasitics ``ist_top_*.spef`` and the timing models
   ``ist_top_*.lib`` of release 2.2 treat every metal fill shape as grounded
   metal, which gives each net the largest capacitance that the floating fill
-  can add (3.61% more wire capacitance in all). Setup timed on them is a bound
-  from above. For hold, record 023 gives a bound that the fill cannot make
-  worse, +0.010 ns at the fast corner at both grades, beside +0.052 ns
+  can add (4.62% more wire capacitance in all). Setup timed on them is a bound
+  from above. For hold, record 026 gives a bound that the fill cannot make
+  worse, +0.006 ns at the fast corner at both grades, beside +0.052 ns
   without fill.
 * The abstract ``ist_top.lef``, the netlist ``ist_top.v`` and the chain
   description equal release 2.1's. The mode constraints are read again on the
@@ -818,16 +818,11 @@ grade's 7.5 ns and signed off as both parts. For the SoC:
 Open items
 ==========
 
-* The global Metal2 and Metal3 densities of release 2.2 are 29.75% and 32.51%
-  against the kit's 35%, so sign-off's density deck flags M2.j and M3.j and
-  release 2.2 is not signed off. The SRAMs take 42.3% of the die, and between
-  them release 2.1's wiring leaves room only for slivers of fill. Every window
-  passes (record 023).
-* The hold bound with fill is +0.010 ns at the fast corner at both grades. It
+* The hold bound with fill is +0.006 ns at the fast corner at both grades. It
   takes the fill's largest capacitance on the capture clock and none on the
   data and launch clock, so the hold slack with the floating fill is at least
   this. With grounded fill on every net the figure is +0.043 ns, and with no
-  fill +0.052 ns.
+  fill +0.052 ns (record 026).
 * Global routing ends 410 tracks over its adjusted capacity, on gcell edges
   that all still have free tracks. Detailed routing clears it with no
   violation.

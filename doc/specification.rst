@@ -673,8 +673,9 @@ or swapped.
   the macro halos and the area outside the rows. The halos get a denser legal
   pattern, two columns of squares at the rule's minimum spacing.
 * Metal1 to Metal5 fill keeps 1.5 um from every drawn shape, and comes closer
-  only where a density figure needs it and the timing with fill allows it. The
-  clock nets and the bank read nets always keep 1.5 um.
+  (0.45 um) only where a density figure needs it and the timing with fill
+  allows it. The clock nets, the bank read nets and the nets of the tightest
+  setup paths always keep 1.5 um.
 * Over the SRAMs, which carry their own Metal1 to Metal4, only Metal5,
   TopMetal1 and TopMetal2 are filled, between the grid's stripes. TopMetal
   fill stays off the supply taps and the edge straps.
@@ -706,15 +707,22 @@ needs, and a 10 um halo holds only one column of the kit generator's 3.4 um
 squares. Two columns at the rule's minimum spacing fill about 60% of a halo
 ring. Records 022 and 023 give each layer's figure before and after fill.
 
-Metal2 and Metal3 cannot reach the global 35% under these rules. The SRAMs
-cover 42.3% of the die with their own Metal2 and Metal3 at 37.8% and 41.2%,
-and between them release 2.1's routing leaves mostly slivers too narrow for a
-1 um fill square with its gaps, so the area outside the macros reaches only
-23.8% and 26.2% with fill. Globally that is 29.75% and 32.51%, short by
-0.185 mm2 and 0.088 mm2 (record 023). Fill inside the macro views or looser
-routing would close it, and the plan allows neither. The global rules count
-the whole chip and every window meets its bound, so the SoC can make up the
-difference elsewhere, and the two rules stand in the pending list.
+Metal2 and Metal3 are the other hard figures. The SRAMs cover 42.3% of the
+die with their own Metal2 and Metal3 at 37.8% and 41.2%, so the logic area
+must reach about 33% and 30.5%. Between release 2.1's wires and pin stubs the
+free area comes in pieces 1 to 5 um wide, which a fixed square on a fixed
+lattice fits only by chance: fixed tiles at both gaps reached 29.75% and
+32.51% (record 023). So the closer pass of these two layers draws the free
+area itself. The free region at the gap is opened by 0.5 um, which removes
+everything under 1 um wide (MxFil.a1), cut by a lattice of 0.45 um cuts at a
+5.45 um pitch, which keeps every piece within 5 um (MxFil.a2), and opened
+again. Diagonal necks under 1 um are cut, and a piece that would still break
+a filler rule is dropped. The pieces are written as the polygons they are,
+holes included, since a piece may surround a via landing or a short stub.
+For example, an L-shaped corridor 3 um wide gets one L-shaped piece 0.45 um
+from its walls. The stage also bounds its own densities to 75% in every
+800 um window and 60% globally. Metal2 then reaches 35.64% and Metal3 36.64%
+(record 026).
 
 Timing with fill
 ----------------
@@ -741,8 +749,14 @@ change and the fill floats, so the IR drop scales with the power, and the
 figure at the filled power is release 2.1's sign-off drop scaled by the power
 ratio (an estimate).
 
-If the timing with fill failed, the fix would be in the fill (wider gaps beside
-the failing nets), never in release 2.1's cells or wiring.
+Where the fill costs a path too much, the fix is in the fill, never in release
+2.1's cells or wiring. The fill stage times release 2.1's layout without fill
+at the 133 MHz grade's slow corner in every mode, and the nets of every setup
+path under 0.45 ns keep 1.5 um from the closer pass's fill, as the clock nets
+do. The bound is the aim of +0.10 ns plus the largest loss that the closer
+fill gave any path under 0.8 ns (0.322 ns, record 026). It covers 219 nets,
+and takes the 133 MHz grade's setup slack with grounded fill from +0.078 to
++0.112 ns.
 
 Sign-off of the filled view
 ---------------------------
@@ -754,6 +768,10 @@ order, outline, ports and the wiring of every layer frozen against release
 keep-out markers added to release 2.1's GDS. DRC with the main and density
 decks, LVS with the fill, antennas and every other check run on the filled
 GDS of both grades, and ``make fill-drc-extra`` runs the kit's 39 decks on it.
+The kit's MxFil.c is a separation check and passes fill that overlaps drawn
+metal, so ``make fill-gaps`` checks every fill shape as drawn against the
+drawn metal of its layer, the macro views, the edge strip and the wiring that
+keeps 1.5 um.
 
 Floorplan and clocking
 ======================
