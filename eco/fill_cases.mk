@@ -34,13 +34,13 @@ test-fill-cases:
 	$(FILL_CASE_CHECK) $(FILL_CASES)/filled_close.gds --log $(FILL_CASES)/fill_close.log
 	$(PYTHON_EXE) tests/cases/fill_small.py $(FILL_CASES) --faults > $(FILL_CASES)/faults.log
 
-# The fill check itself on fill planted on the macro, beside the clock and a setup path, and in the edge strip
+# The fill check itself on fill planted on the macro, beside the clock and a setup path, in the edge strip and off grid
 	@if $(FILL_CASE_CHECK) $(FILL_CASES)/misplaced.gds --log $(FILL_CASES)/fill.log > $(FILL_CASES)/misplaced.log 2>&1; then \
 	  cat $(FILL_CASES)/misplaced.log; echo "the fill check passed misplaced.gds"; exit 1; fi
 	@for fault in 'FAIL 1 Metal2 fill shapes over the macro or within 1.5 um of it' \
 	  'FAIL 1 Metal3 fill shapes within 1.5 um of clock, bank read or setup path wiring' \
 	  'FAIL 1 Metal2 fill shapes within 1.5 um of clock, bank read or setup path wiring' \
-	  'FAIL 1 Metal5 fill shapes in the 2 um edge strip'; do \
+	  'FAIL 1 Metal5 fill shapes in the 2 um edge strip' 'FAIL 1 Metal4 fill shapes off the 5 nm grid'; do \
 	  grep -qxF "$$fault" $(FILL_CASES)/misplaced.log || { cat $(FILL_CASES)/misplaced.log; echo "missed: $$fault"; exit 1; }; \
 	done
 

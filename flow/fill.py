@@ -151,6 +151,14 @@ def rule_faults(fill, metal):
     return width, space, separation, wide
 
 
+def off_grid(polygon):
+    """Whether a vertex of the polygon, hull or hole, lies off the manufacturing grid"""
+    points = list(polygon.each_point_hull())
+    for hole in range(polygon.holes()):
+        points += list(polygon.each_point_hole(hole))
+    return any(point.x % GRID or point.y % GRID for point in points)
+
+
 def free_pieces(area, die, metal, taken):
     """Pieces of the free area: opened so that nothing under 1 um wide is left, cut by the lattice, opened again, and
     split where a diagonal neck is narrower than 1 um; a piece that still raises a filler marker is dropped"""
@@ -162,11 +170,19 @@ def free_pieces(area, die, metal, taken):
         if width.is_empty():
             break
         necks += width.count()
+        # The width check's edge pairs end anywhere on the 1 nm database grid, so each cut is widened to the 5 nm
+        # manufacturing grid, or the pieces come out off grid.
         cut = db.Region()
         for pair in width.each():
-            cut.insert(pair.bbox().enlarged(um(METAL_SPACE / 2) + GRID, um(METAL_SPACE / 2) + GRID))
+            box = pair.bbox().enlarged(um(METAL_SPACE / 2) + GRID, um(METAL_SPACE / 2) + GRID)
+            cut.insert(db.Box(box.left // GRID * GRID, box.bottom // GRID * GRID,
+                              -(-box.right // GRID) * GRID, -(-box.top // GRID) * GRID))
         pieces = opened(pieces - cut, FREE_WIDTH)
     dropped = 0
+    stray = [polygon for polygon in pieces.each() if off_grid(polygon)]
+    if stray:
+        dropped += len(stray)
+        pieces -= db.Region(stray)
     faults = rule_faults(pieces + taken, metal)
     for markers in faults:
         if markers.is_empty():

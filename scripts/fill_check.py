@@ -18,6 +18,7 @@ TOP_METALS = ["TopMetal1", "TopMetal2"]
 NOMETFILLER = (160, 0)
 NOFILL = [("Activ.nofill", (1, 23)), ("GatPoly.nofill", (5, 23))]
 EDGE = 2.0
+GRID = 0.005  # manufacturing grid (um)
 
 
 def read_keepouts(path):
@@ -84,6 +85,7 @@ def main():
     filled = db.Layout()
     filled.read(str(args.filled))
     dbu = filled.dbu
+    grid = round(GRID / dbu)
     die = keepouts["die"][0][2]
     inner = db.Region(die.enlarged(-EDGE, -EDGE).to_itype(dbu))
 
@@ -122,6 +124,16 @@ def main():
         if fill.is_empty():
             failures.append(f"FAIL no {name} fill")
             continue
+
+        # Every vertex on the kit's 5 nm grid, holes included
+        stray = 0
+        for polygon in fill.each():
+            points = list(polygon.each_point_hull())
+            for hole in range(polygon.holes()):
+                points += list(polygon.each_point_hole(hole))
+            stray += any(point.x % grid or point.y % grid for point in points)
+        if stray:
+            failures.append(f"FAIL {stray} {name} fill shapes off the {GRID * 1000:g} nm grid")
 
         edge = fill.overlapping(db.Region(die.to_itype(dbu)) - inner) + fill.outside(db.Region(die.to_itype(dbu)))
         if not edge.is_empty():

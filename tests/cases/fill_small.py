@@ -281,15 +281,16 @@ def write_faults(folder):
     print("outside.gds: Metal3 fill box at (-10 50) (-5 55)")
 
     # Metal2 fill on the macro, Metal3 fill beside the clock wire, Metal5 fill in the edge strip, Metal2 fill beside the
-    # setup path
+    # setup path, Metal4 fill off grid
     layout, top = load()
     top.shapes(layout.layer(10, 22)).insert(db.DBox(300.0, 200.0, 305.0, 205.0))
     top.shapes(layout.layer(30, 22)).insert(db.DBox(100.0, 150.65, 105.0, 155.65))
     top.shapes(layout.layer(67, 22)).insert(db.DBox(200.0, 0.5, 205.0, 1.5))
     top.shapes(layout.layer(10, 22)).insert(db.DBox(181.2, 60.0, 183.2, 62.0))
+    top.shapes(layout.layer(50, 22)).insert(db.DBox(150.001, 250.0, 152.001, 252.0))
     layout.write(str(folder / "misplaced.gds"))
     print("misplaced.gds: Metal2 fill on the macro, Metal3 fill 0.5 um from the clock, Metal5 fill in the edge strip, "
-          "Metal2 fill 1 um from a setup path")
+          "Metal2 fill 1 um from a setup path, Metal4 fill off the 5 nm grid")
 
     # Drawn Metal3 rectangle added, and one drawn Metal2 wire removed
     layout, top = load()
