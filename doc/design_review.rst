@@ -709,7 +709,8 @@ written.
      - The Activ and GatPoly no-fill markers are drawn in 30 tiles of at
        most 400 x 400 um with 1 um between them. NoMetFiller, which has no
        size rule, covers the outline.
-     - sign-off's DRC on the filled GDS of both grades (record 023)
+     - sign-off's DRC on the filled GDS of both grades (records 023 and
+       027)
    * - R37
      - Swapping filler cells for decaps gains only 0.3 to 0.5 points of
        Activ, changes release 2.0's cells and base layers, and can break

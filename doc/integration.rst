@@ -838,9 +838,10 @@ Open items
   included, in the background under a time limit of five hours
   (``DRC_EXTRA_TIMEOUT``), and records in ``build/drc_extra/summary.txt``
   which decks finished and what each found. A deck that the time limit stops
-  counts as not finished. On release 2.2's filled GDS all 39 decks finished
-  in 5,219 s with only the two global density markers and the 9,728 off-grid
-  pin boxes below (record 024). Record 020 gives what the run on the release
+  counts as not finished. On the free-area fill of record 026, 38 of the 39
+  decks finished and found only off-grid markers, the 9,728 SRAM pin boxes
+  below and fill vertices that commit a4f2680 puts back on the grid; the run
+  on the fixed fill had not finished when record 027 was written. Record 020 gives what the run on the release
   2.0 GDS found. Records 016 and 017 give the runs on the release 1.1 and release 1.2
   GDS, the same on both: besides the missing metal fill (38 density and fill
   markers), 9,728 Metal1 pin boxes off the 5 nm grid, all inside the kit's SRAM

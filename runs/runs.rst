@@ -42,6 +42,10 @@ Record  Commit    Stage reached            WNS (ns)    TNS    Hold (ns)       Ov
 023     7c6d1e6   fill timing, grounded    +0.101 (p)  0      +0.010 (p)      -               -            1.053 mm2
 023     7c6d1e6   fill sign-off, OPEN      +0.246      0      +0.052          -               2 (density)  1.053 mm2
 024     b2ef00d   release 2.2, FAIL        +0.246      0      +0.052          -               2 (density)  1.053 mm2
+026     428e2c7   fill timing, free area   +0.078 (p)  0      +0.006 (p)      -               -            1.053 mm2
+026     bea01e8   fill timing, setup gap   +0.112 (p)  0      +0.006 (p)      -               -            1.053 mm2
+027     9da2f5c   release 2.2, FAIL        +0.246      0      +0.052          -               2,774 grid   1.053 mm2
+027     a4f2680   fill sign-off, PASS      +0.246      0      +0.052          -               0            1.053 mm2
 ======  ========  =======================  ==========  =====  ==============  ==============  ===========  ===========
 
 Record 003's area is the synthesized cell area at twelve descriptors, before scan; the others are after
@@ -71,5 +75,8 @@ The release rows give the commit that each release run was made from. The releas
 
 Records 022 to 024 are release 2.2, the fill on release 2.1's database. Slack marked (p) is the project's timing with
 the fill as grounded metal (setup) and its hold bound; sign-off times the database, which holds no fill, so its slack
-is release 2.1's. The DRC column counts the two global density rules, M2.j and M3.j, which stand in the pending list.
+is release 2.1's. The DRC column of records 023 and 024 counts the two global density rules, M2.j and M3.j. Records
+026 and 027 are the free-area fill: record 027's first row is the release run of commit 9da2f5c, whose filled
+sign-offs failed only the fill's off-grid rules, and its second row both filled sign-offs of commit a4f2680 with the
+release bars.
 
