@@ -257,12 +257,12 @@ carries no tags, so the commands below name commits.
      - 021
      - ``v2.1``
    * - 2.2
-     - release 2.1 with the block's own fill, at both grades, not signed off
-       (global Metal2 and Metal3 density)
-     - b2ef00d
-     - b2ef00d
-     - 022 to 024
-     - ``v2.2``
+     - release 2.1 with the block's own fill, at both grades; the filled
+       view signed off on a4f2680, no release run of one commit yet
+     - a4f2680
+     - 9da2f5c
+     - 022 to 027
+     - none yet
 
 Each release rebuilds from a fresh clone with an empty build folder. For
 example, release 1.1 is rebuilt by::
@@ -280,13 +280,13 @@ signed off at both grades (``signoff/ist_top_fill.toml``,
 ``signoff/ist_top_fill_133.toml``) with the kit's density rules and a
 ``[frozen]`` table that holds the whole database to release 2.1's. Release
 2.1's and release 2.0's sources, scripts and flow are unchanged, so ``make
-signoff`` rebuilds both and signs them off as before. The global Metal2 and
-Metal3 densities stay below the kit's 35%, so the two density rules and the
-project's density check stand in ``signoff/pending`` and release 2.2 is not
-signed off. Records 022 and 023 give the measurement, the fill trials and the
-timing with fill, and record 024 the release run, which is repeated by::
+signoff`` rebuilds both and signs them off as before. Records 022 to 026 give the measurement, the fill
+attempts and the timing with fill. Record 027 gives the release run of commit
+9da2f5c, which signed off releases 2.0 and 2.1 and failed the filled view only
+on fill vertices off the 5 nm grid, and both filled sign-offs of commit
+a4f2680, which passed. A release run of one commit is still to be made by::
 
-    git checkout b2ef00d
+    git checkout a4f2680
     make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=2
 
 Release 2.1
