@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 """Writes the bench's pattern sets, scheduling scenarios and outcome scenario into tests/cases/.
 
-outcome.hex plays the test outcome flags of version 2. After the two comment lines it holds one step per line, a
-32-bit word {op[7:0], arg[15:0], expect[7:0]} in 8 hex digits. Bits 1:0 of arg give the core, bit 8 is 1 for a
-failing test, and the other bits are 0. expect is STATUS[55:48] as the model gives it after the step, and for an ID
-read it is the version (ID[15:8]). STATUS may be read after any step and must then match expect.
+outcome.hex plays the test outcome and abandoned-test flags of version 3. After the two comment lines it holds one step
+per line, a 32-bit word {op[7:0], arg[7:0], expect[15:0]} in 8 hex digits. Bits 1:0 of arg give the core, bit 4 is 1
+for a failing test, and the other bits are 0. expect is STATUS[63:48] as the model gives it after the step, and for an
+ID read it is the version (ID[15:8]). STATUS may be read after any step and must then match expect.
 
   op    step
   0x01  one test of the core, run to its end, passing or failing
@@ -17,10 +17,12 @@ read it is the version (ID[15:8]). STATUS may be read after any step and must th
   0x07  ID read
   0x08  a test of the core that ends with WAKE_ABORT
   0x09  a test of the core that ends with QUIESCE_TIMEOUT
+  0x0a  the outcome clear acting in the cycle in which a wake aborts a test of the core
+  0x0b  a test of the core that ends with QUIESCE_TIMEOUT while the event queue is full, so that its event is dropped
 
 The test cut by 0x05 goes on to its end, passing or failing as arg says. Reads do not wait for that end, and every
 other step does. The scenario gives the test the outcome that its core's flag already holds, so the read after the
-reset does not depend on whether the test ended before it. The tests of 0x08 and 0x09 are not retried within the
+reset does not depend on whether the test ended before it. The tests of 0x08 to 0x0b are not retried within the
 scenario.
 """
 
@@ -59,6 +61,8 @@ OP_STATUS = 0x06
 OP_ID = 0x07
 OP_WAKE_ABORT = 0x08
 OP_QUIESCE_TIMEOUT = 0x09
+OP_CLEAR_AT_ABORT = 0x0A
+OP_TIMEOUT_DROPPED = 0x0B
 
 # steps as (op, core, failing)
 OUTCOME_STEPS = [
@@ -68,16 +72,24 @@ OUTCOME_STEPS = [
     (OP_TEST, 0, 0),
     (OP_TEST, 1, 0),
     (OP_TEST, 2, 1),
+    (OP_QUIESCE_TIMEOUT, 3, 0),
     (OP_TEST, 3, 1),
     (OP_TEST, 0, 1),
     (OP_CLEAR, 0, 0),
+    (OP_WAKE_ABORT, 0, 0),
     (OP_QUIESCE_TIMEOUT, 2, 0),
     (OP_TEST, 1, 1),
     (OP_TEST, 3, 0),
     (OP_TEST, 2, 0),
     (OP_CLEAR_AT_END, 1, 0),
+    (OP_WAKE_ABORT, 2, 0),
+    (OP_QUIESCE_TIMEOUT, 0, 0),
+    (OP_CLEAR_AT_ABORT, 3, 0),
     (OP_TEST, 3, 1),
     (OP_CLEAR_AT_END, 0, 1),
+    (OP_WAKE_ABORT, 3, 0),
+    (OP_QUIESCE_TIMEOUT, 1, 0),
+    (OP_TIMEOUT_DROPPED, 2, 0),
     (OP_TEST, 2, 1),
     (OP_TEST, 1, 0),
     (OP_FABRIC_RESET, 1, 0),
@@ -85,6 +97,7 @@ OUTCOME_STEPS = [
     (OP_CORE_RESET, 3, 0),
     (OP_STATUS, 0, 0),
     (OP_TEST, 3, 0),
+    (OP_QUIESCE_TIMEOUT, 2, 0),
 ]
 
 # descriptors as (core, period, relative deadline, release)
@@ -180,10 +193,12 @@ def outcome_words(steps):
                 raise RuntimeError(f"the test that the fabric reset cuts on core {core} would change the flags")
         elif op == OP_WAKE_ABORT:
             flags.cycle(model.WAKE_ABORT, core)
-        elif op == OP_QUIESCE_TIMEOUT:
+        elif op in (OP_QUIESCE_TIMEOUT, OP_TIMEOUT_DROPPED):
             flags.cycle(model.QUIESCE_TIMEOUT, core)
-        expect = (model.id_word(flags.version) >> 8) & 0xFF if op == OP_ID else flags.flags
-        lines.append(op << 24 | failing << 16 | core << 8 | expect)
+        elif op == OP_CLEAR_AT_ABORT:
+            flags.cycle(model.WAKE_ABORT, core, clear=True)
+        expect = (model.id_word(flags.version) >> 8) & 0xFF if op == OP_ID else flags.status() >> 48
+        lines.append(op << 24 | (failing << 4 | core) << 16 | expect)
     return lines
 
 
@@ -210,8 +225,8 @@ def case_files():
         files[f"edf_{name}.hex"] = hex_file(f"Scheduling scenario {name}", lines)
         summary.append(f"edf_{name}: order {' '.join(map(str, order))}")
     lines = outcome_words(OUTCOME_STEPS)
-    files["outcome.hex"] = hex_file("Outcome flag scenario of version 2", lines, 8)
-    summary.append(f"outcome: {len(lines)} steps, expect {' '.join(f'{word & 0xFF:02x}' for word in lines)}")
+    files["outcome.hex"] = hex_file("Outcome and abandoned-test flag scenario of version 3", lines, 8)
+    summary.append(f"outcome: {len(lines)} steps, expect {' '.join(f'{word & 0xFFFF:03x}' for word in lines)}")
     return files, summary
 
 

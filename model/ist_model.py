@@ -11,6 +11,7 @@ Where the specification leaves room, the model reads it as follows:
 - A fault (p, k, i) flips cell i of chain k just after the capture that follows window p.
 - The EDF order is taken at the written timebase, and each test end moves its descriptor on by one period.
 - The outcome flags change once per clk_core cycle, and a CONTROL write counts in the cycle in which its clear acts.
+- The abandoned-test flags of version 3 are outcome flags in every respect but the events that set them.
 """
 
 CHANNELS = 128
@@ -322,9 +323,9 @@ def edf_order(timebase, descriptors, limit=None):
 ID_CODE = 0x1570
 DESCRIPTORS = 12
 
-# ID[15:8] reads 1 in release 1.1 and 2 in release 1.2
-RELEASES = {1: "1.1", 2: "1.2"}
-LATEST = 2
+# ID[15:8] reads 1 in release 1.1, 2 in releases 1.2 and 2.0, and 3 in release 2.1
+RELEASES = {1: "1.1", 2: "1.2", 3: "2.1"}
+LATEST = 3
 
 TEST_PASS = 1
 TEST_FAIL = 2
@@ -341,7 +342,8 @@ def id_word(version=LATEST, descriptors=DESCRIPTORS):
 
 
 class OutcomeFlags:
-    """STATUS[55:48]: bit c is set by a pass of core c and bit 4 + c by a fail. Version 1 has no flags."""
+    """STATUS[59:48]: bit c is set by a pass of core c, bit 4 + c by a fail and, from version 3, bit 8 + c by a wake
+    abort or a quiesce timeout. Version 1 has no flags."""
 
     def __init__(self, version=LATEST):
         self.version = version
@@ -357,6 +359,8 @@ class OutcomeFlags:
             self.flags |= 1 << core
         elif code == TEST_FAIL:
             self.flags |= 1 << (4 + core)
+        elif code in (WAKE_ABORT, QUIESCE_TIMEOUT) and self.version >= 3:
+            self.flags |= 1 << (8 + core)
 
     def core_reset(self):
         self.flags = 0

@@ -139,10 +139,22 @@ module ist_tb;
   end
 
   // Case files
-  localparam string CASE_FOLDER = "tests/cases";
-
   logic [63:0]  case_image[0:8191];
   logic [31:0]  step_image[0:1023];
+
+  // Runs start in the project root, where tests/cases holds the cases of the frozen sources. A patched copy of the
+  // bench must read the cases that its own model wrote, so the folder is taken from the path of this file.
+  function automatic string case_path(string name);
+    string source;
+    int    slashes;
+    source = `__FILE__;
+    slashes = 0;
+    for (int i = source.len() - 1; i >= 0; i--) begin
+      if (source[i] == "/") slashes++;
+      if (slashes == 2) return {source.substr(0, i), "tests/cases/", name};
+    end
+    return {"tests/cases/", name};
+  endfunction
 
   function automatic bit case_present(string path);
     int handle;
@@ -172,7 +184,7 @@ module ist_tb;
     int          faults;
     int          line;
 
-    path = {CASE_FOLDER, "/set_", name, ".hex"};
+    path = case_path({"set_", name, ".hex"});
     if (!case_present(path)) return;
     foreach (case_image[i]) case_image[i] = '0;
     $readmemh(path, case_image);
@@ -217,7 +229,7 @@ module ist_tb;
     int      starts;
     int      line;
 
-    path = {CASE_FOLDER, "/edf_", name, ".hex"};
+    path = case_path({"edf_", name, ".hex"});
     if (!case_present(path)) return;
     foreach (case_image[i]) case_image[i] = '0;
     $readmemh(path, case_image);
@@ -241,7 +253,7 @@ module ist_tb;
   // Steps of the outcome case, up to the first word without an operation
   task automatic read_outcome();
     string path;
-    path = {CASE_FOLDER, "/outcome.hex"};
+    path = case_path("outcome.hex");
     if (!case_present(path)) return;
     foreach (step_image[i]) step_image[i] = '0;
     $readmemh(path, step_image);

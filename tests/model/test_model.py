@@ -384,8 +384,9 @@ def test_generator_reproduces_the_files():
 def test_id_word_of_each_version():
     assert model.id_word(1) == 0x000000001570010C
     assert model.id_word(2) == 0x000000001570020C
-    assert model.id_word() == model.id_word(2)
-    assert model.RELEASES == {1: "1.1", 2: "1.2"}
+    assert model.id_word(3) == 0x000000001570030C
+    assert model.id_word() == model.id_word(3)
+    assert model.RELEASES == {1: "1.1", 2: "1.2", 3: "2.1"}
 
 
 def test_outcome_bits_of_each_core():
@@ -404,14 +405,15 @@ def test_outcome_bits_of_each_core():
 
 
 def test_other_events_set_nothing():
-    others = [model.WAKE_ABORT, model.QUIESCE_TIMEOUT, model.DEADLINE_MISS, model.RELEASE_TIMEOUT,
-              model.RESET_CORE, model.RESET_FABRIC]
-    for code in others:
-        for core in range(4):
-            flags = model.OutcomeFlags()
-            flags.cycle(code, core)
-            flags.cycle()
-            assert flags.flags == 0, f"event {code} on core {core}"
+    others = [model.DEADLINE_MISS, model.RELEASE_TIMEOUT, model.RESET_CORE, model.RESET_FABRIC]
+    aborts = [model.WAKE_ABORT, model.QUIESCE_TIMEOUT]
+    for version, codes in ((2, others + aborts), (3, others)):
+        for code in codes:
+            for core in range(4):
+                flags = model.OutcomeFlags(version)
+                flags.cycle(code, core)
+                flags.cycle()
+                assert flags.flags == 0, f"event {code} on core {core} in version {version}"
 
 
 def test_outcome_flags_are_sticky_until_cleared():
@@ -437,7 +439,7 @@ def test_test_end_in_the_cycle_of_the_clear_keeps_its_bit():
     flags.cycle(model.TEST_FAIL, 0)
     flags.cycle(model.TEST_FAIL, 0, clear=True)
     assert flags.flags == 0x10
-    flags.cycle(model.WAKE_ABORT, 0, clear=True)
+    flags.cycle(model.DEADLINE_MISS, 0, clear=True)
     assert flags.flags == 0
 
 
@@ -463,6 +465,66 @@ def test_version_one_has_no_outcome_flags():
     assert flags.flags == 0 and flags.status() == 0
 
 
+# Abandoned-test flags
+
+def test_abandoned_bits_of_each_core():
+    for core in range(4):
+        for code in (model.WAKE_ABORT, model.QUIESCE_TIMEOUT):
+            flags = model.OutcomeFlags()
+            flags.cycle(code, core)
+            assert flags.status() == 1 << (56 + core)
+    flags = model.OutcomeFlags()
+    for core in range(4):
+        flags.cycle(model.WAKE_ABORT if core % 2 else model.QUIESCE_TIMEOUT, core)
+    assert flags.status() == 0xF << 56
+    assert flags.status() >> 60 == 0
+
+
+def test_abandoned_example_of_the_interface():
+    flags = model.OutcomeFlags()
+    flags.cycle(model.WAKE_ABORT, 1)
+    flags.cycle(model.QUIESCE_TIMEOUT, 3)
+    assert (flags.status() >> 56) & 0xF == 0xA
+    flags.cycle(model.TEST_PASS, 1)
+    assert flags.status() == 1 << 49 | 1 << 57 | 1 << 59
+
+
+def test_abort_in_the_cycle_of_the_clear_keeps_its_bit():
+    flags = model.OutcomeFlags()
+    flags.cycle(model.TEST_PASS, 0)
+    flags.cycle(model.QUIESCE_TIMEOUT, 2)
+    flags.cycle(model.WAKE_ABORT, 3, clear=True)
+    assert flags.flags == 0x800
+    flags.cycle(model.WAKE_ABORT, 1)
+    flags.cycle(model.TEST_FAIL, 1, clear=True)
+    assert flags.flags == 0x20
+    flags.cycle(model.QUIESCE_TIMEOUT, 0, clear=True)
+    assert flags.flags == 0x100
+    flags.cycle(clear=True)
+    assert flags.flags == 0
+
+
+def test_abandoned_flags_through_resets():
+    flags = model.OutcomeFlags()
+    flags.cycle(model.WAKE_ABORT, 0)
+    flags.cycle(model.QUIESCE_TIMEOUT, 2)
+    flags.fabric_reset()
+    assert flags.flags == 0x500
+    flags.cycle(model.QUIESCE_TIMEOUT, 1)
+    assert flags.flags == 0x700
+    flags.core_reset()
+    assert flags.flags == 0
+
+
+def test_version_two_has_no_abandoned_flags():
+    flags = model.OutcomeFlags(2)
+    for core in range(4):
+        flags.cycle(model.WAKE_ABORT, core)
+        flags.cycle(model.QUIESCE_TIMEOUT, core)
+    flags.cycle(model.TEST_PASS, 2)
+    assert flags.flags == 0x04 and flags.status() == 1 << 50
+
+
 def read_words(name):
     lines = (CASES / name).read_text().splitlines()
     assert lines[0].startswith("// ") and lines[0].endswith(", written by model/gen_cases.py")
@@ -475,17 +537,19 @@ def read_words(name):
 
 
 def test_outcome_file():
-    passed, failed = 48, 52
+    passed, failed, abandoned = 48, 52, 56
     status = 0
     kinds = set()
+    aborts = set()
     seen = []
-    steps = [(word >> 24, (word >> 8) & 0xFFFF, word & 0xFF) for word in read_words("outcome.hex")]
-    assert len(steps) <= 30
+    steps = [(word >> 24, (word >> 16) & 0xFF, word & 0xFFFF) for word in read_words("outcome.hex")]
+    assert len(steps) <= 40
     for number, (op, arg, expect) in enumerate(steps):
-        assert 1 <= op <= 9 and arg & ~0x103 == 0
-        core, failing = arg & 3, arg >> 8
+        assert 1 <= op <= 0x0B and arg & ~0x13 == 0
+        core, failing = arg & 3, arg >> 4
         own = 1 << ((failed if failing else passed) + core)
-        before = (status >> 48) & 0xFF
+        abandon_bit = 1 << (abandoned + core)
+        before = (status >> 48) & 0xFFFF
         if op == 1:
             status |= own
             kinds.add((core, failing))
@@ -495,19 +559,28 @@ def test_outcome_file():
         elif op == 3:
             assert before & ~(own >> 48) and not before & own >> 48, f"step {number} shows no meeting"
             status = own
+        elif op == 0x0A:
+            assert before & ~(abandon_bit >> 48) and not before & abandon_bit >> 48, f"step {number} shows no meeting"
+            status = abandon_bit
+            aborts.add((core, 8))
         elif op == 5:
             assert before != 0 and status & own, f"step {number}: the cut test would change the flags"
-        elif op in (8, 9):
-            assert before & (0x11 << core) == 0, f"step {number} would not show a wrong flag"
+        elif op in (8, 9, 0x0B):
+            assert before & (0x111 << core) == 0, f"step {number} would not show a wrong flag"
+            status |= abandon_bit
+            aborts.add((core, 9 if op == 0x0B else op))
         if op in (4, 5):
+            assert before >> 8, f"step {number} finds no abandoned-test flag"
             assert steps[number + 1][0] == 6, f"step {number} is not followed by a STATUS read"
         if op == 7:
-            assert expect == 2
+            assert expect == 3
         else:
-            assert expect == (status >> 48) & 0xFF, f"step {number}"
+            assert expect == (status >> 48) & 0xFFFF, f"step {number}"
         seen.append((op, failing))
     assert kinds == {(core, failing) for core in range(4) for failing in (0, 1)}
+    assert aborts == {(core, op) for core in range(4) for op in (8, 9)}
     assert any(expect & (expect >> 4) & 0xF for _, _, expect in steps), "no core holds both kinds"
-    for op in (2, 4, 5, 7, 8, 9):
+    assert any(expect & (expect >> 8) & 0xF for _, _, expect in steps), "no core has passed and been abandoned"
+    for op in (2, 4, 5, 7, 8, 9, 0x0A, 0x0B):
         assert any(entry[0] == op for entry in seen), f"op {op} missing"
     assert (3, 0) in seen and (3, 1) in seen
