@@ -279,10 +279,7 @@ $(GRADE_DESIGN): design.json scripts/grade_design.py
 SIGNOFF_CHECKS = check-floorplan test-check-floorplan gating-share test-gating-share clock-check test-clock-check
 -include $(wildcard scripts/*.mk)
 
-# The metal-only change of release 2.1 on the final database
-include eco/change.mk
-
-# The block's own fill on release 2.1's database, release 2.2
+# The block's own fill on the final database
 include eco/fill.mk
 
 # Scan shift, reset, SRAM enables and power ratio, each with the test that shows it failing on a planted fault
@@ -295,23 +292,23 @@ endif
 # SIGNOFF_JOBS sign-offs run side by side, each on THREADS threads and with its own log; --record runs them one at
 # a time, because every run of it rewrites runs/signoff.csv. The sign-off command stays on a line of its own, so
 # that make -n prints it and does not run it.
-SIGNOFF_LEVELS = ist_top ist_top_133 ist_top_eco ist_top_eco_133 ist_top_fill ist_top_fill_133
+SIGNOFF_LEVELS = ist_top ist_top_133 ist_top_fill ist_top_fill_133
 SIGNOFF_JOBS ?= 1
 SIGNOFF_LOGS = build/signoff_logs
 
 .PHONY: signoff signoff-levels $(addprefix signoff-level-,$(SIGNOFF_LEVELS))
-signoff: $(RESULTS)/final.def handoff $(FLOW_BUILD)/routed.png $(GRADE_DESIGN) change-inputs fill-inputs
+signoff: $(RESULTS)/final.def handoff $(FLOW_BUILD)/routed.png $(GRADE_DESIGN) fill-inputs
 	@rm -rf $(FLOW_BUILD)/signoff.failed build/signoff_checks.txt $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
 	git rev-parse --short HEAD > build/signoff_commit.txt; git status --porcelain --untracked-files=no >> build/signoff_commit.txt
 	$(MAKE) --no-print-directory -j $(if $(findstring --record,$(SIGNOFF_FLAGS)),1,$(SIGNOFF_JOBS)) signoff-levels
 	@for level in $(SIGNOFF_LEVELS); do tail -n 1 $(SIGNOFF_LOGS)/$$level.log; done
-	@for check in $(SIGNOFF_CHECKS) $(filter-out $(SIGNOFF_CHECKS),$(CHANGE_SIGNOFF_CHECKS) $(FILL_SIGNOFF_CHECKS)); do \
+	@for check in $(SIGNOFF_CHECKS) $(filter-out $(SIGNOFF_CHECKS),$(FILL_SIGNOFF_CHECKS)); do \
 	  { echo "==== $$check"; $(MAKE) --no-print-directory CHECK_STAGE=final $$check 2>&1 \
 	    || { echo "$$check failed"; touch $(FLOW_BUILD)/signoff.failed; }; } | tee -a build/signoff_checks.txt; \
 	done
 	@if [ -e $(FLOW_BUILD)/signoff.failed ]; then echo "sign-off or a check of the project failed"; exit 1; fi
-	@echo "sign-off of releases 2.0, 2.1 and 2.2 at both grades and every check of the project passed"
+	@echo "sign-off of the layout and the filled view at both grades and every check of the project passed"
 
 signoff-levels: $(addprefix signoff-level-,$(SIGNOFF_LEVELS))
 
@@ -499,9 +496,8 @@ ci:
 	$(MAKE) check-docs test-check-docs
 	$(MAKE) function
 	$(MAKE) function-133
-	$(MAKE) change-function
 	$(MAKE) fill-function
 	$(MAKE) test-fill-cases fill-extraction-case
 	$(MAKE) ci-flow
-	@echo "ci: model tests, the document check, sign-off function checks of both grades of releases 2.0, 2.1 and 2.2, the fill stage's small cases and the flow through placement passed"
-	@echo "8 passed, 0 failed"
+	@echo "ci: model tests, the document check, sign-off function checks of both grades of the layout and the filled view, the fill stage's small cases and the flow through placement passed"
+	@echo "7 passed, 0 failed"

@@ -1,4 +1,6 @@
 # Release 2.1: version 3 as a metal-only change of release 2.0's routed database
+# Release 2.1 only: it builds and signs off from commit 344926a, whose sources are version 2 with the patches of eco/,
+# and is no part of this tree's build or CI.
 
 CHANGE_BUILD = build/change
 CHANGE_SRC = $(CHANGE_BUILD)/src

@@ -1,4 +1,6 @@
 # Project checks on the change's database, with the version 3 sources at both grades
+# Release 2.1 only: it builds and signs off from commit 344926a, whose sources are version 2 with the patches of eco/,
+# and is no part of this tree's build or CI.
 
 # CHANGE_DATABASE and CHANGE_CLOCK_REPORT can name a trial database (final.def, final.odb, final.v, scan_chains.txt,
 # used_spares.txt) and its clock report, CHANGE_HANDOFF views built from it and CHANGE_CHECKS a folder for the results.

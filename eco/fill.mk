@@ -1,4 +1,4 @@
-# Release 2.2: the block's own fill on release 2.1's routed database, its checks and its hand-off views
+# The block's own fill on the final routed database, its checks and its hand-off views
 
 FILL_BUILD = build/fill
 FILL_RESULTS = $(FILL_BUILD)/results
@@ -13,27 +13,31 @@ FILL_SCRIPTS = flow/fill_query.tcl flow/fill.py flow/fill_setup_nets.tcl
 # +0.10 ns to every path that keeps the closer fill.
 FILL_SETUP_GRADE = 133
 FILL_SETUP_BOUND = 0.45
-FILL_SETUP_SPEF = $(CHANGE_HANDOFF)/ist_top_slow.spef
+FILL_SETUP_SPEF = $(HANDOFF)/ist_top_slow.spef
 FILL_SETUP_INPUTS = $(FILL_SETUP_SPEF) constraints/grade.sdc $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc)
+
+# Layer comparison of GDS files
+LAYER_THREADS ?= 2
+LAYER_COMPARE = $(PYTHON_EXE) scripts/gds_layers.py --threads $(LAYER_THREADS)
 
 # Checks of the fill stage on small cases, which need no routed database
 include eco/fill_cases.mk
 FILL_SIGNOFF_CHECKS += test-fill-cases
 
 # Fill stage
-# The database is release 2.1's, read and saved as the stage's own, and the fill goes into the GDS alone, because
+# The final database is read and saved as the stage's own, and the fill goes into the GDS alone, because
 # sign-off's extraction counts no fill that the database holds (record 022).
 .PHONY: fill-layout
 fill-layout: $(FILL_RESULTS)/final.gds
 
 # The fill is the same on any number of workers (seen byte for byte on 2 and 4), so the count is no input.
-$(FILL_STAMPS)/layout.hash: $(CHANGE_RESULTS)/final.def $(FILL_SETUP_SPEF) FORCE
-	$(call stamp,$(FILL_SCRIPTS) $(FILL_SETUP_INPUTS) $(CHANGE_RESULTS)/final.def $(CHANGE_RESULTS)/final.gds,$(LAYOUT_EXE) $(FILL_SETUP_GRADE) $(FILL_SETUP_BOUND))
+$(FILL_STAMPS)/layout.hash: $(RESULTS)/final.def $(FILL_SETUP_SPEF) FORCE
+	$(call stamp,$(FILL_SCRIPTS) $(FILL_SETUP_INPUTS) $(RESULTS)/final.def $(RESULTS)/final.gds,$(LAYOUT_EXE) $(FILL_SETUP_GRADE) $(FILL_SETUP_BOUND))
 
-$(FILL_RESULTS)/final.gds: $(FILL_STAMPS)/layout.hash $(CHANGE_RESULTS)/final.def $(FILL_SETUP_SPEF)
+$(FILL_RESULTS)/final.gds: $(FILL_STAMPS)/layout.hash $(RESULTS)/final.def $(FILL_SETUP_SPEF)
 	rm -rf $(FILL_RESULTS)
 	mkdir -p $(FILL_RESULTS)
-	echo 'read_db $(CHANGE_RESULTS)/final.odb; write_db $(FILL_RESULTS)/final.odb; write_def $(FILL_RESULTS)/final.def' \
+	echo 'read_db $(RESULTS)/final.odb; write_db $(FILL_RESULTS)/final.odb; write_def $(FILL_RESULTS)/final.def' \
 	  > $(FILL_BUILD)/save_db.tcl
 	$(call layout_script,$(FILL_BUILD)/save_db.tcl,$(FILL_BUILD)/save_db.log)
 
@@ -54,11 +58,11 @@ $(FILL_RESULTS)/final.gds: $(FILL_STAMPS)/layout.hash $(CHANGE_RESULTS)/final.de
 	  FILL_SETUP_NETS=$(FILL_BUILD)/setup_nets.txt $(LAYOUT_EXE) -exit -no_init -threads $(FILL_THREADS) flow/fill_query.tcl > $(FILL_BUILD)/query.log 2>&1 \
 	  || { tail -n 30 $(FILL_BUILD)/query.log; exit 1; }
 	grep '^fill query:' $(FILL_BUILD)/query.log
-	$(PYTHON_EXE) flow/fill.py $(CHANGE_RESULTS)/final.gds $(FILL_BUILD)/keepouts.tsv $(FILL_BUILD)/filled.gds --threads $(FILL_THREADS) \
+	$(PYTHON_EXE) flow/fill.py $(RESULTS)/final.gds $(FILL_BUILD)/keepouts.tsv $(FILL_BUILD)/filled.gds --threads $(FILL_THREADS) \
 	  > $(FILL_BUILD)/fill.log 2>&1 || { tail -n 30 $(FILL_BUILD)/fill.log; exit 1; }
 	tail -n 12 $(FILL_BUILD)/fill.log
 	mv $(FILL_BUILD)/filled.gds $@
-	cp $(CHANGE_RESULTS)/scan_chains.txt $(CHANGE_RESULTS)/used_spares.txt $(FILL_RESULTS)/
+	cp $(RESULTS)/scan_chains.txt $(FILL_RESULTS)/
 
 # ---------------------------------------------------------------- checks of the filled view
 .PHONY: fill-density test-fill-density fill-layer-compare test-fill-layer-compare
@@ -77,7 +81,7 @@ FILL_SIGNOFF_CHECKS += fill-gaps
 
 fill-gaps: $(FILL_RESULTS)/final.gds
 	@mkdir -p $(FILL_CHECKS)
-	set -o pipefail; $(PYTHON_EXE) scripts/fill_check.py $(FILL_BUILD) $< --routed $(CHANGE_RESULTS)/final.gds \
+	set -o pipefail; $(PYTHON_EXE) scripts/fill_check.py $(FILL_BUILD) $< --routed $(RESULTS)/final.gds \
 	  --keepouts $(FILL_BUILD)/keepouts.tsv --log $(FILL_BUILD)/fill.log | tee $(FILL_CHECKS)/gaps.txt
 
 # Passes only if the check fails the 100 um step windows of the filled GDS with TopMetal2 fill taken out of a band
@@ -95,12 +99,12 @@ test-fill-density: $(FILL_RESULTS)/final.gds
 	  || { cat $(FILL_CHECKS)/density_test/real.log; echo "the filled GDS fails TopMetal2 without the band"; exit 1; }
 	@echo "the density check failed the sparse band and passed TopMetal2 of the filled GDS"
 
-# Only fill and the keep-out markers are added to release 2.1's GDS, and nothing of it is lost
+# Only fill and the keep-out markers are added to the final GDS, and nothing of it is lost
 FILL_LAYER_TEST = $(FILL_CHECKS)/layers_test
 
 fill-layer-compare: $(FILL_RESULTS)/final.gds
 	@mkdir -p $(FILL_CHECKS)
-	$(LAYER_COMPARE) --fill $(CHANGE_GDS) $< --report $(FILL_CHECKS)/layers.txt
+	$(LAYER_COMPARE) --fill $(RESULTS)/final.gds $< --report $(FILL_CHECKS)/layers.txt
 
 # Passes only if the fill comparison fails on a moved cell and on a Metal3 and a TopMetal1 rectangle of drawn metal
 # planted into the filled GDS, and passes the filled GDS itself
@@ -108,7 +112,7 @@ test-fill-layer-compare: $(FILL_RESULTS)/final.gds
 	@mkdir -p $(FILL_LAYER_TEST)
 	$(PYTHON_EXE) tests/cases/gds_plant.py $< $(FILL_LAYER_TEST)
 	@for case in moved topmetal1 metal3; do \
-	  if $(LAYER_COMPARE) --fill $(CHANGE_GDS) $(FILL_LAYER_TEST)/$$case.gds --report $(FILL_LAYER_TEST)/$$case.txt \
+	  if $(LAYER_COMPARE) --fill $(RESULTS)/final.gds $(FILL_LAYER_TEST)/$$case.gds --report $(FILL_LAYER_TEST)/$$case.txt \
 	    > $(FILL_LAYER_TEST)/$$case.log 2>&1; then \
 	    cat $(FILL_LAYER_TEST)/$$case.log; echo "the fill comparison passed $$case.gds"; exit 1; fi; \
 	done
@@ -120,7 +124,7 @@ test-fill-layer-compare: $(FILL_RESULTS)/final.gds
 	  || { cat $(FILL_LAYER_TEST)/metal3.log; echo "missed: the Metal3 rectangle"; exit 1; }
 	@echo "the fill comparison failed the moved cell and the Metal3 and TopMetal1 rectangles"
 
-# Timing of both grades in every mode and corner with the fill as grounded metal, against release 2.1 without fill
+# Timing of both grades in every mode and corner with the fill as grounded metal, against the layout without fill
 .PHONY: fill-timing test-fill-timing
 FILL_SIGNOFF_CHECKS += fill-timing test-fill-timing
 FILL_TIMING = $(FILL_CHECKS)/timing
@@ -138,7 +142,7 @@ $(FILL_TIMING)/fill_typ.spef: $(FILL_GROUNDED) flow/extract_view.tcl
 	  || { tail -n 30 $(FILL_TIMING)/extract.log; exit 1; }
 	mv $@.new $@
 
-fill-timing: $(FILL_TIMING)/fill_typ.spef $(foreach corner,$(HANDOFF_CORNERS),$(CHANGE_HANDOFF)/ist_top_$(corner).spef)
+fill-timing: $(FILL_TIMING)/fill_typ.spef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ist_top_$(corner).spef)
 	set -o pipefail; python3 scripts/fill_timing.py --filled-spef $< --layout $(FILL_RESULTS)/final.def --work $(FILL_TIMING) \
 	  --jobs $(FILL_THREADS) | tee $(FILL_CHECKS)/timing.txt
 
@@ -172,19 +176,19 @@ $(FILL_CHECKS)/timing.txt:
 .PHONY: fill-power-ratio fill-power-ratio-133
 FILL_SIGNOFF_CHECKS += fill-power-ratio fill-power-ratio-133
 FILL_POWER = python3 scripts/power_ratio.py --simulator '$(SIM_NETLIST)' --threads $(CHECK_THREADS) \
-	--def $(FILL_RESULTS)/final.def --spef $(FILL_TIMING)/fill_typ.spef --sources $(CHANGE_CHECK_SOURCES)
+	--def $(FILL_RESULTS)/final.def --spef $(FILL_TIMING)/fill_typ.spef
 
-fill-power-ratio: $(FILL_TIMING)/fill_typ.spef $(CHANGE_CHECK_SOURCES)/design.json
+fill-power-ratio: $(FILL_TIMING)/fill_typ.spef
 	@mkdir -p $(FILL_CHECKS)
 	set -o pipefail; GRADE=120 $(FILL_POWER) --build $(FILL_CHECKS)/power_ratio | tee $(FILL_CHECKS)/power_ratio.txt
 
-fill-power-ratio-133: $(FILL_TIMING)/fill_typ.spef $(CHANGE_CHECK_SOURCES)/design.json $(CHANGE_GRADE_DESIGN)
+fill-power-ratio-133: $(FILL_TIMING)/fill_typ.spef $(GRADE_DESIGN)
 	@mkdir -p $(FILL_CHECKS)
-	set -o pipefail; GRADE=133 $(FILL_POWER) --design $(CHANGE_GRADE_DESIGN) --build $(FILL_CHECKS)/power_ratio_133 \
+	set -o pipefail; GRADE=133 $(FILL_POWER) --design $(GRADE_DESIGN) --build $(FILL_CHECKS)/power_ratio_133 \
 	  | tee $(FILL_CHECKS)/power_ratio_133.txt
 
 # ---------------------------------------------------------------- hand-off views of the filled view
-# The database is release 2.1's, so the abstract, netlist and chains are written from it again. Parasitics, timing
+# The database is the final layout's, so the abstract, netlist and chains are written from it again. Parasitics, timing
 # models and mode constraints count the fill as grounded metal, its largest capacitance.
 .PHONY: fill-handoff
 fill-handoff: $(FILL_HANDOFF)/ist_top.gds $(FILL_HANDOFF)/ist_top.lef $(FILL_HANDOFF)/ist_top.v $(FILL_HANDOFF)/ist_top_chains.txt \
@@ -208,7 +212,7 @@ $(FILL_HANDOFF)/ist_top.v: $(FILL_RESULTS)/final.gds
 
 $(FILL_HANDOFF)/ist_top_chains.txt: $(FILL_HANDOFF)/ist_top.v scripts/chain_description.py constraints/shift.sdc constraints/capture.sdc
 	python3 scripts/chain_description.py --netlist $< --liberty $(firstword $(KIT_SLOW_LIBS)) \
-	  --shift constraints/shift.sdc --capture constraints/capture.sdc --used $(FILL_RESULTS)/used_spares.txt --output $@
+	  --shift constraints/shift.sdc --capture constraints/capture.sdc --output $@
 
 $(FILL_HANDOFF)/ist_top_typ.spef: $(FILL_TIMING)/fill_typ.spef
 	@mkdir -p $(FILL_HANDOFF)
@@ -242,18 +246,18 @@ $(FILL_HANDOFF)/ist_top_density.tsv: $(FILL_RESULTS)/final.gds scripts/density.p
 	  || { cat $(FILL_HANDOFF)/density.log; echo "no density table written"; exit 1; }
 	mv $@.new $@
 
-# Views read back: the abstract against the database (and against release 2.1's abstract), the timing models
+# Views read back: the abstract against the database (and against the layout's own abstract), the timing models
 # against flat timing on the filled parasitics, the chains, the parasitics against those that the timing check
 # timed, and the mode constraints
 .PHONY: fill-check-abstract fill-check-timing-models fill-check-chains fill-check-spef fill-check-mode-sdc
 FILL_SIGNOFF_CHECKS += fill-check-abstract fill-check-timing-models fill-check-chains fill-check-spef fill-check-mode-sdc
 FILL_VIEWS = $(FILL_CHECKS)/views
 
-fill-check-abstract: $(FILL_HANDOFF)/ist_top.lef $(CHANGE_HANDOFF)/ist_top.lef
+fill-check-abstract: $(FILL_HANDOFF)/ist_top.lef $(HANDOFF)/ist_top.lef
 	@mkdir -p $(FILL_VIEWS)
 	set -o pipefail; python3 scripts/check_abstract.py --lef $< --def $(FILL_RESULTS)/final.def | tee $(FILL_VIEWS)/abstract.txt
-	@if cmp -s $< $(CHANGE_HANDOFF)/ist_top.lef; then echo "the abstract equals release 2.1's"; \
-	  else echo "the abstract differs from release 2.1's"; diff $(CHANGE_HANDOFF)/ist_top.lef $< | head -n 20; fi \
+	@if cmp -s $< $(HANDOFF)/ist_top.lef; then echo "the abstract equals the layout's"; \
+	  else echo "the abstract differs from the layout's"; diff $(HANDOFF)/ist_top.lef $< | head -n 20; fi \
 	  | tee -a $(FILL_VIEWS)/abstract.txt
 
 fill-check-timing-models: $(foreach corner,$(HANDOFF_CORNERS),$(FILL_VIEWS)/timing_model_$(corner).txt)
@@ -269,11 +273,11 @@ $(FILL_VIEWS)/timing_model_%.txt: $(FILL_HANDOFF)/ist_top_%.lib $(FILL_HANDOFF)/
 fill-check-chains: $(FILL_HANDOFF)/ist_top.v
 	@mkdir -p $(FILL_VIEWS)
 	set -o pipefail; python3 scripts/chain_description.py --netlist $< --liberty $(firstword $(KIT_SLOW_LIBS)) \
-	  --shift constraints/shift.sdc --capture constraints/capture.sdc --used $(FILL_RESULTS)/used_spares.txt \
+	  --shift constraints/shift.sdc --capture constraints/capture.sdc \
 	  | tee $(FILL_VIEWS)/chains.txt
-	tail -n +2 $(CHANGE_HANDOFF)/ist_top_chains.txt > $(FILL_VIEWS)/chains_release_2.1.txt
-	tail -n +2 $(FILL_HANDOFF)/ist_top_chains.txt | cmp - $(FILL_VIEWS)/chains_release_2.1.txt
-	@echo "the chain description equals release 2.1's below its title line"
+	tail -n +2 $(HANDOFF)/ist_top_chains.txt > $(FILL_VIEWS)/chains_layout.txt
+	tail -n +2 $(FILL_HANDOFF)/ist_top_chains.txt | cmp - $(FILL_VIEWS)/chains_layout.txt
+	@echo "the chain description equals the layout's below its title line"
 
 fill-check-spef: $(foreach corner,$(HANDOFF_CORNERS),$(FILL_HANDOFF)/ist_top_$(corner).spef)
 	@mkdir -p $(FILL_VIEWS)
@@ -297,7 +301,7 @@ fill-picture: $(FILL_BUILD)/fill_window.png
 $(FILL_BUILD)/fill_window.png: $(FILL_RESULTS)/final.gds scripts/fill_window.py
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/fill_window.py $< --window $(FILL_WINDOW) --output $@
 
-# The kit's DRC decks with the extra rules on the filled GDS, in the background, as for release 2.1
+# The kit's DRC decks with the extra rules on the filled GDS, in the background
 FILL_DRC_EXTRA ?= $(FILL_CHECKS)/drc_extra
 .PHONY: fill-drc-extra
 fill-drc-extra: $(FILL_HANDOFF)/ist_top.gds
@@ -313,7 +317,7 @@ fill-inputs: $(FILL_RESULTS)/final.gds fill-handoff $(FILL_BUILD)/fill_window.pn
 
 # Lock, design description and bench of both filled configurations
 .PHONY: fill-function
-fill-function: $(CHANGE_SRC)/design.json $(CHANGE_BUILD)/grade133/design.json
+fill-function: $(GRADE_DESIGN)
 	signoff run signoff/ist_top_fill.toml --only lock,design,bench --out build/signoff/fill-function -j $(THREADS)
 	signoff run signoff/ist_top_fill_133.toml --only lock,design,bench --out build/signoff/fill-function-133 -j $(THREADS)
 

@@ -1,4 +1,6 @@
 # Hand-off views of release 2.1 from the change's database, their checks, and the kit's extra DRC decks on its GDS
+# Release 2.1 only: it builds and signs off from commit 344926a, whose sources are version 2 with the patches of eco/,
+# and is no part of this tree's build or CI.
 
 CHANGE_DATABASE ?= $(CHANGE_BUILD)/results
 CHANGE_HANDOFF ?= $(CHANGE_BUILD)/handoff

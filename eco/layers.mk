@@ -1,4 +1,6 @@
 # Layer-by-layer comparison of the change's GDS with release 2.0's
+# Release 2.1 only: it builds and signs off from commit 344926a, whose sources are version 2 with the patches of eco/,
+# and is no part of this tree's build or CI.
 
 PYTHON_EXE ?= /opt/eda/bin/python
 BASE_GDS ?= build/flow/results/final.gds

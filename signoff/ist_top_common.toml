@@ -1,5 +1,4 @@
-# Macros, scan and crossings of ist_top, shared by the sign-off of both speed grades of release 2.0 and of the
-# version 3 change
+# Macros, scan and crossings of ist_top, shared by the sign-off of every configuration
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

@@ -1,4 +1,6 @@
 # The version 3 change on release 2.0's routed database, shared by the sign-off of both speed grades. The sources
+# Release 2.1 only: it builds and signs off from commit 344926a, whose sources are version 2 with the patches of eco/,
+# and is no part of this tree's build or CI.
 # are release 2.0's with the patches of eco/ applied, and synth is the synthesis of the patched RTL, which
 # equivalence compares with.
 [files]

@@ -1,4 +1,6 @@
 # Faults planted in the abandoned-test flags of the patched command unit, each of which the version 3 bench must catch
+# Release 2.1 only: it builds and signs off from commit 344926a, whose sources are version 2 with the patches of eco/,
+# and is no part of this tree's build or CI.
 
 [[fault]]
 patch = "eco/faults/abandoned_clear_wins.patch"

@@ -1,7 +1,7 @@
-# Release 2.2, release 2.1 with the block's own fill: the 120 MHz part
+# The filled view of the layout with the block's own fill: the 120 MHz part
 include = ["signoff/ist_top_fill.limits.toml", "signoff/ist_top_common.toml", "signoff/ist_top_fill_common.toml",
-           "signoff/ist_top_eco_faults.toml"]
-design = "build/change/src/design.json"
+           "signoff/ist_top_faults.toml"]
+design = "design.json"
 
 [[mode]]
 name = "func"

@@ -1,7 +1,7 @@
-# Release 2.2, release 2.1 with the block's own fill: the 133 MHz part, clk_core at 7.5 ns
+# The filled view of the layout with the block's own fill: the 133 MHz part, clk_core at 7.5 ns
 include = ["signoff/ist_top_fill_133.limits.toml", "signoff/ist_top_common.toml", "signoff/ist_top_fill_common.toml",
-           "signoff/ist_top_eco_faults.toml"]
-design = "build/change/grade133/design.json"
+           "signoff/ist_top_faults.toml"]
+design = "build/grade133/design.json"
 
 [[mode]]
 name = "func"

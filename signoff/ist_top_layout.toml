@@ -1,4 +1,4 @@
-# Release 2.0's layout, signed off at both speed grades
+# The layout, signed off at both speed grades
 [files]
 synth = "build/flow/results/synth.v"
 def = "build/flow/results/final.def"
