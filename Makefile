@@ -339,6 +339,17 @@ layout-checks: $(RESULTS)/placed.def
 	  echo "$$mode, $$grade MHz grade: constraints, macros and supplies checked"; \
 	done; done
 
+# Passes only if the checks fail on shift constraints that hold scan_enable, which leaves its tree untimed
+.PHONY: test-layout-checks
+test-layout-checks: $(RESULTS)/placed.def
+	@if GRADE=133 CHECK_LIBS='$(KIT_SLOW_LIBS)' CHECK_ODB=$(PLACED_ODB) CHECK_SDC=tests/cases/shift_enable_held.sdc \
+	  CHECK_REPORT=$(FLOW_BUILD)/checks_held.rpt $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/checks.tcl \
+	  > $(FLOW_BUILD)/checks_held.log 2>&1; then \
+	  tail -n 30 $(FLOW_BUILD)/checks_held.log; echo "the layout checks passed a shift mode with scan_enable held"; exit 1; fi
+	@grep -q 'No setup path from scan_enable to the [0-9]* scan enables' $(FLOW_BUILD)/checks_held.log \
+	  || { tail -n 30 $(FLOW_BUILD)/checks_held.log; echo "missed: the untimed scan_enable tree"; exit 1; }
+	@echo "the layout checks found the untimed scan_enable tree"
+
 # Placed netlist
 $(RESULTS)/placed.v: $(RESULTS)/placed.def
 	echo 'read_db $(PLACED_ODB); write_verilog $@' > $(FLOW_BUILD)/write_netlist.tcl
@@ -446,6 +457,7 @@ $(FLOW_BUILD)/routed.png: $(RESULTS)/final.def flow/image.tcl
 ci-flow:
 	$(MAKE) repair
 	$(MAKE) layout-checks
+	$(MAKE) test-layout-checks
 	$(MAKE) equivalence
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan

@@ -14,11 +14,15 @@ source constraints/resets.sdc
 # test_mode is static: it changes only while the clocks stand, so none of its paths is timed.
 set_false_path -from [get_ports test_mode]
 
-# scan_enable carries a delay on both clocks; a delay of one clock into registers of the other exists only because the pin is left free here.
+# scan_enable has a delay on both clocks. Each also reaches the registers of the other clock, a pairing that the
+# shift mode times with both clocks at 40 ns. At the functional periods it would set the edges of two unrelated
+# clocks against each other.
 set_false_path -from [get_clocks clk_fabric] -through [get_ports scan_enable] -to [get_clocks clk_core]
 set_false_path -from [get_clocks clk_core] -through [get_ports scan_enable] -to [get_clocks clk_fabric]
 
-# scan_enable settles between shift cycles of 40 ns, which the shift mode times, and is held at 0 by case analysis in
-# capture and functional modes. Here its setup therefore spans four core cycles, and its hold stays at the same edge.
+# scan_enable changes only between shift cycles, and the functional and capture modes hold it at 0. Its real check
+# is the shift mode's, at 40 ns against a 16 ns delay, which leaves the tree 24 ns. Here setup gets four core cycles
+# against a 3.333 ns delay (26.7 ns), which stops repair from treating the tree as a one-cycle path, and hold stays
+# at the launch edge, as in shift.
 set_multicycle_path -setup 4 -from [get_ports scan_enable]
 set_multicycle_path -hold 3 -from [get_ports scan_enable]

@@ -33,6 +33,32 @@ if {$found ne "" && $found ne "Warning:"} {
     incr faults
 }
 
+# Shift: scan_enable timed to the scan enables of the flops and clock gates
+if {$::mode eq "shift"} {
+    set enables [get_pins -hierarchical */SCE]
+    set worst {}
+    foreach {delay check} {max setup min hold} {
+        set paths [find_timing_paths -from [get_ports scan_enable] -to $enables -path_delay $delay -unconstrained]
+        if {![llength $paths]} {
+            puts "No $check path from scan_enable to the [llength $enables] scan enables."
+            incr faults
+            continue
+        }
+        set path [lindex $paths 0]
+        set endpoint [get_full_name [get_property $path endpoint]]
+        set slack [get_property $path slack]
+        if {![string is double -strict $slack] || abs($slack) > 1e29} {
+            puts "The $check path from scan_enable to $endpoint is unconstrained."
+            incr faults
+            continue
+        }
+        lappend worst "$check [format %.3f $slack] ns at $endpoint"
+    }
+    if {[llength $worst] == 2} {
+        utl::info FLW 954 "scan_enable to [llength $enables] scan enables, worst slack: [join $worst {, }]"
+    }
+}
+
 # Macros: fixed, inside the core, apart from each other
 set core [$block getCoreArea]
 set macros {}

@@ -330,9 +330,12 @@ def main():
                     used.add(line.split()[1])
         chains, faults = trace(netlist, args.chains, used)
         shift, capture = case_values(args.shift), case_values(args.capture)
-        for mode, values in (("shift", shift), ("capture", capture)):
-            if set(values) != {"test_mode", "scan_enable"}:
-                faults.append(f"the {mode} constraints set {sorted(values)}, not test_mode and scan_enable")
+        # The shift constraints leave scan_enable free so that its tree is timed, and the tester shifts with it high
+        if set(shift) != {"test_mode"}:
+            faults.append(f"the shift constraints set {sorted(shift)}, not test_mode alone")
+        shift["scan_enable"] = "1"
+        if set(capture) != {"test_mode", "scan_enable"}:
+            faults.append(f"the capture constraints set {sorted(capture)}, not test_mode and scan_enable")
     except (ChainError, OSError) as error:
         print(f"FAIL {error}")
         return 1

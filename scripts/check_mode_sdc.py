@@ -12,7 +12,8 @@ CORE_PERIODS = {("120", "func"): 8.333, ("120", "capture"): 8.333, ("133", "func
                 ("120", "shift"): 40.0, ("133", "shift"): 40.0}
 FABRIC_PERIODS = {"func": 10.0, "capture": 10.0, "shift": 40.0}
 CROSSING_BOUNDS = {"120": 8.0, "133": 7.0}
-CASES = {"func": {"test_mode": "0", "scan_enable": "0"}, "shift": {"test_mode": "1", "scan_enable": "1"},
+# Case values of the test pins. None is a pin left free, as scan_enable is in shift so that its tree is timed.
+CASES = {"func": {"test_mode": "0", "scan_enable": "0"}, "shift": {"test_mode": "1", "scan_enable": None},
          "capture": {"test_mode": "1", "scan_enable": "0"}}
 UNCERTAINTY = {"setup": 0.25, "hold": 0.05}
 DERATES = {"early": 0.95, "late": 1.05}
@@ -141,6 +142,10 @@ def close(value, wanted):
     return value is not None and abs(value - wanted) <= TOLERANCE
 
 
+def case_state(value):
+    return "free" if value is None else f"held at {value}"
+
+
 def number(value):
     return "none" if value is None else f"{value:g}"
 
@@ -204,8 +209,9 @@ def check_file(sdc, args, work):
         if not values or any(not close(value, wanted) for value in values):
             faults.append(f"{edge} derate {', '.join(number(value) for value in sorted(values)) or 'none'}, not {wanted}")
     for port, wanted in CASES[mode].items():
-        if found["cases"].get(port) != wanted:
-            faults.append(f"{port} is held at {found['cases'].get(port, 'nothing')}, not {wanted}")
+        held = found["cases"].get(port)
+        if held != wanted:
+            faults.append(f"{port} is {case_state(held)}, not {case_state(wanted)}")
 
     # Port budgets
     for port, kind, clock, interface in PORTS:

@@ -21,9 +21,9 @@ CORNER_NAMES = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast
 SRAM_CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m55C"}
 SCALES = {"slow": 1.12, "fast": 0.88}
 CASES = ["nofill", "fill"]
-SIGNOFF = {"120": "build/signoff/ist_top_eco", "133": "build/signoff/ist_top_eco_133"}
+SIGNOFF = {"120": "build/signoff/ist_top", "133": "build/signoff/ist_top_133"}
 LAYOUT = "build/fill/results/final.def"
-CLEAN_SPEF = "build/change/handoff/ist_top_{corner}.spef"
+CLEAN_SPEF = "build/handoff/ist_top_{corner}.spef"
 BANK_GRADE = "133"
 SCRIPT = "flow/fill_timing.tcl"
 SHOWN_NETS = 5
@@ -235,7 +235,7 @@ def main():
         try:
             reports[grade] = json.loads((ROOT / SIGNOFF[grade] / "report.json").read_text())["figures"]
         except (OSError, ValueError, KeyError) as error:
-            failures.append(f"cannot read sign-off's figures of release 2.1 at {grade} MHz: {error}")
+            failures.append(f"cannot read sign-off's figures of the layout at {grade} MHz: {error}")
             reports[grade] = {}
     largest = 0.0
     for grade in args.grades:

@@ -85,9 +85,12 @@ def spef(source, target, net, factor):
     Path(target).write_text("".join(lines))
 
 
-def sdc(source, target, clock, period, port, delay):
-    """Gives a clock another period and a port another max delay."""
+def sdc(source, target, clock, period, port, delay, hold):
+    """Gives a clock another period and a port another max delay, or holds a port at a case value."""
     text = Path(source).read_text()
+    if hold is not None:
+        name, value = hold.split("=")
+        text += f"set_case_analysis {value} [get_ports {{{name}}}]\n"
     if period is not None:
         text, count = re.subn(rf"^(create_clock -name {re.escape(clock)} -period )\S+", rf"\g<1>{period:.4f}", text,
                               count=1, flags=re.M)
@@ -135,12 +138,13 @@ def main():
     parser.add_argument("--period", type=float, help="SDC: the clock's new period in ns")
     parser.add_argument("--port", default="core2_wake", help="SDC: the port whose max delay changes")
     parser.add_argument("--delay", type=float, help="SDC: the port's new max delay in ns")
+    parser.add_argument("--hold", help="SDC: PORT=VALUE, a case value added for that port")
     parser.add_argument("--move", default="spare_07_nand2", help="spares: the cell that moves")
     parser.add_argument("--distance", type=float, default=0.48, help="spares: um the cell moves to the right")
     parser.add_argument("--remove", default="spare_21_flop1", help="spares: the cell left out of the list")
     args = parser.parse_args()
     if args.view == "sdc":
-        sdc(args.source, args.target, args.clock, args.period, args.port, args.delay)
+        sdc(args.source, args.target, args.clock, args.period, args.port, args.delay, args.hold)
     elif args.view == "spares":
         spares(args.source, args.target, args.move, args.distance, args.remove)
     elif args.view == "lef":

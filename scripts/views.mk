@@ -107,20 +107,24 @@ check-mode-sdc: $(MODE_SDC_FILES) $(HANDOFF)/ist_top.v $(HANDOFF)/ist_top_slow.s
 	@mkdir -p $(VIEWS_BUILD)
 	set -o pipefail; $(MODE_SDC_CHECK) --sdc $(MODE_SDC_FILES) --work $(VIEWS_BUILD)/mode_sdc | tee $(VIEWS_BUILD)/mode_sdc.txt
 
-# Passes only if the check fails on the 133 MHz func constraints given the 120 MHz period and on the 120 MHz
-# capture constraints with a 4.2 ns budget on core2_wake
-test-check-mode-sdc: $(HANDOFF)/ist_top_133_func.sdc $(HANDOFF)/ist_top_120_capture.sdc $(HANDOFF)/ist_top.v \
-	$(HANDOFF)/ist_top_slow.spef
-	@mkdir -p $(VIEWS_BUILD)/mode_sdc_period $(VIEWS_BUILD)/mode_sdc_budget
+# Passes only if the check fails on the 133 MHz func constraints given the 120 MHz period, on the 120 MHz
+# capture constraints with a 4.2 ns budget on core2_wake and on the 133 MHz shift constraints with scan_enable held
+test-check-mode-sdc: $(HANDOFF)/ist_top_133_func.sdc $(HANDOFF)/ist_top_120_capture.sdc $(HANDOFF)/ist_top_133_shift.sdc \
+	$(HANDOFF)/ist_top.v $(HANDOFF)/ist_top_slow.spef
+	@mkdir -p $(VIEWS_BUILD)/mode_sdc_period $(VIEWS_BUILD)/mode_sdc_budget $(VIEWS_BUILD)/mode_sdc_held
+	python3 scripts/plant_view_faults.py sdc $(HANDOFF)/ist_top_133_shift.sdc $(VIEWS_BUILD)/mode_sdc_held/ist_top_133_shift.sdc \
+	  --hold scan_enable=1
 	python3 scripts/plant_view_faults.py sdc $(HANDOFF)/ist_top_133_func.sdc $(VIEWS_BUILD)/mode_sdc_period/ist_top_133_func.sdc \
 	  --clock clk_core --period 8.333
 	python3 scripts/plant_view_faults.py sdc $(HANDOFF)/ist_top_120_capture.sdc \
 	  $(VIEWS_BUILD)/mode_sdc_budget/ist_top_120_capture.sdc --port core2_wake --delay 4.2
 	@if $(MODE_SDC_CHECK) --sdc $(VIEWS_BUILD)/mode_sdc_period/ist_top_133_func.sdc \
-	  $(VIEWS_BUILD)/mode_sdc_budget/ist_top_120_capture.sdc --work $(VIEWS_BUILD)/mode_sdc_faults > $(VIEWS_BUILD)/mode_sdc_faults.log; then \
+	  $(VIEWS_BUILD)/mode_sdc_budget/ist_top_120_capture.sdc $(VIEWS_BUILD)/mode_sdc_held/ist_top_133_shift.sdc \
+	  --work $(VIEWS_BUILD)/mode_sdc_faults > $(VIEWS_BUILD)/mode_sdc_faults.log; then \
 	  cat $(VIEWS_BUILD)/mode_sdc_faults.log; echo "the constraints check passed constraints with planted faults"; exit 1; fi
 	@for fault in "FAIL ist_top_133_func.sdc: clk_core period 8.333 ns, not 7.5" \
-	  "FAIL ist_top_120_capture.sdc: core2_wake max input delay 4.2 ns to clk_core, not 3.7"; do \
+	  "FAIL ist_top_120_capture.sdc: core2_wake max input delay 4.2 ns to clk_core, not 3.7" \
+	  "FAIL ist_top_133_shift.sdc: scan_enable is held at 1, not free"; do \
 	  grep -qF "$$fault" $(VIEWS_BUILD)/mode_sdc_faults.log || { cat $(VIEWS_BUILD)/mode_sdc_faults.log; echo "missed: $$fault"; exit 1; }; \
 	done
 	@echo "the constraints check found every planted fault"
