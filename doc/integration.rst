@@ -251,7 +251,8 @@ releases each through its own two-flop synchronizer.
    * - ``rst_core_n`` alone
      - The core domain is cleared. Descriptors are disabled, the timebase is 0,
        the registers take their reset values and the log is empty. Memory
-       contents stay. A running test ends at once.
+       contents stay, at whatever moment the reset is asserted. A running
+       test ends at once.
      - ``coreN_quiesce_req`` and every ``chN_*`` output clear at once.
        ``coreN_isolate`` and ``coreN_safe_state`` keep their value.
        ``pkt_in_ready`` falls on a ``clk_fabric`` edge, and a RESET_CORE event
@@ -264,10 +265,11 @@ releases each through its own two-flop synchronizer.
    * - Both together
      - Everything is cleared.
      - Every output clears, ``coreN_isolate`` and ``coreN_safe_state``
-       included.
+       included. A RESET_CORE event follows the end of the reset.
 
 The SoC must follow these rules:
 
+* ``rst_core_n`` must be held low for at least five ``clk_core`` cycles.
 * After a core-domain reset alone, the SoC must reset the core that was under
   test. That is the core whose ``coreN_isolate`` is still high, because the
   block keeps isolation and safe state through a reset of its core domain.
@@ -306,17 +308,19 @@ outputs.
 * Quiesce. On ``coreN_quiesce_req`` the core finishes its outstanding bus
   traffic, stops, and raises ``coreN_quiesce_ack``. Software must have moved
   its tasks before the request. The block raises isolation two cycles after it
-  sees the acknowledge, and only while its request is still high. An
-  acknowledge that comes after a quiesce timeout isolates nothing.
+  sees the acknowledge, and only if its request is still high in the cycle
+  after the sample. An acknowledge still high from an earlier request counts
+  only once it has been sampled low during the new request and then high, and
+  an acknowledge that comes after a quiesce timeout isolates nothing.
 * Isolation and safe state. ``coreN_isolate`` must close the core's outputs
   into the SoC (bus requests, interrupts and actuator controls) within one
   cycle, because the block's limit from the acknowledge to isolation at the
   core's port is three cycles. ``coreN_safe_state`` drives those outputs to
   their safe values, so that the rest of the SoC sees a core that is idle.
 * Wake. ``coreN_wake`` is the core's functional wake request. Raised while
-  ``coreN_quiesce_req`` is high, it aborts the test and starts the release,
-  and the test is retried later. It can stay high, but every retry is then
-  aborted in the same way until it falls.
+  ``coreN_quiesce_req`` is high, or in the cycle before it rises, it aborts
+  the test and starts the release, and the test is retried later. It can stay
+  high, but every retry is then aborted in the same way until it falls.
 
 Loading a test
 ==============
@@ -360,9 +364,9 @@ counts the entries, and STATUS[25] is set when entries were dropped because
 the log was full. Read the entries with LOG_READ (type 8) from entry 0, up to
 the count. Each entry gives the pattern set (bits 63:56), the descriptor
 (55:51), the core (50:49), the index of the failing checkpoint (48:37) and
-timebase bits 31:0 at the compare. Checkpoint k of a set compares with
+timebase bits 31:0 just after the checkpoint. Checkpoint k of a set compares with
 signature entry (B + k) mod 256, so the index locates the failing windows.
-Write CONTROL[1] to empty the log once it has been read.
+Write CONTROL[1] to empty the log and clear STATUS[25] once it has been read.
 
 Hand-off views
 ==============
@@ -533,8 +537,10 @@ foreign scan enable, if a scan flop is on no chain, or if there are not 16
 chains, and it then writes no description.
 
 The file is plain text. Lines starting with ``#`` are comments. The head gives
-the chain count and the settings of the two test pins in each test mode, read
-from the mode constraints.
+the chain count and the settings of the two test pins in each test mode. They
+are read from the mode constraints, except ``scan_enable`` in shift, which the
+shift constraints leave free so that its tree is timed and which is 1 while
+the tester shifts.
 
 ::
 

@@ -283,7 +283,8 @@ Requests
 
 The address and length are checked on the header. A request whose index plus
 n runs past its space, whose length is 0, or whose length differs from the
-table for DESC_WRITE and DESC_READ gets status 1. The spaces are 16 registers,
+table for DESC_WRITE and DESC_READ gets status 1. For DESC_WRITE and DESC_READ
+only the index is checked against the space. The spaces are 16 registers,
 ``IST_DESCRIPTORS`` descriptors (the value is in the ID register), 256 headers,
 256 signatures, 4,096 pattern words and 256 log entries. A request never wraps
 from the end of its space to the start.
@@ -347,8 +348,9 @@ Replies
 Where more than one status applies, 3 goes before 1 and 1 before 2. A framing
 error is handled as follows:
 
-* A write whose ``pkt_in_last`` comes early keeps the words received before
-  it. A write header that has ``pkt_in_last`` set itself writes nothing.
+* A write whose ``pkt_in_last`` comes early keeps every payload word
+  received, the one with ``pkt_in_last`` included. A write header that has
+  ``pkt_in_last`` set itself writes nothing.
 * A write whose ``pkt_in_last`` comes late has its n words written, and the
   words beyond the length are discarded up to ``pkt_in_last``.
 * DESC_WRITE is all or nothing. It is carried out only when exactly three
@@ -358,7 +360,10 @@ error is handled as follows:
   and its data returned, with status 2.
 
 Every request gets exactly one reply, in request order. The reply is sent after
-the request's last word has been consumed and its writes are done. Replies are
+the request's last word has been consumed and its writes are done. A DESC_WRITE
+has landed in the descriptor table before its ACK is built, and from the cycle
+in which the command unit issues it no test starts from the fields that it
+replaces. Replies are
 never interleaved with other replies or with events. While ``pkt_out_ready``
 is high, REG_READ and DESC_READ replies stream at one word per clk_fabric
 cycle. A LOG_READ reply has one memory read outstanding at a time, so it
@@ -467,6 +472,10 @@ define read 0.
      -
      -
 
+QUIESCE_TIMEOUT must be at least 1. Software must not write QUIESCE_TIMEOUT or
+RELEASE_TIMEOUT while a test runs, because a value below the count already
+reached lets the wait run on for up to 65,536 cycles.
+
 .. list-table:: Fields of ID, CONTROL, STATUS and LAST_RESULT
    :header-rows: 1
    :widths: 18 12 70
@@ -543,6 +552,9 @@ define read 0.
      - 31:20
      - failing checkpoints, saturating at 4095
 
+While STATUS[0] is 0, STATUS[7:1] keep the core and descriptor of the last test
+(0 after a core-domain reset).
+
 Descriptors and scheduling
 ==========================
 
@@ -577,8 +589,9 @@ carries three words.
 A write sets the release to w2 and the absolute deadline to the release plus
 the relative deadline, and clears the descriptor's miss state. A DESC_READ
 returns four words: w0 with bit 17 set while the descriptor runs, w1, the
-current release and the current absolute deadline. Only bits 17:0 of the first
-word and bits 47:0 of the last two are stored, and their other bits read 0.
+current release and the current absolute deadline. Only bits 1:0, 15:8 and 16
+of the first word (bit 17 reads the running state) and bits 47:0 of the last
+two are stored, and every other bit reads 0.
 
 The timebase is 48 bits wide and advances by one in every clk_core cycle in
 which the registered ``timebase_tick`` is high. It moves 2 clk_core cycles
@@ -599,23 +612,30 @@ The scheduler follows these rules:
 #. Selection and start happen only while CONTROL[0] is set, and deadline
    misses are tracked only then. The timebase counts regardless. When
    CONTROL[0] is cleared during a test, the test completes with its events and
-   updates, and no new test starts.
+   updates, and no new test starts. When CONTROL[0] is set, a deadline already
+   reached misses at once.
 #. At the end of a test that passed or failed, the release advances by the
    period and the absolute deadline becomes the new release plus the relative
-   deadline. Both are done once per test.
+   deadline. Both are done once per test. For up to five cycles after a test
+   ends, DESC_READ can show the running bit clear with the release and deadline
+   of before the end.
 #. When the timebase reaches the absolute deadline of an enabled descriptor
-   that is not running, one DEADLINE_MISS event is sent and the descriptor
-   moves to its next release. The absolute deadline advances by the period,
-   and the release becomes the absolute deadline less the relative deadline.
+   that is not running and has sent no DEADLINE_MISS event for that deadline,
+   one is sent and the descriptor moves to its next release. The absolute
+   deadline advances by the period, and the release becomes the absolute
+   deadline less the relative deadline.
 #. When the deadline of the running descriptor passes, one DEADLINE_MISS event
-   is sent. Release and deadline are left alone and advanced once, at the end
-   of the test. A descriptor never sends two DEADLINE_MISS events for the same
-   absolute deadline.
+   is sent, unless one has already been sent for that deadline. Release and
+   deadline are left alone and advanced once, at the end of the test. A
+   descriptor thus sends at most one DEADLINE_MISS event for one absolute
+   deadline, waiting or running, until its deadline changes or a DESC_WRITE
+   clears its miss state. With period 0 a deadline that has passed is reported
+   once.
 #. After a quiesce timeout or a wake abort, the release becomes the timebase
-   plus RETRY_DELAY and the absolute deadline is unchanged, so the descriptor
-   can then miss by rule 5. A test that had already missed its deadline while
-   running moves to its next release by rule 5 instead, without a second
-   DEADLINE_MISS.
+   at the end of the test plus RETRY_DELAY and the absolute deadline is
+   unchanged, so the descriptor can then miss by rule 5. A test that had
+   already missed its deadline while running moves instead to its next release
+   as in rule 5, without a second DEADLINE_MISS.
 #. A descriptor rewritten while it runs keeps its test going with the pattern
    set and core latched at the start. The new fields stand whatever the end of
    the test, so neither the advance of rule 4 nor the update of rule 7 is made.
@@ -780,7 +800,8 @@ then loaded with two PATTERN_LOAD requests, because a single request does not
 wrap.
 
 A header with values outside these ranges (N = 0, or L odd or below 8) gives
-an undefined stream, but the test still ends and releases the core.
+an undefined stream, but the test still ends and releases the core. With
+N = 0 no checkpoint is compared, and the test ends with TEST_PASS.
 
 For example, a set with S = 0x100, N = 2 and L = 8 is 14 words long.
 
@@ -916,30 +937,44 @@ reads at most one bank word per cycle, and a bank boundary costs no cycle.
 Core handshake
 ==============
 
-Each core has its own handshake, and one test runs at a time.
+Each core has its own handshake, and one test runs at a time. Cycles are
+clk_core cycles at the ports, and an input sampled in a cycle is its value in
+that cycle, taken at the edge that ends it. Cycle r is the first cycle in
+which ``coreN_quiesce_req`` is high.
 
 #. A test of core N starts only while ``coreN_isolate`` is low, and it starts
-   when ``coreN_quiesce_req`` rises. When ``coreN_quiesce_ack`` is first
-   sampled high at edge k, ``coreN_isolate`` and ``coreN_safe_state`` are high
-   after edge k+1, two cycles after the acknowledge at the port (the limit is
-   three). Isolation is set only while ``coreN_quiesce_req`` is high.
-   Streaming begins after isolation.
-#. If no acknowledge is sampled within QUIESCE_TIMEOUT cycles of the request,
-   ``coreN_quiesce_req`` falls, a QUIESCE_TIMEOUT event is sent, and the test
-   is retried by scheduling rule 7. An acknowledge sampled in the cycle in
-   which the timeout expires wins, and the test goes on.
+   when ``coreN_quiesce_req`` rises. An acknowledge counts for a request only
+   once ``coreN_quiesce_ack`` has been sampled low during that request, so an
+   acknowledge still high at r counts only after it has been sampled low and
+   then high. When the acknowledge that counts is first sampled high in cycle
+   c, ``coreN_isolate`` and ``coreN_safe_state`` are high from cycle c + 2,
+   two cycles after the acknowledge at the port (the limit is three), but only
+   if ``coreN_quiesce_req`` is still high in cycle c + 1. Isolation then
+   stays high until the acknowledge is sampled low after
+   ``coreN_quiesce_req`` has fallen (rule 4). Streaming begins after
+   isolation, and ``chN_clock_enable`` and ``chN_scan_enable`` never pulse
+   while ``coreN_isolate`` is low.
+#. If no acknowledge that counts is sampled in cycles r to r + T - 1, with T
+   the value of QUIESCE_TIMEOUT, ``coreN_quiesce_req`` is high for exactly
+   those T cycles and then falls, a QUIESCE_TIMEOUT event is sent, and the
+   test is retried by scheduling rule 7. An acknowledge that counts, sampled
+   in any of those cycles, the last included, wins, and the test goes on. A
+   later acknowledge isolates nothing.
 #. ``coreN_wake`` sampled high while ``coreN_quiesce_req`` is high, before
-   release begins, aborts the test. ``chN_clock_enable`` is low from the second
-   edge after the wake is sampled and stays low, a WAKE_ABORT event is sent,
-   and the release follows. A wake sampled while the request is low has no
-   effect, but a wake still high at a retry aborts that retry too.
+   release begins, aborts the test. A wake high in the cycle before
+   ``coreN_quiesce_req`` rises also aborts the test. ``chN_clock_enable`` is
+   low from the second edge after the wake is sampled and stays low, a
+   WAKE_ABORT event is sent, and the release follows. Any other wake sampled
+   while the request is low has no effect, but a wake still high at a retry
+   aborts that retry too.
 #. Release comes after the unload window and the final checkpoint, or after an
    abort. ``chN_scan_enable`` falls if it is high, and ``coreN_quiesce_req``
    falls one cycle after it is low. ``coreN_isolate`` and ``coreN_safe_state``
    stay high until ``coreN_quiesce_ack`` is sampled low, and fall one cycle
    after that. The test then ends, and its end event is sent.
-#. If the acknowledge is still high RELEASE_TIMEOUT cycles after
-   ``coreN_quiesce_req`` fell, a RELEASE_TIMEOUT event is sent. The test then
+#. Let f be the first cycle in which ``coreN_quiesce_req`` is low again. If
+   the acknowledge is not sampled low in cycles f to f + T - 1, with T the
+   value of RELEASE_TIMEOUT, a RELEASE_TIMEOUT event is sent. The test then
    ends without waiting for isolation to fall. Its TEST_PASS or TEST_FAIL event
    follows, its descriptor is updated as for a normal end, and LAST_RESULT
    holds that end. After a wake abort or a quiesce timeout, whose events were
@@ -971,26 +1006,29 @@ The log holds 256 entries of 64 bits, one for each failing checkpoint.
    * - 48:37
      - checkpoint index
    * - 31:0
-     - timebase[31:0] at the compare
+     - timebase[31:0] in the sixth cycle after the checkpoint's last shift
+       pulse
 
 Entries are written in order from 0, and STATUS[24:16] counts them. When the
 log is full, further entries are dropped and STATUS[25] is set. CONTROL[1]
-empties the log. LOG_READ returns the stored words. An entry not written since
-the last clear returns whatever the memory holds.
+empties the log and clears STATUS[25]. LOG_READ returns the stored words. An
+entry not written since the last clear returns whatever the memory holds.
 
 Resets of one domain
 ====================
 
-Neither port accepts a transfer until both domains are out of reset and the
-FIFO pointers have been reset on both sides. An access in the first cycle after
-a reset ends therefore waits, with ``pkt_in_ready`` low, and is taken later.
+``rst_core_n`` must be held low for at least five clk_core cycles. Neither
+port accepts a transfer until both domains are out of reset and the FIFO
+pointers have been reset on both sides. An access in the first cycle after a
+reset ends therefore waits, with ``pkt_in_ready`` low, and is taken later.
 
 Core-domain reset alone
 -----------------------
 
 * The core domain is cleared. Descriptors are disabled, the timebase is 0, the
   registers take their reset values, the outcome and abandoned-test flags are
-  clear and the log is empty. Memory contents stay.
+  clear and the log is empty. Memory contents stay, at whatever moment the
+  reset is asserted.
 * ``coreN_quiesce_req`` and every ``chN_*`` output clear at once. A running
   test ends at once without an end event, so it sets no outcome or
   abandoned-test flag. The SoC
@@ -1026,7 +1064,8 @@ Both domains together
 ---------------------
 
 A reset of both domains together clears everything, including
-``coreN_isolate`` and ``coreN_safe_state``, at once.
+``coreN_isolate`` and ``coreN_safe_state``, at once. After it, one RESET_CORE
+event is sent.
 
 Meetings on one resource
 ========================
@@ -1058,12 +1097,13 @@ Meetings on one resource
      - The write wins, and the tick is lost.
    * - Descriptor written while selected but not running
      - The selection is recomputed, and the test starts from the new
-       selection.
+       selection, never from the fields that the write replaces.
    * - Descriptor written while running
      - Scheduling rule 8.
    * - Descriptor written in the cycle of the scheduler's own update of it
      - The write wins, and the update is dropped.
-   * - Acknowledge sampled in the cycle the quiesce timeout expires
+   * - Acknowledge sampled in cycle r + QUIESCE_TIMEOUT - 1, the last before
+       the timeout (core handshake rule 2)
      - The acknowledge wins, and the test goes on.
    * - Events while the egress is busy
      - Events queue, four deep, and further ones are counted as lost.

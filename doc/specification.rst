@@ -165,10 +165,15 @@ Wrapper control
 The wrapper control registers ``coreN_quiesce_ack`` and ``coreN_wake`` at the
 port. ``coreN_quiesce_req`` rises 2 cycles after the sequencer raises its
 request, because the wrapper's clock gate opens first. The isolation register
-is set on the edge after the acknowledge is first sampled, and only while the
-request is out, so isolation reaches the port two cycles after the acknowledge,
-within the limit of three. A wake counts only while the request is out, because
-the wake register keeps its last value while the gate is shut between tests. A
+is set on the edge after the acknowledge is first sampled, and only if the
+request is still out in the cycle after the sample, so isolation reaches the
+port two cycles after the acknowledge, within the limit of three. The wake and
+acknowledge registers keep their last value while the gate is shut between
+tests. A wake therefore counts only while the request is out, the sample taken
+at the edge at which the request rises included. An acknowledge counts only
+once it has been sampled low during the request, and the scheduler's quiesce
+timeout reads only an acknowledge sampled during it, because one left high by
+an earlier request must neither isolate the core nor stop the timeout. A
 sampled wake stops the pulses directly, ahead of the sequencer's abort.
 
 Release is the second half of a four-phase handshake. We drop scan enable,
@@ -204,12 +209,14 @@ tree is pipelined two levels per stage. The running descriptor and the
 descriptors of a blocked core take no part. Every change restarts the tree,
 and a test starts only from a winner that was computed after the last change.
 It does not start while a deadline miss waits or an update runs, nor in a
-cycle with a tick or a descriptor write.
+cycle with a tick, nor from the cycle in which the command unit issues a
+descriptor write until the selection has been recomputed from it.
 
 A descriptor write lands in the table 2 cycles after the request reaches the
 scheduler, once the absolute deadline has been summed, and DESC_READ data
-comes 2 to 4 cycles after the request. One shared pipeline makes every later
-update of a release and deadline in four cycles: the advance at a test end,
+comes 2 to 4 cycles after the request. The command unit builds the ACK of a
+DESC_WRITE only after the write has landed. One shared pipeline makes every
+later update of a release and deadline in four cycles: the advance at a test end,
 the move to the next release after a miss, and the retry. A descriptor write
 to the same descriptor cancels an update in flight.
 
@@ -274,6 +281,16 @@ the synchronizer, so shifting a chain never resets a domain. What a reset of one
 domain alone does, and what the other domain sees, is specified in the
 *Pitlochry-IST Interface*, section Resets of one domain.
 
+The flops that drive the pins of the twelve macros and the enables of their
+clock gates are cleared by ``core_macro_rst_n``, a copy of the core reset whose
+assertion takes effect at the first clk_core edge after ``rst_core_n`` falls
+and whose release comes with the core domain's own. In test mode it follows
+the port, as the core reset does. An assertion straight through the
+synchronizer would move A_MEN, A_WEN or A_ADDR inside a macro's setup or hold
+window and could write a load word into a wrong row. With the copy the macro
+pins change only at clk_core edges, so a core-domain reset asserted at any
+moment leaves every stored word as it was.
+
 .. list-table::
    :header-rows: 1
 
@@ -288,14 +305,16 @@ domain alone does, and what the other domain sees, is specified in the
    * - shift
      - 40 ns
      - 40 ns
-     - test_mode 1, scan_enable 1
+     - test_mode 1, scan_enable free
    * - capture
      - 8.333 ns (7.5 ns)
      - 10.0 ns
      - test_mode 1, scan_enable 0
 
 The periods in parentheses are those of the 133 MHz grade (section Speed
-grades). Every mode is timed with 250 ps setup and 50 ps hold uncertainty and with 5%
+grades). Shift leaves ``scan_enable`` free, so that its tree to the scan
+enables of every flop and clock gate is timed against its 16 ns input delay,
+while the shift paths themselves are timed as they run with it high. Every mode is timed with 250 ps setup and 50 ps hold uncertainty and with 5%
 early and late derates. Setup is checked at slow_1p08V_125C, and hold at both
 slow_1p08V_125C and fast_1p32V_m40C. The SRAMs' fast view is characterised at
 1.32 V and -55 C and stands in for the fast corner.

@@ -36,6 +36,8 @@ Figures are release 2.2's on commit a4f2680 (runs/026 and 027): sign-off's from 
 | Static IR drop at full-load power with fill | 1.6% (2% at 1.25 times) | 0.564% (estimate, scaled) | 0.603% (estimate, scaled) | sign-off, scaled by the power ratio |
 | Idle and quarter-rate standard-cell power with fill | <= 15%, <= 40% of full load | 11.6%, 36.7% | 11.6%, 37.6% | fill-power-ratio, -133 |
 | Full-load standard-cell power with fill | aim <= 30.5 mW | 32.93 mW (open) | 35.40 mW | fill-power-ratio, -133 |
+| SRAM enables in idle; pattern bank reads per cycle while streaming | 0; <= 1 | 0; 1 in the idle, quarter-rate and full-load runs | 0; 1 | enable-counts, -133 (runs/019 and 020) |
+| Full-rate stream: stalls; shifts of all 128 channels across bank boundaries | 0; >= 3,072 | 0; 3,200 across three boundaries | 0; 3,200 | sign-off bench, `bench_shift_stall_cycles` and `bench_stream_shifts` (runs/signoff.csv) |
 | Equivalence, RTL check, bench, coverage, mutants, gate simulation, faults | pass, 90%, 85% and 70% | as release 2.1 | same | sign-off |
 | Flops behind clock gates; utilization; aspect ratio | >= 90%; <= 56.0%; <= 1.3 | 97.3%; 56.0%; 1.291 | same | change checks |
 | Hand-off views | each read back | GDS, abstract, timing models and SPEFs with fill, netlist and chains, mode SDCs, density table | same | fill-check-* |
