@@ -8,6 +8,7 @@
     "rtl/ist_clock_gate.sv",
     "rtl/ist_command.sv",
     "rtl/ist_compactor.sv",
+    "rtl/ist_core_reset.sv",
     "rtl/ist_decompressor.sv",
     "rtl/ist_descriptor.sv",
     "rtl/ist_edf_stage.sv",

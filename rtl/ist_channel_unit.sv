@@ -23,8 +23,10 @@ module ist_channel_unit
   input  logic         wake,
 
   input  logic         quiesce_request,
+  input  logic         quiesce_expire,
   output logic         isolated,
   output logic         acknowledge,
+  output logic         expired,
   output logic         released,
   output logic         wake_seen,
 
@@ -206,6 +208,7 @@ module ist_channel_unit
     .isolation_rst_n (isolation_rst_n),
     .test_enable     (test_enable),
     .quiesce_request (quiesce_request),
+    .quiesce_expire  (quiesce_expire),
     .shift_pulse     (shift_pulse),
     .capture_pulse   (capture_pulse),
     .quiesce_ack     (quiesce_ack),
@@ -214,6 +217,7 @@ module ist_channel_unit
     .isolation       (isolation),
     .scan_enable     (scan_enable),
     .acknowledge     (acknowledge),
+    .expired         (expired),
     .wake_seen       (wake_seen),
     .stop            (stop)
   );
@@ -222,5 +226,8 @@ module ist_channel_unit
   assign safe_state = isolation;
   assign isolated   = isolation;
   assign released   = ~isolation;
+
+  // The core sees pulses only while it is isolated
+  assert property (@(posedge clk) clock_enable | scan_enable |-> isolation);
 
 endmodule

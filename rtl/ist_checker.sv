@@ -5,10 +5,12 @@
 module ist_checker (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             macro_rst_n,
   input  logic             test_enable,
 
   // Test from the scheduler
   input  logic             check_start,
+  input  logic [11:0]      check_patterns,
   input  logic [7:0]       check_signature_base,
   input  logic [4:0]       check_descriptor,
   input  logic [7:0]       check_set,
@@ -60,9 +62,9 @@ module ist_checker (
   logic [7:0]  log_address;
   logic [31:0] log_entry_high;
 
-  // Root gate
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Root gate. The gate and every register below whose output reaches a macro pin take the macro reset.
+  always_ff @(posedge clk or negedge macro_rst_n) begin
+    if (!macro_rst_n) begin
       clock_on <= 1'b0;
     end else begin
       clock_on <= check_start | log_clear | checkpoint_valid[check_core] | point_valid | read_wait
@@ -80,17 +82,23 @@ module ist_checker (
   // Pulses and checkpoint input
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_seen  <= 1'b0;
-      clear_seen  <= 1'b0;
-      point_valid <= 1'b0;
-      point_last  <= 1'b0;
+      start_seen <= 1'b0;
+      clear_seen <= 1'b0;
+      point_last <= 1'b0;
     end else begin
-      start_seen  <= check_start;
-      clear_seen  <= log_clear;
-      point_valid <= checkpoint_valid[check_core];
+      start_seen <= check_start;
+      clear_seen <= log_clear;
       if (checkpoint_valid[check_core]) begin
         point_last <= checkpoint_last[check_core];
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge macro_rst_n) begin
+    if (!macro_rst_n) begin
+      point_valid <= 1'b0;
+    end else begin
+      point_valid <= checkpoint_valid[check_core];
     end
   end
 
@@ -105,30 +113,33 @@ module ist_checker (
     if (!rst_n) begin
       read_wait   <= 1'b0;
       compare_now <= 1'b0;
-      log_now     <= 1'b0;
-      mismatch    <= 1'b0;
     end else begin
       read_wait   <= point_valid;
       compare_now <= read_wait;
-      log_now     <= compare_now;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge macro_rst_n) begin
+    if (!macro_rst_n) begin
+      log_now  <= 1'b0;
+      mismatch <= 1'b0;
+    end else begin
+      log_now <= compare_now;
       if (compare_now) begin
         mismatch <= golden != point_misr;
       end
     end
   end
 
-  // Test progress
+  // Test progress. A set with N = 0 sends no checkpoint and leaves the checker idle.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       check_busy     <= 1'b0;
-      point_index    <= '0;
       check_failures <= '0;
     end else if (start_seen) begin
-      check_busy     <= 1'b1;
-      point_index    <= '0;
+      check_busy     <= check_patterns != 12'd0;
       check_failures <= '0;
     end else if (log_now) begin
-      point_index <= point_index + 12'd1;
       if (mismatch && check_failures != 12'hfff) begin
         check_failures <= check_failures + 12'd1;
       end
@@ -138,20 +149,34 @@ module ist_checker (
     end
   end
 
+  always_ff @(posedge gated_clk or negedge macro_rst_n) begin
+    if (!macro_rst_n) begin
+      point_index <= '0;
+    end else if (start_seen) begin
+      point_index <= '0;
+    end else if (log_now) begin
+      point_index <= point_index + 12'd1;
+    end
+  end
+
   // Log fill
+  always_ff @(posedge gated_clk or negedge macro_rst_n) begin
+    if (!macro_rst_n) begin
+      log_count <= '0;
+    end else if (clear_seen) begin
+      log_count <= '0;
+    end else if (log_now && mismatch && !log_count[8]) begin
+      log_count <= log_count + 9'd1;
+    end
+  end
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      log_count    <= '0;
       log_overflow <= 1'b0;
     end else if (clear_seen) begin
-      log_count    <= '0;
       log_overflow <= 1'b0;
-    end else if (log_now && mismatch) begin
-      if (log_count[8]) begin
-        log_overflow <= 1'b1;
-      end else begin
-        log_count <= log_count + 9'd1;
-      end
+    end else if (log_now && mismatch && log_count[8]) begin
+      log_overflow <= 1'b1;
     end
   end
 
@@ -173,7 +198,7 @@ module ist_checker (
 
   ist_sram_256x64 u_signature (
     .clk         (gated_clk),
-    .rst_n       (rst_n),
+    .rst_n       (macro_rst_n),
     .test_enable (test_enable),
     .access      (signature_access),
     .write       (~point_valid),
@@ -191,7 +216,7 @@ module ist_checker (
 
   ist_sram_256x32 u_log_low (
     .clk         (gated_clk),
-    .rst_n       (rst_n),
+    .rst_n       (macro_rst_n),
     .test_enable (test_enable),
     .access      (log_write | log_read),
     .write       (log_write),
@@ -202,7 +227,7 @@ module ist_checker (
 
   ist_sram_256x32 u_log_high (
     .clk         (gated_clk),
-    .rst_n       (rst_n),
+    .rst_n       (macro_rst_n),
     .test_enable (test_enable),
     .access      (log_write | log_read),
     .write       (log_write),

@@ -8,6 +8,7 @@ module ist_command
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        macro_rst_n,
   input  logic        test_enable,
 
   // Packet port
@@ -35,6 +36,7 @@ module ist_command
   output logic [63:0] desc_word0,
   output logic [63:0] desc_word1,
   output logic [63:0] desc_word2,
+  input  logic        desc_write_busy,
   output logic        desc_read,
   input  logic        desc_read_valid,
   input  logic [63:0] desc_read_word0,
@@ -233,11 +235,12 @@ module ist_command
   );
 
   // Root gate. Pulses and requests to other units are only raised in states that keep the clock on
-  // for the next cycle.
+  // for the next cycle. The gate clocks the registers that drive macro enables, so its enable takes the
+  // macro reset, and that clock stops only at an edge.
   assign busy = (state != IDLE) | out_valid | writes_pending;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge macro_rst_n) begin
+    if (!macro_rst_n) begin
       active <= 1'b0;
     end else begin
       active <= busy | in_valid | head_valid;
@@ -299,7 +302,9 @@ module ist_command
     endcase
   end
 
-  assign writes_pending = header_write_valid | signature_write_valid | load_valid;
+  // A descriptor write is done once it has landed in the table, and a timebase write once it has loaded
+  assign writes_pending = header_write_valid | signature_write_valid | load_valid | desc_write | desc_write_busy
+                        | timebase_write;
   assign in_ready       = active & (state == IDLE || state == DISCARD || (state == WRITE && write_ready));
   assign pop            = in_valid & in_ready;
 
@@ -418,7 +423,6 @@ module ist_command
       request_last    <= 1'b0;
       status          <= STATUS_OK;
       remaining       <= '0;
-      index           <= '0;
       abandon         <= 1'b0;
     end else begin
       state   <= state_next;
@@ -435,12 +439,10 @@ module ist_command
       if (state == DECODE) begin
         status    <= status_decoded;
         remaining <= request_length;
-        index     <= request_address[11:0];
       end
 
       if (state == WRITE && pop) begin
         remaining <= remaining - 12'd1;
-        index     <= index + 12'd1;
         if (in_last != (remaining == 12'd1)) begin
           status <= STATUS_FRAMING;
         end
@@ -449,35 +451,45 @@ module ist_command
       if (send_word && state != ACK && state != DATA_HEADER) begin
         remaining <= remaining - 12'd1;
       end
+    end
+  end
 
-      if (state == REG_SEND && output_free) begin
-        index <= index + 12'd1;
-      end
-
-      if (state == LOG_ISSUE && log_read_ready) begin
-        index <= index + 12'd1;
-      end
+  // The index addresses the log macros, and the requests below drive the enables of the header, signature
+  // and log macros, so these take the macro reset, whose assertion waits for a clock edge
+  always_ff @(posedge gated_clk or negedge macro_rst_n) begin
+    if (!macro_rst_n) begin
+      index <= '0;
+    end else if (state == DECODE) begin
+      index <= request_address[11:0];
+    end else if ((state == WRITE && pop) || (state == REG_SEND && output_free)
+                 || (state == LOG_ISSUE && log_read_ready)) begin
+      index <= index + 12'd1;
     end
   end
 
   // Writes to other units
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
+      load_valid <= 1'b0;
+      desc_write <= 1'b0;
+      desc_read  <= 1'b0;
+    end else begin
+      load_valid <= (state == WRITE && pop && request_type == PATTERN_LOAD) | (load_valid & ~load_ready);
+      desc_write <= state == WRITE && pop && request_type == DESC_WRITE && remaining == 12'd1 && in_last;
+      desc_read  <= state != DESC_WAIT && state_next == DESC_WAIT;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge macro_rst_n) begin
+    if (!macro_rst_n) begin
       header_write_valid    <= 1'b0;
       signature_write_valid <= 1'b0;
-      load_valid            <= 1'b0;
-      desc_write            <= 1'b0;
-      desc_read             <= 1'b0;
       log_read_valid        <= 1'b0;
     end else begin
       header_write_valid    <= (state == WRITE && pop && request_type == HEADER_WRITE)
                              | (header_write_valid & ~header_write_ready);
       signature_write_valid <= (state == WRITE && pop && request_type == SIGNATURE_WRITE)
                              | (signature_write_valid & ~signature_write_ready);
-      load_valid            <= (state == WRITE && pop && request_type == PATTERN_LOAD)
-                             | (load_valid & ~load_ready);
-      desc_write            <= state == WRITE && pop && request_type == DESC_WRITE && remaining == 12'd1 && in_last;
-      desc_read             <= state != DESC_WAIT && state_next == DESC_WAIT;
       log_read_valid        <= state_next == LOG_ISSUE && !(state == LOG_ISSUE && log_read_ready);
     end
   end

@@ -7,6 +7,7 @@ module ist_pattern_fetch
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        macro_rst_n,
   input  logic        test_enable,
 
   input  logic        load_valid,
@@ -146,13 +147,20 @@ module ist_pattern_fetch
   end
 
   // Root gate, kept open from the start pulse to the end of the flush and for each load. It is also open
-  // in reset, so that every register behind it takes its reset value even without a reset edge.
+  // in reset, so that every register behind it takes its reset value even without a reset edge. Its enable
+  // takes the macro reset, because the gate clocks the bank requests.
+  always_ff @(posedge clk or negedge macro_rst_n) begin
+    if (!macro_rst_n) begin
+      fetch_on <= 1'b1;
+    end else begin
+      fetch_on <= stream_start | stream_busy | load_valid | write_pending | stream_done;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_on    <= 1'b1;
       stream_busy <= 1'b0;
     end else begin
-      fetch_on    <= stream_start | stream_busy | load_valid | write_pending | stream_done;
       stream_busy <= stream_start | (stream_busy & ~finish);
     end
   end
@@ -258,14 +266,20 @@ module ist_pattern_fetch
     end
   end
 
-  // Read request register
+  // Read request register. The registers whose outputs reach a bank pin take the macro reset.
+  always_ff @(posedge fetch_clk or negedge macro_rst_n) begin
+    if (!macro_rst_n) begin
+      read_request <= 8'h00;
+    end else begin
+      read_request <= issue ? 8'h01 << read_address[11:9] : 8'h00;
+    end
+  end
+
   always_ff @(posedge fetch_clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_request  <= 8'h00;
       capture_valid <= 1'b0;
       select_valid  <= 1'b0;
     end else begin
-      read_request  <= issue ? 8'h01 << read_address[11:9] : 8'h00;
       capture_valid <= |read_request;
       select_valid  <= capture_valid;
     end
@@ -287,8 +301,8 @@ module ist_pattern_fetch
   assign load_ready  = fetch_on & ~(issue & (read_address[11:9] == load_address[11:9]));
   assign load_accept = load_valid & load_ready;
 
-  always_ff @(posedge fetch_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge fetch_clk or negedge macro_rst_n) begin
+    if (!macro_rst_n) begin
       write_request <= 8'h00;
     end else begin
       write_request <= load_accept ? 8'h01 << load_address[11:9] : 8'h00;
@@ -315,7 +329,7 @@ module ist_pattern_fetch
 
   ist_sram_512x64 u_bank0 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (macro_rst_n),
     .test_enable (test_enable),
     .access      (bank_access[0]),
     .write       (write_request[0]),
@@ -326,7 +340,7 @@ module ist_pattern_fetch
 
   ist_sram_512x64 u_bank1 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (macro_rst_n),
     .test_enable (test_enable),
     .access      (bank_access[1]),
     .write       (write_request[1]),
@@ -337,7 +351,7 @@ module ist_pattern_fetch
 
   ist_sram_512x64 u_bank2 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (macro_rst_n),
     .test_enable (test_enable),
     .access      (bank_access[2]),
     .write       (write_request[2]),
@@ -348,7 +362,7 @@ module ist_pattern_fetch
 
   ist_sram_512x64 u_bank3 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (macro_rst_n),
     .test_enable (test_enable),
     .access      (bank_access[3]),
     .write       (write_request[3]),
@@ -359,7 +373,7 @@ module ist_pattern_fetch
 
   ist_sram_512x64 u_bank4 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (macro_rst_n),
     .test_enable (test_enable),
     .access      (bank_access[4]),
     .write       (write_request[4]),
@@ -370,7 +384,7 @@ module ist_pattern_fetch
 
   ist_sram_512x64 u_bank5 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (macro_rst_n),
     .test_enable (test_enable),
     .access      (bank_access[5]),
     .write       (write_request[5]),
@@ -381,7 +395,7 @@ module ist_pattern_fetch
 
   ist_sram_512x64 u_bank6 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (macro_rst_n),
     .test_enable (test_enable),
     .access      (bank_access[6]),
     .write       (write_request[6]),
@@ -392,7 +406,7 @@ module ist_pattern_fetch
 
   ist_sram_512x64 u_bank7 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (macro_rst_n),
     .test_enable (test_enable),
     .access      (bank_access[7]),
     .write       (write_request[7]),
@@ -558,7 +572,9 @@ module ist_pattern_fetch
   // The stream never waits: each even shift finds its stimulus word at the head
   assert property (@(posedge fetch_clk) disable iff (!rst_n) stimulus_pop |-> !fifo_empty && !head_mask);
 
-  // All words of the set are out before the unload window starts
-  assert property (@(posedge fetch_clk) disable iff (!rst_n) shift_slot && unload && shift_index == 10'd0 |-> reserved == 4'd0);
+  // All words of the set are out before the unload window starts. With N = 0 that window is window 0, whose
+  // unused masks can still be on their way.
+  assert property (@(posedge fetch_clk) disable iff (!rst_n)
+    shift_slot && unload && shift_index == 10'd0 && pattern_count != 12'd0 |-> reserved == 4'd0);
 
 endmodule

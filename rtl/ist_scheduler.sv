@@ -7,6 +7,7 @@ module ist_scheduler
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        macro_rst_n,
   input  logic        test_enable,
   input  logic        timebase_tick,
 
@@ -24,6 +25,7 @@ module ist_scheduler
   input  logic [63:0] desc_word0,
   input  logic [63:0] desc_word1,
   input  logic [63:0] desc_word2,
+  output logic        desc_write_busy,
   input  logic        desc_read,
   output logic        desc_read_valid,
   output logic [63:0] desc_read_word0,
@@ -77,6 +79,9 @@ module ist_scheduler
 
   // Core handshake through the wrapper controls
   output logic [3:0]  quiesce_request,
+  output logic [3:0]  quiesce_expire,
+  input  logic [3:0]  requested,
+  input  logic [3:0]  expired,
   input  logic [3:0]  isolated,
   input  logic [3:0]  acknowledge,
   input  logic [3:0]  released,
@@ -161,6 +166,9 @@ module ist_scheduler
   logic [COUNT-1:0]       pending;
   logic [COUNT-1:0]       missed;
   logic [COUNT-1:0]       miss_lowest;
+  logic [COUNT-1:0]       miss_record;
+  logic [COUNT-1:0]       record_set;
+  logic [COUNT-1:0]       record_clear;
   logic [47:0]            store_release;
   logic [47:0]            store_deadline;
   logic                   flags_fresh;
@@ -187,6 +195,8 @@ module ist_scheduler
   logic [47:0]   update_first;
   logic [31:0]   update_step;
   logic [47:0]   update_second;
+  logic [47:0]   previous_deadline;
+  logic          deadline_moved;
   logic          update_store;
   logic          miss_start;
   logic          finish_job;
@@ -252,7 +262,6 @@ module ist_scheduler
       timebase_load <= 1'b0;
       write_capture <= 1'b0;
       write_commit  <= 1'b0;
-      clock_on      <= 1'b0;
       table_on      <= 1'b0;
     end else begin
       tick_seen     <= timebase_tick;
@@ -260,8 +269,16 @@ module ist_scheduler
       timebase_load <= timebase_write;
       write_capture <= desc_write;
       write_commit  <= write_capture;
-      clock_on      <= clock_next;
       table_on      <= clock_next & (write_capture | (update_state != UPDATE_IDLE) | change | ~flags_fresh);
+    end
+  end
+
+  // Root gate enable, on the macro reset because it reaches the header macro's enables
+  always_ff @(posedge clk or negedge macro_rst_n) begin
+    if (!macro_rst_n) begin
+      clock_on <= 1'b0;
+    end else begin
+      clock_on <= clock_next;
     end
   end
 
@@ -291,8 +308,9 @@ module ist_scheduler
     end
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Timebase, on the macro reset because the log macros store it
+  always_ff @(posedge gated_clk or negedge macro_rst_n) begin
+    if (!macro_rst_n) begin
       timebase <= '0;
     end else if (timebase_load) begin
       timebase <= timebase_loaded;
@@ -302,6 +320,8 @@ module ist_scheduler
   end
 
   // Descriptor writes land two cycles after the request, once the deadline is summed
+  assign desc_write_busy = write_capture | write_commit;
+
   always_ff @(posedge clk) begin
     if (desc_write) begin
       write_index    <= desc_index;
@@ -327,7 +347,8 @@ module ist_scheduler
     assign running_one[entry]  = running & (run_index == 5'(entry));
     assign pending[entry]      = table_enabled[entry] & release_due[entry] & ~running_one[entry]
                                & ~blocked[table_core[entry]];
-    assign missed[entry]       = table_enabled[entry] & deadline_due[entry] & ~running_one[entry];
+    assign missed[entry]       = table_enabled[entry] & deadline_due[entry] & ~running_one[entry]
+                               & ~miss_record[entry];
 
     ist_descriptor u_entry (
       .clk             (table_clk),
@@ -407,10 +428,25 @@ module ist_scheduler
 
   // Deadline misses
   assign miss_seen    = sched_enable & flags_fresh & (|missed);
-  assign run_miss     = sched_enable & flags_fresh & ~run_missed & (|(running_one & table_enabled & deadline_due));
+  assign run_miss     = sched_enable & flags_fresh & (|(running_one & table_enabled & deadline_due & ~miss_record));
   assign run_miss_now = run_miss & ~sequence_event;
   assign miss_start   = (update_state == UPDATE_IDLE) & miss_seen & ~finish_job & ~write_commit & ~sequence_event
                       & ~run_miss_now;
+
+  // Miss record, so that each absolute deadline sends one DEADLINE_MISS. A write clears it, and an update
+  // only where it moves the deadline, which with period 0 it does not.
+  assign record_set     = (miss_start ? miss_lowest : '0) | (run_miss_now ? running_one : '0);
+  assign record_clear   = table_write | (update_store & deadline_moved & (job != JOB_RETRY) ? table_update : '0);
+  assign deadline_moved = store_deadline != previous_deadline;
+  assign run_missed     = |(miss_record & running_one);
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      miss_record <= '0;
+    end else begin
+      miss_record <= (miss_record | record_set) & ~record_clear;
+    end
+  end
 
   // Release and deadline updates
   assign finish_job   = finish_now & ~rewritten;
@@ -466,6 +502,7 @@ module ist_scheduler
   always_ff @(posedge gated_clk) begin
     case (update_state)
       UPDATE_LOAD: begin
+        previous_deadline <= select_deadline;
         if (job == JOB_RETRY) begin
           update_first <= timebase;
           update_step  <= retry_delay;
@@ -493,7 +530,8 @@ module ist_scheduler
   // Test sequencer
   assign wake_seen   = wake[run_core];
   assign start_ready = (state == SEQ_IDLE) & sched_enable & winner_fresh & winner_valid;
-  assign start_now   = start_ready & (update_state == UPDATE_IDLE) & ~miss_seen & ~change_outside;
+  assign start_now   = start_ready & (update_state == UPDATE_IDLE) & ~miss_seen & ~change_outside & ~desc_write
+                     & ~desc_write_busy;
   assign finish_now  = (state == SEQ_FINISH) & (update_state == UPDATE_IDLE) & flags_fresh & ~run_miss & ~write_commit;
   assign block_now   = (state == SEQ_RELEASE) & sequence_event;
   assign failures    = streamed ? check_failures : 12'd0;
@@ -505,13 +543,13 @@ module ist_scheduler
       SEQ_QUIESCE, SEQ_STREAM, SEQ_DRAIN: begin
         if (wake_seen) begin
           sequence_event = 1'b1;
-        end else if (state == SEQ_QUIESCE && !isolated[run_core] && !acknowledge[run_core] && timer == quiesce_timeout) begin
+        end else if (state == SEQ_QUIESCE && expired[run_core]) begin
           sequence_event = 1'b1;
           sequence_code  = EVENT_QUIESCE_TIMEOUT;
         end
       end
       SEQ_RELEASE: begin
-        if (!released[run_core] && acknowledge[run_core] && timer == release_timeout) begin
+        if (!released[run_core] && !requested[run_core] && acknowledge[run_core] && timer == release_timeout) begin
           sequence_event = 1'b1;
           sequence_code  = EVENT_RELEASE_TIMEOUT;
         end
@@ -525,8 +563,9 @@ module ist_scheduler
     endcase
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Sequencer registers, on the macro reset because the state drives the header macro
+  always_ff @(posedge gated_clk or negedge macro_rst_n) begin
+    if (!macro_rst_n) begin
       state           <= SEQ_IDLE;
       running         <= 1'b0;
       run_index       <= '0;
@@ -537,6 +576,7 @@ module ist_scheduler
       end_code        <= '0;
       timer           <= '0;
       quiesce_request <= '0;
+      quiesce_expire  <= '0;
       stream_start    <= 1'b0;
       stream_abort    <= 1'b0;
       check_start     <= 1'b0;
@@ -544,6 +584,12 @@ module ist_scheduler
       stream_start <= 1'b0;
       stream_abort <= 1'b0;
       check_start  <= 1'b0;
+
+      // The quiesce timer starts two cycles ahead of the request at the port, so the expiry falls in the
+      // request's last cycle there, in which the wrapper decides with the acknowledge of that cycle
+      quiesce_expire <= (state == SEQ_QUIESCE && !wake_seen && !isolated[run_core] && timer == quiesce_timeout)
+                      ? 4'b0001 << run_core : 4'b0000;
+
       case (state)
         SEQ_IDLE: begin
           if (start_now) begin
@@ -615,7 +661,8 @@ module ist_scheduler
           end else if (sequence_event) begin
             // The test's own end code stays, so its pass or fail event follows the release timeout
             state <= SEQ_FINISH;
-          end else begin
+          end else if (!requested[run_core]) begin
+            // Release timer, from the fall of the request at the port
             timer <= timer + 16'd1;
           end
         end
@@ -632,16 +679,11 @@ module ist_scheduler
   // Test attempt state
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      run_missed <= 1'b0;
-      rewritten  <= 1'b0;
+      rewritten <= 1'b0;
     end else if (start_now) begin
-      run_missed <= 1'b0;
-      rewritten  <= 1'b0;
+      rewritten <= 1'b0;
     end else if (|(table_write & running_one)) begin
-      run_missed <= 1'b0;
-      rewritten  <= 1'b1;
-    end else if (run_miss_now) begin
-      run_missed <= 1'b1;
+      rewritten <= 1'b1;
     end
   end
 
@@ -657,9 +699,9 @@ module ist_scheduler
     end
   end
 
-  // Pattern set header
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Pattern set header, on the macro reset because the signature base addresses the signature macro
+  always_ff @(posedge gated_clk or negedge macro_rst_n) begin
+    if (!macro_rst_n) begin
       stream_address       <= '0;
       stream_patterns      <= '0;
       stream_length        <= '0;
@@ -682,7 +724,7 @@ module ist_scheduler
 
   ist_sram_256x64 u_header (
     .clk         (gated_clk),
-    .rst_n       (rst_n),
+    .rst_n       (macro_rst_n),
     .test_enable (test_enable),
     .access      (header_read | header_write),
     .write       (~header_read),
@@ -833,5 +875,8 @@ module ist_scheduler
 
   // The write pipeline holds one descriptor write
   assert property (@(posedge clk) disable iff (!rst_n) desc_write |=> !desc_write);
+
+  // The expiry falls in the request's last cycle at the port, or ahead of the request for a timeout of 0
+  assert property (@(posedge clk) disable iff (!rst_n) (|quiesce_expire) |-> requested[run_core] == (quiesce_timeout != 16'd0));
 
 endmodule

@@ -70,15 +70,17 @@ module ist_top
 
   // Resets
   logic core_rst_n;
+  logic core_macro_rst_n;
   logic fabric_rst_n;
   logic isolation_rst_n;
   logic both_rst_n;
 
-  ist_reset_sync u_core_reset (
-    .clk        (clk_core),
-    .rst_n      (rst_core_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (core_rst_n)
+  ist_core_reset u_core_reset (
+    .clk              (clk_core),
+    .rst_n            (rst_core_n),
+    .test_mode        (test_mode),
+    .rst_sync_n       (core_rst_n),
+    .macro_rst_sync_n (core_macro_rst_n)
   );
 
   ist_reset_sync u_fabric_reset (
@@ -124,6 +126,7 @@ module ist_top
   logic [63:0] desc_word0;
   logic [63:0] desc_word1;
   logic [63:0] desc_word2;
+  logic        desc_write_busy;
   logic        desc_read;
   logic        desc_read_valid;
   logic [63:0] desc_read_word0;
@@ -195,6 +198,8 @@ module ist_top
 
   // Core handshake and checkpoints, one bit or word per core
   logic [3:0]       quiesce_request;
+  logic [3:0]       quiesce_expire;
+  logic [3:0]       expired;
   logic [3:0]       isolated;
   logic [3:0]       acknowledge;
   logic [3:0]       released;
@@ -231,6 +236,7 @@ module ist_top
   ist_command u_command (
     .clk                     (clk_core),
     .rst_n                   (core_rst_n),
+    .macro_rst_n             (core_macro_rst_n),
     .test_enable             (scan_enable),
     .in_valid                (in_valid),
     .in_data                 (in_data),
@@ -252,6 +258,7 @@ module ist_top
     .desc_word0              (desc_word0),
     .desc_word1              (desc_word1),
     .desc_word2              (desc_word2),
+    .desc_write_busy         (desc_write_busy),
     .desc_read               (desc_read),
     .desc_read_valid         (desc_read_valid),
     .desc_read_word0         (desc_read_word0),
@@ -296,6 +303,7 @@ module ist_top
   ist_scheduler u_scheduler (
     .clk                  (clk_core),
     .rst_n                (core_rst_n),
+    .macro_rst_n          (core_macro_rst_n),
     .test_enable          (scan_enable),
     .timebase_tick        (timebase_tick),
     .sched_enable         (sched_enable),
@@ -309,6 +317,7 @@ module ist_top
     .desc_word0           (desc_word0),
     .desc_word1           (desc_word1),
     .desc_word2           (desc_word2),
+    .desc_write_busy      (desc_write_busy),
     .desc_read            (desc_read),
     .desc_read_valid      (desc_read_valid),
     .desc_read_word0      (desc_read_word0),
@@ -350,6 +359,9 @@ module ist_top
     .check_busy           (check_busy),
     .check_failures       (check_failures),
     .quiesce_request      (quiesce_request),
+    .quiesce_expire       (quiesce_expire),
+    .requested            ({core3_quiesce_req, core2_quiesce_req, core1_quiesce_req, core0_quiesce_req}),
+    .expired              (expired),
     .isolated             (isolated),
     .acknowledge          (acknowledge),
     .released             (released),
@@ -359,6 +371,7 @@ module ist_top
   ist_pattern_fetch u_fetch (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .macro_rst_n     (core_macro_rst_n),
     .test_enable     (scan_enable),
     .load_valid      (load_valid),
     .load_address    (load_address),
@@ -395,8 +408,10 @@ module ist_top
     .quiesce_ack      (core0_quiesce_ack),
     .wake             (core0_wake),
     .quiesce_request  (quiesce_request[0]),
+    .quiesce_expire   (quiesce_expire[0]),
     .isolated         (isolated[0]),
     .acknowledge      (acknowledge[0]),
+    .expired          (expired[0]),
     .released         (released[0]),
     .wake_seen        (wake_seen[0]),
     .checkpoint_valid (checkpoint_valid[0]),
@@ -421,8 +436,10 @@ module ist_top
     .quiesce_ack      (core1_quiesce_ack),
     .wake             (core1_wake),
     .quiesce_request  (quiesce_request[1]),
+    .quiesce_expire   (quiesce_expire[1]),
     .isolated         (isolated[1]),
     .acknowledge      (acknowledge[1]),
+    .expired          (expired[1]),
     .released         (released[1]),
     .wake_seen        (wake_seen[1]),
     .checkpoint_valid (checkpoint_valid[1]),
@@ -447,8 +464,10 @@ module ist_top
     .quiesce_ack      (core2_quiesce_ack),
     .wake             (core2_wake),
     .quiesce_request  (quiesce_request[2]),
+    .quiesce_expire   (quiesce_expire[2]),
     .isolated         (isolated[2]),
     .acknowledge      (acknowledge[2]),
+    .expired          (expired[2]),
     .released         (released[2]),
     .wake_seen        (wake_seen[2]),
     .checkpoint_valid (checkpoint_valid[2]),
@@ -473,8 +492,10 @@ module ist_top
     .quiesce_ack      (core3_quiesce_ack),
     .wake             (core3_wake),
     .quiesce_request  (quiesce_request[3]),
+    .quiesce_expire   (quiesce_expire[3]),
     .isolated         (isolated[3]),
     .acknowledge      (acknowledge[3]),
+    .expired          (expired[3]),
     .released         (released[3]),
     .wake_seen        (wake_seen[3]),
     .checkpoint_valid (checkpoint_valid[3]),
@@ -485,8 +506,10 @@ module ist_top
   ist_checker u_checker (
     .clk                     (clk_core),
     .rst_n                   (core_rst_n),
+    .macro_rst_n             (core_macro_rst_n),
     .test_enable             (scan_enable),
     .check_start             (check_start),
+    .check_patterns          (stream_patterns),
     .check_signature_base    (check_signature_base),
     .check_descriptor        (check_descriptor),
     .check_set               (check_set),

@@ -1,12 +1,15 @@
 // Quiesce, isolation and scan-enable control for one core. It runs on its own clock gate from the quiesce
 // request until isolation has dropped, so it keeps watching the acknowledge while the channel unit is idle
 // and after a core-domain reset. Isolation and the acknowledge register clear only in a reset of both domains.
+// An acknowledge counts for a request only once it has been sampled low during that request, and isolation
+// then holds until the acknowledge is sampled low with the request down.
 module ist_wrapper_control (
   input  logic clk,
   input  logic rst_n,
   input  logic isolation_rst_n,
   input  logic test_enable,
   input  logic quiesce_request,
+  input  logic quiesce_expire,
   input  logic shift_pulse,
   input  logic capture_pulse,
   input  logic quiesce_ack,
@@ -15,6 +18,7 @@ module ist_wrapper_control (
   output logic isolation,
   output logic scan_enable,
   output logic acknowledge,
+  output logic expired,
   output logic wake_seen,
   output logic stop
 );
@@ -23,6 +27,12 @@ module ist_wrapper_control (
   logic wrapper_clk;
   logic blocked;
   logic wake_sample;
+  logic requested;
+  logic armed;
+  logic counted;
+  logic ready;
+  logic hold;
+  logic expiring;
 
   // Root gate enable
   always_ff @(posedge clk or negedge rst_n) begin
@@ -49,20 +59,37 @@ module ist_wrapper_control (
       isolation   <= 1'b0;
     end else begin
       acknowledge <= quiesce_ack;
-      isolation   <= acknowledge & (isolation | quiesce_req);
+      isolation   <= (counted & quiesce_req) | (isolation & (acknowledge | requested));
     end
   end
 
-  // Request, scan enable and wake
+  // Counting acknowledge. armed says that a low sample of this request lies before the last sample, and
+  // ready that the acknowledge now at the port would count.
+  assign counted = acknowledge & armed;
+  assign ready   = quiesce_req & (armed | (requested & ~acknowledge));
+
+  // Last cycle of the quiesce timeout. The acknowledge at the port decides at this edge, so it passes
+  // through a few gates into the request and expiry registers.
+  assign hold     = isolation | counted | (quiesce_ack & ready);
+  assign expiring = quiesce_expire & ~hold;
+
+  // Request, scan enable and wake. requested holds the request of the cycle of the acknowledge sample and
+  // resets high, so that a sample taken before a core-domain reset never releases isolation.
   always_ff @(posedge wrapper_clk or negedge rst_n) begin
     if (!rst_n) begin
       wake_sample <= 1'b0;
       quiesce_req <= 1'b0;
+      requested   <= 1'b1;
+      armed       <= 1'b0;
+      expired     <= 1'b0;
       scan_enable <= 1'b0;
       blocked     <= 1'b0;
     end else begin
       wake_sample <= wake;
-      quiesce_req <= quiesce_request | (quiesce_req & scan_enable);
+      quiesce_req <= (quiesce_request & ~expired & ~expiring) | (quiesce_req & scan_enable);
+      requested   <= quiesce_req;
+      armed       <= ready;
+      expired     <= quiesce_request & (expired | expiring);
       scan_enable <= quiesce_request & (shift_pulse | (scan_enable & ~capture_pulse));
       blocked     <= (blocked | (wake_seen & quiesce_req)) & ~(quiesce_request & ~quiesce_req);
     end
@@ -74,5 +101,11 @@ module ist_wrapper_control (
 
   // A wake stops the pulses at once and until the next test, ahead of the scheduler's abort
   assign stop = blocked | wake_seen;
+
+  // The gate opens with the request, so the request reaches the port exactly two cycles after it is raised
+  assert property (@(posedge clk) $rose(quiesce_request) |-> !active && !quiesce_req);
+
+  // A request that has timed out never isolates
+  assert property (@(posedge clk) expired |-> !isolation && !quiesce_req);
 
 endmodule

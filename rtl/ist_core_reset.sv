@@ -1,0 +1,37 @@
+// Core-domain reset: the two-flop synchronizer of ist_reset_sync, and beside it a copy for the flops that drive
+// the SRAM macros. The copy falls at the first clk_core edge after the port's reset falls, never between edges,
+// and rises at the same edge as the synchronized reset. Only a metastable first stage can part the two rises by a
+// cycle, and then nothing has yet reached the macros, because the packet port takes no request until both domains
+// are out of reset.
+module ist_core_reset (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst_sync_n,
+  output logic macro_rst_sync_n
+);
+
+  logic stage;
+  logic released;
+  logic held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage    <= 1'b0;
+      released <= 1'b0;
+    end else begin
+      stage    <= 1'b1;
+      released <= stage;
+    end
+  end
+
+  // Copy for the macros. It has no clear of its own, because its fall must wait for a clock edge.
+  always_ff @(posedge clk) begin
+    held <= stage;
+  end
+
+  // Test mode takes the port's reset past the synchronizer, so scan shifting never resets the domain
+  assign rst_sync_n       = test_mode ? rst_n : released;
+  assign macro_rst_sync_n = test_mode ? rst_n : held;
+
+endmodule
