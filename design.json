@@ -76,10 +76,10 @@
       "+test=hung",
       "+test=wake",
       "+test=fail_log",
-      "+test=core_reset",
-      "+test=fabric_reset",
+      "+test=core_reset,fabric_reset,core_reset_load",
       "+test=backpressure",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=single_miss,handshake_timeouts,write_reply,empty_set,stale_acknowledge"
     ],
     "timescale": "1ns/1ps"
   },

@@ -25,6 +25,7 @@ package ist_agent_pkg;
     longint        words_sent = 0;
     longint        cycle = 0;
     realtime       edge_time = 0;
+    realtime       word_offered = 0;
     bit            fabric_reset_seen = 0;
 
     // Egress assembly
@@ -189,6 +190,7 @@ package ist_agent_pkg;
       if (assembling == null) begin
         assembling = new;
         assembling.header = data;
+        assembling.offered = word_offered;
         first_word_cycle = cycle;
         expected_words = int'(data[51:40]);
         if (data[63:60] == REPLY_EVENT && (data[51:40] != 12'd1 || data[59:52] != 8'd0))
@@ -222,6 +224,8 @@ package ist_agent_pkg;
       forever begin
         @(posedge vif.clk_fabric);
         cycle++;
+        // A word not held from the edge before was loaded into the egress register at that edge
+        if (!held_pending) word_offered = edge_time;
         edge_time = $realtime;
         if (vif.checks_on && vif.rst_fabric_n && !fabric_reset_seen && held_pending) begin
           if (!vif.pkt_out_valid) fail("pkt_out_valid fell before its word was taken");

@@ -204,6 +204,12 @@ package ist_bench_pkg;
     bit         wake_held = 0;
     int         wake_after_shifts = -1;
     bit         cut_expected = 0;
+    bit         timeout_expected = 0;
+
+    // Acknowledge driven by the run, which changes ack_level between clock edges. The model puts it on
+    // the port at the next edge, for and between tests alike.
+    bit         ack_scripted = 0;
+    bit         ack_level = 0;
 
     function int divider();
       case (rate)
@@ -262,6 +268,7 @@ package ist_bench_pkg;
     logic [63:0] payload[$];
     bit          cut = 0;
     int          gap_cycles = 0;
+    realtime     offered;
 
     function int kind();
       return int'(header[63:60]);

@@ -39,6 +39,7 @@ module ist_core_model
   int     ack_countdown = 0;
   int     release_countdown = 0;
   longint request_edge = 0;
+  bit     ack_low_seen = 0;
   longint ack_high_edge = -1;
   longint ack_low_edge = -1;
   longint reset_end_edge = -1;
@@ -157,6 +158,7 @@ module ist_core_model
     scan_enable_fell = 0;
     ring = '0;
     misr = '0;
+    ack_low_seen = 0;
     ack_high_edge = -1;
     ack_low_edge = -1;
     wake_edge = -1;
@@ -284,7 +286,8 @@ module ist_core_model
     end else begin
       if (scan_enable || previous_scan_enable) report("quiesce request fell before scan enable had fallen");
       if (clock_enable) report("quiesce request fell during a pulse");
-      if (!stream_done && wake_edge < 0 && !plan.ack_never && !plan.cut_expected)
+      if (!stream_done && wake_edge < 0 && !plan.ack_never && !plan.cut_expected && !plan.timeout_expected &&
+          plan.set != null)
         report($sformatf("quiesce request fell after %0d shifts, before the stream completed, with wake low", record.shifts));
     end
     wake_from_stream = 0;
@@ -318,14 +321,16 @@ module ist_core_model
 
       if (request && !previous_request) begin_test(isolated);
 
-      // Acknowledge and wake as the port samples them
+      // Acknowledge and wake as the port samples them. An acknowledge already high when the request rises
+      // counts only after it has been sampled low during the request.
       if (in_test) begin
-        if (ack && ack_high_edge < 0 && !releasing) begin
+        if (!ack && !releasing) begin
+          ack_low_seen = 1;
+        end else if (ack && ack_low_seen && ack_high_edge < 0 && !releasing) begin
           ack_high_edge = cycle;
           record.acknowledged = 1;
         end
         if (ack_high_edge >= 0 && cycle == ack_high_edge + 1) request_after_ack = request;
-        if (!ack && releasing && ack_low_edge < 0) ack_low_edge = cycle;
         if (wake && request && !releasing && wake_edge < 0) begin
           wake_edge = cycle;
           record.aborted = 1;
@@ -345,6 +350,7 @@ module ist_core_model
       end
       if (in_test && !isolated && !record.isolated && ack_high_edge >= 0 && request_after_ack && cycle == ack_high_edge + 4)
         report("isolation did not rise within three cycles of the acknowledge");
+      if (scan_enable && !isolated) report("scan enable high while isolation is low");
 
       // Isolation fall, only after the acknowledge is sampled low
       if (!isolated && previous_isolate) begin
@@ -368,19 +374,27 @@ module ist_core_model
 
       if (!request && previous_request && in_test) end_request(in_reset);
 
+      // The first sample after the request fell counts for the release
+      if (in_test && releasing && !ack && ack_low_edge < 0) ack_low_edge = cycle;
+
       // Drive the acknowledge
-      if (in_test && !releasing && request && !plan.ack_never && !quiesce_ack) begin
-        if (ack_countdown <= 0) quiesce_ack <= 1'b1;
-        else ack_countdown--;
-      end
-      if (in_test && releasing && quiesce_ack && !plan.release_hold) begin
-        if (release_countdown <= 0) begin
-          // The SoC resets the core before it drops the acknowledge
-          quiesce_ack <= 1'b0;
-          record.ack_fall_time = $realtime;
-          randomize_cells();
-        end else begin
-          release_countdown--;
+      if (plans[core_index] != null && plans[core_index].ack_scripted) begin
+        if (in_test && quiesce_ack && !plans[core_index].ack_level) record.ack_fall_time = $realtime;
+        quiesce_ack <= plans[core_index].ack_level;
+      end else begin
+        if (in_test && !releasing && request && !plan.ack_never && !quiesce_ack) begin
+          if (ack_countdown <= 0) quiesce_ack <= 1'b1;
+          else ack_countdown--;
+        end
+        if (in_test && releasing && quiesce_ack && !plan.release_hold) begin
+          if (release_countdown <= 0) begin
+            // The SoC resets the core before it drops the acknowledge
+            quiesce_ack <= 1'b0;
+            record.ack_fall_time = $realtime;
+            randomize_cells();
+          end else begin
+            release_countdown--;
+          end
         end
       end
 

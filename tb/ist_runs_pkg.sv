@@ -36,6 +36,7 @@ package ist_runs_pkg;
     logic [47:0] timebase_base = '0;
     longint      ticks_at_base = 0;
     int          core_reset_edges = 0;
+    realtime     run_deadline = 1000000.0;
 
     // Load traffic of the full-load run
     bit         traffic_on = 0;
@@ -97,30 +98,76 @@ package ist_runs_pkg;
       end
     endtask
 
+    // Each run of a list gets 1 ms from its own start
     task automatic watchdog();
-      #1000000.0;
+      while ($realtime < run_deadline) #(run_deadline - $realtime);
       fail("watchdog: the run did not finish within 1 ms of simulated time");
       verdict();
     endtask
 
-    task automatic run(string test);
-      note($sformatf("run %s, clk_core period %0.3f ns", test, core_period));
-      case (test)
-        "full_load":     run_full_load();
-        "quarter_rate":  run_quarter_rate();
-        "half_rate":     run_half_rate();
-        "idle":          run_idle();
-        "sched":         run_sched();
-        "hung":          run_hung();
-        "wake":          run_wake();
-        "fail_log":      run_fail_log();
-        "core_reset":    run_core_reset();
-        "fabric_reset":  run_fabric_reset();
-        "backpressure":  run_backpressure();
-        "wrap":          run_wrap();
-        default:         fail({"unknown test ", test});
-      endcase
-      finish_run();
+    // One run, or a list of runs separated by commas, each from its own reset of both domains
+    task automatic run(string tests);
+      string   names[$];
+      int      first;
+      realtime started;
+
+      first = 0;
+      for (int i = 0; i <= tests.len(); i++) begin
+        if (i == tests.len() || tests[i] == ",") begin
+          names.push_back(tests.substr(first, i - 1));
+          first = i + 1;
+        end
+      end
+
+      foreach (names[i]) begin
+        if (i > 0) next_run();
+        started = $realtime;
+        run_deadline = started + 1000000.0;
+        note($sformatf("run %s, clk_core period %0.3f ns", names[i], core_period));
+        case (names[i])
+          "full_load":          run_full_load();
+          "quarter_rate":       run_quarter_rate();
+          "half_rate":          run_half_rate();
+          "idle":               run_idle();
+          "sched":              run_sched();
+          "hung":               run_hung();
+          "wake":               run_wake();
+          "fail_log":           run_fail_log();
+          "core_reset":         run_core_reset();
+          "fabric_reset":       run_fabric_reset();
+          "backpressure":       run_backpressure();
+          "wrap":               run_wrap();
+          "single_miss":        run_single_miss();
+          "handshake_timeouts": run_handshake_timeouts();
+          "write_reply":        run_write_reply();
+          "empty_set":          run_empty_set();
+          "stale_acknowledge":  run_stale_acknowledge();
+          "core_reset_load":    run_core_reset_load();
+          default:              fail({"unknown test ", names[i]});
+        endcase
+        finish_run();
+        note($sformatf("run %s ended after %0.1f us", names[i], ($realtime - started) / 1000.0));
+      end
+      verdict();
+    endtask
+
+    // Bench state that a run may leave behind, cleared before the next run of a list. The core models'
+    // checks pause until bring_up has reset both domains again.
+    task automatic next_run();
+      vif.checks_on = 1'b0;
+      tick_period = 0;
+      tick_count = 0;
+      agent.valid_gap_percent = 0;
+      agent.ready_percent = 100;
+      agent.ready_low = 0;
+      agent.cut_allowed = 0;
+      traffic_on = 0;
+      traffic_start = 0;
+      traffic_end = 0;
+      traffic_items.delete();
+      repeat (4) @(posedge vif.clk_core);
+      timebase_base = '0;
+      ticks_at_base = ticks_sent;
     endtask
 
     function automatic logic [47:0] timebase_now();
@@ -587,13 +634,14 @@ package ist_runs_pkg;
       #200.0;
       foreach (agent.events[i]) fail({"unexpected event: ", agent.events[i].describe()});
       foreach (agent.replies[i]) fail($sformatf("reply %h to a request that nobody checked", agent.replies[i].header));
+      agent.events.delete();
+      agent.replies.delete();
       for (int c = 0; c < 4; c++)
         if (logs[c] != null) begin
           if (logs[c].current != null) begin
             if (!logs[c].current.cut) fail($sformatf("core %0d: a test is still open at the end of the run", c));
           end
         end
-      verdict();
     endtask
 
     task automatic last_record(int core, output test_record record);
@@ -1104,7 +1152,7 @@ package ist_runs_pkg;
       expect_event(QUIESCE_TIMEOUT, 0, 0, 3, 20000.0, first_timeout);
       wait_finished(0, 1, 2000.0, record);
       if (record != null)
-        check(record.request_cycles >= 64 && record.request_cycles <= 68 && !record.acknowledged && !record.isolated,
+        check(record.request_cycles == 64 && !record.acknowledged && !record.isolated,
               $sformatf("quiesce timeout after %0d cycles, 64 set", record.request_cycles));
       if (first_timeout != null) begin
         read_descriptor(0, words);
@@ -2575,6 +2623,777 @@ package ist_runs_pkg;
       check_descriptor(1, 1, 3, 1, 0, 100000, 40, 48'd100030, "wrap: descriptor 1");
       check_descriptor(2, 2, 3, 1, 0, 100000, 200, time_add(48'hFFFF_FFFF_FF9C, 100000), "wrap: descriptor 2");
       note($sformatf("wrap: descriptor 0 ran %0d periods across the wrap", total));
+    endtask
+
+    // Falling clk_core edges, so that the run acts between the edges at which the block samples its inputs
+    task automatic core_cycles(int count);
+      repeat (count) @(negedge vif.clk_core);
+    endtask
+
+    // The falling edge in the first cycle in which the quiesce request of a core is at the given level
+    task automatic await_request(int core, bit level, realtime timeout, output bit seen);
+      realtime limit;
+      limit = $realtime + timeout;
+      seen = 0;
+      while (!seen && $realtime < limit) begin
+        @(negedge vif.clk_core);
+        seen = vif.quiesce_req[core] == level;
+      end
+    endtask
+
+    function automatic void scripted_acknowledge(int core, bit expect_timeout);
+      plans[core].ack_scripted = 1;
+      plans[core].ack_level = 0;
+      plans[core].timeout_expected = expect_timeout;
+    endfunction
+
+    // Removes the matching events and returns how many there were
+    function automatic int take_events(int code, int descriptor);
+      int total;
+      total = 0;
+      for (int i = agent.events.size() - 1; i >= 0; i--) begin
+        if (agent.events[i].code() == code && (descriptor < 0 || agent.events[i].descriptor() == descriptor)) begin
+          agent.events.delete(i);
+          total++;
+        end
+      end
+      return total;
+    endfunction
+
+    // Deadline misses: one event for one absolute deadline
+    task automatic run_single_miss();
+      pattern_set  short_set;
+      pattern_set  bankend;
+      pattern_set  one;
+      core_plan    held;
+      event_packet found;
+      event_packet miss;
+      test_record  record;
+      longint      start;
+      int          started;
+      int          finished_count;
+      int          passes;
+      int          later;
+      int          misses;
+
+      short_set = sets["short"];
+      bankend = sets["bankend"];
+      bring_up();
+      if (short_set == null || bankend == null) return;
+      one = prefix_set(short_set, "one", 1, 'h100, 1, 1, 60);
+      load_set(short_set);
+      load_set(bankend);
+      load_set(one);
+      write_register(REGISTER_RELEASE_TIMEOUT, 64'd64);
+
+      // Period 0 keeps release 1 and deadline 4, so descriptor 4 runs back to back through six ticks
+      arm(1, one, 0, -1);
+      write_descriptor(4, 1, 1, 1, 0, 3, time_add(timebase_now(), 1));
+      write_register(REGISTER_CONTROL, 64'd1);
+      start = ticks_sent;
+      tick_period = 40;
+      while (ticks_sent < start + 6) @(negedge vif.clk_core);
+      tick_period = 0;
+      repeat (3000) @(posedge vif.clk_core);
+
+      misses = agent.count_events(DEADLINE_MISS, 4);
+      check(misses == 1, $sformatf("period 0: %0d DEADLINE_MISS events of descriptor 4 for deadline 4, 1 expected", misses));
+      agent.await_event(DEADLINE_MISS, 4, 0.0, miss);
+      check_time_window(miss, 48'd4, 48'd5, "period 0");
+      void'(take_events(DEADLINE_MISS, 4));
+      later = 0;
+      foreach (agent.events[i])
+        if (miss != null && agent.events[i].code() == TEST_PASS && agent.events[i].arrival > miss.arrival) later++;
+      passes = take_events(TEST_PASS, 4);
+      check(passes >= 20 && later >= 10,
+            $sformatf("period 0: %0d tests of descriptor 4 passed, %0d of them after its miss", passes, later));
+      note($sformatf("period 0: %0d tests of descriptor 4, %0d after its miss", passes, later));
+
+      // With core 1 blocked, descriptor 2 on core 2 runs while descriptor 4 stays past its deadline
+      plans[1].release_hold = 1;
+      expect_event(RELEASE_TIMEOUT, 4, 1, 1, 20000.0, found);
+      repeat (100) @(posedge vif.clk_core);
+      void'(take_events(TEST_PASS, 4));
+      check_status(0, 4'b0010, -1, -1, -1, "period 0 with core 1 blocked");
+      arm(2, short_set, 0, -1);
+      write_descriptor(2, 2, 3, 1, 1000000, 500000, timebase_now());
+      expect_test_end(2, 2, 3, '0, 20000.0, found);
+      wait_finished(2, 1, 2000.0, record);
+      check_stream(record, short_set, "descriptor 2 beside descriptor 4 past its deadline");
+      disable_descriptor(2);
+
+      // Unblocked, descriptor 4 runs again without a second miss
+      started = logs[1].started;
+      plans[1].release_hold = 0;
+      wait_started(1, started + 2, 20000.0);
+      disable_descriptor(4);
+      last_record(1, record);
+      #1000.0;
+      misses = take_events(DEADLINE_MISS, 4);
+      check(misses == 0, $sformatf("period 0: %0d more DEADLINE_MISS events of descriptor 4 for deadline 4", misses));
+      passes = take_events(TEST_PASS, 4);
+      check(passes >= 2, $sformatf("period 0: %0d tests of descriptor 4 passed after core 1 was unblocked", passes));
+      foreach (logs[1].finished[i]) check_stream(logs[1].finished[i], one, $sformatf("period 0 test %0d", i));
+
+      // Core 3 blocked, so that the fields written below stand after the test
+      tick_period = 0;
+      set_timebase(48'd200);
+      tick_period = 20;
+      arm(3, short_set, 0, -1);
+      plans[3].release_hold = 1;
+      held = plans[3];
+      write_descriptor(5, 3, 3, 1, 1000000, 500000, timebase_now());
+      expect_event(RELEASE_TIMEOUT, 5, 3, 3, 20000.0, found);
+      expect_test_end(5, 3, 3, '0, 20000.0, found);
+      disable_descriptor(5);
+      check_status(-1, 4'b1000, -1, -1, -1, "core 3 blocked");
+
+      // Descriptor 0 on core 2, rewritten while it streams to core 3 with its deadline 99 already past
+      arm(2, bankend, 0, -1);
+      finished_count = logs[2].finished.size();
+      write_descriptor(0, 2, 4, 1, 1000, 1000, timebase_now());
+      wait_shifts(2, 10, 20000.0);
+      write_descriptor(0, 3, 4, 1, 1000, 1, 48'd98);
+      check(logs[2].current != null && !current_complete(2), "rewrite with a past deadline: the test ended before the reply");
+      expect_event(DEADLINE_MISS, 0, -1, 4, 20000.0, found);
+      expect_test_end(0, 2, 4, '0, 20000.0, found);
+      wait_finished(2, finished_count + 1, 2000.0, record);
+      check_stream(record, bankend, "descriptor 0 rewritten while it ran");
+      check_descriptor(0, 3, 4, 1, 0, 1000, 1, 48'd98, "rewritten with a past deadline, after the test");
+      #3000.0;
+      misses = take_events(DEADLINE_MISS, 0);
+      check(misses == 0, $sformatf("rewritten with a past deadline: %0d more DEADLINE_MISS events for deadline 99", misses));
+
+      // Core 3 unblocked: the written release 98 stands, and the test runs without a second miss
+      arm(3, bankend, 0, -1);
+      finished_count = logs[3].finished.size();
+      held.release_hold = 0;
+      expect_test_end(0, 3, 4, '0, 20000.0, found);
+      wait_finished(3, finished_count + 2, 2000.0, record);
+      check_stream(record, bankend, "descriptor 0 on core 3 from the written fields");
+      check_descriptor(0, 3, 4, 1, 0, 1000, 1, 48'd1098, "after the test from the written fields");
+      misses = take_events(DEADLINE_MISS, 0);
+      check(misses == 0, $sformatf("rewritten with a past deadline: %0d DEADLINE_MISS events after core 3 was unblocked", misses));
+      disable_descriptor(0);
+      tick_period = 0;
+    endtask
+
+    // One test whose acknowledge is first sampled in cycle r + offset, r being the first cycle of the request
+    task automatic quiesce_trial(pattern_set set, int core, int timeout, int offset, inout logic [15:0] flags);
+      string       label;
+      event_packet found;
+      test_record  record;
+      int          finished_count;
+      int          stray;
+      bit          seen;
+      bit          isolated;
+      bit          wins;
+
+      label = $sformatf("QUIESCE_TIMEOUT %0d, acknowledge from cycle r + %0d on core %0d", timeout, offset, core);
+      wins = offset < timeout;
+      arm(core, set, 0, -1);
+      scripted_acknowledge(core, !wins);
+      finished_count = logs[core].finished.size();
+      write_descriptor(core, core, set.header_index, 1, 1000000, 500000, timebase_now());
+      await_request(core, 1, 10000.0, seen);
+      if (!seen) begin
+        fail({label, ": no quiesce request"});
+        disable_descriptor(core);
+        return;
+      end
+
+      core_cycles(offset - 1);
+      plans[core].ack_level = 1;
+      if (wins) begin
+        await_request(core, 0, 40000.0, seen);
+        core_cycles(2);
+        plans[core].ack_level = 0;
+        expect_test_end(core, core, set.header_index, '0, 5000.0, found);
+        wait_finished(core, finished_count + 1, 2000.0, record);
+        check_stream(record, set, label);
+        stray = take_events(QUIESCE_TIMEOUT, core);
+        check(stray == 0, $sformatf("%s: %0d QUIESCE_TIMEOUT events", label, stray));
+        flags |= outcome_bit(core, 0);
+      end else begin
+        isolated = 0;
+        for (int i = 0; i < 24; i++) begin
+          core_cycles(1);
+          isolated |= vif.isolate[core];
+        end
+        plans[core].ack_level = 0;
+        expect_event(QUIESCE_TIMEOUT, core, core, set.header_index, 5000.0, found);
+        wait_finished(core, finished_count + 1, 2000.0, record);
+        if (record != null)
+          check(record.request_cycles == timeout && !record.isolated && !isolated && record.pulses == 0,
+                $sformatf("%s: request high for %0d cycles, isolation %0d, %0d pulses", label, record.request_cycles,
+                          record.isolated | isolated, record.pulses));
+        flags |= abandoned_bit(core);
+      end
+      disable_descriptor(core);
+      plans[core].ack_scripted = 0;
+    endtask
+
+    // One test whose acknowledge is first sampled low in cycle f + offset, f being the first cycle after the
+    // test in which the request is low
+    task automatic release_trial(pattern_set set, int core, int timeout, int offset, inout logic [15:0] flags);
+      string       label;
+      event_packet found;
+      event_packet late;
+      test_record  record;
+      int          finished_count;
+      bit          seen;
+
+      label = $sformatf("RELEASE_TIMEOUT %0d, acknowledge low from cycle f + %0d on core %0d", timeout, offset, core);
+      arm(core, set, 0, -1);
+      scripted_acknowledge(core, 0);
+      finished_count = logs[core].finished.size();
+      write_descriptor(core, core, set.header_index, 1, 1000000, 500000, timebase_now());
+      await_request(core, 1, 10000.0, seen);
+      core_cycles(2);
+      plans[core].ack_level = 1;
+      await_request(core, 0, 40000.0, seen);
+      if (!seen) begin
+        fail({label, ": the quiesce request did not fall"});
+        plans[core].ack_level = 0;
+        disable_descriptor(core);
+        return;
+      end
+      core_cycles(offset - 1);
+      plans[core].ack_level = 0;
+
+      // A release timeout comes ahead of the test's end event
+      expect_test_end(core, core, set.header_index, '0, 5000.0, found);
+      wait_finished(core, finished_count + 1, 2000.0, record);
+      check_stream(record, set, label);
+      if (offset >= timeout) begin
+        expect_event(RELEASE_TIMEOUT, core, core, set.header_index, 0.0, late);
+        if (late != null && found != null) check(late.arrival < found.arrival, {label, ": RELEASE_TIMEOUT after the test end"});
+      end else begin
+        check(take_events(RELEASE_TIMEOUT, core) == 0, {label, ": a RELEASE_TIMEOUT was sent"});
+      end
+      check_status(0, 0, -1, -1, -1, label);
+      disable_descriptor(core);
+      plans[core].ack_scripted = 0;
+      flags |= outcome_bit(core, 0);
+    endtask
+
+    // Both handshake timeouts, counted at the ports
+    task automatic run_handshake_timeouts();
+      pattern_set  short_set;
+      int          quiesce_timeouts[4] = '{3, 10, 20, 64};
+      int          release_timeouts[3] = '{4, 10, 64};
+      logic [15:0] flags;
+      int          trial;
+
+      short_set = sets["short"];
+      bring_up();
+      if (short_set == null) return;
+      load_set(short_set);
+
+      // The ticks stand still, so a test that timed out is never retried
+      write_register(REGISTER_RETRY_DELAY, 64'd1000);
+      write_register(REGISTER_CONTROL, 64'd1);
+      flags = '0;
+      trial = 0;
+      foreach (quiesce_timeouts[i]) begin
+        write_register(REGISTER_QUIESCE_TIMEOUT, 64'(quiesce_timeouts[i]));
+        for (int offset = 1; offset <= quiesce_timeouts[i]; offset++) begin
+          quiesce_trial(short_set, trial % 4, quiesce_timeouts[i], offset, flags);
+          trial++;
+        end
+      end
+      write_register(REGISTER_QUIESCE_TIMEOUT, 64'd1024);
+      foreach (release_timeouts[i]) begin
+        write_register(REGISTER_RELEASE_TIMEOUT, 64'(release_timeouts[i]));
+        for (int offset = release_timeouts[i] - 2; offset <= release_timeouts[i]; offset++) begin
+          release_trial(short_set, trial % 4, release_timeouts[i], offset, flags);
+          trial++;
+        end
+      end
+      check_outcome(flags, "handshake timeouts");
+      note($sformatf("handshake timeouts: %0d trials", trial));
+    endtask
+
+    // First attempt never acknowledged. The core raises its acknowledge in the first cycle after the request
+    // fell and holds it, and one tick later the retry's request rises with that acknowledge still high.
+    task automatic stale_start(pattern_set set, int core, string label, output bit ready, output int retry);
+      event_packet found;
+      test_record  record;
+      int          finished_count;
+      bit          seen;
+      bit          isolated;
+
+      ready = 0;
+      arm(core, set, 0, -1);
+      scripted_acknowledge(core, 1);
+      finished_count = logs[core].finished.size();
+      retry = finished_count + 2;
+      write_descriptor(core, core, set.header_index, 1, 1000000, 500000, timebase_now());
+      await_request(core, 1, 10000.0, seen);
+      await_request(core, 0, 10000.0, seen);
+      if (!seen) begin
+        fail({label, ": the first request did not time out"});
+        disable_descriptor(core);
+        return;
+      end
+      plans[core].ack_level = 1;
+      isolated = 0;
+      for (int i = 0; i < 12; i++) begin
+        core_cycles(1);
+        isolated |= vif.isolate[core];
+      end
+      expect_event(QUIESCE_TIMEOUT, core, core, set.header_index, 5000.0, found);
+      wait_finished(core, finished_count + 1, 2000.0, record);
+      if (record != null)
+        check(record.request_cycles == 20 && !record.isolated && !isolated,
+              $sformatf("%s: first request high for %0d cycles, isolation %0d", label, record.request_cycles, isolated));
+
+      send_ticks(1);
+      await_request(core, 1, 10000.0, seen);
+      check(seen, {label, ": no retry"});
+      ready = seen;
+    endtask
+
+    // The retry times out with no isolation and no pulse
+    task automatic stale_timeout(pattern_set set, int core, string label, int timeout, int retry);
+      event_packet found;
+      test_record  record;
+      bit          isolated;
+
+      isolated = 0;
+      for (int i = 0; i < timeout + 12; i++) begin
+        core_cycles(1);
+        isolated |= vif.isolate[core];
+      end
+      plans[core].ack_level = 0;
+      expect_event(QUIESCE_TIMEOUT, core, core, set.header_index, 5000.0, found);
+      wait_finished(core, retry, 2000.0, record);
+      if (record != null)
+        check(record.request_cycles == timeout && !record.isolated && !isolated && record.pulses == 0,
+              $sformatf("%s: request high for %0d cycles, isolation %0d, %0d pulses", label, record.request_cycles,
+                        record.isolated | isolated, record.pulses));
+      disable_descriptor(core);
+      plans[core].ack_scripted = 0;
+    endtask
+
+    // The test runs to its end, and the acknowledge falls two cycles after the request
+    task automatic stale_pass(pattern_set set, int core, string label, int retry);
+      event_packet found;
+      test_record  record;
+      bit          seen;
+
+      await_request(core, 0, 40000.0, seen);
+      core_cycles(2);
+      plans[core].ack_level = 0;
+      expect_test_end(core, core, set.header_index, '0, 5000.0, found);
+      wait_finished(core, retry, 2000.0, record);
+      check_stream(record, set, label);
+      check(take_events(QUIESCE_TIMEOUT, core) == 0, {label, ": a second QUIESCE_TIMEOUT was sent"});
+      disable_descriptor(core);
+      plans[core].ack_scripted = 0;
+    endtask
+
+    // Acknowledge that falls during the stream: isolation holds until the acknowledge is sampled low after
+    // the request fell, which is in cycle f itself when it is already low
+    task automatic drop_during_stream(pattern_set set, int core, bit raise_again, string label);
+      event_packet found;
+      test_record  record;
+      int          finished_count;
+      bit          seen;
+      bit          low_early;
+      logic        isolation[3];
+
+      arm(core, set, 0, -1);
+      scripted_acknowledge(core, 0);
+      finished_count = logs[core].finished.size();
+      write_descriptor(core, core, set.header_index, 1, 1000000, 500000, timebase_now());
+      await_request(core, 1, 10000.0, seen);
+      core_cycles(2);
+      plans[core].ack_level = 1;
+      wait_shifts(core, 10, 20000.0);
+      plans[core].ack_level = 0;
+      if (raise_again) begin
+        wait_shifts(core, 20, 20000.0);
+        plans[core].ack_level = 1;
+      end
+
+      // Isolation in cycles f to f + 2. An acknowledge still high at f is dropped there, so it is first
+      // sampled low in f + 1 and isolation must hold through f + 2.
+      low_early = 0;
+      seen = 0;
+      for (int i = 0; i < 40000 && !seen; i++) begin
+        core_cycles(1);
+        seen = !vif.quiesce_req[core];
+        if (!seen) low_early |= !vif.isolate[core];
+      end
+      plans[core].ack_level = 0;
+      for (int i = 0; i < 3; i++) begin
+        isolation[i] = vif.isolate[core];
+        if (i < 2) core_cycles(1);
+      end
+      check(seen && !low_early && isolation[0] && isolation[1] && isolation[2] == raise_again,
+            $sformatf("%s: isolation low during the request %0d, isolation in cycles f to f + 2 %0d%0d%0d", label,
+                      low_early, isolation[0], isolation[1], isolation[2]));
+      expect_test_end(core, core, set.header_index, '0, 5000.0, found);
+      wait_finished(core, finished_count + 1, 2000.0, record);
+      check_stream(record, set, label);
+      disable_descriptor(core);
+      plans[core].ack_scripted = 0;
+    endtask
+
+    // Which acknowledge counts for a request
+    task automatic run_stale_acknowledge();
+      pattern_set short_set;
+      string      label;
+      bit         ready;
+      int         retry;
+
+      short_set = sets["short"];
+      bring_up();
+      if (short_set == null) return;
+      load_set(short_set);
+      write_register(REGISTER_QUIESCE_TIMEOUT, 64'd20);
+      write_register(REGISTER_RETRY_DELAY, 64'd1);
+      write_register(REGISTER_CONTROL, 64'd1);
+
+      // Dropped in cycle r + 1 and never raised again
+      label = "stale acknowledge dropped in the retry";
+      stale_start(short_set, 2, label, ready, retry);
+      if (ready) begin
+        plans[2].ack_level = 0;
+        stale_timeout(short_set, 2, label, 20, retry);
+      end
+
+      // Held through the retry
+      label = "stale acknowledge held through the retry";
+      stale_start(short_set, 1, label, ready, retry);
+      if (ready) stale_timeout(short_set, 1, label, 20, retry);
+
+      // Low from cycle r + 1, high again from r + 5 or from the last cycle of the request
+      label = "stale acknowledge low and then high from r + 5";
+      stale_start(short_set, 3, label, ready, retry);
+      if (ready) begin
+        plans[3].timeout_expected = 0;
+        plans[3].ack_level = 0;
+        core_cycles(4);
+        plans[3].ack_level = 1;
+        stale_pass(short_set, 3, label, retry);
+      end
+      label = "stale acknowledge low and then high from r + 19";
+      stale_start(short_set, 0, label, ready, retry);
+      if (ready) begin
+        plans[0].timeout_expected = 0;
+        plans[0].ack_level = 0;
+        core_cycles(18);
+        plans[0].ack_level = 1;
+        stale_pass(short_set, 0, label, retry);
+      end
+
+      // Acknowledge that falls during the stream, and one that falls and rises again
+      drop_during_stream(short_set, 2, 0, "acknowledge low from shift 10");
+      drop_during_stream(short_set, 1, 1, "acknowledge low from shift 10 to shift 20");
+      check_outcome(16'h0F0F, "stale acknowledge");
+    endtask
+
+    // Descriptor write against a tick that makes the old fields due. The clk_fabric edge after which the write's
+    // header is offered lies a given lead before a clk_core edge, the reference, and the tick is on the port in
+    // the cycle that starts spacing edges after the reference.
+    task automatic reply_trial(pattern_set set, int spacing, real lead_low, real lead_high, inout int early,
+                               inout int trials);
+      logic [47:0] release_time;
+      expectation  item;
+      reply_packet reply;
+      event_packet found;
+      test_record  record;
+      realtime     core_edge;
+      realtime     core_step;
+      realtime     fabric_edge;
+      realtime     fabric_step;
+      realtime     offer;
+      realtime     lead;
+      realtime     reference;
+      realtime     watch_end;
+      realtime     core0_rise;
+      string       label;
+      int          started0;
+      int          finished0;
+      int          finished2;
+      bit          old_fields;
+
+      arm(0, set, 0, -1);
+      arm(2, set, 0, -1);
+      started0 = logs[0].started;
+      finished0 = logs[0].finished.size();
+      finished2 = logs[2].finished.size();
+      release_time = time_add(timebase_now(), 1);
+      write_descriptor(0, 0, set.header_index, 1, 64'h1000_0000, 100, release_time);
+
+      @(posedge vif.clk_core);
+      core_edge = $realtime;
+      @(posedge vif.clk_core);
+      core_step = $realtime - core_edge;
+      core_edge = $realtime;
+      @(posedge vif.clk_fabric);
+      fabric_edge = $realtime;
+      @(posedge vif.clk_fabric);
+      fabric_step = $realtime - fabric_edge;
+      fabric_edge = $realtime;
+      reference = 0;
+      for (int m = 10; m <= 1000 && reference == 0; m++) begin
+        offer = fabric_edge + m * fabric_step;
+        lead = core_step - (offer - core_edge - core_step * $floor((offer - core_edge) / core_step));
+        if (lead >= lead_low && lead < lead_high) reference = offer + lead;
+      end
+      label = $sformatf("DESC_WRITE offered %0.2f ns before a clk_core edge, tick %0d cycles after that edge", lead, spacing);
+      if (reference == 0) begin
+        fail($sformatf("no clk_fabric edge %0.2f to %0.2f ns before a clk_core edge", lead_low, lead_high));
+        return;
+      end
+
+      core0_rise = 0;
+      watch_end = reference + 200 * core_step;
+      fork
+        begin
+          #(offer - fabric_step + 1.0 - $realtime);
+          item = post_descriptor(0, 2, set.header_index, 1, 64'h1000_0000, 100, release_time);
+        end
+        begin
+          #(reference + (spacing - 1) * core_step + 1.0 - $realtime);
+          tick_period = 1;
+          @(posedge vif.clk_core);
+          #1.0;
+          tick_period = 0;
+        end
+        begin
+          while (core0_rise == 0 && $realtime < watch_end) begin
+            @(posedge vif.clk_core);
+            #0.1;
+            if (vif.quiesce_req[0]) core0_rise = $realtime - 0.1;
+          end
+        end
+      join
+      settle(item, reply);
+      if (reply != null)
+        check(reply.offered >= offer - 0.01, $sformatf("%s: ACK offered at %0.3f ns, before the write's header at %0.3f ns",
+                                                       label, reply.offered, offer));
+      old_fields = core0_rise > 0;
+      if (reply != null && old_fields) begin
+        check(core0_rise < reply.offered,
+              $sformatf("%s: core 0 quiesce request rose at %0.3f ns, after the ACK was on pkt_out_data at %0.3f ns",
+                        label, core0_rise, reply.offered));
+        if (spacing >= 0) note($sformatf("%s: core 0 started from the old fields at %0.3f ns, ACK offered at %0.3f ns",
+                                         label, core0_rise, reply.offered));
+      end
+
+      // One test from the old fields, only if it started ahead of the reply, and one from the written fields
+      if (old_fields) begin
+        expect_test_end(0, 0, set.header_index, '0, 20000.0, found);
+        wait_finished(0, finished0 + 1, 2000.0, record);
+        check_stream(record, set, {label, ", core 0"});
+        early++;
+      end
+      expect_test_end(0, 2, set.header_index, '0, 20000.0, found);
+      wait_finished(2, finished2 + 1, 2000.0, record);
+      check_stream(record, set, {label, ", core 2"});
+      check(logs[0].started == started0 + int'(old_fields), $sformatf("%s: %0d tests on core 0", label, logs[0].started - started0));
+      check_descriptor(0, 2, set.header_index, 1, 0, 64'h1000_0000, 100, time_add(release_time, 64'h1000_0000), label);
+      trials++;
+    endtask
+
+    // Every lead of a clk_fabric edge before the next clk_core edge that the two clocks offer, each against
+    // 20 tick positions. The leads repeat with the beat of the clocks, five at 8.333 ns and three at 7.5 ns.
+    task automatic run_write_reply();
+      pattern_set short_set;
+      realtime    core_edge;
+      realtime    core_step;
+      realtime    fabric_edge;
+      realtime    fabric_step;
+      realtime    offer;
+      realtime    leads[$];
+      int         phases;
+      int         early;
+      int         trials;
+
+      short_set = sets["short"];
+      bring_up();
+      if (short_set == null) return;
+      load_set(short_set);
+      write_register(REGISTER_CONTROL, 64'd1);
+      @(posedge vif.clk_core);
+      core_edge = $realtime;
+      @(posedge vif.clk_core);
+      core_step = $realtime - core_edge;
+      core_edge = $realtime;
+      @(posedge vif.clk_fabric);
+      fabric_edge = $realtime;
+      @(posedge vif.clk_fabric);
+      fabric_step = $realtime - fabric_edge;
+      fabric_edge = $realtime;
+      for (int m = 0; m < 60; m++) begin
+        offer = fabric_edge + m * fabric_step;
+        leads.push_back(offer - core_edge - core_step * $floor((offer - core_edge) / core_step));
+      end
+      leads.sort();
+      phases = 1;
+      for (int i = 1; i < leads.size(); i++) if (leads[i] - leads[i - 1] > 0.5) phases++;
+      if (leads[leads.size() - 1] - leads[0] > core_step - 0.5) phases--;
+      early = 0;
+      trials = 0;
+      for (int phase = 0; phase < phases; phase++)
+        for (int spacing = -3; spacing < 17; spacing++)
+          reply_trial(short_set, spacing, phase * core_step / phases, (phase + 1) * core_step / phases, early, trials);
+      note($sformatf("write reply: %0d leads, %0d trials, %0d tests from the old fields", phases, trials, early));
+    endtask
+
+    // A header with N = 0 ends with TEST_PASS and releases the core
+    task automatic run_empty_set();
+      pattern_set  short_set;
+      event_packet found;
+      test_record  record;
+
+      short_set = sets["short"];
+      bring_up();
+      if (short_set == null) return;
+      load_set(short_set);
+      write_block(PATTERN_LOAD, 'h100, short_set.words[0:9], "PATTERN_LOAD at 0x100");
+      write_header(9, 64'h0000_1000_0800_0100);
+
+      // The stream is undefined, so the core model only checks pulses against isolation
+      plans[1] = new;
+      plans[1].armed = 1;
+      write_descriptor(0, 1, 9, 1, 64'h1000_0000, 64'h1000_0000, '0);
+      write_register(REGISTER_CONTROL, 64'd1);
+      expect_test_end(0, 1, 9, '0, 20000.0, found);
+      wait_finished(1, 1, 2000.0, record);
+      if (record != null) check(record.isolated && !record.cut, "N = 0: the core was not isolated and released");
+      check_last_result(0, 1, 9, TEST_PASS, 0, "N = 0");
+      check_status(0, 0, 0, 0, 0, "N = 0");
+      check_descriptor(0, 1, 9, 1, 0, 64'h1000_0000, 64'h1000_0000, 48'h1000_0000, "N = 0");
+
+      // The next test runs
+      run_test(2, 1, 3, short_set, 0, -1, 20000.0, found, record);
+      check_last_result(1, 2, 3, TEST_PASS, 0, "after N = 0");
+      check_outcome(16'h0006, "N = 0 and set short");
+    endtask
+
+    // Core-domain resets that cut a pattern load, a header write or a signature write beside a running test.
+    // Every write rewrites words with the values that they already hold, so the memories must read back as
+    // before however the reset cuts it.
+    task automatic reset_trial(logic [3:0] kind, logic [63:0] words[$], int address, pattern_set running, int core,
+                               real offset, int cut_after, string label);
+      event_packet found;
+      test_record  record;
+      expectation  item;
+      longint      start_words;
+      int          finished_count;
+
+      arm(core, running, 0, -1);
+      plans[core].cut_expected = 1;
+      plans[core].release_delay = 2;
+      finished_count = logs[core].finished.size();
+      write_register(REGISTER_CONTROL, 64'd1);
+      write_descriptor(core, core, running.header_index, 1, 1000000, 500000, timebase_now());
+      wait_shifts(core, 2, 20000.0);
+
+      start_words = agent.words_sent;
+      item = post_request(kind, words.size(), address, words, STATUS_OK, label);
+      while (agent.words_sent < start_words + cut_after) @(posedge vif.clk_fabric);
+      @(posedge vif.clk_core);
+      if (offset < 0) #(core_period + offset);
+      else #(offset);
+      assert_core_reset(label);
+      agent.abandon(item.serial);
+      #120.0;
+      release_core_reset();
+      expect_event(RESET_CORE, -1, -1, -1, 5000.0, found);
+      while (agent.outgoing.size() > 0) @(posedge vif.clk_fabric);
+      check(agent.words_sent == start_words + words.size() + 1,
+            $sformatf("%s: %0d words taken, the request has %0d", label, agent.words_sent - start_words, words.size() + 1));
+      wait_finished(core, finished_count + 1, 2000.0, record);
+      if (record != null) check(record.cut && !record.complete, {label, ": the test was not cut"});
+    endtask
+
+    task automatic run_core_reset_load();
+      pattern_set  stored[$];
+      pattern_set  entries[64];
+      pattern_set  running;
+      pattern_set  other;
+      pattern_set  short_set;
+      logic [63:0] headers[$];
+      logic [63:0] signatures[$];
+      event_packet found;
+      test_record  record;
+      real         offsets[7];
+      realtime     edge_time;
+      int          blocks[$];
+      int          trial;
+      int          base;
+      string       label;
+
+      bring_up();
+      stored.push_back(sets["full"]);
+      stored.push_back(sets["short"]);
+      stored.push_back(sets["bankend"]);
+      stored.push_back(sets["nondiv"]);
+      stored.push_back(sets["next"]);
+      foreach (stored[i]) if (stored[i] == null) return;
+      short_set = sets["short"];
+      foreach (stored[i]) load_set(stored[i]);
+
+      // Header entries 0 to 63 and signature entries 0 to 63. Entries that no stored set uses hold copies of
+      // set short, whose signatures fill the free blocks of four signature entries in turn.
+      for (int i = 0; i < 64; i++) signatures.push_back('0);
+      foreach (stored[i])
+        foreach (stored[i].golden[k]) signatures[stored[i].signature_base + k] = stored[i].golden[k];
+      for (int b = 0; b < 64; b += 4)
+        if (signatures[b] == '0 && signatures[b + 1] == '0 && signatures[b + 2] == '0 && signatures[b + 3] == '0) begin
+          blocks.push_back(b);
+          for (int k = 0; k < 4; k++) signatures[b + k] = short_set.golden[k];
+        end
+      blocks.push_back(short_set.signature_base);
+      foreach (entries[e]) entries[e] = null;
+      foreach (stored[i]) entries[stored[i].header_index] = stored[i];
+      base = 0;
+      for (int e = 0; e < 64; e++) begin
+        if (entries[e] == null) begin
+          entries[e] = prefix_set(short_set, $sformatf("short at entry %0d", e), e, short_set.start_address,
+                                  short_set.pattern_count, short_set.interval, blocks[base % blocks.size()]);
+          base++;
+        end
+        headers.push_back(entries[e].header);
+      end
+      write_block(HEADER_WRITE, 0, headers, "HEADER_WRITE of entries 0 to 63");
+      write_block(SIGNATURE_WRITE, 0, signatures, "SIGNATURE_WRITE of entries 0 to 63");
+
+      // Resets within 1 ns of a clk_core edge and in mid-cycle, against each kind of write
+      @(posedge vif.clk_core);
+      edge_time = $realtime;
+      @(posedge vif.clk_core);
+      offsets = '{-0.9, -0.4, -0.05, 0.05, 0.4, 0.9, ($realtime - edge_time) / 2.0};
+      trial = 0;
+      for (int kind = 0; kind < 3; kind++) begin
+        foreach (offsets[i]) begin
+          running = (trial % 2 == 0) ? sets["next"] : sets["full"];
+          other = (trial % 2 == 0) ? sets["full"] : sets["next"];
+          label = $sformatf("core reset %0.2f ns from a clk_core edge", offsets[i]);
+          case (kind)
+            0: reset_trial(PATTERN_LOAD, other.words[0:199], other.start_address, running, trial % 4, offsets[i], 12 + trial,
+                           {label, " in PATTERN_LOAD ", other.name, " while set ", running.name, " streams"});
+            1: reset_trial(HEADER_WRITE, headers, 0, running, trial % 4, offsets[i], 12 + trial,
+                           {label, " in HEADER_WRITE while set ", running.name, " streams"});
+            default: reset_trial(SIGNATURE_WRITE, signatures, 0, running, trial % 4, offsets[i], 12 + trial,
+                                 {label, " in SIGNATURE_WRITE while set ", running.name, " streams"});
+          endcase
+          trial++;
+        end
+      end
+      check_reset_values("after the resets");
+
+      // Every stored set, and a test through every header entry
+      write_register(REGISTER_CONTROL, 64'd1);
+      for (int e = 0; e < 64; e++)
+        run_test(e % 4, e % DESCRIPTORS, e, entries[e], 0, -1, 100000.0, found, record);
+      note($sformatf("core_reset_load: %0d resets, then %0d tests through header entries 0 to 63", trial, 64));
     endtask
   endclass
 
