@@ -11,7 +11,7 @@ source constraints/crossings.sdc
 
 # Resets
 # Synthesis only: the reset ports are timed at 0 to their own clocks and get none of the exceptions of resets.sdc.
-# Every register's clear comes through the test bypass of ist_reset_sync, and synthesis gates an enable behind
+# Every register's clear comes through the test bypass of its reset synchronizer, and synthesis gates an enable behind
 # such a clear only if the reset is timed to the clock. Layout and sign-off bound the resets as asynchronous inputs.
 set_input_delay {*}$core_clock 0.0 [get_ports rst_core_n]
 set_input_delay {*}$fabric_clock 0.0 [get_ports rst_fabric_n]

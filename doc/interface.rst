@@ -155,7 +155,8 @@ clocks and the test pins.
      - 1
      - clk_core
      - as above
-     - registered at the port
+     - registered at the port, and also read through a few gates in the last
+       cycle of a quiesce timeout
    * - ``coreN_wake``
      - in
      - 1

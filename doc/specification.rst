@@ -76,7 +76,8 @@ Units
        ``u_log_high``, checkpoint compare and log writer
    * - Wrappers
      - ``ist_sram_512x64``, ``ist_sram_256x64``, ``ist_sram_256x32``,
-       ``ist_clock_gate``, ``ist_sync``, ``ist_reset_sync``
+       ``ist_clock_gate``, ``ist_sync``, ``ist_reset_sync``,
+       ``ist_core_reset``
      - The only modules that instantiate kit cells or macros
 
 The twelve memories are single-port kit macros. The banks are
@@ -244,8 +245,11 @@ pointer that jumps in a reset of the write side is never used before that
 reset has been seen. ``pkt_in_ready`` is registered and falls while two
 ingress entries are still free. ``pkt_out_ready`` is the load enable of the
 egress output register, so a word can follow a transfer on the next edge and a
-reply streams at one word per fabric cycle. It is the one input that does not
-go straight into a flop.
+reply streams at one word per fabric cycle. It and ``coreN_quiesce_ack`` are
+the inputs that do not go straight into a flop. The acknowledge is registered
+as well, but in the last cycle of a quiesce timeout the wrapper decides on the
+acknowledge at the port, through a few gates into its request and expiry
+registers, so that an acknowledge sampled in that cycle wins.
 
 The fabric side keeps an in-packet bit that a core-domain reset does not clear.
 After a core-domain reset it drops the rest of a packet that the reset cut, so
@@ -275,7 +279,9 @@ Clocks, resets and modes
 crossings are the two FIFOs and the resets.
 
 Each domain has an active-low reset (``rst_core_n``, ``rst_fabric_n``) that is
-asserted asynchronously and released through ``ist_reset_sync``. In test mode
+asserted asynchronously and released through a two-flop synchronizer
+(``ist_core_reset`` for the core domain, ``ist_reset_sync`` for the fabric
+domain and the isolation reset). In test mode
 the synchronizer's output is replaced by the port's reset through a mux after
 the synchronizer, so shifting a chain never resets a domain. What a reset of one
 domain alone does, and what the other domain sees, is specified in the

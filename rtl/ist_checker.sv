@@ -63,7 +63,7 @@ module ist_checker (
   logic [31:0] log_entry_high;
 
   // Root gate. The gate and every register below whose output reaches a macro pin take the macro reset.
-  always_ff @(posedge clk or negedge macro_rst_n) begin
+  always_ff @(posedge clk) begin
     if (!macro_rst_n) begin
       clock_on <= 1'b0;
     end else begin
@@ -74,7 +74,7 @@ module ist_checker (
 
   ist_clock_gate u_gate (
     .clk         (clk),
-    .enable      (clock_on),
+    .enable      (clock_on | ~macro_rst_n),
     .test_enable (test_enable),
     .gated_clk   (gated_clk)
   );
@@ -94,7 +94,7 @@ module ist_checker (
     end
   end
 
-  always_ff @(posedge clk or negedge macro_rst_n) begin
+  always_ff @(posedge clk) begin
     if (!macro_rst_n) begin
       point_valid <= 1'b0;
     end else begin
@@ -119,7 +119,7 @@ module ist_checker (
     end
   end
 
-  always_ff @(posedge gated_clk or negedge macro_rst_n) begin
+  always_ff @(posedge gated_clk) begin
     if (!macro_rst_n) begin
       log_now  <= 1'b0;
       mismatch <= 1'b0;
@@ -149,7 +149,7 @@ module ist_checker (
     end
   end
 
-  always_ff @(posedge gated_clk or negedge macro_rst_n) begin
+  always_ff @(posedge gated_clk) begin
     if (!macro_rst_n) begin
       point_index <= '0;
     end else if (start_seen) begin
@@ -160,7 +160,7 @@ module ist_checker (
   end
 
   // Log fill
-  always_ff @(posedge gated_clk or negedge macro_rst_n) begin
+  always_ff @(posedge gated_clk) begin
     if (!macro_rst_n) begin
       log_count <= '0;
     end else if (clear_seen) begin

@@ -236,10 +236,10 @@ module ist_command
 
   // Root gate. Pulses and requests to other units are only raised in states that keep the clock on
   // for the next cycle. The gate clocks the registers that drive macro enables, so its enable takes the
-  // macro reset, and that clock stops only at an edge.
+  // macro reset, and the gate stays open while that reset clears them.
   assign busy = (state != IDLE) | out_valid | writes_pending;
 
-  always_ff @(posedge clk or negedge macro_rst_n) begin
+  always_ff @(posedge clk) begin
     if (!macro_rst_n) begin
       active <= 1'b0;
     end else begin
@@ -249,7 +249,7 @@ module ist_command
 
   ist_clock_gate u_gate (
     .clk         (clk),
-    .enable      (active),
+    .enable      (active | ~macro_rst_n),
     .test_enable (test_enable),
     .gated_clk   (gated_clk)
   );
@@ -456,7 +456,7 @@ module ist_command
 
   // The index addresses the log macros, and the requests below drive the enables of the header, signature
   // and log macros, so these take the macro reset, whose assertion waits for a clock edge
-  always_ff @(posedge gated_clk or negedge macro_rst_n) begin
+  always_ff @(posedge gated_clk) begin
     if (!macro_rst_n) begin
       index <= '0;
     end else if (state == DECODE) begin
@@ -480,7 +480,7 @@ module ist_command
     end
   end
 
-  always_ff @(posedge gated_clk or negedge macro_rst_n) begin
+  always_ff @(posedge gated_clk) begin
     if (!macro_rst_n) begin
       header_write_valid    <= 1'b0;
       signature_write_valid <= 1'b0;

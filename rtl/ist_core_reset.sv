@@ -1,6 +1,8 @@
 // Core-domain reset: the two-flop synchronizer of ist_reset_sync, and beside it a copy for the flops that drive
 // the SRAM macros. The copy falls at the first clk_core edge after the port's reset falls, never between edges,
-// and rises at the same edge as the synchronized reset. Only a metastable first stage can part the two rises by a
+// and rises at the same edge as the synchronized reset. Those flops take it as a synchronous clear, with their
+// clock gates held open while it is low, so that a macro pin changes only at a clock edge and every path from
+// the copy to a pin is timed like any other. Only a metastable first stage can part the two rises by a
 // cycle, and then nothing has yet reached the macros, because the packet port takes no request until both domains
 // are out of reset.
 module ist_core_reset (

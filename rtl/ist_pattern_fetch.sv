@@ -149,7 +149,7 @@ module ist_pattern_fetch
   // Root gate, kept open from the start pulse to the end of the flush and for each load. It is also open
   // in reset, so that every register behind it takes its reset value even without a reset edge. Its enable
   // takes the macro reset, because the gate clocks the bank requests.
-  always_ff @(posedge clk or negedge macro_rst_n) begin
+  always_ff @(posedge clk) begin
     if (!macro_rst_n) begin
       fetch_on <= 1'b1;
     end else begin
@@ -167,7 +167,7 @@ module ist_pattern_fetch
 
   ist_clock_gate u_gate (
     .clk         (clk),
-    .enable      (fetch_on),
+    .enable      (fetch_on | ~macro_rst_n),
     .test_enable (test_enable),
     .gated_clk   (fetch_clk)
   );
@@ -267,7 +267,7 @@ module ist_pattern_fetch
   end
 
   // Read request register. The registers whose outputs reach a bank pin take the macro reset.
-  always_ff @(posedge fetch_clk or negedge macro_rst_n) begin
+  always_ff @(posedge fetch_clk) begin
     if (!macro_rst_n) begin
       read_request <= 8'h00;
     end else begin
@@ -301,7 +301,7 @@ module ist_pattern_fetch
   assign load_ready  = fetch_on & ~(issue & (read_address[11:9] == load_address[11:9]));
   assign load_accept = load_valid & load_ready;
 
-  always_ff @(posedge fetch_clk or negedge macro_rst_n) begin
+  always_ff @(posedge fetch_clk) begin
     if (!macro_rst_n) begin
       write_request <= 8'h00;
     end else begin

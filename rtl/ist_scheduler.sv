@@ -274,7 +274,7 @@ module ist_scheduler
   end
 
   // Root gate enable, on the macro reset because it reaches the header macro's enables
-  always_ff @(posedge clk or negedge macro_rst_n) begin
+  always_ff @(posedge clk) begin
     if (!macro_rst_n) begin
       clock_on <= 1'b0;
     end else begin
@@ -287,7 +287,7 @@ module ist_scheduler
 
   ist_clock_gate u_gate (
     .clk         (clk),
-    .enable      (clock_on),
+    .enable      (clock_on | ~macro_rst_n),
     .test_enable (test_enable),
     .gated_clk   (gated_clk)
   );
@@ -309,7 +309,7 @@ module ist_scheduler
   end
 
   // Timebase, on the macro reset because the log macros store it
-  always_ff @(posedge gated_clk or negedge macro_rst_n) begin
+  always_ff @(posedge gated_clk) begin
     if (!macro_rst_n) begin
       timebase <= '0;
     end else if (timebase_load) begin
@@ -564,7 +564,7 @@ module ist_scheduler
   end
 
   // Sequencer registers, on the macro reset because the state drives the header macro
-  always_ff @(posedge gated_clk or negedge macro_rst_n) begin
+  always_ff @(posedge gated_clk) begin
     if (!macro_rst_n) begin
       state           <= SEQ_IDLE;
       running         <= 1'b0;
@@ -700,7 +700,7 @@ module ist_scheduler
   end
 
   // Pattern set header, on the macro reset because the signature base addresses the signature macro
-  always_ff @(posedge gated_clk or negedge macro_rst_n) begin
+  always_ff @(posedge gated_clk) begin
     if (!macro_rst_n) begin
       stream_address       <= '0;
       stream_patterns      <= '0;

@@ -15,13 +15,13 @@ module ist_sram_256x64 (
 
   ist_clock_gate u_gate (
     .clk         (clk),
-    .enable      (access | second_edge),
+    .enable      (access | second_edge | ~rst_n),
     .test_enable (test_enable),
     .gated_clk   (macro_clk)
   );
 
-  // Keeps the gate open for the edge after each access
-  always_ff @(posedge macro_clk or negedge rst_n) begin
+  // Keeps the gate open for the edge after each access, and in reset for the synchronous clear
+  always_ff @(posedge macro_clk) begin
     if (!rst_n) begin
       second_edge <= 1'b0;
     end else begin

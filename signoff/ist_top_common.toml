@@ -29,7 +29,7 @@ reason = "FIFO words, read only at entries that the synchronized write pointer s
 scheme = "reset"
 from = ["rst_core_n", "rst_fabric_n"]
 modes = ["func"]
-reason = "outside resets, asserted asynchronously and released through ist_reset_sync; their OR clears isolation only when both domains are reset"
+reason = "outside resets, asserted asynchronously and released through a two-flop synchronizer (ist_core_reset, ist_reset_sync); their OR clears isolation only when both domains are reset"
 
 # Test modes
 [[crossing]]
