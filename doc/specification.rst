@@ -288,14 +288,17 @@ domain alone does, and what the other domain sees, is specified in the
 *Pitlochry-IST Interface*, section Resets of one domain.
 
 The flops that drive the pins of the twelve macros and the enables of their
-clock gates are cleared by ``core_macro_rst_n``, a copy of the core reset whose
-assertion takes effect at the first clk_core edge after ``rst_core_n`` falls
-and whose release comes with the core domain's own. In test mode it follows
-the port, as the core reset does. An assertion straight through the
-synchronizer would move A_MEN, A_WEN or A_ADDR inside a macro's setup or hold
-window and could write a load word into a wrong row. With the copy the macro
-pins change only at clk_core edges, so a core-domain reset asserted at any
-moment leaves every stored word as it was.
+clock gates are cleared synchronously by ``core_macro_rst_n``, a copy of the
+core reset that falls at the first clk_core edge after ``rst_core_n`` falls
+and rises with the core domain's own reset. While it is low, the clock gates in
+front of those flops are held open, so they clear at the next edge. In test
+mode it follows the port, as the core reset does. An assertion straight through
+the synchronizer would move A_MEN, A_WEN or A_ADDR inside a macro's setup or
+hold window and could write a load word into a wrong row. With the synchronous
+clear the macro pins change only at clk_core edges, on paths that the timing
+checks cover like any other, so a core-domain reset asserted at any moment
+leaves every stored word as it was. A write whose request was taken before the
+reset still completes at the first edge after it.
 
 .. list-table::
    :header-rows: 1
