@@ -290,7 +290,8 @@ domain alone does, and what the other domain sees, is specified in the
 The flops that drive the pins of the twelve macros and the enables of their
 clock gates are cleared synchronously by ``core_macro_rst_n``, a copy of the
 core reset that falls at the first clk_core edge after ``rst_core_n`` falls
-and rises with the core domain's own reset. While it is low, the clock gates in
+and rises one cycle after the core domain's own reset, when every other
+register still holds its reset value. While it is low, the clock gates in
 front of those flops are held open, so they clear at the next edge. In test
 mode it follows the port, as the core reset does. An assertion straight through
 the synchronizer would move A_MEN, A_WEN or A_ADDR inside a macro's setup or

@@ -1,10 +1,9 @@
-// Core-domain reset: the two-flop synchronizer of ist_reset_sync, and beside it a copy for the flops that drive
+// Core-domain reset: the two-flop synchronizer of ist_reset_sync, and behind it a copy for the flops that drive
 // the SRAM macros. The copy falls at the first clk_core edge after the port's reset falls, never between edges,
-// and rises at the same edge as the synchronized reset. Those flops take it as a synchronous clear, with their
-// clock gates held open while it is low, so that a macro pin changes only at a clock edge and every path from
-// the copy to a pin is timed like any other. Only a metastable first stage can part the two rises by a
-// cycle, and then nothing has yet reached the macros, because the packet port takes no request until both domains
-// are out of reset.
+// and rises one cycle after the synchronized reset. Those flops take it as a synchronous clear, with their clock
+// gates held open while it is low, so that a macro pin changes only at a clock edge and every path from the copy
+// to a pin is timed like any other. In the cycle after the core reset rises every other register still holds its
+// reset value, so the later rise loses nothing.
 module ist_core_reset (
   input  logic clk,
   input  logic rst_n,
@@ -27,9 +26,10 @@ module ist_core_reset (
     end
   end
 
-  // Copy for the macros. It has no clear of its own, because its fall must wait for a clock edge.
+  // Copy for the macros. It has no clear of its own, because its fall must wait for a clock edge, and it samples
+  // the synchronizer's output, since the first stage may feed nothing but the second.
   always_ff @(posedge clk) begin
-    held <= stage;
+    held <= released;
   end
 
   // Test mode takes the port's reset past the synchronizer, so scan shifting never resets the domain

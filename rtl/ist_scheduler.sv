@@ -195,7 +195,6 @@ module ist_scheduler
   logic [47:0]   update_first;
   logic [31:0]   update_step;
   logic [47:0]   update_second;
-  logic [47:0]   previous_deadline;
   logic          deadline_moved;
   logic          update_store;
   logic          miss_start;
@@ -437,7 +436,6 @@ module ist_scheduler
   // only where it moves the deadline, which with period 0 it does not.
   assign record_set     = (miss_start ? miss_lowest : '0) | (run_miss_now ? running_one : '0);
   assign record_clear   = table_write | (update_store & deadline_moved & (job != JOB_RETRY) ? table_update : '0);
-  assign deadline_moved = store_deadline != previous_deadline;
   assign run_missed     = |(miss_record & running_one);
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -499,10 +497,12 @@ module ist_scheduler
   // Advance: release + period, then + relative deadline
   // Miss: deadline + period, then - relative deadline
   // Retry: timebase + retry delay
+  // The deadline before the update waits in update_second until the new one is known, so that the miss record
+  // is cleared only where the update moves the deadline.
   always_ff @(posedge gated_clk) begin
     case (update_state)
       UPDATE_LOAD: begin
-        previous_deadline <= select_deadline;
+        update_second <= select_deadline;
         if (job == JOB_RETRY) begin
           update_first <= timebase;
           update_step  <= retry_delay;
@@ -517,9 +517,11 @@ module ist_scheduler
       end
       UPDATE_SECOND: begin
         if (job == JOB_MISS) begin
-          update_second <= update_first - {16'd0, update_step};
+          update_second  <= update_first - {16'd0, update_step};
+          deadline_moved <= update_first != update_second;
         end else begin
-          update_second <= update_first + {16'd0, update_step};
+          update_second  <= update_first + {16'd0, update_step};
+          deadline_moved <= update_first + {16'd0, update_step} != update_second;
         end
       end
       default: begin
