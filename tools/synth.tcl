@@ -27,7 +27,9 @@ set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4
 read_rtl -top ist_top {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -stages $out_dir/stages
+# High effort and the best of eight draws: release 3.0's repairs took the scan-inserted area past the floorplan's
+# 56.0% at the default effort (56.6%), and the draws alone move the area by about 1% either way
+synthesize -effort high -tries 8 -stages $out_dir/stages
 write_hints $out_dir/hints
 
 write_netlist $out_dir/synth.v
