@@ -21,31 +21,27 @@ pytest and docutils. It runs these checks:
   design, bench, coverage and mutants)
 * the lock, design and bench checks of the 133 MHz configuration, with its
   bench at 7.5 ns
-* the version 3 sources patched from ``eco/``, the patched model's tests, and
-  the lock, design and bench checks of both configurations of the change with
-  the patched bench
-* the lock, design and bench checks of both filled configurations of release
-  2.2, the fill stage and its checks on a small generated layout
-  (``test-fill-cases``), and the small extraction case that decides where the
-  fill goes (``fill-extraction-case``)
+* the lock, design and bench checks of both filled configurations, the fill
+  stage and its checks on a small generated layout (``test-fill-cases``),
+  and the small extraction case that decides where the fill goes
+  (``fill-extraction-case``)
 * the flow through placement against the 7.5 ns constraints, with its checks:
   the constraints of every mode of both grades, macro legality and supplies,
-  equivalence of the placed netlist with the RTL, the early sign-off of the
-  placed DEF in both configurations, the floorplan and scan targets, and the
-  share of gated flops
+  the timing of ``scan_enable`` in shift and the check shown failing without it
+  (``test-layout-checks``), equivalence of the placed netlist with the RTL,
+  the early sign-off of the placed DEF in both configurations, the floorplan
+  and scan targets, and the share of gated flops
 
-``make signoff`` rebuilds every result from a clean checkout. It builds
-release 2.0's layout to GDS and its hand-off views, then the version 3 change
-on that database with its own views, then the fill of release 2.2 on the
-change's database with its views, runs the six sign-off configurations
-(release 2.0, the change and the filled view, each at both grades) and every
-check of the project on the three databases. ``SIGNOFF_JOBS`` runs that many
-sign-offs side by side, each on ``THREADS`` threads with its log in
-``build/signoff_logs/``. The change and the fill need the routed database, so
-they run in ``make signoff`` and not in CI. The checks' output is gathered in
+``make signoff`` rebuilds every result from a clean checkout. It builds the
+layout to GDS and its hand-off views, then the fill on that database with its
+views, runs the four sign-off configurations (the layout and the filled view,
+each at both grades) and every check of the project on both. ``SIGNOFF_JOBS``
+runs that many sign-offs side by side, each on ``THREADS`` threads with its log in
+``build/signoff_logs/``. The fill needs the routed database, so it runs in
+``make signoff`` and not in CI. The checks' output is gathered in
 ``build/signoff_checks.txt``, and the target fails if any of them fails. ``make signoff SIGNOFF_FLAGS=--record`` also renews
 ``runs/signoff.csv`` (one sign-off at a time, whatever ``SIGNOFF_JOBS`` says),
-and ``SIGNOFF_FLAGS=--release`` applies the release bars to all six
+and ``SIGNOFF_FLAGS=--release`` applies the release bars to all four
 configurations.
 
 The installed ``signoff`` command is the project's sign-off. ``patch`` is
@@ -100,30 +96,17 @@ Make targets
    * - ``make drc-extra``
      - the kit's DRC decks with the extra rules on the hand-off GDS, in the
        background, with a record of the decks that finished
-   * - ``make change-src``, ``change-synth``
-     - the version 3 sources, release 2.0's with the patches of ``eco/``
-       applied in ``build/change/src``, and their synthesis, which the
-       change's equivalence check compares with
-   * - ``make change-layout``
-     - the change as ``eco/abandoned.tcl`` on release 2.0's final database,
-       with its GDS, netlist, chain description and used spare list under
-       ``build/change/results/``
-   * - ``make change-handoff``, ``change-inputs``
-     - the change's hand-off views under ``build/change/handoff/``, and all
-       that the change's sign-off and checks read
-   * - ``make change-function``
-     - the patched model's tests and the lock, design and bench checks of both
-       configurations of the change
-   * - ``make layer-compare``, ``test-layer-compare``
-     - the change's GDS against release 2.0's, layer by layer, and the
-       comparison shown failing on a moved cell and a TopMetal1 shape
-   * - ``make change-scan-shift`` and the other ``change-`` checks
-     - every project check on the change's database with the version 3
-       sources, named as release 2.0's with ``change-`` in front
-   * - ``make change-picture``
-     - the used spares over release 2.0's placement
+   * - ``make macro-pins``, ``test-macro-pins``
+     - the bench runs that assert ``rst_core_n`` alone, with a monitor on the
+       pins and clock-gate enables of all twelve macros that fails any change
+       between clk_core edges, and the check shown failing on a planted
+       asynchronous clear
+   * - ``make layout-checks``, ``test-layout-checks``
+     - the constraints of every mode of both grades on the placed database,
+       with the worst ``scan_enable`` paths in shift, and the check shown
+       failing on shift constraints that hold ``scan_enable``
    * - ``make fill-layout``
-     - release 2.2's fill stage on the change's database: the database saved
+     - the fill stage on the final database: the database saved
        as the stage's own, the setup path query, the keep-out query and the
        filled GDS under ``build/fill/results/``
    * - ``make fill-gaps``
@@ -133,7 +116,7 @@ Make targets
      - each layer's global density and 800 um windows at the deck's step and
        at 100 um, and the check shown failing on a sparse TopMetal2 band
    * - ``make fill-layer-compare``, ``test-fill-layer-compare``
-     - the filled GDS against release 2.1's (only fill and keep-out markers
+     - the filled GDS against the layout's (only fill and keep-out markers
        added), and the comparison shown failing on a moved cell and on drawn
        Metal3 and TopMetal1 rectangles
    * - ``make fill-timing``, ``test-fill-timing``
@@ -144,10 +127,10 @@ Make targets
    * - ``make fill-power-ratio``, ``fill-power-ratio-133``
      - the power ratios and full-load power on the filled parasitics
    * - ``make fill-handoff``, ``fill-inputs``
-     - release 2.2's views under ``build/fill/handoff/``, with the density
+     - the filled view's hand-off views under ``build/fill/handoff/``, with the density
        table, and all that its sign-off and checks read
    * - ``make fill-check-abstract`` and the other ``fill-check-`` targets
-     - release 2.2's views read back
+     - the filled view's hand-off views read back
    * - ``make fill-picture``, ``fill-drc-extra``
      - one 800 um window of the filled layout, and the kit's DRC decks with
        the extra rules on the filled GDS in the background
@@ -182,21 +165,20 @@ Folders
    * - ``scripts/``
      - the project's own checks
    * - ``signoff/``
-     - the sign-off configurations of release 2.0 at 120 MHz
-       (``ist_top.toml``) and 133 MHz (``ist_top_133.toml``) with their layout
-       (``ist_top_layout.toml``), of the version 3 change at both grades
-       (``ist_top_eco.toml``, ``ist_top_eco_133.toml``) with its layout,
-       frozen table and goals (``ist_top_eco_common.toml``) and its planted
-       faults (``ist_top_eco_faults.toml``), of the filled view at both grades
+     - the sign-off configurations of the layout at 120 MHz (``ist_top.toml``)
+       and 133 MHz (``ist_top_133.toml``) with their files
+       (``ist_top_layout.toml``), of the filled view at both grades
        (``ist_top_fill.toml``, ``ist_top_fill_133.toml``) with its files,
-       frozen table and goals (``ist_top_fill_common.toml``), the part all six
-       share (``ist_top_common.toml``), the specification's locked limits and
-       the pending list
+       frozen table and goals (``ist_top_fill_common.toml``), the planted
+       faults (``ist_top_faults.toml``), the part all four share
+       (``ist_top_common.toml``) and the specification's locked limits.
+       ``ist_top_eco.toml``, ``ist_top_eco_133.toml`` and their parts are
+       release 2.1's and run at commit 344926a only
    * - ``eco/``
-     - the version 3 change: the patches of the RTL, model, bench and case
-       files, the faults planted in the patched RTL, the change script on the
-       routed database and its make fragments, and the make fragments of
-       release 2.2's fill
+     - the make fragments of the fill (``fill.mk``, ``fill_cases.mk``), and
+       release 2.1's metal-only change (patches, planted faults, the change
+       script and its make fragments), which builds at commit 344926a and is
+       no part of this tree's build or CI
    * - ``doc/``
      - specification, interface, design review, integration notes and these
        notes
@@ -258,17 +240,50 @@ carries no tags, so the commands below name commits.
      - ``v2.1``
    * - 2.2
      - release 2.1 with the block's own fill, at both grades; the filled
-       view signed off on a4f2680, no release run of one commit yet
+       view signed off on a4f2680, no release run of one commit
      - a4f2680
      - 9da2f5c
      - 022 to 027
-     - none yet
+     - none
+   * - 3.0
+     - version 3 with its repairs, laid out from its RTL with the block's own
+       fill, at both grades
+     - dd5479f
+     - dd5479f's development build; the fresh-clone run of c0de976 failed
+     - 028
+     - ``v3.0``
 
 Each release rebuilds from a fresh clone with an empty build folder. For
 example, release 1.1 is rebuilt by::
 
     git checkout c2433d4
     make signoff
+
+Release 3.0
+-----------
+
+Release 3.0 repairs version 3 (one DEADLINE_MISS per absolute deadline, both
+handshake timeouts counted at the port, the descriptor write landed before its
+reply, the end of a test on a header with N = 0, the acknowledge that counts
+for a request, and the macro pins under a core-domain reset) and times
+``scan_enable`` in the shift mode. The repairs change the RTL of a design that
+had been laid out, so release 3.0 is a new layout rather than a change of
+release 2.1's database. ``rtl/``, ``model/``, ``tb/`` and the case files hold
+version 3 with the repairs, and ID[15:8] still reads 3. The layout is built at
+the 133 MHz grade's 7.5 ns as in release 2.0, the fill of release 2.2 is drawn
+on its final database, and both are signed off at both grades. Record 028
+gives the repairs, their tests and the release run, which is repeated by::
+
+    git checkout dd5479f
+    make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=2
+
+The scripts, patches and configurations of release 2.1's metal-only change
+stay in ``eco/`` and ``signoff/`` and run at commit 344926a, as do the make
+targets that the tables above no longer list (``change-src``,
+``change-layout``, ``change-function`` and the ``change-`` checks)::
+
+    git checkout 344926a
+    make change-inputs
 
 Release 2.2
 -----------
@@ -383,6 +398,7 @@ record 004: die 2132.16 x 1651.86 um, die_area_um2 3,522,030, core 2112.00 x
 1629.18 um and aspect ratio 1.291. The freeze was reopened for the clock gates
 of release 1.0 (commits 31001e8 and e6ebf8d, record 008, read against the
 requirements in the *Pitlochry-IST Design Review*, section Clock gating after
-RTL freeze), and for the fold-back of version 2 in release 2.0 (record 018).
+RTL freeze), for the fold-back of version 2 in release 2.0 (record 018), and
+for the repairs of version 3 in release 3.0 (record 028).
 Release 1.2 left the RTL as it was and patched a copy. No timing report called
 for a further RTL change.

@@ -11,19 +11,18 @@ The ports and their behaviour are specified in the *Pitlochry-IST Interface*,
 and the derivation of the port budgets in the *Pitlochry-IST Specification*,
 section Budgets.
 
-These notes describe release 2.2, the tapeout view of version 3 of the block,
+These notes describe release 3.0, the tapeout view of version 3 of the block,
 with the per-core test outcome flags (STATUS[55:48]), the abandoned-test flags
 (STATUS[59:56]), their clear in CONTROL[3] and version 3 in ID[15:8]
-(*Pitlochry-IST Interface*, section Test outcomes). Release 2.2 is release
-2.1's routed database with the block's own fill and fill keep-out markers in
-its GDS. Release 2.1 is release 2.0's layout with spare cells wired in by a
-metal-only change, so the cells, outline, pins, pin order, supply taps, macro
-placement and grid are release 2.0's, which were release 1.1's, and the block
-is a drop-in for the same SoC floorplan. One layout is sold at two speed
-grades, a 120 MHz part and a 133 MHz part, which differ only in the clk_core
-period and the constraints that follow from it. Sections Changes in release
-2.2, Changes in release 2.1 and Changes in release 2.0 list what changes for
-the SoC.
+(*Pitlochry-IST Interface*, section Test outcomes). Release 3.0 is a new
+layout of version 3 with the repairs that section Changes in release 3.0
+lists, with the block's own fill and fill keep-out markers in its GDS. Its
+outline, pins, pin order, supply taps, macro placement and grid are release
+2.0's, which were release 1.1's, so the block is a drop-in for the same SoC
+floorplan. One layout is sold at two speed grades, a 120 MHz part and a 133 MHz
+part, which differ only in the clk_core period and the constraints that follow
+from it. Sections Changes in release 3.0, Changes in release 2.2, Changes in
+release 2.1 and Changes in release 2.0 list what changes for the SoC.
 
 Each release is named by its commit. The views of an earlier release are
 rebuilt from its commit, as the *Pitlochry-IST Development Notes*, section
@@ -701,6 +700,70 @@ Release 1.2 drew 32.05 mW of standard-cell power at full load, 3.55 mW in idle
 3.74 mW and 11.86 mW of release 2.0 at 120 MHz. The split of the difference by
 cause was not measured.
 
+Changes in release 3.0
+======================
+
+Release 3.0 is a new layout from the repaired RTL, so every view is new. For
+the SoC:
+
+* The GDS, the abstract, the netlist, the chain description, the spare list,
+  the timing models, the parasitics and the mode constraints are new. Scan
+  patterns must be generated again from the new chain description. The
+  outline, pins, pin order, supply taps, macro placement and grid do not
+  change.
+* The fill is release 2.2's method on the new database. The densities that
+  the block presents are in ``ist_top_density.tsv`` (record 028):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Layer
+       - Global
+       - Lowest and highest 800 um window (100 um step)
+     * - Activ
+       - 37.17%
+       - 35.61 to 38.70%
+     * - GatPoly
+       - 19.81%
+       - 18.55 to 21.04%
+     * - Metal1
+       - 39.27%
+       - 38.61 to 40.96%
+     * - Metal2
+       - 35.76%
+       - 34.48 to 39.72%
+     * - Metal3
+       - 36.40%
+       - 34.88 to 41.75%
+     * - Metal4
+       - 38.28%
+       - 36.28 to 47.72%
+     * - Metal5
+       - 37.57%
+       - 34.30 to 46.37%
+     * - TopMetal1
+       - TOP39.27%
+       - TOP38.61 to 40.96%
+     * - TopMetal2
+       - TOP35.76%
+       - TOP34.48 to 39.72%
+
+* ``coreN_quiesce_ack`` reaches the wrapper's request and expiry registers
+  through a few gates as well as its port register, so that an acknowledge
+  sampled in the last cycle of a quiesce timeout wins. Its input budget stays
+  3.7 ns.
+* ``scan_enable`` is timed in the shift mode against its 16 ns input delay,
+  and the shift mode constraints leave it free.
+* Software and the cores see the repaired behaviour of the *Pitlochry-IST
+  Interface*: one DEADLINE_MISS for one absolute deadline, both handshake
+  timeouts counted at the port, an acknowledge that counts for a request only
+  after a low sample in it, the ACK of a DESC_WRITE after the write has
+  landed (up to three cycles later than before), the REG_WRITE reply of
+  TIMEBASE one cycle later, a test on a header with N = 0 that ends with
+  TEST_PASS, and stored sets, headers and signatures kept under a core-domain
+  reset asserted at any moment. ``rst_core_n`` must be held low for at least
+  five clk_core cycles.
+
 Changes in release 2.2
 ======================
 
@@ -824,21 +887,24 @@ grade's 7.5 ns and signed off as both parts. For the SoC:
 Open items
 ==========
 
-* The hold bound with fill is +0.006 ns at the fast corner at both grades. It
+* The hold bound with fill is +0.022 ns at the fast corner at both grades. It
   takes the fill's largest capacitance on the capture clock and none on the
   data and launch clock, so the hold slack with the floating fill is at least
-  this. With grounded fill on every net the figure is +0.043 ns, and with no
-  fill +0.052 ns (record 026).
-* Global routing ends 410 tracks over its adjusted capacity, on gcell edges
+  this. With grounded fill on every net the figure is +0.069 ns, and with no
+  fill +0.078 ns (record 028).
+* Setup at the slow corner with the fill as grounded metal is +0.096 ns for
+  the 133 MHz part, just under the aim of +0.10 ns, and +0.929 ns for the
+  120 MHz part. Without fill, sign-off reads +0.212 ns and +1.045 ns.
+* Global routing ends 212 tracks over its adjusted capacity, on gcell edges
   that all still have free tracks. Detailed routing clears it with no
   violation.
-* Setup slack at the slow corner is +0.246 ns for the 133 MHz part and
-  +1.079 ns for the 120 MHz part, and hold slack at the fast corner +0.052 ns,
-  from sign-off of release 2.1 (release 2.0: +0.274 ns, +1.107 ns and
-  +0.053 ns). clk_core's registers spread over 0.498 ns at
-  the slow corner and 0.305 ns at the fast corner, which the port budgets
-  already count from the mean arrival. Three root branches spread over more
-  than the aim of 0.35 ns at the slow corner (record 019).
+* clk_core's registers spread over 0.520 ns at the slow corner and 0.324 ns at
+  the fast corner, which the port budgets already count from the mean
+  arrival. Root branches spread over more than the aim of 0.35 ns at the slow
+  corner, as in release 2.0 (record 019).
+* The header macro's clock pin has 158.9 ps of slew at the typical corner
+  with fill, over the 150 ps that sign-off asks of the registers' clock pins,
+  which have 115.4 ps.
 * The kit's extra DRC rule decks are left out of sign-off, as at a release of
   over 10,000 cells. ``make drc-extra`` runs the kit's decks, the extra rules
   included, in the background under a time limit of five hours

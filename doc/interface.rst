@@ -631,7 +631,8 @@ The scheduler follows these rules:
    descriptor thus sends at most one DEADLINE_MISS event for one absolute
    deadline, waiting or running, until its deadline changes or a DESC_WRITE
    clears its miss state. With period 0 a deadline that has passed is reported
-   once.
+   once, and the descriptor stays pending with that deadline, so it keeps the
+   selection against every later deadline.
 #. After a quiesce timeout or a wake abort, the release becomes the timebase
    at the end of the test plus RETRY_DELAY and the absolute deadline is
    unchanged, so the descriptor can then miss by rule 5. A test that had

@@ -23,17 +23,18 @@ event. What is seen at the ports and registers is specified bit for bit in the
 *Pitlochry-IST Interface*. This document describes how the block is built and
 derives its sizes and margins.
 
-This is version 2 of the block. Beside version 1's function it holds a sticky
+This is version 3 of the block. Beside version 1's function it holds a sticky
 pass flag and a sticky fail flag for each core in STATUS[55:48], which software
-clears with CONTROL[3], and ID[15:8] reads 2. Release 1.1 was version 1, and
-release 1.2 added version 2 to release 1.1's routed layout by a functional ECO.
-Release 2.0 builds version 2 from its RTL as one netlist and one layout, which
-is sold as a 120 MHz part and as a 133 MHz part (section Speed grades).
-Release 2.1 makes version 3, which adds the abandoned-test flags in
-STATUS[59:56], as a metal-only change of release 2.0's routed database
-(section Release 2.1). Release 2.2 is release 2.1 with the block's own fill,
-the tapeout view at both grades (section Release 2.2). Every release rebuilds
-from its commit, which the
+clears with CONTROL[3], and the abandoned-test flags in STATUS[59:56], and
+ID[15:8] reads 3. Release 1.1 was version 1, and release 1.2 added version 2 to
+release 1.1's routed layout by a functional ECO. Release 2.0 built version 2
+from its RTL as one netlist and one layout, which is sold as a 120 MHz part and
+as a 133 MHz part (section Speed grades). Release 2.1 made version 3 as a
+metal-only change of release 2.0's routed database (section Release 2.1), and
+release 2.2 added the block's own fill to it (section Release 2.2). Release 3.0
+builds version 3 with its repairs from the RTL as a new layout in the same
+outline, with the fill of release 2.2, the tapeout view at both grades (section
+Release 3.0). Every release rebuilds from its commit, which the
 *Pitlochry-IST Development Notes* list. Where a size or layout figure below
 comes from release 1.1, the text says so and names its run.
 
@@ -668,6 +669,21 @@ the first new flop), with the worst slacks of the whole block at +0.245 ns
 setup and +0.052 ns hold (release 2.0: +0.275 ns and +0.053 ns). Spare buffers and inverters of the free groups are the only repair,
 and an antenna fault would be fixed by a layer jump, since no diode can be
 added.
+
+Release 3.0
+===========
+
+Release 3.0 is version 3 with the repairs that its record 028 lists, built from
+the RTL as release 2.0 was: one netlist and one layout at 7.5 ns, with release
+2.0's floorplan, flow and settings, and release 2.2's fill drawn on the final
+database. The changes to the layout's scripts are few. Synthesis runs at high
+effort and keeps the best of eight draws, because the repairs took the
+scan-inserted area to 56.6% at the default effort, and the ECO on the routed
+database pads hold ends to 0.08 ns in place of 0.05 ns, because the fill,
+which sign-off does not see, slows a capture clock by up to 0.064 ns in the
+hold bound. ``scan_enable`` is timed in the shift mode. Releases 2.0 to 2.2,
+whose layout was of version 2, no longer build from these sources, and their
+scripts stay in ``eco/`` for commit 344926a.
 
 Release 2.2
 ===========

@@ -46,6 +46,12 @@ Record  Commit    Stage reached            WNS (ns)    TNS    Hold (ns)       Ov
 026     bea01e8   fill timing, setup gap   +0.112 (p)  0      +0.006 (p)      -               -            1.053 mm2
 027     9da2f5c   release 2.2, FAIL        +0.246      0      +0.052          -               2,774 grid   1.053 mm2
 027     a4f2680   fill sign-off, PASS      +0.246      0      +0.052          -               0            1.053 mm2
+028     f4af4f4   route, unrepaired        +0.221 (f)  0      +0.047 (f)      220 (GR)        0 (router)   -
+028     7157c7c   route, first repair      +0.027 (f)  0      +0.054 (f)      101 (GR)        0 (router)   -
+028     c0de976   release 3.0, FAIL        +0.285 (f)  0      +0.035 (f)      175 (GR)        0 (router)   -
+028     8a712dd   fill timing, grounded    +0.096 (p)  0      -0.013 (p)      212 (GR)        0 (router)   1.050 mm2
+028     150d300   fill timing, grounded    +0.096 (p)  0      +0.022 (p)      212 (GR)        0 (router)   1.053 mm2
+028     dd5479f   sign-off, 4 PASS         +0.212      0      +0.078          212 (GR)        0            1.053 mm2
 ======  ========  =======================  ==========  =====  ==============  ==============  ===========  ===========
 
 Record 003's area is the synthesized cell area at twelve descriptors, before scan; the others are after
@@ -80,3 +86,6 @@ is release 2.1's. The DRC column of records 023 and 024 counts the two global de
 sign-offs failed only the fill's off-grid rules, and its second row both filled sign-offs of commit a4f2680 with the
 release bars.
 
+Record 028 is release 3.0, a new layout of the repaired version 3. Its first three rows are the flow's own figures
+after the ECO, the third that of the release run of commit c0de976, which failed the crossing and record checks of
+both unfilled configurations, and its last rows the fill timing (p) and the sign-off of commit 150d300's layout.
