@@ -2,12 +2,17 @@
 // and wrapper control. A shift command in the input register raises the clock and scan enables and loads
 // the phase-shifter register on the same edge, so the core sees its scan-in data during the pulse. The
 // scan-out port register samples at the edge that ends a shift pulse, and the MISR takes it one cycle later.
+// rst_n and isolation_rst_n are the copies of the resets that fall at clk_core edges; port_rst_n and
+// isolation_port_rst_n come straight from the synchronizers and clear the registers behind the core's ports
+// at once: the clock enable, the phase-shifter register and the wrapper's port registers.
 module ist_channel_unit
   import ist_pkg::*;
 (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         isolation_rst_n,
+  input  logic         port_rst_n,
+  input  logic         isolation_port_rst_n,
   input  logic         test_enable,
   input  logic         unit_enable,
   input  stream_bus_t  stream_bus,
@@ -24,6 +29,7 @@ module ist_channel_unit
 
   input  logic         quiesce_request,
   input  logic         quiesce_expire,
+  output logic         quiesce_state,
   output logic         isolated,
   output logic         acknowledge,
   output logic         expired,
@@ -41,6 +47,7 @@ module ist_channel_unit
   logic         update_clk;
   logic         stop;
   logic         isolation;
+  logic         isolation_state;
 
   logic         command_shift;
   logic         command_capture;
@@ -125,8 +132,8 @@ module ist_channel_unit
   assign capture_pulse = command_capture & ~stop;
 
   // Clock enable to the core
-  always_ff @(posedge unit_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge unit_clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
       clock_enable <= 1'b0;
     end else begin
       clock_enable <= shift_pulse | capture_pulse;
@@ -136,7 +143,7 @@ module ist_channel_unit
   // Stimulus side
   ist_decompressor u_decompressor (
     .clk      (shift_clk),
-    .rst_n    (rst_n),
+    .rst_n    (port_rst_n),
     .shift    (shift_pulse),
     .restart  (command_first & ~command_compact),
     .unload   (command_unload),
@@ -206,6 +213,8 @@ module ist_channel_unit
     .clk             (clk),
     .rst_n           (rst_n),
     .isolation_rst_n (isolation_rst_n),
+    .port_rst_n           (port_rst_n),
+    .isolation_port_rst_n (isolation_port_rst_n),
     .test_enable     (test_enable),
     .quiesce_request (quiesce_request),
     .quiesce_expire  (quiesce_expire),
@@ -214,7 +223,9 @@ module ist_channel_unit
     .quiesce_ack     (quiesce_ack),
     .wake            (wake),
     .quiesce_req     (quiesce_req),
+    .quiesce_state   (quiesce_state),
     .isolation       (isolation),
+    .isolation_state (isolation_state),
     .scan_enable     (scan_enable),
     .acknowledge     (acknowledge),
     .expired         (expired),
@@ -224,8 +235,8 @@ module ist_channel_unit
 
   assign isolate    = isolation;
   assign safe_state = isolation;
-  assign isolated   = isolation;
-  assign released   = ~isolation;
+  assign isolated   = isolation_state;
+  assign released   = ~isolation_state;
 
   // The core sees pulses only while it is isolated
   assert property (@(posedge clk) clock_enable | scan_enable |-> isolation);

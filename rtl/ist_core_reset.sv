@@ -1,9 +1,12 @@
-// Core-domain reset: the two-flop synchronizer of ist_reset_sync, and behind it a copy for the flops that drive
-// the SRAM macros. The copy falls at the first clk_core edge after the port's reset falls, never between edges,
-// and rises one cycle after the synchronized reset. Those flops take it as a synchronous clear, with their clock
-// gates held open while it is low, so that a macro pin changes only at a clock edge and every path from the copy
-// to a pin is timed like any other. In the cycle after the core reset rises every other register still holds its
-// reset value, so the later rise loses nothing.
+// Reset of a clk_core domain: the two-flop synchronizer of ist_reset_sync, and behind it a copy that falls at the
+// first clk_core edge after the port's reset falls, never between edges, and rises one cycle after the
+// synchronized reset. Every register of the domain whose output can reach an SRAM macro pin, through logic and
+// through other registers, clears from the copy: the flops that drive the macro pins as a synchronous clear, with
+// their clock gates held open while it is low, and all others at their asynchronous clear pins. None of them then
+// changes between clock edges, so a reset asserted at any moment never lets a register capture a mix of old and
+// new values on its way to a macro write. The synchronized reset itself clears only the registers behind the
+// core's ports that must clear at once. In the cycle after the synchronized reset rises, the registers on the
+// copy still hold their reset values, so the later rise loses nothing.
 module ist_core_reset (
   input  logic clk,
   input  logic rst_n,

@@ -68,11 +68,13 @@ module ist_top
   output logic [15:0]  scan_out
 );
 
-  // Resets
+  // Resets. core_macro_rst_n, the copy of the core reset that falls at a clk_core edge, clears every core-domain
+  // unit; core_rst_n, the synchronized reset, clears only the channel units' registers behind the core's ports.
   logic core_rst_n;
   logic core_macro_rst_n;
   logic fabric_rst_n;
   logic isolation_rst_n;
+  logic isolation_copy_rst_n;
   logic both_rst_n;
 
   ist_core_reset u_core_reset (
@@ -90,14 +92,16 @@ module ist_top
     .rst_sync_n (fabric_rst_n)
   );
 
-  // Isolation and safe state clear only when both domains are reset together
+  // Isolation and safe state clear only when both domains are reset together. The wrapper's isolation and
+  // acknowledge registers take the copy, and the isolate and safe_state port registers the synchronized reset.
   assign both_rst_n = rst_core_n | rst_fabric_n;
 
-  ist_reset_sync u_isolation_reset (
-    .clk        (clk_core),
-    .rst_n      (both_rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (isolation_rst_n)
+  ist_core_reset u_isolation_reset (
+    .clk              (clk_core),
+    .rst_n            (both_rst_n),
+    .test_mode        (test_mode),
+    .rst_sync_n       (isolation_rst_n),
+    .macro_rst_sync_n (isolation_copy_rst_n)
   );
 
   // Chains are stitched after placement
@@ -199,6 +203,7 @@ module ist_top
   // Core handshake and checkpoints, one bit or word per core
   logic [3:0]       quiesce_request;
   logic [3:0]       quiesce_expire;
+  logic [3:0]       quiesce_state;
   logic [3:0]       expired;
   logic [3:0]       isolated;
   logic [3:0]       acknowledge;
@@ -210,7 +215,7 @@ module ist_top
 
   ist_packet_port u_packet_port (
     .clk_core          (clk_core),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (core_macro_rst_n),
     .clk_fabric        (clk_fabric),
     .fabric_rst_n      (fabric_rst_n),
     .test_enable       (scan_enable),
@@ -235,7 +240,7 @@ module ist_top
 
   ist_command u_command (
     .clk                     (clk_core),
-    .rst_n                   (core_rst_n),
+    .rst_n                   (core_macro_rst_n),
     .macro_rst_n             (core_macro_rst_n),
     .test_enable             (scan_enable),
     .in_valid                (in_valid),
@@ -302,7 +307,7 @@ module ist_top
 
   ist_scheduler u_scheduler (
     .clk                  (clk_core),
-    .rst_n                (core_rst_n),
+    .rst_n                (core_macro_rst_n),
     .macro_rst_n          (core_macro_rst_n),
     .test_enable          (scan_enable),
     .timebase_tick        (timebase_tick),
@@ -360,7 +365,7 @@ module ist_top
     .check_failures       (check_failures),
     .quiesce_request      (quiesce_request),
     .quiesce_expire       (quiesce_expire),
-    .requested            ({core3_quiesce_req, core2_quiesce_req, core1_quiesce_req, core0_quiesce_req}),
+    .requested            (quiesce_state),
     .expired              (expired),
     .isolated             (isolated),
     .acknowledge          (acknowledge),
@@ -370,7 +375,7 @@ module ist_top
 
   ist_pattern_fetch u_fetch (
     .clk             (clk_core),
-    .rst_n           (core_rst_n),
+    .rst_n           (core_macro_rst_n),
     .macro_rst_n     (core_macro_rst_n),
     .test_enable     (scan_enable),
     .load_valid      (load_valid),
@@ -393,8 +398,10 @@ module ist_top
 
   ist_channel_unit u_channel0 (
     .clk              (clk_core),
-    .rst_n            (core_rst_n),
-    .isolation_rst_n  (isolation_rst_n),
+    .rst_n                (core_macro_rst_n),
+    .isolation_rst_n      (isolation_copy_rst_n),
+    .port_rst_n           (core_rst_n),
+    .isolation_port_rst_n (isolation_rst_n),
     .test_enable      (scan_enable),
     .unit_enable      (unit_enable[0]),
     .stream_bus       (stream_bus),
@@ -409,6 +416,7 @@ module ist_top
     .wake             (core0_wake),
     .quiesce_request  (quiesce_request[0]),
     .quiesce_expire   (quiesce_expire[0]),
+    .quiesce_state    (quiesce_state[0]),
     .isolated         (isolated[0]),
     .acknowledge      (acknowledge[0]),
     .expired          (expired[0]),
@@ -421,8 +429,10 @@ module ist_top
 
   ist_channel_unit u_channel1 (
     .clk              (clk_core),
-    .rst_n            (core_rst_n),
-    .isolation_rst_n  (isolation_rst_n),
+    .rst_n                (core_macro_rst_n),
+    .isolation_rst_n      (isolation_copy_rst_n),
+    .port_rst_n           (core_rst_n),
+    .isolation_port_rst_n (isolation_rst_n),
     .test_enable      (scan_enable),
     .unit_enable      (unit_enable[1]),
     .stream_bus       (stream_bus),
@@ -437,6 +447,7 @@ module ist_top
     .wake             (core1_wake),
     .quiesce_request  (quiesce_request[1]),
     .quiesce_expire   (quiesce_expire[1]),
+    .quiesce_state    (quiesce_state[1]),
     .isolated         (isolated[1]),
     .acknowledge      (acknowledge[1]),
     .expired          (expired[1]),
@@ -449,8 +460,10 @@ module ist_top
 
   ist_channel_unit u_channel2 (
     .clk              (clk_core),
-    .rst_n            (core_rst_n),
-    .isolation_rst_n  (isolation_rst_n),
+    .rst_n                (core_macro_rst_n),
+    .isolation_rst_n      (isolation_copy_rst_n),
+    .port_rst_n           (core_rst_n),
+    .isolation_port_rst_n (isolation_rst_n),
     .test_enable      (scan_enable),
     .unit_enable      (unit_enable[2]),
     .stream_bus       (stream_bus),
@@ -465,6 +478,7 @@ module ist_top
     .wake             (core2_wake),
     .quiesce_request  (quiesce_request[2]),
     .quiesce_expire   (quiesce_expire[2]),
+    .quiesce_state    (quiesce_state[2]),
     .isolated         (isolated[2]),
     .acknowledge      (acknowledge[2]),
     .expired          (expired[2]),
@@ -477,8 +491,10 @@ module ist_top
 
   ist_channel_unit u_channel3 (
     .clk              (clk_core),
-    .rst_n            (core_rst_n),
-    .isolation_rst_n  (isolation_rst_n),
+    .rst_n                (core_macro_rst_n),
+    .isolation_rst_n      (isolation_copy_rst_n),
+    .port_rst_n           (core_rst_n),
+    .isolation_port_rst_n (isolation_rst_n),
     .test_enable      (scan_enable),
     .unit_enable      (unit_enable[3]),
     .stream_bus       (stream_bus),
@@ -493,6 +509,7 @@ module ist_top
     .wake             (core3_wake),
     .quiesce_request  (quiesce_request[3]),
     .quiesce_expire   (quiesce_expire[3]),
+    .quiesce_state    (quiesce_state[3]),
     .isolated         (isolated[3]),
     .acknowledge      (acknowledge[3]),
     .expired          (expired[3]),
@@ -505,7 +522,7 @@ module ist_top
 
   ist_checker u_checker (
     .clk                     (clk_core),
-    .rst_n                   (core_rst_n),
+    .rst_n                   (core_macro_rst_n),
     .macro_rst_n             (core_macro_rst_n),
     .test_enable             (scan_enable),
     .check_start             (check_start),

@@ -357,7 +357,9 @@ module ist_core_model
         if (!core_reset_n) report("isolation fell during a core reset");
         else if (!in_test || !releasing || ack_low_edge < 0) report("isolation fell before the acknowledge was sampled low");
         else begin
-          latency = cycle - ((reset_end_edge + 2 > ack_low_edge) ? reset_end_edge + 2 : ack_low_edge);
+          // The core domain's registers leave the reset at the third clk_core edge after rst_core_n rises: two
+          // synchronizer stages, then the copy of the reset that clears them
+          latency = cycle - ((reset_end_edge + 3 > ack_low_edge) ? reset_end_edge + 3 : ack_low_edge);
           record.release_latency = int'(latency);
           if (latency < 2 || latency > 3)
             report($sformatf("isolation fell %0d cycles after the acknowledge was sampled low", latency));
