@@ -456,6 +456,7 @@ $(FLOW_BUILD)/routed.png: $(RESULTS)/final.def flow/image.tcl
 .PHONY: ci-flow
 ci-flow:
 	$(MAKE) repair
+	$(MAKE) reset-cone
 	$(MAKE) layout-checks
 	$(MAKE) test-layout-checks
 	$(MAKE) equivalence
