@@ -742,11 +742,11 @@ the SoC:
        - 37.57%
        - 34.30 to 46.37%
      * - TopMetal1
-       - TOP39.27%
-       - TOP38.61 to 40.96%
+       - 36.51%
+       - 35.72 to 36.92%
      * - TopMetal2
-       - TOP35.76%
-       - TOP34.48 to 39.72%
+       - 33.13%
+       - 32.57 to 33.91%
 
 * ``coreN_quiesce_ack`` reaches the wrapper's request and expiry registers
   through a few gates as well as its port register, so that an acknowledge

@@ -1260,12 +1260,13 @@ Ports
 -----
 
 Every output comes straight from a flop and every input goes straight into one,
-except ``pkt_out_ready``. The external delay of each group is given against its
-clock. The internal share is the period less the external delay and the setup
-uncertainty. For an output it must hold the clock latency, clock-to-Q (about
-0.45 ns for ``sg13g2_sdfrbp_1`` at the slow corner) and the buffer and wire to
-the pin. For an input it must hold the wire to the flop and the flop's setup,
-less the clock latency.
+except ``pkt_out_ready``, and ``coreN_quiesce_ack``, which also reaches the
+wrapper's request and expiry registers through a few gates. The external delay
+of each group is given against its clock. The internal share is the period less
+the external delay and the setup uncertainty. For an output it must hold the
+clock latency, clock-to-Q (about 0.45 ns for ``sg13g2_sdfrbp_1`` at the slow
+corner) and the buffer and wire to the pin. For an input it must hold the wire
+to the flop and the flop's setup, less the clock latency.
 
 .. list-table::
    :header-rows: 1
