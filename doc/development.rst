@@ -101,6 +101,11 @@ Make targets
        pins and clock-gate enables of all twelve macros that fails any change
        between clk_core edges, and the check shown failing on a planted
        asynchronous clear
+   * - ``make reset-cone``, ``test-reset-cone``
+     - a trace of the synthesized netlist back from the write pins and clocks
+       of all twelve macros that fails on any register in that fan-in whose
+       value a reset can change between clk_core edges, and the check shown
+       failing on release 3.0's RTL, synthesized from a patched copy
    * - ``make layout-checks``, ``test-layout-checks``
      - the constraints of every mode of both grades on the placed database,
        with the worst ``scan_enable`` paths in shift, and the check shown
@@ -252,12 +257,41 @@ carries no tags, so the commands below name commits.
      - dd5479f's development build; the fresh-clone run of c0de976 failed
      - 028
      - ``v3.0``
+   * - 3.1
+     - release 3.0 with the core-domain reset mended, laid out again with
+       the block's own fill, at both grades
+     - 85aee80
+     - the development build: 6412bcf for the layout's sign-offs, 85aee80
+       for the filled view's
+     - 029
+     - ``v3.1``
 
 Each release rebuilds from a fresh clone with an empty build folder. For
 example, release 1.1 is rebuilt by::
 
     git checkout c2433d4
     make signoff
+
+Release 3.1
+-----------
+
+Release 3.1 mends the core-domain reset of release 3.0: every core-domain
+register from which a write to a macro can be reached now clears from the copy
+of the reset that falls at a clk_core edge, and only the registers behind the
+core's ports clear at once from the synchronized reset. The change is to the
+RTL of a laid-out design, so release 3.1 is a new layout of the same flow, with
+the block's own fill on its final database, signed off at both grades. ``make
+reset-cone`` holds the synthesized netlist to the rule, and
+``test-reset-cone`` shows it failing on release 3.0's RTL. Record 029 gives the
+fault, the mend and the runs. The release run is repeated by::
+
+    git checkout 85aee80
+    make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=2
+
+On the development build, the four sign-offs passed with the release bars and
+every check of the project but ``fill-timing`` passed; that check fails on the
+fill's hold bound, -0.002 ns on one scan enable in the shift mode (record 029).
+Release 3.0 is rebuilt from its own commit, dd5479f, in the same way.
 
 Release 3.0
 -----------

@@ -11,18 +11,19 @@ The ports and their behaviour are specified in the *Pitlochry-IST Interface*,
 and the derivation of the port budgets in the *Pitlochry-IST Specification*,
 section Budgets.
 
-These notes describe release 3.0, the tapeout view of version 3 of the block,
+These notes describe release 3.1, the tapeout view of version 3 of the block,
 with the per-core test outcome flags (STATUS[55:48]), the abandoned-test flags
 (STATUS[59:56]), their clear in CONTROL[3] and version 3 in ID[15:8]
-(*Pitlochry-IST Interface*, section Test outcomes). Release 3.0 is a new
-layout of version 3 with the repairs that section Changes in release 3.0
-lists, with the block's own fill and fill keep-out markers in its GDS. Its
+(*Pitlochry-IST Interface*, section Test outcomes). Release 3.1 is a new
+layout of version 3 with the repairs that sections Changes in release 3.1 and
+Changes in release 3.0 list, with the block's own fill and fill keep-out markers in its GDS. Its
 outline, pins, pin order, supply taps, macro placement and grid are release
 2.0's, which were release 1.1's, so the block is a drop-in for the same SoC
 floorplan. One layout is sold at two speed grades, a 120 MHz part and a 133 MHz
 part, which differ only in the clk_core period and the constraints that follow
-from it. Sections Changes in release 3.0, Changes in release 2.2, Changes in
-release 2.1 and Changes in release 2.0 list what changes for the SoC.
+from it. Sections Changes in release 3.1, Changes in release 3.0, Changes in
+release 2.2, Changes in release 2.1 and Changes in release 2.0 list what
+changes for the SoC.
 
 Each release is named by its commit. The views of an earlier release are
 rebuilt from its commit, as the *Pitlochry-IST Development Notes*, section
@@ -700,6 +701,35 @@ Release 1.2 drew 32.05 mW of standard-cell power at full load, 3.55 mW in idle
 3.74 mW and 11.86 mW of release 2.0 at 120 MHz. The split of the difference by
 cause was not measured.
 
+Changes in release 3.1
+======================
+
+Release 3.1 is a new layout of the same RTL with the core-domain reset mended,
+so every view is new. For the SoC:
+
+* The GDS, the abstract, the netlist, the chain description, the spare list,
+  the timing models, the parasitics and the mode constraints are new. Scan
+  patterns must be generated again from the new chain description. The
+  outline, pins, pin order, supply taps, macro placement and grid do not
+  change.
+* A core-domain reset asserted at any moment leaves every stored pattern set,
+  header and golden signature as it was. In release 3.0 a reset asserted at
+  the edge of a PATTERN_LOAD, HEADER_WRITE or SIGNATURE_WRITE word could write
+  a mixed row or entry into another stored word, so data loaded into a
+  release 3.0 block under core-domain resets should be loaded again.
+* ``coreN_quiesce_req`` and every ``chN_*`` output still clear at once. The
+  rest of the core domain takes the reset at the first or second clk_core edge
+  after ``rst_core_n`` falls and leaves it at the third edge after it rises,
+  one cycle later than in release 3.0. ``pkt_in_ready`` can take two to five
+  ingress words after a core-domain reset is asserted, against two or three.
+* The densities that the block presents are in ``ist_top_density.tsv``
+  (record 029): Activ 37.24%, GatPoly 19.73%, Metal1 to Metal5 39.30%,
+  35.57%, 36.58%, 38.82% and 35.33%, TopMetal1 36.51% and TopMetal2 33.13%,
+  and no 800 um window at a 100 um step under 32.56% (Metal5).
+* With the fill as grounded metal, the fill's hold bound is -0.002 ns on one
+  scan enable in the shift mode at the fast corner (record 029). The
+  grounded-fill figure is +0.059 ns there.
+
 Changes in release 3.0
 ======================
 
@@ -760,8 +790,8 @@ the SoC:
   after a low sample in it, the ACK of a DESC_WRITE after the write has
   landed (up to three cycles later than before), the REG_WRITE reply of
   TIMEBASE one cycle later, a test on a header with N = 0 that ends with
-  TEST_PASS, and stored sets, headers and signatures kept under a core-domain
-  reset asserted at any moment. ``rst_core_n`` must be held low for at least
+  TEST_PASS, and SRAM pins that move only at clk_core edges under a
+  core-domain reset. ``rst_core_n`` must be held low for at least
   five clk_core cycles.
 
 Changes in release 2.2

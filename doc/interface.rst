@@ -200,7 +200,10 @@ Clocks and resets
 ``clk_core`` and ``clk_fabric`` are asynchronous. The packet port is in the
 fabric domain, and everything else is in the core domain. Each reset is
 asserted asynchronously and released through a two-flop synchronizer in its
-own domain. In test mode (``test_mode`` = 1) the synchronizers are bypassed
+own domain. The core domain's registers, but for those behind the core's
+ports, take a core-domain reset at the first or second clk_core edge after
+``rst_core_n`` falls, and leave it at the third edge after ``rst_core_n``
+rises. In test mode (``test_mode`` = 1) the synchronizers are bypassed
 and each domain takes its reset straight from the port. A reset of one domain
 alone is described in the section Resets of one domain.
 
@@ -1039,8 +1042,9 @@ Core-domain reset alone
   high, they fall only after the reset has ended and ``coreN_quiesce_ack`` is
   then sampled low. Until then the core is blocked.
 * The fabric side sees the reset through a synchronizer, so ``pkt_in_ready``
-  falls on a clk_fabric edge, never asynchronously. Two or three ingress words
-  can still be accepted before it falls. These words, and the ingress words not
+  falls on a clk_fabric edge, never asynchronously. The core side shows the
+  reset at the first or second clk_core edge after ``rst_core_n`` falls, so two
+  to five ingress words can still be accepted before it falls. These words, and the ingress words not
   yet read by the core side, are dropped. If the fabric side was inside a
   packet, it accepts the rest of that packet up to ``pkt_in_last`` and drops
   it, so the next word the decoder sees is a header.

@@ -34,7 +34,8 @@ metal-only change of release 2.0's routed database (section Release 2.1), and
 release 2.2 added the block's own fill to it (section Release 2.2). Release 3.0
 builds version 3 with its repairs from the RTL as a new layout in the same
 outline, with the fill of release 2.2, the tapeout view at both grades (section
-Release 3.0). Every release rebuilds from its commit, which the
+Release 3.0), and release 3.1 lays out again with the core-domain reset mended
+(section Release 3.1). Every release rebuilds from its commit, which the
 *Pitlochry-IST Development Notes* list. Where a size or layout figure below
 comes from release 1.1, the text says so and names its run.
 
@@ -281,26 +282,43 @@ crossings are the two FIFOs and the resets.
 
 Each domain has an active-low reset (``rst_core_n``, ``rst_fabric_n``) that is
 asserted asynchronously and released through a two-flop synchronizer
-(``ist_core_reset`` for the core domain, ``ist_reset_sync`` for the fabric
-domain and the isolation reset). In test mode
-the synchronizer's output is replaced by the port's reset through a mux after
-the synchronizer, so shifting a chain never resets a domain. What a reset of one
-domain alone does, and what the other domain sees, is specified in the
-*Pitlochry-IST Interface*, section Resets of one domain.
+(``ist_core_reset`` for the core domain and the isolation reset,
+``ist_reset_sync`` for the fabric domain). In test mode the synchronizer's
+output is replaced by the port's reset through a mux after the synchronizer, so
+shifting a chain never resets a domain. What a reset of one domain alone does,
+and what the other domain sees, is specified in the *Pitlochry-IST Interface*,
+section Resets of one domain.
 
-The flops that drive the pins of the twelve macros and the enables of their
-clock gates are cleared synchronously by ``core_macro_rst_n``, a copy of the
-core reset that falls at the first clk_core edge after ``rst_core_n`` falls
-and rises one cycle after the core domain's own reset, when every other
-register still holds its reset value. While it is low, the clock gates in
-front of those flops are held open, so they clear at the next edge. In test
-mode it follows the port, as the core reset does. An assertion straight through
-the synchronizer would move A_MEN, A_WEN or A_ADDR inside a macro's setup or
-hold window and could write a load word into a wrong row. With the synchronous
-clear the macro pins change only at clk_core edges, on paths that the timing
-checks cover like any other, so a core-domain reset asserted at any moment
-leaves every stored word as it was. A write whose request was taken before the
-reset still completes at the first edge after it.
+Behind the synchronizer, ``ist_core_reset`` makes ``core_macro_rst_n``, a copy
+of the core reset that falls at the first clk_core edge after ``rst_core_n``
+falls and rises one cycle after the synchronized reset. Every core-domain
+register whose output can reach a pin of the twelve macros, through logic and
+through other registers, clears from the copy: the packet port's core side,
+the command unit, scheduler, fetch, checker and the channel units' state. The
+flops that drive the macro pins take it as a synchronous clear, with the clock
+gates in front of them held open while it is low; all others take it at their
+asynchronous clear pins. None of these registers therefore changes between
+clk_core edges. A reset asserted straight through the synchronizer could reach
+a capture register inside its setup and hold window at a write edge, so that
+the write request was taken with part of the previous row or data, and a load,
+header or signature write landed on another stored word. With the copy, every
+path from the reset to a macro pin starts at a clock edge and is timed like any
+other, so a core-domain reset asserted at any moment leaves every stored word
+as it was. A write whose request was taken up to the edge at which the copy
+falls completes, as a whole word to its own address, at the next edge. The
+synchronized reset ``core_rst_n`` itself clears only the registers behind the
+core's ports that must clear at once: ``chN_clock_enable``, the phase-shifter
+register behind ``chN_chain_in``, and port registers for
+``coreN_quiesce_req`` and ``chN_scan_enable``. These take the same next values
+as the wrapper's state registers, which the rest of the block reads. The
+isolation reset has the same copy: the wrapper's isolation and acknowledge
+registers take it, and the isolation port register behind ``coreN_isolate``
+and ``coreN_safe_state`` takes the synchronized isolation reset. In test mode
+both copies follow their ports, as the synchronized resets do. The core domain
+leaves its reset at the third clk_core edge after ``rst_core_n`` rises. The
+check ``make reset-cone`` traces the synthesized netlist from the write pins of
+the twelve macros and fails on any register in that fan-in that a reset can
+change between edges.
 
 .. list-table::
    :header-rows: 1
@@ -669,6 +687,14 @@ the first new flop), with the worst slacks of the whole block at +0.245 ns
 setup and +0.052 ns hold (release 2.0: +0.275 ns and +0.053 ns). Spare buffers and inverters of the free groups are the only repair,
 and an antenna fault would be fixed by a layer jump, since no diode can be
 added.
+
+Release 3.1
+===========
+
+Release 3.1 is release 3.0 with the core-domain reset mended (section Clocks,
+resets and modes), laid out again with the same floorplan, flow, settings and
+fill. Its scan-inserted cell area is 972,259 um2, 56.0% of the free area, and
+its ECO adds 183 cells. Its record is 029.
 
 Release 3.0
 ===========

@@ -52,6 +52,9 @@ Record  Commit    Stage reached            WNS (ns)    TNS    Hold (ns)       Ov
 028     8a712dd   fill timing, grounded    +0.096 (p)  0      -0.013 (p)      212 (GR)        0 (router)   1.050 mm2
 028     150d300   fill timing, grounded    +0.096 (p)  0      +0.022 (p)      212 (GR)        0 (router)   1.053 mm2
 028     dd5479f   sign-off, 4 PASS         +0.212      0      +0.078          212 (GR)        0            1.053 mm2
+029     c59e016   route, reset mended      +0.338 (f)  0      +0.047 (f)      472 (GR)        0 (router)   -
+029     cf392a6   scratch, hold 0.10 ns    +0.339 (f)  0      -0.004 (p)      472 (GR)        0 (router)   -
+029     85aee80   sign-off, 4 PASS         +0.338      0      +0.079          472 (GR)        0            1.071 mm2
 ======  ========  =======================  ==========  =====  ==============  ==============  ===========  ===========
 
 Record 003's area is the synthesized cell area at twelve descriptors, before scan; the others are after
@@ -89,3 +92,7 @@ release bars.
 Record 028 is release 3.0, a new layout of the repaired version 3. Its first three rows are the flow's own figures
 after the ECO, the third that of the release run of commit c0de976, which failed the crossing and record checks of
 both unfilled configurations, and its last rows the fill timing (p) and the sign-off of commit 150d300's layout.
+
+Record 029 is release 3.1, the layout with the core-domain reset mended. Its first row is the flow's own figures
+after the ECO, its second a scratch build with a hold margin of 0.10 ns whose hold is the fill's bound (p), and its
+last the four sign-offs of the release with the release bars, whose layout is that of the first row.
