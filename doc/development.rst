@@ -290,7 +290,8 @@ fault, the mend and the runs. The release run is repeated by::
 
 On the development build, the four sign-offs passed with the release bars and
 every check of the project but ``fill-timing`` passed; that check fails on the
-fill's hold bound, -0.002 ns on one scan enable in the shift mode (record 029).
+fill's hold bound, -0.002 ns on one scan enable in the shift mode (record 029),
+which stands in ``signoff/pending``.
 Release 3.0 is rebuilt from its own commit, dd5479f, in the same way.
 
 Release 3.0

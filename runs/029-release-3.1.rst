@@ -163,7 +163,8 @@ the README's figures of release 3.0.
 Open
 ----
 
-- The fill's hold bound of -0.002 ns on a wrapper register's scan enable in the shift mode, above.
+- The fill's hold bound of -0.002 ns on a wrapper register's scan enable in the shift mode, above, which stands in
+  ``signoff/pending`` under the key ``fill-timing``. The sign-offs above ran before that row was written.
 - No release run of one commit from a fresh clone was made for release 3.1.
 - Global route ended 472 tracks over its adjusted capacity, against 212 for release 3.0; detailed routing left no
   marker.

@@ -6,7 +6,7 @@ Pitlochry-IST is the in-system structural test controller of a four-core automot
 
 The picture above is `build/flow/routed.png` of release 3.1, drawn without wires by `flow/image.tcl`. `doc/fill_window.png` shows one 800 x 800 um window of its fill (`make fill-picture`).
 
-**Release 3.1** is the tapeout view of version 3 at both grades. It mends release 3.0's core-domain reset: every core-domain register from which a write to one of the twelve macros can be reached now clears from the copy of the reset that falls at a clk_core edge, so a core-domain reset asserted at any moment leaves every stored set, header and golden signature as it was. In release 3.0 those registers cleared between edges, and a reset at the edge of a load, header or signature write could write a mixed word into another entry. Only the registers behind the core's ports (the clock enable, the phase-shifter register and new port registers for the quiesce request, the scan enable and isolation) clear at once, and the core domain leaves its reset one cycle later than in 3.0. `make reset-cone` holds the synthesized netlist to this and fails on release 3.0's RTL. The change is to the RTL, so release 3.1 is a new layout in the same outline, pins and macro placement, with the block's own fill. Record 029 gives the fault, the mend and the runs. **Release 3.1 is signed off** with the release bars at both grades, layout and filled view, on the development build of commit 85aee80. One check of the project fails on it: the fill's hold bound (below). No release run of one commit from a fresh clone has been made for it.
+**Release 3.1** is the tapeout view of version 3 at both grades. It mends release 3.0's core-domain reset: every core-domain register from which a write to one of the twelve macros can be reached now clears from the copy of the reset that falls at a clk_core edge, so a core-domain reset asserted at any moment leaves every stored set, header and golden signature as it was. In release 3.0 those registers cleared between edges, and a reset at the edge of a load, header or signature write could write a mixed word into another entry. Only the registers behind the core's ports (the clock enable, the phase-shifter register and new port registers for the quiesce request, the scan enable and isolation) clear at once, and the core domain leaves its reset one cycle later than in 3.0. `make reset-cone` holds the synthesized netlist to this and fails on release 3.0's RTL. The change is to the RTL, so release 3.1 is a new layout in the same outline, pins and macro placement, with the block's own fill. Record 029 gives the fault, the mend and the runs. Sign-off gave **SIGNOFF PASS** with the release bars at both grades, layout and filled view, on the development build of commit 85aee80, but one check of the project fails on it: the fill's hold bound (below). That miss stands in `signoff/pending`, so release 3.1 is not signed off in full. No release run of one commit from a fresh clone has been made for it.
 
 Release 3.0 (commit dd5479f) is rebuilt from its own commit. Releases 2.2, 2.1 and 2.0 were version 3 as a metal-only change of version 2's layout, with and without fill, and version 2 itself. Their scripts, patches and configurations stay in `eco/` and `signoff/`, and build at commit 344926a (*Pitlochry-IST Development Notes*, section Releases).
 
