@@ -171,7 +171,9 @@ Port budgets
 ------------
 
 Every output comes straight from a flop and every input goes straight into one,
-except ``pkt_out_ready``, the resets, the clocks and the test pins. The SoC
+except ``pkt_out_ready``, ``coreN_quiesce_ack``, which also reaches the
+wrapper's request and expiry registers through a few gates, the resets, the
+clocks and the test pins. The SoC
 must meet the external delays below on its side of each port, counted from the
 mean arrival of the clock at the block's registers. The minimum delay is 0 for
 every group, so data from the SoC must not change before that clock edge.

@@ -23,8 +23,9 @@ Ports
 =====
 
 N is the core number, 0 to 3. Every output comes straight from a flop, and
-every input goes straight into one, except ``pkt_out_ready``, the resets, the
-clocks and the test pins.
+every input goes straight into one, except ``pkt_out_ready``,
+``coreN_quiesce_ack``, which also reaches the wrapper's request and expiry
+registers through a few gates, the resets, the clocks and the test pins.
 
 .. list-table::
    :header-rows: 1
