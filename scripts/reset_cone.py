@@ -10,6 +10,10 @@ asynchronous resets, or from a clk_core register whose clear and set pins are co
 logic from such nets. In the fan-in every register must be edge-aligned, with two kinds of exception, which both end
 the trace: the registers of the other clock (the FIFO crossings, which sign-off's crossings check holds to their
 schemes) and the one register named as the copy that samples the core reset for the rest of the domain.
+Registers named as samplers take that same synchronized reset at their data pins, as the copy does, to hold their
+value from the moment the reset is asserted. Behind their data pins the trace stops at the register that the copies
+sample and goes on through everything else. The synchronized reset reached by any other path, such as a clock
+gate's enable, a clear pin or another register's data, is a fault as before.
 """
 
 import argparse
@@ -269,13 +273,16 @@ class Netlist:
 # ---------------------------------------------------------------- the trace
 
 class Trace:
-    def __init__(self, netlist, cases, clock, async_ports, copies):
+    def __init__(self, netlist, cases, clock, async_ports, copies, samplers=()):
         self.netlist = netlist
         self.library = netlist.library
         self.cases = cases
         self.clock = clock
         self.async_ports = set(async_ports)
         self.copies = set(copies)
+        self.samplers = set(samplers)
+        self.sampled = None
+        self.sampled_by = set()
         self.constants = {}
         self.clock_roots = {}
         self.aligned_memo = {}
@@ -287,6 +294,23 @@ class Trace:
 
     def is_copy(self, instance):
         return self.register_name(instance) in self.copies
+
+    def is_sampler(self, instance):
+        return self.register_name(instance) in self.samplers
+
+    def copy_sources(self):
+        """The registers that the copies sample at their data pins: the synchronized resets."""
+        if self.sampled is None:
+            self.sampled = set()
+            for instance, (cell, pins) in self.netlist.instances.items():
+                if not self.is_copy(instance) or cell not in self.library.sequential:
+                    continue
+                data, _, _ = self.register_pins(cell, pins)
+                for pin_name in data:
+                    for kind, name, _ in self.combinational_sources(pins.get(pin_name, "")):
+                        if kind == "register":
+                            self.sampled.add(name)
+        return self.sampled
 
     def constant(self, net, depth=0):
         """0 or 1 where the case analysis or a tie fixes the net, else None."""
@@ -460,13 +484,13 @@ class Trace:
         reached = set()
         faults = {}
         crossings = set()
-        stack = [(net, label) for net, label in starts]
+        stack = [(net, label, False) for net, label in starts]
         seen = set()
         while stack:
-            net, label = stack.pop()
-            if net in seen:
+            net, label, sampling = stack.pop()
+            if (net, sampling) in seen:
                 continue
-            seen.add(net)
+            seen.add((net, sampling))
             for kind, name, pin in self.combinational_sources(net):
                 if kind == "port":
                     if name in self.async_ports:
@@ -478,6 +502,9 @@ class Trace:
                 if kind == "macro":
                     continue
                 instance = name
+                if sampling and instance in self.copy_sources():
+                    self.sampled_by.add(sampling)
+                    continue
                 if instance in reached:
                     continue
                 reached.add(instance)
@@ -485,8 +512,8 @@ class Trace:
                 if cell in self.library.clock_gates:
                     gate = self.library.clock_gates[cell]
                     for enable in sorted(gate.get("enables", ())):
-                        stack.append((pins.get(enable, ""), label))
-                    stack.append((pins.get(gate.get("clock", "CLK"), ""), label))
+                        stack.append((pins.get(enable, ""), label, False))
+                    stack.append((pins.get(gate.get("clock", "CLK"), ""), label, False))
                     continue
                 data, asynchronous, clock_pins = self.register_pins(cell, pins)
                 roots = {self.clock_root(pins.get(pin_name, "")) for pin_name in clock_pins}
@@ -500,8 +527,11 @@ class Trace:
                     # The reason names the reset's path, so the trace goes on through the data and clock only
                     faults.setdefault(self.register_name(instance), (reason, label))
                     asynchronous = []
-                for pin_name in data + asynchronous + clock_pins:
-                    stack.append((pins.get(pin_name, ""), label))
+                sampler = self.register_name(instance) if self.is_sampler(instance) else False
+                for pin_name in data:
+                    stack.append((pins.get(pin_name, ""), label, sampler))
+                for pin_name in asynchronous + clock_pins:
+                    stack.append((pins.get(pin_name, ""), label, False))
         return reached, faults, crossings
 
 
@@ -530,6 +560,8 @@ def main():
     parser.add_argument("--clock", default="clk_core")
     parser.add_argument("--async-port", action="append", default=[], help="asynchronous reset port")
     parser.add_argument("--copy", action="append", default=[], help="the register that samples the core reset")
+    parser.add_argument("--sampler", action="append", default=[],
+                        help="a register that takes the core reset at its data pins to hold its value")
     parser.add_argument("--case", action="append", default=[], help="PORT=VALUE of the functional mode")
     parser.add_argument("--list", type=int, default=40, help="how many faulty registers to name")
     args = parser.parse_args()
@@ -552,10 +584,12 @@ def main():
         traced = sorted({label.split()[0] for _, label in starts})
         if not traced:
             raise CheckError("no macro left to trace")
-        trace = Trace(netlist, cases, args.clock, args.async_port, args.copy)
-        for copy in args.copy:
+        trace = Trace(netlist, cases, args.clock, args.async_port, args.copy, args.sampler)
+        for copy in args.copy + args.sampler:
             if not any(trace.register_name(name) == copy for name in netlist.instances):
                 raise CheckError(f"no register {copy} in the netlist")
+        if args.sampler and not trace.copy_sources():
+            raise CheckError("samplers named, but the copies sample no register")
         # One trace a macro, so that each fault names every macro it reaches
         reached, faults, crossings = set(), {}, set()
         for macro in traced:
@@ -581,6 +615,10 @@ def main():
           f"({sum(1 for name in reached if netlist.instances[name][0] in library.sequential)} bits), "
           f"{sum(1 for name in reached if netlist.instances[name][0] in library.clock_gates)} clock gates")
     print(f"crossing registers where the trace stops: {len(crossings)}")
+    if args.sampler:
+        unused = sorted(set(args.sampler) - trace.sampled_by)
+        print(f"samplers that take the synchronized reset at their data pins: {len(trace.sampled_by)} of "
+              f"{len(args.sampler)}" + (f" (not seen to: {', '.join(unused)})" if unused else ""))
     if not faults:
         print("PASS every register in the fan-in changes only just after clk_core edges")
         return
