@@ -4,7 +4,8 @@
 // scan-out port register samples at the edge that ends a shift pulse, and the MISR takes it one cycle later.
 // rst_n and isolation_rst_n are the copies of the resets that fall at clk_core edges; port_rst_n and
 // isolation_port_rst_n come straight from the synchronizers and clear the registers behind the core's ports
-// at once: the clock enable, the phase-shifter register and the wrapper's port registers.
+// at once: the clock enable, the phase-shifter register and the wrapper's port registers. While port_rst_n is
+// low, the wrapper's isolation registers keep their value.
 module ist_channel_unit
   import ist_pkg::*;
 (

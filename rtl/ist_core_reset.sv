@@ -5,7 +5,8 @@
 // their clock gates held open while it is low, and all others at their asynchronous clear pins. None of them then
 // changes between clock edges, so a reset asserted at any moment never lets a register capture a mix of old and
 // new values on its way to a macro write. The synchronized reset itself clears only the registers behind the
-// core's ports that must clear at once. In the cycle after the synchronized reset rises, the registers on the
+// core's ports that must clear at once, and holds the wrappers' isolation registers, which a core-domain reset
+// must leave as they are from the moment it is asserted. In the cycle after the synchronized reset rises, the registers on the
 // copy still hold their reset values, so the later rise loses nothing.
 module ist_core_reset (
   input  logic clk,

@@ -69,7 +69,8 @@ module ist_top
 );
 
   // Resets. core_macro_rst_n, the copy of the core reset that falls at a clk_core edge, clears every core-domain
-  // unit; core_rst_n, the synchronized reset, clears only the channel units' registers behind the core's ports.
+  // unit; core_rst_n, the synchronized reset, clears only the channel units' registers behind the core's ports,
+  // and holds the wrappers' isolation registers from the moment it falls.
   logic core_rst_n;
   logic core_macro_rst_n;
   logic fabric_rst_n;

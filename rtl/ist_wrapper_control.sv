@@ -6,6 +6,9 @@
 // The state registers clear from the copies of the resets that fall at clk_core edges, so that none of them
 // changes between edges. The request, scan enable and isolation at the core's ports come from registers of their
 // own, which take the same next values and clear at once from the resets' synchronizers; nothing else reads them.
+// A core-domain reset holds both isolation registers from the moment it is asserted: port_rst_n, the synchronized
+// reset, falls at once, and while it is low each of them takes its own value again at every edge, up to the edge
+// at which the state registers' copy falls and after it.
 module ist_wrapper_control (
   input  logic clk,
   input  logic rst_n,
@@ -63,7 +66,8 @@ module ist_wrapper_control (
     .gated_clk   (wrapper_clk)
   );
 
-  // Acknowledge and isolation survive a core-domain reset
+  // Acknowledge and isolation survive a core-domain reset. The state registers behind isolation_next take their
+  // reset values only at the edge after the copy falls, so the next value counts only while port_rst_n is high.
   assign isolation_next = (counted & quiesce_state) | (isolation_state & (acknowledge | requested));
 
   always_ff @(posedge wrapper_clk or negedge isolation_rst_n) begin
@@ -72,7 +76,7 @@ module ist_wrapper_control (
       isolation_state <= 1'b0;
     end else begin
       acknowledge     <= quiesce_ack;
-      isolation_state <= isolation_next;
+      isolation_state <= port_rst_n ? isolation_next : isolation_state;
     end
   end
 
@@ -81,7 +85,7 @@ module ist_wrapper_control (
     if (!isolation_port_rst_n) begin
       isolation <= 1'b0;
     end else begin
-      isolation <= isolation_next;
+      isolation <= port_rst_n ? isolation_next : isolation;
     end
   end
 
@@ -149,5 +153,9 @@ module ist_wrapper_control (
                    quiesce_req == quiesce_state && scan_enable == scan_state);
   assert property (@(posedge clk) disable iff (!isolation_port_rst_n || !isolation_rst_n)
                    isolation == isolation_state);
+
+  // Neither isolation register changes at an edge at which the synchronized core reset is low
+  assert property (@(posedge clk) disable iff (!isolation_port_rst_n || !isolation_rst_n)
+                   !port_rst_n |=> $stable(isolation_state) && $stable(isolation));
 
 endmodule
