@@ -76,7 +76,7 @@
       "+test=hung",
       "+test=wake",
       "+test=fail_log",
-      "+test=core_reset,fabric_reset,core_reset_load",
+      "+test=core_reset,fabric_reset,core_reset_load,reset_handshake",
       "+test=backpressure",
       "+test=wrap",
       "+test=single_miss,handshake_timeouts,write_reply,empty_set,stale_acknowledge"

@@ -143,6 +143,7 @@ package ist_runs_pkg;
           "empty_set":          run_empty_set();
           "stale_acknowledge":  run_stale_acknowledge();
           "core_reset_load":    run_core_reset_load();
+          "reset_handshake":    run_reset_handshake();
           default:              fail({"unknown test ", names[i]});
         endcase
         finish_run();
@@ -3394,6 +3395,221 @@ package ist_runs_pkg;
       for (int e = 0; e < 64; e++)
         run_test(e % 4, e % DESCRIPTORS, e, entries[e], 0, -1, 100000.0, found, record);
       note($sformatf("core_reset_load: %0d resets, then %0d tests through header entries 0 to 63", trial, 64));
+    endtask
+
+    // Core-domain resets on the boundaries of the quiesce handshake
+
+    // First of the next count clk_core edges after which isolate or safe_state of a core is not at level, or 0.
+    // Each edge is judged 1 ps after it, once its registers have settled.
+    task automatic first_change(int core, bit level, int count, output int changed);
+      changed = 0;
+      for (int i = 1; i <= count; i++) begin
+        @(posedge vif.clk_core);
+        #0.001;
+        if (changed == 0 && (vif.isolate[core] !== level || vif.safe_state[core] !== level)) changed = i;
+      end
+    endtask
+
+    // rst_core_n falls offset ns after the next clk_core edge and rises offset ns after the eighth edge from there
+    task automatic held_reset(int core, bit level, bit request, real offset, string label);
+      bit cleared;
+      int changed;
+
+      @(posedge vif.clk_core);
+      #(offset);
+      check(vif.isolate[core] === level && vif.safe_state[core] === level && vif.quiesce_req[core] === request,
+            $sformatf("%s: isolate %b safe_state %b quiesce_req %b before the reset, %b %b %b expected", label,
+                      vif.isolate[core], vif.safe_state[core], vif.quiesce_req[core], level, level, request));
+      vif.rst_core_n = 1'b0;
+      #0.001;
+      cleared = 1;
+      for (int c = 0; c < 4; c++)
+        cleared &= !vif.quiesce_req[c] && !vif.chain_clock_enable[c] && !vif.chain_scan_enable[c] && vif.chain_in[c] == '0;
+      check(cleared, {label, ": quiesce request and channel outputs did not clear at once"});
+      check(vif.isolate[core] === level && vif.safe_state[core] === level,
+            $sformatf("%s: isolate %b safe_state %b 1 ps after rst_core_n fell, %b held", label, vif.isolate[core],
+                      vif.safe_state[core], level));
+
+      first_change(core, level, 8, changed);
+      check(changed == 0, $sformatf("%s: isolate and safe_state left %b after edge %0d of the reset", label, level, changed));
+      #(offset - 0.001);
+      release_core_reset();
+    endtask
+
+    // Request from cycle r with the acknowledge low, acknowledge first sampled high in c = r + 4 and a reset in
+    // cycle c + position. Isolation is high from c + 2 only if the request is still high in c + 1, so a reset in c
+    // or c + 1 holds it low and one in c + 2 holds it high.
+    task automatic handshake_reset(pattern_set set, int core, int position, real offset, string label);
+      event_packet found;
+      test_record  record;
+      int          finished_count;
+      int          failures;
+      int          changed;
+      int          latency;
+      bit          seen;
+      bit          level;
+
+      level = position == 2;
+      failures = error_count;
+      arm(core, set, 0, -1);
+      plans[core].cut_expected = 1;
+      scripted_acknowledge(core, 0);
+      finished_count = logs[core].finished.size();
+      write_register(REGISTER_CONTROL, 64'd1);
+      write_descriptor(core, core, set.header_index, 1, 1000000, 500000, timebase_now());
+      await_request(core, 1, 10000.0, seen);
+      if (!seen) begin
+        fail({label, ": no quiesce request"});
+        disable_descriptor(core);
+        plans[core].ack_scripted = 0;
+        return;
+      end
+      core_cycles(3);
+      plans[core].ack_level = 1;
+      repeat (position) @(posedge vif.clk_core);
+      held_reset(core, level, 1, offset, label);
+
+      // Acknowledge still high after the reset, then low
+      first_change(core, level, 12, changed);
+      check(changed == 0,
+            $sformatf("%s: isolate and safe_state left %b after edge %0d with rst_core_n high and the acknowledge high",
+                      label, level, changed));
+      latency = 0;
+      if (level) begin
+        check_status(0, 1 << core, -1, -1, -1, {label, ", acknowledge high after the reset"});
+        @(posedge vif.clk_core);
+        #0.001;
+        check(vif.isolate[core] && vif.safe_state[core], {label, ": isolation fell with the acknowledge high"});
+        plans[core].ack_level = 0;
+
+        // The acknowledge is first sampled low at the second edge from here
+        first_change(core, 1, 8, changed);
+        latency = changed - 1;
+        check(changed == 3 || changed == 4,
+              $sformatf("%s: isolation fell %0d cycles after the acknowledge was sampled low, 2 or 3 expected", label, latency));
+      end else begin
+        plans[core].ack_level = 0;
+        first_change(core, 0, 6, changed);
+        check(changed == 0, $sformatf("%s: isolate and safe_state left 0 after edge %0d from the fall of the acknowledge",
+                                      label, changed));
+      end
+
+      wait_finished(core, finished_count + 1, 2000.0, record);
+      if (record != null) begin
+        check(record.cut && !record.complete && record.isolated == level && (level || record.pulses == 0) &&
+              record.request_cycles == 4 + position,
+              $sformatf("%s: cut %0d, isolated %0d, %0d pulses, request high for %0d cycles, %0d expected", label,
+                        record.cut, record.isolated, record.pulses, record.request_cycles, 4 + position));
+        if (level) check(record.release_latency == latency,
+                         $sformatf("%s: the core model measured a release latency of %0d", label, record.release_latency));
+      end
+      expect_event(RESET_CORE, -1, -1, -1, 5000.0, found);
+      check(take_events(TEST_PASS, -1) + take_events(TEST_FAIL, -1) == 0, {label, ": the cut test sent an end event"});
+      check_status(0, 0, -1, -1, -1, {label, ", after the release"});
+      plans[core].ack_scripted = 0;
+      if (error_count == failures)
+        note($sformatf("%s: isolation held at %0d%s", label, level,
+                       level ? $sformatf(", fell %0d cycles after the acknowledge was sampled low", latency) : ""));
+    endtask
+
+    // A test streams to its end and its request falls in cycle f with the acknowledge high. The acknowledge is
+    // first sampled low in x = f + 2, and the reset falls in x + 1, ahead of the edge at which isolation would fall.
+    task automatic release_reset(pattern_set set, int core, real offset, string label);
+      event_packet found;
+      test_record  record;
+      int          finished_count;
+      int          failures;
+      int          changed;
+      bit          seen;
+
+      failures = error_count;
+      arm(core, set, 0, -1);
+      scripted_acknowledge(core, 0);
+      finished_count = logs[core].finished.size();
+      write_register(REGISTER_CONTROL, 64'd1);
+      write_descriptor(core, core, set.header_index, 1, 1000000, 500000, timebase_now());
+      await_request(core, 1, 10000.0, seen);
+      core_cycles(2);
+      plans[core].ack_level = 1;
+      await_request(core, 0, 40000.0, seen);
+      if (!seen) begin
+        fail({label, ": the quiesce request did not fall"});
+        plans[core].ack_level = 0;
+        disable_descriptor(core);
+        plans[core].ack_scripted = 0;
+        return;
+      end
+      core_cycles(1);
+      plans[core].ack_level = 0;
+      @(posedge vif.clk_core);
+      held_reset(core, 1, 0, offset, label);
+
+      // The core domain leaves the reset at the third edge with rst_core_n high, as the core model counts it, and
+      // isolation falls 2 or 3 cycles after that
+      first_change(core, 1, 12, changed);
+      check(changed == 5 || changed == 6,
+            $sformatf("%s: isolate and safe_state first low after edge %0d with rst_core_n high, edge 5 or 6 expected",
+                      label, changed));
+
+      wait_finished(core, finished_count + 1, 2000.0, record);
+      check_stream(record, set, label);
+      if (record != null)
+        check(!record.cut && record.release_latency == changed - 3,
+              $sformatf("%s: cut %0d, the core model measured a release latency of %0d", label, record.cut,
+                        record.release_latency));
+      expect_event(RESET_CORE, -1, -1, -1, 5000.0, found);
+      check(take_events(TEST_PASS, -1) + take_events(TEST_FAIL, -1) == 0, {label, ": the cut test sent an end event"});
+      check_status(0, 0, -1, -1, -1, {label, ", after the release"});
+      plans[core].ack_scripted = 0;
+      if (error_count == failures)
+        note($sformatf("%s: isolation held at 1, first low after edge %0d with rst_core_n high", label, changed));
+    endtask
+
+    function automatic string reset_label(int core, real offset, string cycle);
+      return $sformatf("core %0d, rst_core_n falling %0d ps into cycle %s", core, int'(offset * 1000.0), cycle);
+    endfunction
+
+    task automatic run_reset_handshake();
+      pattern_set short_set;
+      realtime    edge_time;
+      real        period;
+      real        offsets[4];
+      int         trial;
+
+      short_set = sets["short"];
+      bring_up();
+      if (short_set == null) return;
+      load_set(short_set);
+
+      @(posedge vif.clk_core);
+      edge_time = $realtime;
+      @(posedge vif.clk_core);
+      period = $realtime - edge_time;
+      offsets = '{0.001, 0.172, period / 2.0, period - 0.4};
+      trial = 0;
+
+      // Reset in c + 1 at four points of the cycle
+      foreach (offsets[i]) begin
+        handshake_reset(short_set, trial % 4, 1, offsets[i], reset_label(trial % 4, offsets[i], "c + 1"));
+        trial++;
+      end
+
+      // Neighbours in c and c + 2
+      handshake_reset(short_set, trial % 4, 0, 0.172, reset_label(trial % 4, 0.172, "c"));
+      trial++;
+      handshake_reset(short_set, trial % 4, 0, period - 0.4, reset_label(trial % 4, period - 0.4, "c"));
+      trial++;
+      handshake_reset(short_set, trial % 4, 2, 0.001, reset_label(trial % 4, 0.001, "c + 2"));
+      trial++;
+      handshake_reset(short_set, trial % 4, 2, 0.172, reset_label(trial % 4, 0.172, "c + 2"));
+      trial++;
+
+      // Reset in the release
+      release_reset(short_set, trial % 4, 0.079, reset_label(trial % 4, 0.079, "x + 1"));
+      trial++;
+      release_reset(short_set, trial % 4, period - 0.4, reset_label(trial % 4, period - 0.4, "x + 1"));
+      trial++;
+      note($sformatf("reset_handshake: %0d core resets, clk_core period %0.3f ns", trial, period));
     endtask
   endclass
 
