@@ -15,14 +15,18 @@ source constraints/resets.sdc
 set_false_path -from [get_ports test_mode]
 
 # scan_enable has a delay on both clocks. Each also reaches the registers of the other clock, a pairing that the
-# shift mode times with both clocks at 40 ns. At the functional periods it would set the edges of two unrelated
-# clocks against each other.
-set_false_path -from [get_clocks clk_fabric] -through [get_ports scan_enable] -to [get_clocks clk_core]
-set_false_path -from [get_clocks clk_core] -through [get_ports scan_enable] -to [get_clocks clk_fabric]
+# shift mode times with both clocks at 40 ns. At the functional periods its setup would set the edges of two
+# unrelated clocks against each other, so only its hold is timed here, at the edges that the clocks share, as in
+# shift.
+set_false_path -setup -from [get_clocks clk_fabric] -through [get_ports scan_enable] -to [get_clocks clk_core]
+set_false_path -setup -from [get_clocks clk_core] -through [get_ports scan_enable] -to [get_clocks clk_fabric]
 
 # scan_enable changes only between shift cycles, and the functional and capture modes hold it at 0. Its real check
-# is the shift mode's, at 40 ns against a 16 ns delay, which leaves the tree 24 ns. Here setup gets four core cycles
-# against a 3.333 ns delay (26.7 ns), which stops repair from treating the tree as a one-cycle path, and hold stays
-# at the launch edge, as in shift.
-set_multicycle_path -setup 4 -from [get_ports scan_enable]
-set_multicycle_path -hold 3 -from [get_ports scan_enable]
+# is the shift mode's, at 40 ns against a 16 ns delay, which leaves the tree 24 ns. Here setup gets four cycles of
+# its own clock against a 3.333 ns delay (26.7 ns at clk_core), which stops repair from treating the tree as a
+# one-cycle path, and hold stays at the launch edge, as in shift. A multicycle on the pairs of two clocks would move
+# their hold edge a cycle away.
+foreach clock {clk_core clk_fabric} {
+    set_multicycle_path -setup 4 -from [get_clocks $clock] -through [get_ports scan_enable] -to [get_clocks $clock]
+    set_multicycle_path -hold 3 -from [get_clocks $clock] -through [get_ports scan_enable] -to [get_clocks $clock]
+}

@@ -89,13 +89,13 @@ foreach inst [$block getInsts] {
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.3
 # Hold, endpoint by endpoint
-# Hold aims at a margin of 0.08 ns on the same extraction as sign-off. The fill, which sign-off does not see,
-# slowed a capture clock by up to 0.064 ns in the hold bound of record 028, so 0.05 ns left that bound at
-# -0.013 ns. The repair command pads every end that meets hold narrowly as well, and in record 019 it added
+# Hold aims at a margin of 0.10 ns on the same extraction as sign-off. The fill, which sign-off does not see,
+# slowed a capture clock by up to 0.087 ns in the hold bound of record 029, so 0.08 ns left that bound at
+# -0.002 ns. The repair command pads every end that meets hold narrowly as well, and in record 019 it added
 # 1,225 buffers for 7 ends under the margin, most of them on paths that already met it. Here each end under the
 # margin gets one delay cell in front of its pin, as long as its setup slack can pay for the cell, and the ends
 # are timed again after each pass.
-set hold_margin 0.08
+set hold_margin 0.10
 set hold_cell sg13g2_dlygate4sd1_1
 set hold_setup_floor 0.6
 set hold_added 0
