@@ -112,16 +112,16 @@ ist_top_fill_133,bench_quarter_rate_end_ns,114613
 ist_top_fill_133,bench_quarter_rate_start_ns,17923
 ist_top_fill_133,bench_shift_stall_cycles,0
 ist_top_fill_133,bench_stream_shifts,3200
-ist_top_fill_133,cell_area_um2,1.07047e+06
+ist_top_fill_133,cell_area_um2,1.05478e+06
 ist_top_fill_133,core_area_um2,3.44083e+06
 ist_top_fill_133,die_area_um2,3.52203e+06
-ist_top_fill_133,excepted_endpoints,8326
+ist_top_fill_133,excepted_endpoints,8378
 ist_top_fill_133,exceptions,13
-ist_top_fill_133,hold_slack_ns,0.079252
+ist_top_fill_133,hold_slack_ns,0.084624
 ist_top_fill_133,max_delays_ns,7
 ist_top_fill_133,period_ns,7.5
-ist_top_fill_133,power_mw,42.3926
-ist_top_fill_133,setup_slack_ns,0.338008
-ist_top_fill_133,synth_cells,33862
-ist_top_fill_133,timed_endpoints,84182
-ist_top_fill_133,wire_length_um,6.8653e+06
+ist_top_fill_133,power_mw,41.4166
+ist_top_fill_133,setup_slack_ns,0.303299
+ist_top_fill_133,synth_cells,33937
+ist_top_fill_133,timed_endpoints,84254
+ist_top_fill_133,wire_length_um,6.61826e+06
