@@ -104,8 +104,11 @@ Make targets
    * - ``make reset-cone``, ``test-reset-cone``
      - a trace of the synthesized netlist back from the write pins and clocks
        of all twelve macros that fails on any register in that fan-in whose
-       value a reset can change between clk_core edges, and the check shown
-       failing on release 3.0's RTL, synthesized from a patched copy
+       value a reset can change between clk_core edges, with the wrapper's
+       four isolation registers named as samplers of the synchronized reset,
+       and the check shown failing on release 3.0's RTL and on the RTL with
+       the wrapper's clock gate closed at the synchronized reset, each
+       synthesized from a patched copy
    * - ``make layout-checks``, ``test-layout-checks``
      - the constraints of every mode of both grades on the placed database,
        with the worst ``scan_enable`` paths in shift, and the check shown
@@ -265,12 +268,41 @@ carries no tags, so the commands below name commits.
        for the filled view's
      - 029
      - ``v3.1``
+   * - 3.2
+     - release 3.1 with isolation held through the first edges of a
+       core-domain reset, laid out again with the block's own fill, at both
+       grades
+     - eb1eeef
+     - the development build: 4d4f6ec for the layout's sign-offs, eb1eeef
+       for the filled view's
+     - 030
+     - ``v3.2``
 
 Each release rebuilds from a fresh clone with an empty build folder. For
 example, release 1.1 is rebuilt by::
 
     git checkout c2433d4
     make signoff
+
+Release 3.2
+-----------
+
+Release 3.2 holds ``coreN_isolate`` and ``coreN_safe_state`` from the moment a
+core-domain reset is asserted: the wrapper's isolation registers take their own
+value again while the synchronized reset is low, so a reset in the cycle after
+the counting acknowledge, or in the first cycle of a release, no longer changes
+them at its first edge. The bench run ``reset_handshake`` places resets on those
+cycles, and ``make reset-cone`` names the four isolation state registers as
+samplers of the synchronized reset. The layout's constraints now time the hold
+of ``scan_enable`` across the two clocks, as the shift mode does, and the ECO
+pads hold ends to 0.10 ns, so the fill's hold bound meets its target again.
+Record 030 gives the fault, the mend and the runs. The release run is repeated
+by::
+
+    git checkout eb1eeef
+    make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=2
+
+Release 3.1 is rebuilt from its own commit, 85aee80, in the same way.
 
 Release 3.1
 -----------
@@ -291,7 +323,7 @@ fault, the mend and the runs. The release run is repeated by::
 On the development build, the four sign-offs passed with the release bars and
 every check of the project but ``fill-timing`` passed; that check fails on the
 fill's hold bound, -0.002 ns on one scan enable in the shift mode (record 029),
-which stands in ``signoff/pending``.
+which release 3.1's ``signoff/pending`` lists.
 Release 3.0 is rebuilt from its own commit, dd5479f, in the same way.
 
 Release 3.0

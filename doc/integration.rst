@@ -11,18 +11,18 @@ The ports and their behaviour are specified in the *Pitlochry-IST Interface*,
 and the derivation of the port budgets in the *Pitlochry-IST Specification*,
 section Budgets.
 
-These notes describe release 3.1, the tapeout view of version 3 of the block,
+These notes describe release 3.2, the tapeout view of version 3 of the block,
 with the per-core test outcome flags (STATUS[55:48]), the abandoned-test flags
 (STATUS[59:56]), their clear in CONTROL[3] and version 3 in ID[15:8]
-(*Pitlochry-IST Interface*, section Test outcomes). Release 3.1 is a new
-layout of version 3 with the repairs that sections Changes in release 3.1 and
-Changes in release 3.0 list, with the block's own fill and fill keep-out markers in its GDS. Its
+(*Pitlochry-IST Interface*, section Test outcomes). Release 3.2 is a new
+layout of version 3 with the repairs that sections Changes in release 3.2,
+Changes in release 3.1 and Changes in release 3.0 list, with the block's own fill and fill keep-out markers in its GDS. Its
 outline, pins, pin order, supply taps, macro placement and grid are release
 2.0's, which were release 1.1's, so the block is a drop-in for the same SoC
 floorplan. One layout is sold at two speed grades, a 120 MHz part and a 133 MHz
 part, which differ only in the clk_core period and the constraints that follow
-from it. Sections Changes in release 3.1, Changes in release 3.0, Changes in
-release 2.2, Changes in release 2.1 and Changes in release 2.0 list what
+from it. Sections Changes in release 3.2, Changes in release 3.1, Changes in
+release 3.0, Changes in release 2.2, Changes in release 2.1 and Changes in release 2.0 list what
 changes for the SoC.
 
 Each release is named by its commit. The views of an earlier release are
@@ -37,6 +37,18 @@ with the same RTL, constraints and flow.
      - Commit
      - Release run made from
      - Tag, where present
+   * - 3.2
+     - eb1eeef
+     - 4d4f6ec (layout) and eb1eeef (filled view), development build
+     - ``v3.2``
+   * - 3.1
+     - 85aee80
+     - 6412bcf (layout) and 85aee80 (filled view), development build
+     - ``v3.1``
+   * - 3.0
+     - dd5479f
+     - dd5479f, development build
+     - ``v3.0``
    * - 2.2
      - b2ef00d
      - b2ef00d
@@ -702,6 +714,33 @@ Release 1.2 drew 32.05 mW of standard-cell power at full load, 3.55 mW in idle
 (11.1%) and 11.16 mW at quarter rate (34.8%), run 017, against 32.33 mW,
 3.74 mW and 11.86 mW of release 2.0 at 120 MHz. The split of the difference by
 cause was not measured.
+
+Changes in release 3.2
+======================
+
+Release 3.2 is a new layout with isolation held through the first edges of a
+core-domain reset, so every view is new. For the SoC:
+
+* The GDS, the abstract, the netlist, the chain description, the spare list,
+  the timing models, the parasitics and the mode constraints are new. Scan
+  patterns must be generated again from the new chain description. The
+  outline, pins, pin order, supply taps, macro placement and grid do not
+  change.
+* A core-domain reset asserted at any moment leaves ``coreN_isolate`` and
+  ``coreN_safe_state`` as they were until the reset has ended, as the
+  *Pitlochry-IST Interface* says (section Core-domain reset alone). In release
+  3.1 a reset in the cycle after the counting acknowledge raised them for a
+  request that had already fallen, and one in the cycle after the acknowledge
+  was first sampled low in a release dropped them at the reset's first edge.
+  The core under test after a core-domain reset is therefore the one whose
+  ``coreN_isolate`` is still high, in every case.
+* The densities that the block presents are in ``ist_top_density.tsv``
+  (record 030): Activ 37.16%, GatPoly 19.78%, Metal1 to Metal5 39.24%,
+  35.80%, 36.50%, 38.94% and 36.42%, TopMetal1 36.51% and TopMetal2 33.13%,
+  and no 800 um window at a 100 um step under 32.57% (TopMetal2).
+* With the fill as grounded metal, the fill's hold bound is +0.043 ns at the
+  fast corner at both grades, and setup is +0.103 ns at 133 MHz and
+  +0.936 ns at 120 MHz (record 030).
 
 Changes in release 3.1
 ======================

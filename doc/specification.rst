@@ -34,8 +34,8 @@ metal-only change of release 2.0's routed database (section Release 2.1), and
 release 2.2 added the block's own fill to it (section Release 2.2). Release 3.0
 builds version 3 with its repairs from the RTL as a new layout in the same
 outline, with the fill of release 2.2, the tapeout view at both grades (section
-Release 3.0), and release 3.1 lays out again with the core-domain reset mended
-(section Release 3.1). Every release rebuilds from its commit, which the
+Release 3.0), and releases 3.1 and 3.2 lay out again with the core-domain reset
+mended (sections Release 3.1 and Release 3.2). Every release rebuilds from its commit, which the
 *Pitlochry-IST Development Notes* list. Where a size or layout figure below
 comes from release 1.1, the text says so and names its run.
 
@@ -313,12 +313,21 @@ register behind ``chN_chain_in``, and port registers for
 as the wrapper's state registers, which the rest of the block reads. The
 isolation reset has the same copy: the wrapper's isolation and acknowledge
 registers take it, and the isolation port register behind ``coreN_isolate``
-and ``coreN_safe_state`` takes the synchronized isolation reset. In test mode
+and ``coreN_safe_state`` takes the synchronized isolation reset. While
+``core_rst_n`` is low, the wrapper's isolation register and the isolation port
+register take their own value again at every edge. A core-domain reset asserted
+at any moment therefore leaves ``coreN_isolate`` and ``coreN_safe_state`` as
+they were, whether the copy falls at the first edge of the reset or the second,
+although the state registers behind the isolation's next value still change at
+that edge. The isolation register thus samples the synchronized reset at its
+data pin, as the copy does. In test mode
 both copies follow their ports, as the synchronized resets do. The core domain
 leaves its reset at the third clk_core edge after ``rst_core_n`` rises. The
 check ``make reset-cone`` traces the synthesized netlist from the write pins of
 the twelve macros and fails on any register in that fan-in that a reset can
-change between edges.
+change between edges. It names the four isolation registers as samplers of the
+synchronized reset, and fails wherever that reset reaches the fan-in by another
+path, such as a clock gate's enable.
 
 .. list-table::
    :header-rows: 1
@@ -687,6 +696,19 @@ the first new flop), with the worst slacks of the whole block at +0.245 ns
 setup and +0.052 ns hold (release 2.0: +0.275 ns and +0.053 ns). Spare buffers and inverters of the free groups are the only repair,
 and an antenna fault would be fixed by a layer jump, since no diode can be
 added.
+
+Release 3.2
+===========
+
+Release 3.2 is release 3.1 with isolation held from the moment a core-domain
+reset is asserted (section Clocks, resets and modes), laid out again with the
+same floorplan and fill. Two settings of the layout change. The layout's
+constraints time the hold of ``scan_enable`` launched on one clock into the
+registers of the other, which the shift mode times, and the ECO on the routed
+database pads hold ends to 0.10 ns in place of 0.08 ns, because the fill slows
+a capture clock by up to 0.087 ns in the hold bound. Its scan-inserted cell
+area is 971,617 um2, 56.0% of the free area, and its ECO adds 451 cells. Its
+record is 030.
 
 Release 3.1
 ===========

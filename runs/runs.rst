@@ -55,6 +55,9 @@ Record  Commit    Stage reached            WNS (ns)    TNS    Hold (ns)       Ov
 029     c59e016   route, reset mended      +0.338 (f)  0      +0.047 (f)      472 (GR)        0 (router)   -
 029     cf392a6   scratch, hold 0.10 ns    +0.339 (f)  0      -0.004 (p)      472 (GR)        0 (router)   -
 029     85aee80   sign-off, 4 PASS         +0.338      0      +0.079          472 (GR)        0            1.071 mm2
+030     babd0fd   route, isolation held    +0.302 (f)  0      +0.046 (f)      759 (GR)        0 (router)   -
+030     eb1eeef   fill timing, grounded    +0.103 (p)  0      +0.043 (p)      759 (GR)        0 (router)   1.055 mm2
+030     eb1eeef   sign-off, 4 PASS         +0.303      0      +0.085          759 (GR)        0            1.055 mm2
 ======  ========  =======================  ==========  =====  ==============  ==============  ===========  ===========
 
 Record 003's area is the synthesized cell area at twelve descriptors, before scan; the others are after
@@ -96,3 +99,8 @@ both unfilled configurations, and its last rows the fill timing (p) and the sign
 Record 029 is release 3.1, the layout with the core-domain reset mended. Its first row is the flow's own figures
 after the ECO, its second a scratch build with a hold margin of 0.10 ns whose hold is the fill's bound (p), and its
 last the four sign-offs of the release with the release bars, whose layout is that of the first row.
+
+Record 030 is release 3.2, the layout with isolation held through the first edges of a core-domain reset. Its
+first row is the flow's own figures after the ECO, its second the project's timing with the fill as grounded metal
+and its hold bound (p), and its last the four sign-offs of the release with the release bars, all on the one
+layout.
