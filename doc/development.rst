@@ -272,7 +272,7 @@ carries no tags, so the commands below name commits.
      - release 3.1 with isolation held through the first edges of a
        core-domain reset, laid out again with the block's own fill, at both
        grades
-     - eb1eeef
+     - 61ecb46
      - the development build: 4d4f6ec for the layout's sign-offs, eb1eeef
        for the filled view's
      - 030
@@ -299,7 +299,7 @@ pads hold ends to 0.10 ns, so the fill's hold bound meets its target again.
 Record 030 gives the fault, the mend and the runs. The release run is repeated
 by::
 
-    git checkout eb1eeef
+    git checkout 61ecb46
     make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=2
 
 Release 3.1 is rebuilt from its own commit, 85aee80, in the same way.

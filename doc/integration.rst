@@ -38,7 +38,7 @@ with the same RTL, constraints and flow.
      - Release run made from
      - Tag, where present
    * - 3.2
-     - eb1eeef
+     - 61ecb46
      - 4d4f6ec (layout) and eb1eeef (filled view), development build
      - ``v3.2``
    * - 3.1
