@@ -290,12 +290,12 @@ Release 3.2
 Release 3.2 holds ``coreN_isolate`` and ``coreN_safe_state`` from the moment a
 core-domain reset is asserted: the wrapper's isolation registers take their own
 value again while the synchronized reset is low, so a reset in the cycle after
-the counting acknowledge, or in the first cycle of a release, no longer changes
-them at its first edge. The bench run ``reset_handshake`` places resets on those
+the counting acknowledge, or in the first cycle of a release, leaves them as
+they were. The bench run ``reset_handshake`` places resets on those
 cycles, and ``make reset-cone`` names the four isolation state registers as
 samplers of the synchronized reset. The layout's constraints now time the hold
 of ``scan_enable`` across the two clocks, as the shift mode does, and the ECO
-pads hold ends to 0.10 ns, so the fill's hold bound meets its target again.
+pads hold ends to 0.10 ns, which keeps the fill's hold bound above 0.
 Record 030 gives the fault, the mend and the runs. The release run is repeated
 by::
 

@@ -162,7 +162,9 @@ with fill is 117.6 ps at registers and 135.5 ps at macros (bank 5). Full-load st
 36.42%, TopMetal1 36.51%, TopMetal2 33.13%; the lowest 800 um windows at a 100 um step are TopMetal2 32.57% and
 Metal5 33.31%. ``make reset-cone`` passes with 4 of 4 samplers, and ``test-reset-cone`` fails the check on both
 planted copies. On the placed database, ``make layout-checks`` reads ``scan_enable`` to 11,710 scan enables at
-+22.351 ns setup and +0.760 ns hold in the shift mode. Commit 61ecb46, the release commit, then empties ``signoff/pending``, which still listed release 3.1's ``fill-timing`` row at eb1eeef; sign-off reads no project key from it.
++22.351 ns setup and +0.760 ns hold in the shift mode. Commit 61ecb46, the release commit, then empties ``signoff/pending``, which still listed release 3.1's ``fill-timing`` row at eb1eeef; the four sign-offs passed with it there.
+
+``.ci/run`` in a fresh clone of commit 7f3b6f7 with an empty HOME passed in 11 min 19 s (7 passed, 0 failed).
 
 Open
 ----

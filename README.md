@@ -6,7 +6,7 @@ Pitlochry-IST is the in-system structural test controller of a four-core automot
 
 The picture above is `build/flow/routed.png` of release 3.2, drawn without wires by `flow/image.tcl`. `doc/fill_window.png` shows one 800 x 800 um window of its fill (`make fill-picture`).
 
-**Release 3.2** is the tapeout view of version 3 at both grades. A core-domain reset asserted at any moment now leaves `coreN_isolate` and `coreN_safe_state` as they were until the reset has ended: the wrapper's isolation registers take their own value again while the synchronized reset is low, so a reset in the cycle after the counting acknowledge no longer raises isolation for a request that has fallen, and one in the first cycle of a release no longer drops it at the reset's first edge. Every core-domain register from which a write to one of the twelve macros can be reached clears from the copy of the reset that falls at a clk_core edge, as in release 3.1, and `make reset-cone` holds the synthesized netlist to that with the four isolation registers named as samplers of the synchronized reset. The change is to the RTL, so release 3.2 is a new layout in the same outline, pins and macro placement, with the block's own fill. The layout's constraints now time the hold of `scan_enable` across the two clocks, as the shift mode does, and the ECO pads hold ends to 0.10 ns, so the fill's hold bound meets its target again. Record 030 gives the fault, the mend and the runs. Sign-off gave **SIGNOFF PASS** with the release bars at both grades, layout and filled view, on the development build (commit 4d4f6ec for the layout, eb1eeef for the filled view), and every check of the project passed on it. The release commit, 61ecb46, adds to eb1eeef only the empty `signoff/pending`. No release run of one commit from a fresh clone has been made for it.
+**Release 3.2** is the tapeout view of version 3 at both grades. A core-domain reset asserted at any moment, the cycle after the counting acknowledge and the first cycle of a release included, leaves `coreN_isolate` and `coreN_safe_state` as they were until the reset has ended, because the wrapper's isolation registers take their own value again while the synchronized reset is low. Every core-domain register from which a write to one of the twelve macros can be reached clears from the copy of the reset that falls at a clk_core edge, as in release 3.1, and `make reset-cone` holds the synthesized netlist to that with the four isolation registers named as samplers of the synchronized reset. The change is to the RTL, so release 3.2 is a new layout in the same outline, pins and macro placement, with the block's own fill. The layout's constraints time the hold of `scan_enable` across the two clocks, as the shift mode does, and the ECO pads hold ends to 0.10 ns, which keeps the fill's hold bound above 0. Record 030 gives the fault, the mend and the runs. Sign-off gave **SIGNOFF PASS** with the release bars at both grades, layout and filled view, on the development build (commit 4d4f6ec for the layout, eb1eeef for the filled view), and every check of the project passed on it. The release commit, 61ecb46, adds to eb1eeef only the empty `signoff/pending`. No release run of one commit from a fresh clone has been made for it.
 
 Releases 3.1 (commit 85aee80) and 3.0 (commit dd5479f) are rebuilt from their own commits. Releases 2.2, 2.1 and 2.0 were version 3 as a metal-only change of version 2's layout, with and without fill, and version 2 itself. Their change scripts, patches and configurations (`eco/` but for the fill's `fill.mk` and `fill_cases.mk`, and `signoff/ist_top_eco*`) stay outside the build and CI, and build at commit 344926a (*Pitlochry-IST Development Notes*, section Releases).
 
