@@ -72,7 +72,7 @@
       "+test=quarter_rate",
       "+test=half_rate",
       "+test=idle",
-      "+test=sched",
+      "+test=sched,miss_failures",
       "+test=hung",
       "+test=wake",
       "+test=fail_log",

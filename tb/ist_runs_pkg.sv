@@ -144,6 +144,7 @@ package ist_runs_pkg;
           "stale_acknowledge":  run_stale_acknowledge();
           "core_reset_load":    run_core_reset_load();
           "reset_handshake":    run_reset_handshake();
+          "miss_failures":      run_miss_failures();
           default:              fail({"unknown test ", names[i]});
         endcase
         finish_run();
@@ -472,6 +473,7 @@ package ist_runs_pkg;
       end
       if (core >= 0) check(found.core() == core, $sformatf("%s: core %0d, %0d expected", found.describe(), found.core(), core));
       if (set >= 0) check(found.set() == set, $sformatf("%s: set %0d, %0d expected", found.describe(), found.set(), set));
+      if (code == DEADLINE_MISS) check(found.failures() == 0, $sformatf("%s: failing checkpoints in a miss, 0 expected", found.describe()));
     endtask
 
     task automatic expect_test_end(int descriptor, int core, int set, logic [63:0] bitmap, realtime timeout,
@@ -976,8 +978,9 @@ package ist_runs_pkg;
           fail($sformatf("%s: no DEADLINE_MISS for descriptor %0d%s", label, indices[i], pending_events(-1)));
           return;
         end
-        check(found.descriptor() == indices[i] && found.core() == indices[i] % 4 && found.set() == 3 && found.failures() == 0,
+        check(found.descriptor() == indices[i] && found.core() == indices[i] % 4 && found.set() == 3,
               $sformatf("%s: miss %0d is %s, descriptor %0d expected", label, i, found.describe(), indices[i]));
+        check(found.failures() == 0, $sformatf("%s: %s has failing checkpoints, 0 expected", label, found.describe()));
         check(time_difference(found.timebase(), previous) >= 0 &&
               time_difference(time_add(deadline, indices.size() + 1), found.timebase()) >= 0,
               $sformatf("%s: %s, deadline %0d, previous miss at %0d", label, found.describe(), deadline, previous));
@@ -1114,6 +1117,108 @@ package ist_runs_pkg;
 
       // Every core passed, and no miss set a flag
       check_outcome(16'h000F, "sched");
+    endtask
+
+    // The test end ahead of a miss must carry failing checkpoints, or the miss checks nothing
+    function automatic void check_failing(event_packet found, string label);
+      if (found == null) return;
+      check(found.code() == TEST_FAIL && found.failures() > 0,
+            $sformatf("%s: %s, a failing test is needed ahead of the miss", label, found.describe()));
+    endfunction
+
+    // Missed while running, straight after a failing test
+    task automatic running_miss(int core, int descriptor, pattern_set set, int fault);
+      event_packet found;
+      test_record  record;
+      logic [47:0] release_time;
+      logic [63:0] bitmap;
+      int          finished_count;
+      string       label;
+
+      label = $sformatf("miss of running descriptor %0d on core %0d", descriptor, core);
+      arm(core, set, 0, fault);
+      plans[core].ack_delay = 600;
+      bitmap = (fault >= 0) ? set.fault_bitmap[fault] : '0;
+      finished_count = logs[core].finished.size();
+      check(agent.events.size() == 0, {label, ": an event came ahead of the miss", pending_events(-1)});
+      release_time = timebase_now();
+      write_descriptor(descriptor, core, set.header_index, 1, 100000, 10, release_time);
+      expect_event(DEADLINE_MISS, descriptor, core, set.header_index, 20000.0, found);
+      check_time_window(found, time_add(release_time, 10), time_add(release_time, 11), label);
+      check(logs[core].current != null, {label, ": the test was not running at its deadline"});
+
+      expect_test_end(descriptor, core, set.header_index, bitmap, 30000.0, found);
+      if (fault >= 0) check_failing(found, label);
+      wait_finished(core, finished_count + 1, 2000.0, record);
+      check_stream(record, set, label);
+      check_descriptor(descriptor, core, set.header_index, 1, 0, 100000, 10, time_add(release_time, 100000), label);
+      disable_descriptor(descriptor);
+    endtask
+
+    // Missed while waiting behind a slow acknowledge, straight after a failing test
+    task automatic waiting_miss(int core, int descriptor, pattern_set set, int fault, int waiting_core, int waiting);
+      event_packet found;
+      test_record  record;
+      logic [47:0] release_time;
+      logic [63:0] bitmap;
+      int          started;
+      int          finished_count;
+      string       label;
+
+      label = $sformatf("miss of waiting descriptor %0d on core %0d", waiting, waiting_core);
+      arm(core, set, 0, fault);
+      plans[core].ack_delay = 600;
+      bitmap = (fault >= 0) ? set.fault_bitmap[fault] : '0;
+      started = logs[core].started;
+      finished_count = logs[core].finished.size();
+      check(agent.events.size() == 0, {label, ": an event came ahead of the miss", pending_events(-1)});
+      write_descriptor(descriptor, core, set.header_index, 1, 100000, 4000, timebase_now());
+      wait_started(core, started + 1, 10000.0);
+      release_time = time_add(timebase_now(), 2);
+      write_descriptor(waiting, waiting_core, set.header_index, 1, 100000, 30, release_time);
+      expect_event(DEADLINE_MISS, waiting, waiting_core, set.header_index, 20000.0, found);
+      check_time_window(found, time_add(release_time, 30), time_add(release_time, 31), label);
+      check(logs[core].current != null, $sformatf("%s: descriptor %0d was no longer running", label, descriptor));
+      check_descriptor(waiting, waiting_core, set.header_index, 1, 0, 100000, 30, time_add(release_time, 100000), label);
+      disable_descriptor(waiting);
+
+      expect_test_end(descriptor, core, set.header_index, bitmap, 30000.0, found);
+      if (fault >= 0) check_failing(found, label);
+      wait_finished(core, finished_count + 1, 2000.0, record);
+      check_stream(record, set, label);
+      disable_descriptor(descriptor);
+    endtask
+
+    // Misses straight after failing tests with 3, 1, 2 and 3 failing checkpoints
+    task automatic run_miss_failures();
+      pattern_set  short_set;
+      pattern_set  nondiv;
+      event_packet found;
+      test_record  record;
+
+      short_set = sets["short"];
+      nondiv = sets["nondiv"];
+      bring_up();
+      if (short_set == null || nondiv == null) return;
+      load_set(short_set);
+      load_set(nondiv);
+      write_register(REGISTER_CONTROL, 64'd1);
+      tick_period = 8;
+
+      run_test(0, 0, short_set.header_index, short_set, 0, 0, 20000.0, found, record);
+      check_failing(found, "first failing test");
+      disable_descriptor(0);
+
+      // Misses of the running descriptor, each test failing ahead of the next miss
+      running_miss(1, 1, short_set, 1);
+      running_miss(2, 2, nondiv, 1);
+
+      // Misses of a waiting descriptor, the first behind a failing test
+      waiting_miss(3, 3, short_set, 0, 0, 4);
+      waiting_miss(1, 5, short_set, -1, 2, 6);
+
+      check_outcome(16'h00F2, "miss_failures");
+      tick_period = 0;
     endtask
 
     // Hung and waking cores must not stop the others
@@ -2701,6 +2806,7 @@ package ist_runs_pkg;
       check(misses == 1, $sformatf("period 0: %0d DEADLINE_MISS events of descriptor 4 for deadline 4, 1 expected", misses));
       agent.await_event(DEADLINE_MISS, 4, 0.0, miss);
       check_time_window(miss, 48'd4, 48'd5, "period 0");
+      if (miss != null) check(miss.failures() == 0, $sformatf("period 0: %s has failing checkpoints, 0 expected", miss.describe()));
       void'(take_events(DEADLINE_MISS, 4));
       later = 0;
       foreach (agent.events[i])
