@@ -1,5 +1,5 @@
 # Faults planted in the command unit's test outcome flags (outcome_) and abandoned-test flags (abandoned_),
-# each of which the bench must catch
+# and in the scheduler's event fields (event_), each of which the bench must catch
 
 [[fault]]
 patch = "tests/cases/faults/abandoned_clear_wins.patch"
@@ -87,4 +87,8 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/cases/faults/outcome_wake_abort_sets.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/event_failures_kept_on_run_miss.patch"
 fails = "bench"
