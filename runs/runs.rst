@@ -58,6 +58,7 @@ Record  Commit    Stage reached            WNS (ns)    TNS    Hold (ns)       Ov
 030     babd0fd   route, isolation held    +0.302 (f)  0      +0.046 (f)      759 (GR)        0 (router)   -
 030     eb1eeef   fill timing, grounded    +0.103 (p)  0      +0.043 (p)      759 (GR)        0 (router)   1.055 mm2
 030     eb1eeef   sign-off, 4 PASS         +0.303      0      +0.085          759 (GR)        0            1.055 mm2
+031     61b1635   bench, faults, gatesim   -           -      -               -               -            -
 ======  ========  =======================  ==========  =====  ==============  ==============  ===========  ===========
 
 Record 003's area is the synthesized cell area at twelve descriptors, before scan; the others are after
@@ -104,3 +105,7 @@ Record 030 is release 3.2, the layout with isolation held through the first edge
 first row is the flow's own figures after the ECO, its second the project's timing with the fill as grounded metal
 and its hold bound (p), and its last the four sign-offs of the release with the release bars, all on the one
 layout.
+
+Record 031 is the bench run that checks the failing-checkpoint field of a deadline miss after a failing test, with
+its fault planted in sign-off. Its row is the function, faults and gate-level checks of the new bench on release
+3.2's RTL and layout, so it has no timing or layout figures of its own.

@@ -8,6 +8,8 @@ The picture above is `build/flow/routed.png` of release 3.2, drawn without wires
 
 **Release 3.2** is the tapeout view of version 3 at both grades. A core-domain reset asserted at any moment, the cycle after the counting acknowledge and the first cycle of a release included, leaves `coreN_isolate` and `coreN_safe_state` as they were until the reset has ended, because the wrapper's isolation registers take their own value again while the synchronized reset is low. Every core-domain register from which a write to one of the twelve macros can be reached clears from the copy of the reset that falls at a clk_core edge, as in release 3.1, and `make reset-cone` holds the synthesized netlist to that with the four isolation registers named as samplers of the synchronized reset. The change is to the RTL, so release 3.2 is a new layout in the same outline, pins and macro placement, with the block's own fill. The layout's constraints time the hold of `scan_enable` across the two clocks, as the shift mode does, and the ECO pads hold ends to 0.10 ns, which keeps the fill's hold bound above 0. Record 030 gives the fault, the mend and the runs. Sign-off gave **SIGNOFF PASS** with the release bars at both grades, layout and filled view, on the development build (commit 4d4f6ec for the layout, eb1eeef for the filled view), and every check of the project passed on it. The release commit, 61ecb46, adds to eb1eeef only the empty `signoff/pending`. No release run of one commit from a fresh clone has been made for it.
 
+After release 3.2 the bench also checks that every deadline miss it takes carries 0 failing checkpoints, including a miss straight after a failing test (run `miss_failures`), and sign-off's faults check plants a miss that keeps the previous event's count. The RTL and layout are release 3.2's, and runs/031 gives the runs.
+
 Releases 3.1 (commit 85aee80) and 3.0 (commit dd5479f) are rebuilt from their own commits. Releases 2.2, 2.1 and 2.0 were version 3 as a metal-only change of version 2's layout, with and without fill, and version 2 itself. Their change scripts, patches and configurations (`eco/` but for the fill's `fill.mk` and `fill_cases.mk`, and `signoff/ist_top_eco*`) stay outside the build and CI, and build at commit 344926a (*Pitlochry-IST Development Notes*, section Releases).
 
 Still open:
@@ -16,6 +18,7 @@ Still open:
 - Global routing ended 759 tracks over its adjusted capacity (472 in release 3.1, 212 in release 3.0); detailed routing leaves no marker.
 - A header with L = 2 or 3 at full rate can fire the checker's assertion that the pipeline is empty at a checkpoint. Such a header is outside the Interface's ranges and the test still ends.
 - With period 0, a descriptor whose deadline has passed keeps the selection against every later deadline (Interface, scheduling rule 6).
+- Mutant 92 of sign-off's control draw (`u_channel0.u_wrapper.active` never reset) survived the bench in runs/031, and no test or argument covers it yet.
 
 ## Targets and results
 
